@@ -1,0 +1,19 @@
+// Clock gate wrapper
+
+module pfe_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gated_clk
+);
+
+  // Synthesis inserts this wrapper for every enabled register group, with an
+  // enable that already includes the synchronous reset.
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gated_clk)
+  );
+
+endmodule
