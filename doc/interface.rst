@@ -158,7 +158,7 @@ is 1.
      - WO
      - \-
      - refused
-     - [1:0] 1 load map, 2 Init, 3 Shift. 0 and other values are refused
+     - [31:0] 1 load map, 2 Init, 3 Shift. Every other value is refused
    * - 0x010
      - ``STATUS``
      - RO
@@ -648,7 +648,8 @@ With M the largest lw of the N particles, each particle's weight is
 more, with ``T[k] = round(65535 * 2^(-k/16))``. The prefix sums are
 P[g] = w[0] + ... + w[g] and the total is W = P[N - 1].
 
-The mean pose uses the weighted sums Sx = sum of w x, Sy = sum of w y,
+The mean pose is that of the scored particles, before resampling. It uses
+the weighted sums Sx = sum of w x, Sy = sum of w y,
 Sc = sum of w C[h[15:8]] and Ss = sum of w S[h[15:8]], where C and S are the
 cosine and sine columns of the direction table as defined above (the top holds
 its own copy of them as a constant table). The pose is ``x = Sx div W``,
