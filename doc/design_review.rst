@@ -1,0 +1,178 @@
+Tarboro-PFE design review
+=========================
+
+The plan was reviewed by engineers who had no part in it. They read only the
+requirements and the plan, and worked concrete cases through it step by step
+to find faults that they could show. Rows R1 to R13 are their findings, and
+rows S1 to S5 are later cases of the same kind. The plan and the Tarboro-PFE
+interface now carry the fixes. The last column names the test case or check
+that covers a fix, and a fix counts as shown only once that check passes in a
+recorded run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Nothing writes the particle banks after reset, so the first motion
+       pass reads words that were never written, and every weight, sum and
+       pose after it is unknown.
+     - serious
+     - An Init command writes a set around a programmed pose, with noise of
+       its own scales.
+     - Bench run ``xcheck``, the refused update before Init in bench run
+       ``errors``, and case ``smoke`` in bench run ``cases``
+   * - R2
+     - The host reloads the window 60 cells further east. The particles keep
+       their old coordinates (x 188.0 where 128.0 is right), the beams
+       clamp and the pose jumps by 6 m. A particle moved below 0 wraps to
+       255.
+     - serious
+     - A Shift command adds a signed offset in whole cells without rotation
+       or noise. x and y saturate at the window edge.
+     - Case ``shift_edge`` in bench run ``cases``
+   * - R3
+     - With 16 active particles a cluster, samples spaced over 1,024 slots
+       and sent to cluster k div 256 leave one or two distinct particles in
+       each cluster, where equal weights should keep all 64.
+     - serious
+     - The active count n is a power of two. Samples are spaced by W / 4n
+       and sample k goes to slot k mod n of cluster k div n. Inactive slots
+       take no part.
+     - Case ``equal_weights`` in bench run ``cases``, and bench run
+       ``updates`` (n = 1, 16 and 256 against the model)
+   * - R4
+     - If each particle's beams are dealt out in turn, the busiest marcher
+       gets ceil(64 / N) of them. At N = 3 that is 22 beams of 131 cycles,
+       2,882 cycles against the 2,800 allowed.
+     - serious
+     - Beams form one stream across particles, each tagged with its
+       particle, and go to the next free marcher. The budget is 10 cycles a
+       beam beyond its steps.
+     - Bench run ``workload`` at the chosen ``NUM_MARCHERS`` and at one
+       other accepted count
+   * - R5
+     - A register with a synchronous reset and an enable is gated on the
+       enable alone. With the pose stream stalled, ``tvalid`` stays 1
+       through a full core reset and the old pose is taken afterwards.
+     - serious
+     - The enable of each clock gate includes the reset.
+     - Bench run ``core_resets`` (reset with the pose stream stalled), and
+       sign-off equivalence of the gated netlist
+   * - R6
+     - A direction entry on an axis needs an infinite step. Saturated at
+       256 cells in 8.8, an east ray from (100.5, 50.9) changes row after 26
+       cells and stops on the wrong cell.
+     - serious
+     - Entry i is centred at (i + 1/2) x 360/256 degrees. The largest step
+       is 81.5 cells and the stepper's distances stay below 202 cells.
+     - Case ``rays`` in bench run ``cases``
+   * - R7
+     - A 12-cycle core reset during an APB write of a command. The APB side
+       ends the access with ``pslverr``, but the core leaves reset, sees the
+       request still high and runs the command. A read during a long core
+       reset holds ``pready`` low for the whole reset.
+     - serious
+     - ``rst_n`` lasts at least 28 ``clk`` cycles. The core ignores a
+       request that is high at its release until it has seen it low, and
+       each access ends with ``pslverr`` while the core is seen in reset.
+     - Bench run ``core_resets`` (28-cycle reset in each cycle of a
+       ``COMMAND`` write), bench run ``registers`` (accesses during a long
+       core reset) and bench run ``random``
+   * - R8
+     - A core reset alone in the middle of a map load leaves 28 beats owed
+       by the slave. The next load takes them as its own, and each later
+       tile is 28 beats out of place.
+     - serious
+     - ``rst_n`` is asserted only together with the interconnect port's
+       reset. The reader counts each burst's beats against ``rlast``, checks
+       ``rresp`` and reports a map error.
+     - Bench run ``core_resets`` (reset in mid-load with the slave), and
+       bench run ``errors`` (early or late ``rlast`` and error responses)
+   * - R9
+     - The six 256x64 macros block the whole 42 um strip, and bank B and
+       the beam buffer need channels. In a 126 x 97 um core the final
+       revision places at 56 to 60%, not 54%.
+     - serious
+     - First estimate of the cluster core 131 x 101 um with the strip and
+       channels counted as blocked, and a top die of about 560 x 200 um.
+       Both are sized again after the first synthesis.
+     - Utilization check at placement, and the outline in the limits at RTL
+       freeze
+   * - R10
+     - The mean pose needs the cosine and sine of each heading at the top,
+       but no top unit has a source for them and the exchange word has no
+       room to carry them.
+     - minor
+     - A constant quarter-wave table in the normalizer, indexed by the
+       heading's top 8 bits in the direction table's bins.
+     - Pose heading against the model in bench runs ``updates`` and
+       ``cases``
+   * - R11
+     - Settings held in both domains drift apart. After an APB reset alone
+       the APB copy of the particle count reads 256 while the clusters run
+       16.
+     - minor
+     - All registers are in the core domain. The APB side holds only the bus
+       state and the handshake.
+     - Bench runs ``apb_resets`` and ``registers``
+   * - R12
+     - Without M6 straps in the band, M5 alone carries the current past the
+       SRAM under it. The drop is 2.0% with the band fed from both sides and
+       7.9% at the core edge, against the cluster's 1.5%.
+     - minor
+     - The M6 straps continue through the band at their normal pitch, and
+       the band is about 38 um tall so that a third of the M6 tracks stay
+       free.
+     - Sign-off IR drop of the cluster, and the floorplan check of the
+       band's free tracks
+   * - R13
+     - The copy phase was given as 256 to 1,024 cycles. One walk in order
+       feeds one destination at a time, so it takes at least N cycles and
+       about N + N/4 when all the weight is on the last particle.
+     - minor
+     - The plan gives N to about N + N/4 cycles.
+     - Case ``last_weight`` in bench run ``cases``
+   * - S1
+     - All four clusters load the same seed at Init and draw the same noise,
+       so each cluster holds a copy of the same cloud.
+     - serious
+     - The top writes each cluster its own seed, ``SEED`` ^ C[k], before
+       each Init.
+     - Case ``seeds`` in bench run ``cases``
+   * - S2
+     - A beam that finds no wall within its march is scored as if a wall
+       stood where the march stopped, so a long reading in open space
+       penalizes a particle that is in the right place.
+     - serious
+     - Without a hit the error is 0 when the reading is at or beyond the
+       free distance.
+     - Case ``rays`` in bench run ``cases``, and bench run ``workload``
+   * - S3
+     - A core reset in mid-packet leaves the rest of the packet on the
+       stream. Counted from the reset, its tail is taken as the start of the
+       next packet, and all later packets are misaligned.
+     - serious
+     - Packets are delimited by ``tlast`` alone. A packet of the wrong
+       length is consumed, flagged and discarded.
+     - Bench run ``errors`` (``tlast`` early and late), and bench run
+       ``core_resets`` (reset in mid-packet)
+   * - S4
+     - A register write during an update has no defined effect, so an
+       update can mix old and new settings and no model can predict it.
+     - serious
+     - Writes to the settings are refused with ``pslverr`` while the engine
+       is busy. A write in the same cycle as the start is applied first.
+     - Bench run ``errors`` (writes refused while receiving and during an
+       update). No run yet checks a write in the cycle of the start.
+   * - S5
+     - On rays close to an axis the tile walker's crossing distances reach
+       772 cells, overflow 8.8, and the walker fetches the wrong tiles.
+     - serious
+     - The walker's distances have ten integer bits (unsigned 10.8).
+     - Case ``rays`` in bench run ``cases``, and the marcher unit test

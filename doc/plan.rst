@@ -1,0 +1,649 @@
+Tarboro-PFE plan
+================
+
+Tarboro-PFE is the particle-filter localization engine of a mobile-robot SoC,
+built in ASAP7 for an 800 MHz core clock. It keeps 1,024 particles in four
+identical clusters of 256. For every lidar packet it moves each particle by the
+odometry plus noise, scores it by marching its 64 beams through a 256 x 256
+occupancy window, weights and resamples the whole set at the top, and sends
+the weighted mean pose. You drive it and check it through the ports, registers
+and arithmetic given in the Tarboro-PFE interface, which this plan does not
+repeat.
+
+Levels and units
+----------------
+
+The design has two levels. The cluster partition is hardened once and placed
+four times, so the clusters share one layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Planned cells
+     - SRAMs
+   * - Cluster partition
+     - ``pfe_cluster``
+     - ``u_cluster0`` to ``u_cluster3``
+     - 26,000 base, about 28,100 with the range-noise revision
+     - 8 each
+   * - Top
+     - ``pfe_top``
+     - one
+     - 16,000 of its own logic
+     - 2
+
+With the clusters counted in, the engine is about 120,000 placed cells. The
+SRAMs, clock gates and synchronizers are instantiated through wrappers
+(``pfe_sram_256x64``, ``pfe_sram_256x128``, ``pfe_sram_64x28``,
+``pfe_clock_gate`` and ``pfe_sync``), so that no other module names a cell of
+the kit. The kit ships no usable simulation model for ``fakeram7_64x28``, and
+the project keeps its own.
+
+Cluster units
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``pfe_cluster_ctrl``
+     - Decodes register writes and commands, runs the phases, holds the
+       cluster registers and counters
+   * - ``pfe_map_store``
+     - Four map banks, their broadcast write port, and the read crossbar with
+       a round-robin arbiter at each bank
+   * - ``pfe_particle_store``
+     - Two particle banks used in turn, and the choice of their ports between
+       motion, beam setup and the exchange
+   * - ``pfe_motion``
+     - Init, motion and Shift, with the cluster's noise generator
+       (``pfe_noise``)
+   * - ``pfe_beam_setup``
+     - Beam buffer, direction table, start state of each beam and its
+       dispatch to a free marcher
+   * - ``pfe_marcher``
+     - Tile walker (``pfe_tile_walker``), prefetch queue and cell stepper,
+       one per marcher
+   * - ``pfe_scorer``
+     - Range error, square, inverse-variance scale and clamp, one per
+       marcher
+   * - ``pfe_weight_collector``
+     - Sums the scorers' costs by particle tag and sends the log-weights in
+       slot order
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Job
+   * - ``pfe_apb_regs``
+     - APB3 slave in ``pclk`` and its half of the handshake
+   * - ``pfe_registers``
+     - Register file in ``clk``, the core half of the handshake and the
+       cluster register writes
+   * - ``pfe_map_reader``
+     - AXI4 read master and the broadcast of tile pairs to the clusters
+   * - ``pfe_beam_in``
+     - Beam stream slave, packet checks, odometry and beam broadcast
+   * - ``pfe_sequencer``
+     - Update phases, cluster commands and the interrupt
+   * - ``pfe_normalizer``
+     - Log-weight store, maximum, exponent table, prefix-sum store and the
+       weighted pose sums
+   * - ``pfe_resampler``
+     - Systematic resampling walk and the copy commands
+   * - ``pfe_exchange``
+     - 64-bit crossbar between the clusters' exchange read and write ports
+   * - ``pfe_pose_out``
+     - Mean pose division, arctangent and the pose stream master
+   * - ``pfe_reset``
+     - Reset synchronizers and the registered reset tree
+
+The APB side holds only the bus state and its half of the handshake. The
+registers all live in the core domain, so a reset of one domain alone cannot
+leave two copies of a setting that disagree.
+
+Memories
+~~~~~~~~
+
+The engine contains 34 SRAMs, eight in each cluster and two in the top. The
+sizes come from the fakeram abstracts and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Position
+   * - Map banks 0 to 3
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 4 a cluster
+     - South strip, second to fifth from the west
+   * - Particle bank A
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 1 a cluster
+     - South strip, west end
+   * - Particle bank B
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 1 a cluster
+     - Above bank A at the west edge
+   * - Direction table
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 1 a cluster
+     - South strip, east end
+   * - Beam buffer
+     - ``fakeram7_64x28``
+     - 14.63 x 6
+     - 1 a cluster
+     - Above the direction table at the east end
+   * - Log-weight store
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - 1
+     - Middle of the top's north band
+   * - Prefix-sum store
+     - ``fakeram_256x128``
+     - 16.72 x 84
+     - 1
+     - Middle of the top's north band
+
+Tile (tx, ty) of the window is kept in map bank {ty[0], tx[0]} at address
+{ty[4:1], tx[4:1]}. The two tiles of a bus beat then go to different banks,
+and each cluster writes both in the same cycle. The fakerams have no write
+mask, so the top packs four 16-bit log-weights, or four 32-bit prefix sums,
+before it writes a word.
+
+Number of marchers
+~~~~~~~~~~~~~~~~~~
+
+``NUM_MARCHERS`` sets the number of marchers and scorers in each cluster, and
+with it the requesters on the map crossbar. Four are planned. Any count from 3
+to 6 is accepted, and the count is fixed after the first synthesis as the one
+that brings the base cluster nearest 26,000 cells. The scoring time scales
+inversely with the count, and the throughput budget below holds at each of
+them. ``CAPS`` reports the count.
+
+One update
+----------
+
+A packet of odometry and 64 beams starts an update once it has been received
+complete, with ``tlast`` on its 66th word, and only while the particle set has
+been initialized. The phases then run in this order.
+
+1. Reception. ``pfe_beam_in`` sends the odometry words to the four clusters
+   as register writes and the 64 beam words, bits 27:0, to their beam
+   buffers.
+
+2. Motion. Each cluster reads its active slots from the current particle
+   bank, adds the odometry turned into each particle's heading (cosine and
+   sine from the direction table) and three noise samples, and writes the
+   result to the other bank, which then becomes current.
+
+3. Scoring. The beam setup unit reads one particle at a time, forms each
+   beam's direction index from heading and bearing, reads the direction
+   table, and computes the start cell and the first crossing distances. Beams
+   leave it as one stream that runs on across particles, each beam to the next
+   free marcher and tagged with its particle. Each marcher steps until it hits
+   an occupied cell, has entered 120 cells or leaves the window, and passes
+   the end distance to its scorer. The scorers' costs are summed by tag, and
+   each particle's log-weight is sent to the top in slot order.
+
+4. Normalization. The top stores the 1,024 log-weights and finds their
+   maximum. A second pass reads them back, turns each into a linear weight
+   through a base-2 exponent table, and writes the prefix sums. On the same
+   pass each particle is read over the exchange, and the weighted sums of x,
+   y and the cosine and sine of the heading are formed. The cosine and sine
+   come from a constant quarter-wave table in the normalizer with the
+   direction table's bins.
+
+5. Resampling. The walk compares evenly spaced sample points with the prefix
+   sums in order and finds the source of each sample. The source cluster
+   reads the particle from its current bank, and the exchange carries sample
+   k to cluster k div n, which writes it to slot k mod n of its other bank.
+   The clusters then swap their banks.
+
+6. Pose. The top divides the weighted x and y sums by the total weight, forms
+   the heading by a 16-step CORDIC arctangent, and offers the pose beat. The
+   update ends, and ``irq`` can be raised, in the cycle after the beat is
+   taken.
+
+The number of active particles per cluster is a power of two (n = 1 to 256),
+so the sample spacing is a shift and k div n a bit field. Slots from n up take
+no part in any phase. Memories, crossbars and marchers are always full size,
+so a short testbench run with a small n exercises the same logic as a full
+one.
+
+The walk feeds one destination at a time, so the copy takes at least N cycles
+for N active particles, and about N + N/4 cycles when all the weight sits on
+the last particle.
+
+While an update or a command runs, register writes that would change a
+setting in use are refused, so each phase sees the settings that were in
+force at its start. A packet of the wrong length, or one that arrives before
+Init, is consumed, flagged and discarded without starting an update. The
+Tarboro-PFE interface gives the exact rules in its sections "Busy and the
+order of accesses" and "Beam stream slave".
+
+Commands outside an update
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Load map, Init and Shift run only while the engine is idle. A load reads the
+8 KiB window in 32 bursts and writes each beat into all four clusters at once.
+Init is a motion pass that ignores the particles it reads and writes a set
+around the initial pose. You run it to get the first set after reset, or a new
+one for relocalization. Before each Init the top writes each cluster a seed
+of its own, derived from ``SEED``, so that the four clusters draw different
+noise. Shift is a motion pass without rotation or noise that moves every
+particle by whole cells. You run it after each move of the window so that the
+particles stay where the map now is.
+
+Step loop and tile fetch
+------------------------
+
+The cell stepper enters one cell a cycle and cannot be pipelined, because each
+step depends on the compare of the two crossing distances from the step
+before. Both candidate next states (a step in x and a step in y) are computed
+in parallel and selected by the compare. The occupancy bit is read from the
+current tile register through a 64-to-1 multiplexer. When the ray leaves the
+tile, the stepper loads the head of its prefetch queue, and it stalls only
+while that queue is empty. This loop is the cluster's critical path and must
+close at 1.25 ns at the slow corner with scan flip-flops and OCV included.
+
+A tile walker in each marcher runs the same traversal at tile granularity,
+with the same tie rule, and requests tiles ahead of the stepper into a queue
+of at least six tiles. Where the stepper adds ``step_x`` once a cell, the
+walker adds 8 ``step_x`` once a tile, so its crossing distances equal the
+stepper's at each tile boundary and it visits the same tiles that the
+stepper will enter.
+
+A tile request that meets no conflict reaches the prefetch queue in five
+cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Where
+   * - 1
+     - Request register
+     - Marcher
+   * - 2
+     - Arbiter and address register
+     - Map bank
+   * - 3
+     - SRAM read
+     - Map bank
+   * - 4
+     - Bank output register
+     - Map bank
+   * - 5
+     - Return register, then the prefetch queue
+     - Marcher
+
+Requests for the same bank and address in the same cycle are merged into one
+read. A request that loses arbitration is held and retried in the next cycle.
+The order of grants changes only when a beam is scored, never its result.
+
+Distance widths
+~~~~~~~~~~~~~~~
+
+The largest step of the direction table is 1/sin(0.703 degrees), 81.5 cells.
+The stepper stops once it has entered 120 cells, so the crossing distances it
+holds stay below 120 + 81.5 = 201.5 cells and fit unsigned 8.8. The walker
+moves by whole tiles and holds a distance up to a full tile step ahead of the
+march, 120 + 8 x 81.5 = 772 cells. Its distances are therefore unsigned 10.8,
+and 8.8 would overflow on rays close to an axis.
+
+Throughput
+~~~~~~~~~~
+
+A cluster must score a particle in at most 2,100 cycles with four marchers,
+measured over 16 particles of full-length beams without bank conflicts, and
+the figure scales to 2,100 x 4 / N cycles at N marchers. The 16 particles
+carry 1,024 beams of 120 steps. Because beams are dispatched across particle
+boundaries, the busiest of N marchers carries ceil(1,024 / N) of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Beams of the busiest marcher
+     - Cycles for 16 particles
+     - Cycles a beam
+     - Beyond 120 steps
+   * - 3
+     - 342
+     - 44,800
+     - 131.0
+     - 11.0
+   * - 4
+     - 256
+     - 33,600
+     - 131.3
+     - 11.3
+   * - 5
+     - 205
+     - 26,880
+     - 131.1
+     - 11.1
+   * - 6
+     - 171
+     - 22,400
+     - 131.0
+     - 11.0
+
+About 11 cycles a beam remain beyond its steps at each accepted count, and
+the plan budgets 10. The beam setup, the first tile fetch of each beam and the
+change to the next particle must therefore overlap the previous march. The
+testbench measures the figure at the chosen count (``SCORE_CYCLES`` and the
+cluster counters give the cycles).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+     - Logic
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns
+     - Everything but the APB bus side, and the only clock in the cluster
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB bus state and handshake, asynchronous to ``clk``
+
+Uncertainty is 35 ps for setup and 8 ps for hold on both clocks. Timing is
+signed off at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold also
+at FF. ``clk`` is also the LPDDR5 controller's clock, so tile reads from
+memory stay in one domain. The APB handshake is the only crossing between the
+domains. Its request and acknowledge, and the core's reset status, pass
+through ``pfe_sync``, and the address and data that they qualify are held
+stable until the acknowledge.
+
+In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+100 MHz. The design has full scan. All flip-flops except the synchronizer
+stages are replaced by an ASAP7 ``SDFH`` scan flip-flop. The QN output feeds
+the next scan input, so the data inverts at each flip-flop of a chain, and a
+shift test must expect each bit inverted once per flip-flop that it has
+passed. Chains are stitched by placement and never mix clocks. The top has
+four chains and each cluster four, in the order given in the Tarboro-PFE
+interface, section "Scan". The scan ports are declared in the RTL at both
+levels, with their outputs tied low until scan insertion, so the cluster's RTL
+and its abstract always have the same ports.
+
+Clock gates are ``ICGx1_ASAP7_75t_R`` cells inserted by synthesis through
+``pfe_clock_gate``, with SE driven by ``scan_en``. Each gate's enable includes
+the synchronous reset, because otherwise a register whose enable is low would
+keep its value through a reset. The synchronizer stages are the only
+flip-flops with an asynchronous clear, because ASAP7 has no scan flip-flop
+with one, and they stay out of the chains. The other flip-flops have a
+synchronous reset or none.
+
+Resets
+------
+
+Each reset is synchronized to its own clock in ``pfe_reset``. The synchronized
+core reset then passes through one register for the top logic and one for each
+cluster, placed apart, and each cluster registers it again at its pin. The
+four cluster paths have the same depth, so the clusters leave reset in the
+same cycle. Inside the cluster ``rst_n`` is an ordinary synchronous input. In
+``test_mode`` both synchronizers are bypassed and the pins act directly, so
+that scan controls the resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Derivation
+   * - ``rst_n``
+     - 28 ``clk`` cycles
+     - The APB side must see the core in reset before it ends, which takes
+       three ``pclk`` periods (24 ``clk`` cycles), and the core's request
+       synchronizer adds four cycles.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - The reset acts through its synchronizer within four ``pclk`` cycles
+       and clears the APB bus state and the APB half of the handshake.
+
+What a reset of one domain alone does is given in the Tarboro-PFE interface,
+section "Clocks and resets". In short, a core reset returns every setting to
+its reset value, marks the map and the particle set invalid, ends any APB
+access with ``pslverr``, and ignores a request still pending at its end until
+the request has been withdrawn. An APB reset drops the access in progress and
+leaves the core running. Because ``rst_n`` is also the reset of the AXI4 read
+port, the SoC asserts it only together with the reset of the interconnect
+port that it faces, so no beat of an old burst can arrive after a core reset.
+
+Boundary budgets
+----------------
+
+Each cluster input is registered next to its pin and each cluster output
+comes straight from a flip-flop. A path between the top and a cluster is then
+one cycle from register to register. The cluster keeps 40% of the period
+(500 ps) on its side of the pin and the top has the other 60% (750 ps), which
+the top spends on the wire between its registers in the north band and the
+cluster's pins. In the cluster's constraints each input and output has an
+external delay of 750 ps.
+
+The top's ports are budgeted from the mean clock arrival at the port
+registers, with minimum delays of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input delay
+     - Output delay
+   * - AXI4 read master
+     - 625 ps
+     - 560 ps
+   * - Beam stream and pose stream
+     - 500 ps
+     - 500 ps
+   * - ``irq``
+     -
+     - 500 ps
+   * - APB3
+     - 4.0 ns
+     - 4.0 ns
+
+The inputs are driven by ``BUFx4_ASAP7_75t_R`` and the outputs drive 10 fF.
+
+Cluster floorplan
+-----------------
+
+Utilization is the standard-cell area divided by the core area less the
+macros and their keep-outs. The outline is sized so that the range-noise
+revision places at 54%, which puts the base near 50%.
+
+The macros have all their pins on the west edge on M4, so they are placed in
+facing pairs (one of them mirrored) that share a pin channel of about 6 um.
+Along the south edge they run from west to east as particle bank A, map banks
+0 to 3 and the direction table, which makes three pairs of 2 x 16.72 + 6 =
+39.4 um. The 12.7 um that the pairs leave of the core width is split into
+gaps of under 4 um between the pairs and at the edges. With the 2 um row halo
+such a gap holds no rows, so the whole 42 um strip counts as blocked. Particle
+bank B stands above bank A at the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Estimate
+     - Derivation
+   * - Cells, range-noise revision
+     - 28,100
+     - 26,000 plus about 8%
+   * - Cell area
+     - 3,500 um\ :sup:`2`
+     - 28,100 x 0.125 um\ :sup:`2`
+   * - Free area needed
+     - 6,500 um\ :sup:`2`
+     - 3,500 / 0.54
+   * - Core
+     - 131 x 101 um, 13,230 um\ :sup:`2`
+     - 1.3 : 1 (width : height)
+   * - Macro strip
+     - 131 x 42 um, 5,500 um\ :sup:`2`
+     - Six 256x64 macros, blocked in full
+   * - Bank B column
+     - about 23 x 44 um, 1,010 um\ :sup:`2`
+     - Macro, pin channel and halo
+   * - Beam buffer
+     - about 19 x 10 um, 190 um\ :sup:`2`
+     - Macro and halo
+   * - Free area left
+     - 6,530 um\ :sup:`2`
+     - 54% with the revision, 50% in the base
+
+The sizes in this table rest on the fakeram abstracts and a mean cell area,
+and are estimates. Motion and the exchange ports are placed at the west end
+beside the particle banks. The marchers and scorers are placed directly north
+of the map banks, and the beam setup with the beam buffer at the east end
+beside the direction table.
+
+Pins
+~~~~
+
+All signal pins are on the north edge on M5, grouped by interface in the order
+of the logic below them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Section of the north edge
+     - Pins
+   * - West
+     - ``xrd_``, ``xwr_``, ``lw_``
+   * - Middle
+     - ``map_``, ``cfg_``, ``ctl_``, ``stat_``, ``clk``, ``rst_n``, scan
+   * - East
+     - ``beam_``
+
+The cluster has 444 pins besides power. At four M5 tracks (0.192 um) apiece
+they take 85 um of the 131 um edge.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+The cluster routes its signals on M1 to M6, and its power pins are its M6
+straps. The top needs a third of the M6 tracks over each cluster for its
+east-west buses. The cluster therefore keeps a full-width M6 band, placed over
+the macro strip, free of its own signal wires. The cluster's M6 straps run on
+through the band at their normal pitch, because without them M5 alone would
+carry the current past the SRAMs under the band and the drop would exceed the
+cluster's share. A third of the 101 um height is 34 um of tracks, and with the
+straps in it the band is made about 38 um tall.
+
+Top floorplan
+-------------
+
+The four clusters are placed in a row along the south edge, all in R0, with
+channels of at most 10 um between them. Four outlines of 131 um and three
+channels of 10 um make 554 um, so the die is about 560 um wide. The north
+band holds the top logic and both SRAMs. The prefix-sum store is 84 um tall
+by its abstract, which makes the band about 95 um and the die about 560 x 200
+um. The normalizer and the resampler are placed at the middle of the band so
+that the exchange and broadcast wires to the four clusters are about equal in
+length. The map reader and the APB registers are placed near their pins, the
+beam input at the west end and the pose output at the east end. The band is
+sparse, and its free area is filled with decap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - North
+     - AXI4 read master, APB3, ``clk``, ``pclk``, ``rst_n``, ``presetn``,
+       ``irq``, scan
+   * - West
+     - Beam stream, within the north band's span
+   * - East
+     - Pose stream, within the north band's span
+
+The top routes its signals on M1 to M7. M8 and M9 carry only power.
+
+Power and cell budgets
+----------------------
+
+Static IR drop may reach 3% per rail in all. The drops of the two levels add,
+so the budget is split as 1.5% inside the cluster and 1.5% in the top. The
+drop analysis assumes the SRAM powers below. They are estimates, because the
+fakerams are abstracts and not real memories.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Assumed power
+     - In each cluster
+     - In the top
+   * - ``fakeram_256x64``
+     - 2.5 mW
+     - 7
+     - 1
+   * - ``fakeram_256x128``
+     - 4 mW
+     - 0
+     - 1
+   * - ``fakeram7_64x28``
+     - 0.8 mW
+     - 1
+     - 0
+
+A cluster's SRAMs are therefore taken to draw 18.3 mW and the top's 6.5 mW.
+
+SLVT cells may make up at most 35% of the cells at each level.
+
+Range-noise revision
+--------------------
+
+The final revision makes the beam noise depend on range. The four spare bits
+of each beam word select one of 16 programmable inverse-variance factors in
+each scorer. A reading shorter than the expected range by more than a
+programmable margin is clamped, and such readings are counted per particle.
+The count travels in the reserved byte of the particle word, so it reaches the
+top on the pose pass, and the top reports its sum and maximum over APB in the
+register offsets kept for the revision. ``CAPS`` reads revision 1.
+
+The revision adds about 8% to the cluster (the factor table, a 64 x 4 register
+array for the spare bits beside the beam buffer, and the factor multiplexer,
+compare and count in each scorer) and a small register block to the top. It
+adds no port, no pin and no SRAM, and both levels keep the base outlines and
+pin positions. In the base revision the spare bits are unread and the
+reserved byte is written as zero.
+
+The base RTL and scripts stay as frozen. The revision is a patch in ``eco/``
+that make applies to a copy of the frozen base, which the same scripts then
+build into the same outlines. Its sign-off configuration uses the same limits
+and a frozen table that holds the pins, their order and the outline to the
+base layout at each level, and that check is the pin comparison of the
+hand-off.
+
+Sizes to be confirmed
+---------------------
+
+The cell counts, the mean cell area and the outlines above are first
+estimates. The first synthesis replaces them, and the cluster outline is
+sized again from its cell area before it joins the limits at RTL freeze.
