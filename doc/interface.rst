@@ -341,8 +341,9 @@ above ends with ``pslverr`` and changes nothing, so the settings that an update
 or command uses are fixed from its start to its end. Reads are always
 accepted. A write that the core carries out in the same cycle as the
 acceptance of a command or of a packet's first word is applied, and the
-command or update uses the new value. Two commands never overlap: a
-``COMMAND`` write while busy is refused.
+command or update uses the new value. Two operations never overlap: a
+``COMMAND`` write while busy, or in the cycle in which a packet's first word
+is accepted, is refused.
 
 The direction table and every cluster setting are copied to the four clusters
 when written, so a write reaches the clusters only while the engine is idle.

@@ -162,7 +162,7 @@ module pfe_registers #(
   // A command in the cycle of a packet's first word would overlap the update
   wire engine_busy     = busy || (word == COMMAND && packet_start);
   wire bad_value       = (word == LOG2_N && access_data[3:0] > 4'd8)
-                      || (word == COMMAND && access_data[1:0] == 2'd0);
+                      || (word == COMMAND && (access_data[31:2] != '0 || access_data[1:0] == 2'd0));
   wire write_error     = !in_map || read_only || (refused_when_busy && engine_busy) || bad_value;
   wire access_error    = access_write ? write_error : !in_map;
   wire write_accepted  = access_valid && access_write && !write_error;
