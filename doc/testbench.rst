@@ -1,0 +1,246 @@
+Tarboro-PFE testbench
+=====================
+
+The testbench ``pfe_tb`` (``tb/pfe_tb.sv``) drives ``pfe_top`` through its
+ports alone, as the SoC does. It contains an APB3 master on ``pclk``, an AXI4
+read slave that holds the occupancy window, a beam stream master, a pose
+stream slave and monitors on every port. It was written from the
+specification (*Tarboro-PFE interface*) without reference to the RTL, so a
+mismatch points at one of the two and never at a shared assumption.
+
+Each run is selected by ``+test=NAME`` and ends with ``BENCH PASS`` or with
+``BENCH FAIL`` and the reason, the simulated time and the step that was in
+progress. Progress lines are printed as the run goes, one for each step and
+for each comment of a test case.
+
+Test cases
+----------
+
+The reference model writes each test case to ``tests/cases/NAME`` as a window
+(``map.hex``, one AXI4 beat a line) and a list of operations (``ops.txt``).
+The testbench serves the window from its AXI4 slave at the ``MAP_BASE`` that
+the case writes, carries out the operations in order and compares every
+register read and every pose beat with the model, all 64 bits of it. A case
+starts from reset values, loads the direction table, the settings and the
+window, runs Init and then sends its packets.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusargs
+     - What it checks
+     - Simulated
+     - Wall time
+   * - ``+test=updates``
+     - Cases ``update_n1``, ``update_n16`` and ``update_n256`` against the
+       model, then the cluster counters (64 n beams scored in each cluster)
+     - 456 us
+     - 6 to 7 s
+   * - ``+test=cases``
+     - Cases ``smoke``, ``rays``, ``shift_edge``, ``seeds``,
+       ``equal_weights`` and ``last_weight`` with gaps on the beam stream,
+       random ``tready`` on the pose stream and gaps on both AXI4 channels
+     - 665 us
+     - 6 to 9 s
+   * - ``+test=workload``
+     - Case ``workload`` with no back-pressure. Prints the throughput figures
+       and gives the activity for power
+     - 74 us
+     - 1 s
+   * - ``+test=registers``
+     - Reset values, unmapped and misaligned offsets, read-only registers,
+       unsupported values, reserved bits, ``DIR_INDEX`` wrap, settings kept
+       through an APB reset and cleared by a core reset, accesses during a
+       long core reset, resets in ``test_mode``
+     - 25 us
+     - 0.3 s
+   * - ``+test=apb_sweep``
+     - A core reset of exactly 28 cycles started in each ``clk`` cycle of a
+       ``COMMAND`` write of Init, with ``pclk`` drifting against ``clk``
+     - 90 us
+     - 1 s
+   * - ``+test=core_resets``
+     - ``rst_n`` alone during a map load (the slave is reset with it), in the
+       middle of a beam packet, during scoring, and with the pose stream
+       stalled and its beat pending, each followed by a full case
+     - 289 us
+     - 3 to 4 s
+   * - ``+test=apb_resets``
+     - ``presetn`` alone in each ``pclk`` cycle of a ``SEED`` write, during a
+       map load and during an update, then every setting read back and the
+       update finished against the model
+     - 48 us
+     - 0.6 s
+   * - ``+test=errors``
+     - Map loads ended by ``rresp`` SLVERR, an early ``rlast`` and a late
+       ``rlast``, a clean load afterwards, ``irq`` against ``IRQ_ENABLE``,
+       packets before Init and with ``tlast`` early or late, writes refused
+       while receiving and during an update, a packet held during an update
+     - 44 us
+     - 0.6 s
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random APB, beam and AXI4 traffic, then a reset of minimum length at a
+       random time: ``rst_n`` alone, ``presetn`` alone and both together, each
+       followed by a full case
+     - 145 us, 142 us
+     - 2 s each
+   * - ``+test=xcheck``
+     - Four-state run under Icarus (see below). It passes trivially in a
+       two-state simulator and is left out of the sign-off list
+     - 6 us
+     - 5 s (Icarus)
+
+The wall times are for one thread on the development machine, alone and
+with four runs in parallel. Together the ten sign-off runs take 23 to 28
+seconds.
+
+The design review's cases are covered as follows: R1 by the packet before
+Init in ``errors`` and by ``xcheck``, R2 by ``shift_edge``, R3 by
+``equal_weights`` and the three update cases, R4 by ``workload``, R5 and R8
+by ``core_resets`` (R8 also by ``errors``), R6 and R10 by ``rays`` and the
+model's headings, R7 by ``apb_sweep`` and ``registers``, R11 by
+``apb_resets`` and R13 by ``last_weight``.
+
+Checks on every run
+-------------------
+
+The monitors below run in every test. A reset acts within four cycles of its
+clock, so a port is held to 0 from the fifth edge after its reset falls until
+the second edge after it rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Rule
+   * - ``s_axis_beam_tready``, ``m_axi_arvalid``, ``m_axi_rready``,
+       ``m_axis_pose_tvalid``, ``irq``
+     - 0 while the core is in reset and in the first cycle after it
+   * - ``s_apb_pready``
+     - 0 while the APB side is in reset
+   * - ``s_apb_prdata``
+     - 0 on a write and on a refused access
+   * - ``s_axis_beam_tready``
+     - 0 from the second cycle after a packet's ``tlast`` until the pose
+       beat is taken, and 0 during a map load. No word is taken during an
+       update
+   * - ``m_axis_pose_tvalid``, ``m_axis_pose_tdata``
+     - Held until taken, ``tlast`` set, and no beat without an update that
+       the testbench started
+   * - ``m_axi_ar*``
+     - ``arlen`` 15, ``arsize`` 4, ``arburst`` INCR, bursts in address order
+       from ``MAP_BASE``, address held until accepted
+   * - ``m_axi_rready``
+     - 1 while a burst is outstanding
+   * - ``irq``
+     - 0 while ``IRQ_ENABLE`` is 0
+
+Every APB access must end within 64 ``pclk`` cycles, and every run has a
+watchdog on simulated time.
+
+Figures
+-------
+
+The workload run prints these lines for sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Value
+   * - ``FIGURE particle_cycles N``
+     - ``SCORE_CYCLES`` divided by the active particles a cluster (16),
+       rounded up
+   * - ``FIGURE marchers N``
+     - ``CAPS[3:0]``
+   * - ``FIGURE workload_start_ns N``, ``FIGURE workload_end_ns N``
+     - The time of the first packet and of the last pose beat, which bound
+       the sustained part of the run for a power window
+
+Running a test by hand
+----------------------
+
+You build the testbench with Verilator from the repository root, with the
+kit's SRAM models corrected to a plain write (they OR each write into the
+old word):
+
+.. code-block:: sh
+
+   mkdir -p build/tb/models
+   for size in 256x64 256x128; do
+     sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+       $FLOW_HOME/platforms/asap7/verilog/fakeram_$size.v > build/tb/models/fakeram_$size.v
+   done
+   verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module pfe_tb -j 4 \
+     --Mdir build/tb/obj -o pfe_tb_sim \
+     rtl/*_pkg.sv $(ls rtl/*.sv | grep -v _pkg) macros/fakeram7_64x28.v \
+     build/tb/models/fakeram_256x64.v build/tb/models/fakeram_256x128.v tb/pfe_tb.sv
+   build/tb/obj/pfe_tb_sim +test=errors +period_ns=1.25
+
+The build takes about a minute. These plusargs are read as well:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Effect
+   * - ``+period_ns=T``
+     - ``clk`` period (1.25 by default)
+   * - ``+pclk_period_ns=T``
+     - ``pclk`` period (10, or 10.013 in ``apb_sweep`` and ``random``)
+   * - ``+seed=N``
+     - Seed of the random traffic and of the random choices of every run
+   * - ``+case=NAME``
+     - Case run after each reset (``smoke`` by default)
+   * - ``+case_root=DIR``
+     - Folder of the test cases (``tests/cases`` by default)
+   * - ``+watchdog_us=T``
+     - Watchdog on simulated time
+   * - ``+apb_trace``
+     - Prints every APB access with its outcome
+
+Four-state check
+----------------
+
+``tests/xcheck/run.sh`` compiles the same testbench and the RTL with Icarus
+(``iverilog -g2012``) and runs ``+test=xcheck``. From the fifth edge of the
+first reset, through its release, 2,000 cycles of idle and an Init, and for
+2,000 cycles after it, every control output of the top (``s_apb_pready``,
+``s_apb_pslverr``, ``s_axis_beam_tready``, ``m_axi_arvalid``,
+``m_axi_rready``, ``m_axis_pose_tvalid``, ``m_axis_pose_tlast`` and ``irq``)
+is checked for unknown bits in every cycle. The script copies the kit's
+256x64 and 256x128 SRAM models into ``build/xcheck`` with the write
+corrected, and drops their specify blocks, which Icarus cannot parse and
+which hold only zero delays and timing checks. It prints its progress and
+exits with a non-zero status on any failure.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves room, the testbench takes the reading below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Reading in the testbench
+   * - A reset "acts within four cycles"
+     - Ports are judged from the fifth edge after the reset falls
+   * - An APB write that the core carried out just before its reset
+     - It may end without ``pslverr``, because its acknowledge was already
+       on the way. It must still end within ten ``pclk`` cycles of the
+       reset, and the command must not run after the reset
+   * - ``LOG2_N`` above 8
+     - Judged on the field ``[3:0]``, so 0xFFFF_FFF5 is accepted as 5.
+       ``COMMAND`` is judged on all 32 bits
+   * - ``CAPS`` revision
+     - 0 or 1 is accepted. Offsets 0x080 to 0x0FC are checked as unmapped
+       only in revision 0
+   * - Cluster counter 0
+     - Must be non-zero and at most ``SCORE_CYCLES`` + 4
+   * - Runs that start with Init
+     - Every run that sends a packet runs Init first, except where a packet
+       before Init is the test
