@@ -1,0 +1,41 @@
+# Flow settings shared by the cluster and the top
+
+# Platform and corner
+export PLATFORM     = asap7
+export CORNER       = WC
+export ASAP7_USE_VT ?= LVT RVT
+
+# Time every stage in the flow mode of the constraints
+export PFE_SDC_MODE = flow
+
+# Cells kept out of every stage
+# The platform sets its own list, so Makefile.flow passes this one on make's
+# command line. DFFHQx4 has no scan twin, SDF* come in only by the scan swap,
+# and ICGx1 stays free for the clock gates.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* \
+                ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+
+# Synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_SCRIPT            = $(PROJECT_DIR)/flow/scripts/synth.tcl
+export SYNTH_HIERARCHICAL     ?= 1
+export SYNTH_MINIMUM_KEEP_SIZE ?= 1000
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1250
+export CLOCK_GATE_MODULE       = pfe_clock_gate
+export CLOCK_GATE_VERILOG      = $(PROJECT_DIR)/rtl/pfe_clock_gate.sv
+export CLOCK_GATE_MIN_FLOPS    = 4
+
+# Floorplan
+export TAPCELL_TCL       = $(PROJECT_DIR)/flow/scripts/tapcell.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAP_ROW_MIN_WIDTH = 14
+export SCAN_SWAP_TCL     = $(PROJECT_DIR)/flow/scripts/scan_swap.tcl
+export SCAN_EXCLUDE      = *_sync*stage*
+
+# Placement
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

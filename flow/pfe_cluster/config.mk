@@ -1,0 +1,61 @@
+# Cluster partition flow settings
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_DIR)/flow/common.mk
+
+# Design
+export DESIGN_NAME     = pfe_cluster
+export DESIGN_NICKNAME = pfe_cluster
+export RTL_DIR        ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES   = $(addprefix $(RTL_DIR)/, \
+                           pfe_sram_256x64.sv \
+                           pfe_sram_64x28.sv \
+                           pfe_noise.sv \
+                           pfe_motion.sv \
+                           pfe_particle_store.sv \
+                           pfe_event_counter.sv \
+                           pfe_cluster_ctrl.sv \
+                           pfe_beam_setup.sv \
+                           pfe_map_store.sv \
+                           pfe_tile_walker.sv \
+                           pfe_marcher.sv \
+                           pfe_scorer.sv \
+                           pfe_weight_collector.sv \
+                           pfe_cluster.sv)
+export SDC_FILE        = $(PROJECT_DIR)/constraints/pfe_cluster.sdc
+
+# Synthesize flat
+# Kept unit boundaries cost 16% more cells (32,965 against 28,442) and 11%
+# more cell area, and left 6 ps less slack at placement.
+export SYNTH_HIERARCHICAL = 0
+
+# SRAM views
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# Floorplan
+# The outline serves both revisions unchanged. It is sized so that the base
+# places near 50% of the row area and the final revision, 8% larger, at 54%:
+# 4,420 um2 of placed cells need 8,840 um2 of rows, and the macro strip,
+# bank B and their keep-outs take 6,230 um2 more of a 1.3 : 1 core.
+export DIE_AREA            = 0 0 142.236 109.89
+export CORE_AREA           = 1.08 1.08 141.156 108.81
+export POST_FLOORPLAN_TCL  = $(PROJECT_DIR)/flow/pfe_cluster/floorplan.tcl
+export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/pfe_cluster/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pfe_cluster/macros.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/pfe_cluster/pdn.tcl
+export POST_PDN_TCL        = $(PROJECT_DIR)/flow/pfe_cluster/band.tcl
+export MACRO_CHANNEL       = 6.0
+
+# A third of the 1,717 M6 tracks over the die must stay free for the top.
+# One track in seven lies under a supply strap, so the band is 43.5 um tall.
+export M6_BAND_HEIGHT      = 43.5
+
+# Placement
+export PLACE_DENSITY = 0.62
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,85 @@
+# Top flow settings
+
+PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+include $(PROJECT_DIR)/flow/common.mk
+
+TOP_FLOW = $(PROJECT_DIR)/flow/pfe_top
+
+# Design
+# pfe_cluster comes in as a hard macro from its Liberty and LEF, so its own
+# file stays out and the views must exist before synthesis. The cluster's
+# other modules are read but go unused. slang still resolves their SRAM
+# wrapper, which is why fakeram7_64x28's Liberty is loaded below.
+export DESIGN_NAME        = pfe_top
+export DESIGN_NICKNAME    = pfe_top
+export RTL_DIR           ?= $(PROJECT_DIR)/rtl
+export VERILOG_FILES      = $(RTL_DIR)/pfe_tables_pkg.sv \
+                            $(filter-out %/pfe_tables_pkg.sv %/pfe_cluster.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+# The top is synthesised flat, so its registers keep the dotted names that
+# the sign-off crossing list uses.
+export SYNTH_HIERARCHICAL = 0
+export SDC_FILE           = $(PROJECT_DIR)/constraints/pfe_top.sdc
+export PFE_TEST_PINS      = free
+
+# Cluster views
+export CLUSTER_VIEWS ?= $(PROJECT_DIR)/build/flow/pfe_top/views
+export CLUSTER_LEF    = $(CLUSTER_VIEWS)/pfe_cluster.lef
+
+# Macros
+SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+            $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS = $(SRAM_LEFS) $(CLUSTER_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
+                         $(CLUSTER_VIEWS)/pfe_cluster_slow.lib
+
+# Outline
+# The clusters stand in a row on the south edge of the die with equal
+# channels, and the north band above them holds the top logic and both SRAMs.
+# The die follows the cluster's LEF, so a new cluster outline resizes the
+# top, and is rounded up to the grid that macros.tcl places on. The core
+# keeps a margin from the east, west and north edges, where the pins are.
+export CLUSTER_CHANNEL = 6.912
+export TOP_EDGE        = 5.184
+export NORTH_BAND      = 95.04
+CLUSTER_SIZE := $(shell awk '/^ *SIZE / {print $$2, $$4; exit}' $(CLUSTER_LEF) 2>/dev/null)
+ifeq ($(strip $(CLUSTER_SIZE)),)
+  $(warning pfe_top: no cluster LEF at $(CLUSTER_LEF); write the views first)
+  CLUSTER_SIZE := 0 0
+endif
+TOP_DIE := $(shell echo $(CLUSTER_SIZE) | awk '{ \
+  w = 2 * $(TOP_EDGE) + 4 * $$1 + 3 * $(CLUSTER_CHANNEL); \
+  h = $$2 + $(NORTH_BAND); \
+  printf "%.3f %.3f", 1.728 * int(w / 1.728 + 0.999), 2.16 * int(h / 2.16 + 0.999) }')
+export DIE_AREA  = 0 0 $(TOP_DIE)
+export CORE_AREA = $(TOP_EDGE) 0 \
+  $(shell echo $(TOP_DIE) | awk '{printf "%.3f %.3f", $$1 - $(TOP_EDGE), $$2 - 2.16}')
+
+# Floorplan
+export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan.tcl
+export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+
+# Placement
+# Timing-driven global placement stops with RSZ-2008 while it rebuffers an
+# input port's net at the top, so the top places by wirelength and leaves
+# timing to the repair that follows.
+export PLACE_DENSITY        = 0.45
+export GPL_TIMING_DRIVEN    = 0
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# Timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/pfe_cluster_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/pfe_cluster_fast.lib
+export HOLD_SLACK_MARGIN = 20
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

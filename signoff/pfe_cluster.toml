@@ -1,0 +1,48 @@
+# Cluster partition sign-off
+include = "signoff/pfe_cluster.limits.toml"
+design = "designs/pfe_cluster.json"
+name = "pfe_cluster-$variant"
+
+# Revisions: base, and final with the range-noise drop
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/pfe_cluster/results/asap7/pfe_cluster/$variant/1_2_yosys.v"
+odb = "build/flow/pfe_cluster/results/asap7/pfe_cluster/$variant/6_final.odb"
+gds = "build/flow/pfe_cluster/results/asap7/pfe_cluster/$variant/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# The kit ships no usable model of this SRAM
+[[macro]]
+name = "fakeram7_64x28"
+model = ["macros/fakeram7_64x28.v"]
+
+# The bench that tests the cluster where it stands also holds the top's store
+[[macro]]
+name = "fakeram_256x128"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfe_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfe_cluster.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and the clock gates' test enables are wired into the placed database, and the chains are stitched there"
+
+# Boundary budgets: the top keeps 60% of the period on each side
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
