@@ -342,8 +342,9 @@ or command uses are fixed from its start to its end. Reads are always
 accepted. A write that the core carries out in the same cycle as the
 acceptance of a command or of a packet's first word is applied, and the
 command or update uses the new value. Two operations never overlap: a
-``COMMAND`` write while busy, or in the cycle in which a packet's first word
-is accepted, is refused.
+``COMMAND`` write while busy is refused, and the beam stream is not ready in
+the cycle in which the core carries out a ``COMMAND`` write, so a command and
+a packet never start in the same cycle.
 
 The direction table and every cluster setting are copied to the four clusters
 when written, so a write reaches the clusters only while the engine is idle.
@@ -498,8 +499,9 @@ Beam stream slave
      - out
 
 ``s_axis_beam_tready`` is 1 while a packet is being received, and otherwise
-while ``CONTROL.ENABLE`` is 1 and the engine is idle. It is 0 during an update
-and a command, so a packet that arrives then waits on the stream. Packets are
+while ``CONTROL.ENABLE`` is 1, the engine is idle and no ``COMMAND`` write is
+being carried out. It is 0 during an update and a command, so a packet that
+arrives then waits on the stream. Packets are
 delimited by ``tlast`` alone. A packet whose ``tlast`` comes before word 65 or
 after it is consumed through its ``tlast``, sets ``IRQ_STATUS`` bit 3 and
 starts no update, and the next packet is received normally. A packet received

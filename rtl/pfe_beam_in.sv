@@ -14,7 +14,6 @@ module pfe_beam_in (
   output logic        s_axis_beam_tready,
 
   output logic        receiving,
-  output logic        packet_start,
   output logic        packet_done,
   output logic        packet_error,
   output logic [31:0] odometry_xy,
@@ -36,7 +35,6 @@ module pfe_beam_in (
   wire packet_end = word_taken && s_axis_beam_tlast;
   wire complete   = word_count == LAST_WORD;
 
-  assign packet_start = word_taken && !receiving;
   assign packet_done  = packet_end && complete && initialized;
 
   // Frame packets by tlast alone

@@ -45,6 +45,14 @@ module pfe_cluster #(
   output logic [3:0]   scan_out
 );
 
+  // Register the reset at its pin like every other input
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+
   localparam int WINDOW_BITS = 2;
   localparam int INFO_WIDTH  = WINDOW_BITS + 16;
 
@@ -68,7 +76,7 @@ module pfe_cluster #(
   logic [3:0]   stat_select_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cfg_valid_q   <= 1'b0;
       ctl_start_q   <= 1'b0;
       map_valid_q   <= 1'b0;
@@ -139,7 +147,7 @@ module pfe_cluster #(
     .NUM_MARCHERS (NUM_MARCHERS)
   ) u_ctrl (
     .clk                   (clk),
-    .rst_n                 (rst_n),
+    .rst_n                 (reset_n),
     .cfg_valid             (cfg_valid_q),
     .cfg_addr              (cfg_addr_q),
     .cfg_data              (cfg_data_q),
@@ -191,7 +199,7 @@ module pfe_cluster #(
 
   pfe_particle_store u_particle_store (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (reset_n),
     .swap                (swap),
     .motion_read         (motion_read),
     .motion_read_slot    (motion_read_slot),
@@ -215,7 +223,7 @@ module pfe_cluster #(
 
   pfe_motion u_motion (
     .clk                  (clk),
-    .rst_n                (rst_n),
+    .rst_n                (reset_n),
     .start                (motion_start),
     .mode                 (motion_mode),
     .last_slot            (last_slot),
@@ -263,7 +271,7 @@ module pfe_cluster #(
     .WINDOW_BITS  (WINDOW_BITS)
   ) u_beam_setup (
     .clk                    (clk),
-    .rst_n                  (rst_n),
+    .rst_n                  (reset_n),
     .beam_write             (beam_valid_q),
     .beam_write_index       (beam_index_q),
     .beam_write_data        (beam_data_q),
@@ -307,7 +315,7 @@ module pfe_cluster #(
     .NUM_MARCHERS (NUM_MARCHERS)
   ) u_map_store (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n),
     .map_valid    (map_valid_q),
     .map_addr     (map_addr_q),
     .map_data     (map_data_q),
@@ -330,7 +338,7 @@ module pfe_cluster #(
       .INFO_WIDTH (INFO_WIDTH)
     ) u_marcher (
       .clk             (clk),
-      .rst_n           (rst_n),
+      .rst_n           (reset_n),
       .beam_valid      (dispatch_valid[marcher]),
       .beam_ready      (dispatch_ready[marcher]),
       .beam_cell_x     (dispatch_cell_x),
@@ -361,7 +369,7 @@ module pfe_cluster #(
       .WINDOW_BITS (WINDOW_BITS)
     ) u_scorer (
       .clk              (clk),
-      .rst_n            (rst_n),
+      .rst_n            (reset_n),
       .inverse_variance (inverse_variance),
       .cost_clamp       (cost_clamp),
       .result_valid     (result_valid),
@@ -386,7 +394,7 @@ module pfe_cluster #(
     .WINDOW_BITS  (WINDOW_BITS)
   ) u_weight_collector (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (reset_n),
     .start          (score_start),
     .last_slot      (last_slot),
     .finished       (score_finished),
@@ -404,7 +412,7 @@ module pfe_cluster #(
   logic xrd_pending;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       ctl_busy    <= 1'b0;
       ctl_done    <= 1'b0;
       lw_valid    <= 1'b0;

@@ -20,7 +20,6 @@ module pfe_registers #(
   input  logic         receiving,
   input  logic         initialized,
   input  logic         map_valid,
-  input  logic         packet_start,
   input  logic [31:0]  update_count,
   input  logic [31:0]  score_cycles,
   input  logic [4:0]   irq_events,
@@ -30,6 +29,7 @@ module pfe_registers #(
   output logic [23:0]  map_base,
   output logic [3:0]   log2_n,
   output logic [31:0]  seed,
+  output logic         command_access,
   output logic         command_start,
   output logic [1:0]   command_code,
   output logic         forward_valid,
@@ -159,8 +159,11 @@ module pfe_registers #(
     endcase
   end
 
-  // A command in the cycle of a packet's first word would overlap the update
-  wire engine_busy     = busy || (word == COMMAND && packet_start);
+  // Hold the beam stream off while a COMMAND write is carried out, so that a
+  // command and a packet's first word never start in the same cycle.
+  assign command_access = access_valid && word == COMMAND;
+
+  wire engine_busy     = busy;
   wire bad_value       = (word == LOG2_N && access_data[3:0] > 4'd8)
                       || (word == COMMAND && (access_data[31:2] != '0 || access_data[1:0] == 2'd0));
   wire write_error     = !in_map || read_only || (refused_when_busy && engine_busy) || bad_value;

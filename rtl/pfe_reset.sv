@@ -38,11 +38,19 @@ module pfe_reset (
   // cluster. Each register sits in its own keep block, because synthesis
   // would otherwise merge the copies, which are placed apart.
   logic       top_stage;
+  logic       top_second_stage;
   logic [3:0] cluster_stage;
 
   (* keep *)
   always_ff @(posedge clk) begin
     top_stage <= core_clear_n;
+  end
+
+  // Match the register at each cluster's reset pin, so that the top logic
+  // and the four clusters leave reset in the same cycle
+  (* keep *)
+  always_ff @(posedge clk) begin
+    top_second_stage <= top_stage;
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_cluster
@@ -52,7 +60,7 @@ module pfe_reset (
     end
   end
 
-  assign core_reset_n    = top_stage;
+  assign core_reset_n    = top_second_stage;
   assign cluster_reset_n = cluster_stage;
 
 endmodule

@@ -103,7 +103,7 @@ module pfe_top (
   logic         receiving;
   logic         initialized;
   logic         map_valid_status;
-  logic         packet_start;
+  logic         command_access;
   logic         packet_done;
   logic         packet_error;
   logic [31:0]  update_count;
@@ -142,7 +142,6 @@ module pfe_top (
     .receiving       (receiving),
     .initialized     (initialized),
     .map_valid       (map_valid_status),
-    .packet_start    (packet_start),
     .update_count    (update_count),
     .score_cycles    (score_cycles),
     .irq_events      ({command_finished, packet_error, map_failed, map_done, update_finished}),
@@ -151,6 +150,7 @@ module pfe_top (
     .map_base        (map_base),
     .log2_n          (log2_n),
     .seed            (seed),
+    .command_access  (command_access),
     .command_start   (command_start),
     .command_code    (command_code),
     .forward_valid   (forward_valid),
@@ -201,14 +201,13 @@ module pfe_top (
     .clk                (clk),
     .reset_n            (core_reset_n),
     .enable             (enable),
-    .engine_active      (engine_active),
+    .engine_active      (engine_active || command_access),
     .initialized        (initialized),
     .s_axis_beam_tdata  (s_axis_beam_tdata),
     .s_axis_beam_tvalid (s_axis_beam_tvalid),
     .s_axis_beam_tlast  (s_axis_beam_tlast),
     .s_axis_beam_tready (s_axis_beam_tready),
     .receiving          (receiving),
-    .packet_start       (packet_start),
     .packet_done        (packet_done),
     .packet_error       (packet_error),
     .odometry_xy        (odometry_xy),
