@@ -306,7 +306,15 @@ module pfe_normalizer
         prefix <= '0;
       end else if (stage_valid[3]) begin
         prefix <= prefix + 32'(weight);
-        prefix_word[32 * lane[3] +: 32] <= prefix + 32'(weight);
+
+        // Write the lane through constant slices. A variable slice on the
+        // left becomes a shift by a negative amount in the Yosys netlist,
+        // and Verilator reads that netlist as writing zeros to lanes 1 to 3.
+        for (int i = 0; i < 4; i++) begin
+          if (lane[3] == 2'(i)) begin
+            prefix_word[32 * i +: 32] <= prefix + 32'(weight);
+          end
+        end
       end
     end
   end
