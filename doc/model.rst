@@ -62,10 +62,10 @@ Run these from the repository root:
    python3 -m unittest discover -s model   # self-checks of the model
 
 The generator is deterministic, since every seed is fixed in the script, and
-it finishes in a few seconds. It prints the weight spread, the mean ray length
-and the pose of each update as it goes, and it stops with an assertion when a
-case no longer tests what it is meant to (for example when a weight other than
-the last one survives in ``last_weight``). Commit the regenerated folders
+it finishes in under ten seconds. It prints the weight spread, the mean ray
+length and the pose of each update as it goes, and it stops with an assertion
+when a case no longer tests what it is meant to (for example when a weight
+other than the last one survives in ``last_weight``). Commit the regenerated folders
 together with any change to the model or the generator.
 
 The self-checks compare the ray march with a floating-point walk on random
@@ -121,7 +121,7 @@ Cases
 
 The scoring column estimates the cycles that a cluster spends scoring over
 the whole case, as n x 64 x (mean ray length + 8) / 4 for each update. The
-whole set comes to about 225,000 cycles.
+whole set comes to about 255,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +173,8 @@ whole set comes to about 225,000 cycles.
        at 0.
    * - ``rays``
      - 2
-     - 12
-     - 60,000
+     - 16
+     - 81,000
      - Rays on the entries next to both axes (0, 63, 64, 127, 128, 191, 192
        and 255) from twelve Init points without noise. Eight of them cover
        every value of x mod 8 and y mod 8 near the window centre, where rays
@@ -184,14 +184,26 @@ whole set comes to about 225,000 cycles.
        cell sits six cells after the point where the ray changes row or
        column. The ranges include exact matches, values one unit off, values
        beyond the free space and values shorter than it. The window starts at
-       0x00012300, which is not aligned to 8 KiB.
+       0x00012300, which is not aligned to 8 KiB. Four more points lie on
+       cell boundaries (60.0, 60.0), (200.0, 66.3), (70.6, 190.0) and
+       (190.0, 200.0), where the first-crossing factor 256 - fx or
+       256 - fy is exactly 256. Heading noise alone spreads their rays over
+       the entries next to both axes in all four quadrants and a cost clamp
+       of 8 keeps the weights close. The generator checks that cutting that
+       factor to 0 in any one cluster, in x or in y, changes a pose.
    * - ``seeds``
-     - 0
-     - 2
-     - 1,200
-     - Init with noise and ``SEED`` 0, then again with ``SEED`` 0x9E3779B9,
-       so that cluster 0 and then cluster 1 start from 0x6C078965. The
-       generator checks that the four clusters draw different particles.
+     - 1
+     - 10
+     - 12,000
+     - Five Inits with noise and ``SEED`` 0, 0x9E3779B9, 0xFFFFFFFF,
+       0x12345678 and 0x78DDE6E4, so that cluster 0, cluster 1 and the
+       resampling generator each start once from 0x6C078965. Each Init is
+       followed by two updates, so the second pose depends on the copy made
+       after the first. The generator checks that the clusters draw
+       different particles, that the first copy of each Init is not the
+       identity, and that the second pose moves when a bit of the
+       resampling generator's start value is flipped. It prints how many of
+       the 64 stuck bits of that value change a pose (49).
    * - ``equal_weights``
      - 4
      - 2

@@ -36,19 +36,22 @@ Runs
      - Wall time
    * - ``+test=updates``
      - Cases ``update_n1``, ``update_n16`` and ``update_n256`` against the
-       model, then the cluster counters (64 n beams scored in each cluster)
-     - 456 us
+       model. After each update the counters of every cluster are read:
+       64 n beams scored, and counters 0 to 2 within the bounds given under
+       the readings below
+     - 467 us
      - 6 to 7 s
    * - ``+test=cases``
      - Cases ``smoke``, ``rays``, ``shift_edge``, ``seeds``,
        ``equal_weights`` and ``last_weight`` with gaps on the beam stream,
        random ``tready`` on the pose stream and gaps on both AXI4 channels
-     - 665 us
-     - 6 to 9 s
+     - 723 us
+     - 7 to 9 s
    * - ``+test=workload``
-     - Case ``workload`` with no back-pressure. Prints the throughput figures
-       and gives the activity for power
-     - 74 us
+     - Case ``workload`` with no back-pressure and the same counter checks
+       as ``updates``. Prints the throughput figures and the counters of
+       each cluster, and gives the activity for power
+     - 77 us
      - 1 s
    * - ``+test=registers``
      - Reset values, unmapped and misaligned offsets, read-only registers,
@@ -241,6 +244,9 @@ Where the specification leaves room, the testbench takes the reading below.
        only in revision 0
    * - Cluster counter 0
      - Must be non-zero and at most ``SCORE_CYCLES`` + 4
+   * - Cluster counters 1 and 2
+     - Each at most ``CAPS[3:0]`` times counter 0, because a marcher can
+       wait for a tile or lose arbitration at most once a cycle
    * - Runs that start with Init
      - Every run that sends a packet runs Init first, except where a packet
        before Init is the test

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Tarboro-PFE test-case generator
 
+import copy
 import os
 import sys
 import time
@@ -9,9 +10,9 @@ from pfe_model import (
     COMMAND, COST_CLAMP, CONTROL, DIR_HI, DIR_INDEX, DIR_LO, DIRECTION_TABLE,
     DIRECTION_WORDS, Engine, Generator, ID, INIT_H, INIT_SIGMA_H,
     INIT_SIGMA_XY, INIT_X, INIT_Y, INV_VAR, IRQ_STATUS, LOG2_N, MAP_BASE,
-    MASK16, MASK32, OccupancyMap, SEED, SHIFT_X, SHIFT_Y, SIGMA_H, SIGMA_XY,
-    STATUS, UPDATE_COUNT, XY_MAX, clamp, march, ray_entry, unpack_direction,
-    unpack_particle,
+    MASK16, MASK32, MAX_ENTERED, OccupancyMap, SEED, SHIFT_X, SHIFT_Y, SIGMA_H,
+    SIGMA_XY, STATUS, UPDATE_COUNT, XY_MAX, Ray, beam_cost, clamp, cordic_atan2,
+    linear_weight, march, ray_entry, unpack_direction, unpack_particle,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -104,11 +105,7 @@ class Case:
         self.read(STATUS)
 
     def packet(self, odometry, beams, note):
-        dx, dy, dh = odometry[:3]
-        head = (dh & MASK16) | (odometry[3] << 16 if len(odometry) > 3 else 0)
-        words = [(dx & MASK16) | (dy & MASK16) << 16, head]
-        words += [(r & MASK16) | (b & 0xFFF) << 16 for r, b in beams]
-
+        words = packet_words(odometry, beams)
         record = self.engine.update(words)
         self.records.append(record)
         self.note(note)
@@ -160,6 +157,13 @@ class Case:
             handle.write("\n".join(self.lines) + "\n")
         with open(os.path.join(folder, "trace.txt"), "w") as handle:
             handle.write("\n".join(self.trace) + "\n")
+
+
+def packet_words(odometry, beams):
+    dx, dy, dh = odometry[:3]
+    head = (dh & MASK16) | (odometry[3] << 16 if len(odometry) > 3 else 0)
+    words = [(dx & MASK16) | (dy & MASK16) << 16, head]
+    return words + [(r & MASK16) | (b & 0xFFF) << 16 for r, b in beams]
 
 
 def describe(word):
@@ -516,6 +520,11 @@ def rays():
     starts += [(cells(2.5), cells(250.75)), (cells(253.25), cells(5.9)),
                (0x00000, cells(128.5)), (cells(130.1), XY_MAX)]
 
+    # add four starts on cell boundaries, away from the rows and columns above
+    boundary = len(starts)
+    starts += [(cells(60.0), cells(60.0)), (cells(200.0), cells(66.3)),
+               (cells(70.6), cells(190.0)), (cells(190.0), cells(200.0))]
+
     grid = axis_map(starts)
     case = Case("rays", grid, 0x00012300)
     headings = [0x0008 | (index * 37 % 256) << 8 for index in range(len(starts))]
@@ -528,12 +537,18 @@ def rays():
     }, f"Init at start 0 ({fixed(starts[0][0])}, {fixed(starts[0][1])}) without noise")
 
     outcomes = {"hit": 0, "full": 0, "left": 0}
+    exposed = set()
     for index, (x, y) in enumerate(starts):
         heading = headings[index]
         if index:
-            sigma = 0 if index < 4 else 0x3000
+            sigma = 0 if index < 4 or index >= boundary else 0x3000
             case.note(f"Init at start {index} ({fixed(x)}, {fixed(y)}), motion noise {sigma:04x}")
             case.write(SIGMA_XY, sigma)
+            if index == boundary:
+                case.note("heading noise alone from here on, so x and y stay on the cell boundary, "
+                          "and a low cost clamp, so the weights stay close")
+                case.write(SIGMA_H, 0x0200)
+                case.write(COST_CLAMP, 0x0008)
             case.write(INIT_X, x)
             case.write(INIT_Y, y)
             case.write(INIT_H, heading)
@@ -558,36 +573,138 @@ def rays():
                 outcomes[key] += 1
         entries = {ray_entry(unpack_particle(word)[2], bearing)
                    for word in record.particles for _, bearing in beams}
-        assert entries == set(AXIS_ENTRIES)
+        if index < boundary:
+            assert entries == set(AXIS_ENTRIES)
+            continue
+
+        # check that a wrong first crossing from the boundary changes the pose
+        signs = {(DIRECTION_TABLE[entry][0] < 0, DIRECTION_TABLE[entry][1] < 0) for entry in entries}
+        assert len(signs) == 4 and len(set(record.log_weights)) > 1
+        for axis, fraction in enumerate((x & 0xFFF, y & 0xFFF)):
+            if fraction:
+                continue
+            for cluster in range(4):
+                if pose_with_short_operand(case.engine, record, beams, cluster, axis) != record.pose:
+                    exposed.add((cluster, axis))
     case.outcomes = outcomes
     assert all(outcomes.values())
+    assert len(exposed) == 8, f"a short first-crossing operand is missed in {sorted(exposed)}"
     return case
+
+
+# Score a cluster again with the first-crossing operand 256 cut to 0 on one axis
+def pose_with_short_operand(engine, record, beams, cluster, axis):
+    inv_var = engine.registers[INV_VAR]
+    cost_clamp = engine.registers[COST_CLAMP]
+    n = len(record.particles) // 4
+    log_weights = list(record.log_weights)
+    for g in range(cluster * n, cluster * n + n):
+        x, y, h = unpack_particle(record.particles[g])
+        total = 0
+        for beam_range, bearing in beams:
+            entry = DIRECTION_TABLE[ray_entry(h, bearing)]
+            ray = short_march(engine.grid, x, y, entry, axis)
+            total += beam_cost(ray, beam_range, inv_var, cost_clamp)
+        log_weights[g] = MASK16 - min(total, MASK16)
+
+    maximum = max(log_weights)
+    weights = [linear_weight(maximum - lw) for lw in log_weights]
+    total = sum(weights)
+    sums = [0, 0, 0, 0]
+    for word, weight in zip(record.particles, weights):
+        x, y, h = unpack_particle(word)
+        cosine, sine, _, _ = DIRECTION_TABLE[h >> 8]
+        for index, value in enumerate((x, y, cosine, sine)):
+            sums[index] += weight * value
+    return sums[0] // total, sums[1] // total, cordic_atan2(sums[3], sums[2])
+
+
+# March as the model does, with the cut operand
+def short_march(grid, x, y, entry, axis):
+    cosine, sine, step_x, step_y = entry
+    cx, cy = x >> 12, y >> 12
+    fx, fy = (x & 0xFFF) >> 4, (y & 0xFFF) >> 4
+    operand_x = fx if cosine < 0 else 256 - fx
+    operand_y = fy if sine < 0 else 256 - fy
+    if axis == 0:
+        operand_x &= 0xFF
+    else:
+        operand_y &= 0xFF
+    t_x = (operand_x * step_x) >> 8
+    t_y = (operand_y * step_y) >> 8
+    distance = 0
+    entered = 0
+    while True:
+        if grid.occupied(cx, cy):
+            return Ray(True, min(distance, MASK16), entered, (cx, cy))
+        if entered == MAX_ENTERED:
+            return Ray(False, min(t_x, t_y, MASK16), entered, (cx, cy))
+        if t_x <= t_y:
+            distance = t_x
+            cx += -1 if cosine < 0 else 1
+            t_x += step_x
+        else:
+            distance = t_y
+            cy += -1 if sine < 0 else 1
+            t_y += step_y
+        entered += 1
+        if not (0 <= cx <= 255 and 0 <= cy <= 255):
+            return Ray(False, min(distance, MASK16), entered, (cx, cy))
 
 
 def seeds():
     grid = room_map(81)
     case = Case("seeds", grid, 0x80070000)
-    pose = (cells(101.0), cells(121.0), 0x4000)
+    start = (cells(101.0), cells(121.0), 0x4000)
+    seed_values = (0x00000000, 0x9E3779B9, 0xFFFFFFFF, 0x12345678, 0x78DDE6E4)
     case.setup({
-        LOG2_N: 0, SEED: 0x00000000,
-        SIGMA_XY: 0x0800, SIGMA_H: 0x0200,
-        INIT_X: pose[0], INIT_Y: pose[1], INIT_H: pose[2],
-        INIT_SIGMA_XY: 0x2000, INIT_SIGMA_H: 0x1000,
-        INV_VAR: 0x0040, COST_CLAMP: 0x0020,
+        LOG2_N: 1, SEED: seed_values[0],
+        SIGMA_XY: 0x0400, SIGMA_H: 0x0100,
+        INIT_X: start[0], INIT_Y: start[1], INIT_H: start[2],
+        INIT_SIGMA_XY: 0x1000, INIT_SIGMA_H: 0x0800,
+        INV_VAR: 0x0010, COST_CLAMP: 0x0008,
     }, "Init with SEED 0, so cluster 0 starts from 0x6C078965")
-    check_distinct(case)
+    why = {0x9E3779B9: "so cluster 1 starts from 0x6C078965",
+           0x78DDE6E4: "so the resampling generator starts from 0x6C078965"}
 
     stream = Stream(82)
-    odometry = (256, 0, 0)
-    pose = move_pose(pose, odometry)
-    case.packet(odometry, measure(grid, pose, fan(), stream, jitter=16), "update 1")
+    steps = ((256, 0, 0), (256, 64, 0x0200))
+    exposed = set()
+    for number, seed in enumerate(seed_values, 1):
+        if number > 1:
+            case.note(f"Init {number} with SEED {seed:08X} {why.get(seed, '')}".rstrip())
+            case.write(SEED, seed)
+            case.command(2)
+        check_distinct(case)
 
-    case.note("Init with SEED 9E3779B9, so cluster 1 starts from 0x6C078965")
-    case.write(SEED, 0x9E3779B9)
-    case.command(2)
-    check_distinct(case)
-    pose = move_pose((cells(101.0), cells(121.0), 0x4000), odometry)
-    case.packet(odometry, measure(grid, pose, fan(), stream, jitter=16), "update 2")
+        # run two updates, so that the second pose depends on the first resampling
+        before = copy.deepcopy(case.engine)
+        loaded = before.generators[4].state
+        pose = start
+        packets = []
+        records = []
+        for step, odometry in enumerate(steps, 1):
+            pose = move_pose(pose, odometry)
+            beams = measure(grid, pose, fan(), stream, jitter=16)
+            packets.append(packet_words(odometry, beams))
+            records.append(case.packet(odometry, beams, f"Init {number}, update {step}"))
+        first, second = records
+        assert first.sources != list(range(len(first.sources))), "resampling kept the set"
+
+        # flip each bit of the resampling generator's start value
+        bits = []
+        for bit in range(32):
+            trial = copy.deepcopy(before)
+            trial.keep_rays = False
+            trial.generators[4].state = loaded ^ 1 << bit
+            trial.update(packets[0])
+            if trial.update(packets[1]).beat != second.beat:
+                bits.append(bit)
+                exposed.add((bit, loaded >> bit & 1))
+        assert bits, "the second pose does not depend on the resampling draw"
+        print(f"  SEED {seed:08x}: resampling start {loaded:08x}, copies {first.sources}, "
+              f"second pose moves with {len(bits)} of 32 flipped bits")
+    case.exposed = len(exposed)
     return case
 
 
@@ -683,6 +800,8 @@ def main():
         extra = ""
         if hasattr(case, "outcomes"):
             extra = "ray outcomes " + ", ".join(f"{k} {v}" for k, v in case.outcomes.items())
+        if hasattr(case, "exposed"):
+            extra = f"a stuck bit of the resampling start changes a pose in {case.exposed} of 64 cases"
         report(case, extra)
     print(f"done in {time.time() - started:.1f} s, cases in {CASES}")
 

@@ -1056,6 +1056,7 @@ module pfe_tb;
   longint      pose_limit = 4000000;
   real         first_packet_ns = 0.0;
   real         last_pose_ns = 0.0;
+  bit          statistics_each_update = 1'b0;
 
   task automatic read_case(input string name);
     string path;
@@ -1250,6 +1251,8 @@ module pfe_tb;
       OP_POSE: begin
         expect_pose(op_data[index], where);
         $display("%12.1f ns  %s: pose %0d matches %s", $realtime, case_name, case_poses, pose_text(op_data[index]));
+        if (statistics_each_update)
+          check_statistics();
       end
       OP_CYCLES:
         case_cycles_max = int'(op_data[index]);
@@ -1312,9 +1315,15 @@ module pfe_tb;
   endtask
 
   // Check the cluster counters of the last update
+  // A marcher can wait for a tile or lose arbitration at most once a cycle, so counters 1 and 2 are
+  // bounded by the marchers times the scoring cycles of counter 0.
   task automatic check_statistics();
     logic [31:0] score;
-    logic [31:0] data;
+    logic [31:0] caps;
+    logic [31:0] cycles;
+    logic [31:0] waits;
+    logic [31:0] losses;
+    longint bound;
     int cluster;
     int counter;
     int particles;
@@ -1322,13 +1331,30 @@ module pfe_tb;
     apb_read(REG_SCORE_CYCLES, score);
     if (score == 32'h0)
       fail("SCORE_CYCLES is 0 after an update");
+    apb_read(REG_CAPS, caps);
     for (cluster = 0; cluster < 4; cluster++) begin
       apb_write(REG_STAT_SELECT, 32'(cluster * 16 + 3));
       apb_expect(REG_STAT_DATA, 32'(64 * particles), $sformatf("beams scored in cluster %0d", cluster));
       apb_write(REG_STAT_SELECT, 32'(cluster * 16));
-      apb_read(REG_STAT_DATA, data);
-      if (data == 32'h0 || data > score + 32'd4)
-        fail($sformatf("cluster %0d counts %0d scoring cycles against SCORE_CYCLES %0d", cluster, data, score));
+      apb_read(REG_STAT_DATA, cycles);
+      if (cycles == 32'h0 || cycles > score + 32'd4)
+        fail($sformatf("cluster %0d counts %0d scoring cycles against SCORE_CYCLES %0d", cluster, cycles, score));
+
+      // Bound the stall and arbitration counters
+      bound = longint'(caps[3:0]) * longint'(cycles);
+      apb_write(REG_STAT_SELECT, 32'(cluster * 16 + 1));
+      apb_read(REG_STAT_DATA, waits);
+      if (longint'(waits) > bound)
+        fail($sformatf("cluster %0d counts %0d cycles without a tile, above %0d marchers x %0d cycles", cluster,
+                       waits, caps[3:0], cycles));
+      apb_write(REG_STAT_SELECT, 32'(cluster * 16 + 2));
+      apb_read(REG_STAT_DATA, losses);
+      if (longint'(losses) > bound)
+        fail($sformatf("cluster %0d counts %0d lost map requests, above %0d marchers x %0d cycles", cluster,
+                       losses, caps[3:0], cycles));
+      $display("%12.1f ns  cluster %0d: %0d scoring cycles, %0d cycles without a tile, %0d lost map requests, %0d beams",
+               $realtime, cluster, cycles, waits, losses, 64 * particles);
+
       counter = 4 + random_below(12);
       apb_write(REG_STAT_SELECT, 32'(cluster * 16 + counter));
       apb_expect(REG_STAT_DATA, 32'h0, $sformatf("counter %0d of cluster %0d", counter, cluster));
@@ -1463,10 +1489,10 @@ module pfe_tb;
     names[0] = "update_n1";
     names[1] = "update_n16";
     names[2] = "update_n256";
+    statistics_each_update = 1'b1;
     for (index = 0; index < 3; index++) begin
       fresh_start();
       run_case(names[index]);
-      check_statistics();
     end
   endtask
 
@@ -1503,6 +1529,7 @@ module pfe_tb;
     logic [31:0] caps;
     int particles;
     int particle_cycles;
+    statistics_each_update = 1'b1;
     fresh_start();
     run_case("workload");
     apb_read(REG_SCORE_CYCLES, score);
