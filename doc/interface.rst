@@ -545,7 +545,7 @@ AXI4 read master
 A map load reads 512 beats as 32 INCR bursts of 16 beats of 16 bytes
 (``arlen`` 15, ``arsize`` 4, ``arburst`` 1), in address order, one burst
 outstanding at a time. ``m_axi_rready`` is 1 for the whole load, and every beat
-is broadcast to the four clusters in the cycle after it is taken. Beat b
+is broadcast to the four clusters two cycles after it is taken. Beat b
 carries tiles (2 (b mod 16), b div 16) in [63:0] and (2 (b mod 16) + 1,
 b div 16) in [127:64].
 

@@ -37,12 +37,33 @@ module pfe_map_reader (
   assign m_axi_arsize  = 3'd4;
   assign m_axi_arburst = 2'd1;
 
+  // Register the read-data channel at the pins. rready stays high through
+  // the cycle after the last beat, when no further burst is outstanding.
+  logic         read_taken;
+  logic [127:0] read_data;
+  logic [1:0]   read_response;
+  logic         read_last;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_taken <= 1'b0;
+    end else begin
+      read_taken <= m_axi_rvalid && m_axi_rready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_data     <= m_axi_rdata;
+    read_response <= m_axi_rresp;
+    read_last     <= m_axi_rlast;
+  end
+
   // Check each beat against the burst
-  wire beat_taken  = m_axi_rvalid && m_axi_rready;
-  wire early_last  = m_axi_rlast && (beat != 4'd15 || overrun);
-  wire late_last   = !m_axi_rlast && beat == 4'd15;
-  wire beat_error  = m_axi_rresp != 2'b00 || early_last || late_last;
-  wire burst_end   = beat_taken && m_axi_rlast;
+  wire beat_taken  = read_taken;
+  wire early_last  = read_last && (beat != 4'd15 || overrun);
+  wire late_last   = !read_last && beat == 4'd15;
+  wire beat_error  = read_response != 2'b00 || early_last || late_last;
+  wire burst_end   = beat_taken && read_last;
   wire load_failed = error_seen || beat_error;
 
   // Issue the bursts in address order, one at a time
@@ -115,7 +136,7 @@ module pfe_map_reader (
       map_valid <= waiting_data && beat_taken && !load_failed;
       if (waiting_data && beat_taken) begin
         map_addr <= {burst, beat};
-        map_data <= m_axi_rdata;
+        map_data <= read_data;
       end
     end
   end
