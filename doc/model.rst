@@ -62,7 +62,7 @@ Run these from the repository root:
    python3 -m unittest discover -s model   # self-checks of the model
 
 The generator is deterministic, since every seed is fixed in the script, and
-it finishes in under ten seconds. It prints the weight spread, the mean ray
+it finishes in under twenty seconds. It prints the weight spread, the mean ray
 length and the pose of each update as it goes, and it stops with an assertion
 when a case no longer tests what it is meant to (for example when a weight
 other than the last one survives in ``last_weight``). Commit the regenerated folders
@@ -121,7 +121,7 @@ Cases
 
 The scoring column estimates the cycles that a cluster spends scoring over
 the whole case, as n x 64 x (mean ray length + 8) / 4 for each update. The
-whole set comes to about 255,000 cycles.
+whole set comes to about 290,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -147,14 +147,24 @@ whole set comes to about 255,000 cycles.
    * - ``update_n16``
      - 4
      - 2
-     - 19,000
-     - A cluttered room with 64 particles and moderate noise.
+     - 12,000
+     - 64 particles in a room of 24 x 24 cells with two doors, inside a
+       cluttered one. Pose sensitive (see below).
    * - ``update_n256``
      - 8
      - 1
-     - 51,000
-     - 1,024 particles in a dense map with walls every 4 to 7 cells, so that
-       the mean ray is 4.5 cells long.
+     - 72,000
+     - 1,024 particles in a closed room of 14 x 13 cells inside a dense map,
+       with headings over the whole turn, so that the mean ray is 9.7 cells
+       long. Pose sensitive.
+   * - ``sensitive``
+     - 3
+     - 3
+     - 21,000
+     - 32 particles in a room by the east edge of the window. The room is
+       open to the north, where rays run 120 cells, and has a door through
+       which rays leave the window. Its walls and clutter stand in the first
+       cell after a tile change as seen from inside. Pose sensitive.
    * - ``workload``
      - 4
      - 1
@@ -222,3 +232,43 @@ whole set comes to about 255,000 cycles.
 
 Settings of ``INV_VAR`` and ``COST_CLAMP`` are chosen per case so that the
 best log-weights of an update differ by tens to hundreds of units.
+
+Pose-sensitive cases
+--------------------
+
+The testbench sees a cluster only through the pose, so a fault in one
+cluster shows only if it changes a pose beat. In most cases the particles of
+one cluster carry almost no weight, or every beam reaches ``COST_CLAMP``, and
+a wrong distance there goes unseen. The cases ``sensitive``, ``update_n16``
+and ``update_n256`` are built so that every particle counts:
+
+* ``INV_VAR`` is 0x0020, so that an error of e cells costs e x e / 8, and
+  ``COST_CLAMP`` is 0x0400, which no beam reaches;
+* the particles are spread over several cells, and in ``update_n256`` their
+  headings cover the whole turn;
+* the generator runs the motion of each packet ahead of time and keeps only
+  bearings whose rays end alike for every particle (all hit within 8 or 10
+  cells of each other, or none hit). ``update_n256`` keeps its even fan;
+* each range lies at least a cell short of or beyond the ray of every
+  particle (or at 0xFFFF for a beam that no particle's ray hits), so that a cell more or less changes the cost of two thirds of
+  the beams in ``sensitive`` and of nearly all in the other two. Among the
+  allowed ranges the generator picks the one that keeps the cost sums closest
+  together, and every log-weight ends within 65 of the largest.
+
+The generator checks each update of the three cases and stops when a check
+fails:
+
+* for at least 95 % of the particles of every cluster, both lw + 1 and
+  lw - 1 in that particle alone move the pose beat (in fact every particle
+  does in ``sensitive`` and ``update_n16``, and at least 248 of 256 in
+  ``update_n256``);
+* for every cluster, the pose moves when slot s of that cluster takes the
+  particle word of slot s + 1 after motion, the last slot keeping its own,
+  and the cluster is scored again. The last slot is not wrapped to slot 0
+  because the weighted sums do not depend on the order of the particles, so
+  a mere rotation cannot move the pose of the same update;
+* no beam cost reaches ``COST_CLAMP``.
+
+It prints these counts, the ray outcomes and how many hits follow a tile
+change in both x and y (about half in ``sensitive`` and ``update_n16``, 30 %
+in ``update_n256``).

@@ -35,12 +35,12 @@ Runs
      - Simulated
      - Wall time
    * - ``+test=updates``
-     - Cases ``update_n1``, ``update_n16`` and ``update_n256`` against the
-       model. After each update the counters of every cluster are read:
-       64 n beams scored, and counters 0 to 2 within the bounds given under
-       the readings below
-     - 467 us
-     - 6 to 7 s
+     - Cases ``update_n1``, ``update_n16``, ``update_n256`` and
+       ``sensitive`` against the model. After each update the counters of
+       every cluster are read: 64 n beams scored, and counters 0 to 2 within
+       the bounds given under the readings below
+     - 546 us
+     - 7 to 8 s
    * - ``+test=cases``
      - Cases ``smoke``, ``rays``, ``shift_edge``, ``seeds``,
        ``equal_weights`` and ``last_weight`` with gaps on the beam stream,
@@ -50,9 +50,10 @@ Runs
    * - ``+test=workload``
      - Case ``workload`` with no back-pressure and the same counter checks
        as ``updates``. Prints the throughput figures and the counters of
-       each cluster, and gives the activity for power
-     - 77 us
-     - 1 s
+       each cluster, and gives the activity for power. After the figures it
+       runs ``sensitive`` and ``update_n256``
+     - 500 us
+     - 5 to 7 s
    * - ``+test=registers``
      - Reset values, unmapped and misaligned offsets, read-only registers,
        unsupported values, reserved bits, ``DIR_INDEX`` wrap, settings kept
@@ -97,8 +98,18 @@ Runs
      - 5 s (Icarus)
 
 The wall times are for one thread on the development machine, alone and
-with four runs in parallel. Together the ten sign-off runs take 23 to 28
+with four runs in parallel. Together the ten sign-off runs take about 30
 seconds.
+
+The cluster partition's sign-off runs only ``+test=workload``, and it sees a
+cluster only through the pose beats. That is why the workload run goes on,
+after its figures, with the two cases in which every particle of every
+cluster moves the pose (see *Reference model and test cases*, section
+Pose-sensitive cases). A fault in a marcher, in the beam setup, in motion or
+in the particle store of one cluster then shows as a wrong pose beat within
+this run, unless it leaves every beam cost and particle unchanged. ``update_n256`` is needed for faults that show only with more than 32
+active slots. The figures are printed before these cases start, so
+``workload_end_ns`` still bounds the workload itself.
 
 The design review's cases are covered as follows: R1 by the packet before
 Init in ``errors`` and by ``xcheck``, R2 by ``shift_edge``, R3 by

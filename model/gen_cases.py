@@ -346,45 +346,61 @@ def update_n1():
 def update_n16():
     grid = room_map(31)
     grid.fill(90, 118, 92, 124)
+
+    # enclose the start, with walls on the first cell of each tile outwards
+    grid.fill(95, 103, 120, 128, 0)
+    outline(grid, 95, 103, 120, 128)
+    grid.fill(120, 110, 120, 113, 0)
+    grid.fill(100, 128, 103, 128, 0)
+    grid.fill(96, 104, 97, 105)
+    grid.fill(111, 104, 113, 104)
+    grid.fill(96, 118, 96, 121)
+    grid.fill(119, 122, 119, 127)
     case = Case("update_n16", grid, 0x80020000)
     pose = (cells(104.0), cells(114.5), 0xC080)
     case.setup({
         LOG2_N: 4, SEED: 0xDEADBEEF,
-        SIGMA_XY: 0x0600, SIGMA_H: 0x0100,
+        SIGMA_XY: 0x1000, SIGMA_H: 0x0600,
         INIT_X: pose[0], INIT_Y: pose[1], INIT_H: pose[2],
-        INIT_SIGMA_XY: 0x1800, INIT_SIGMA_H: 0x0600,
-        INV_VAR: 0x0080, COST_CLAMP: 0x0040,
+        INIT_SIGMA_XY: 0x1C00, INIT_SIGMA_H: 0x0C00,
+        INV_VAR: 0x0020, COST_CLAMP: 0x0400,
     }, "Init around (104.0, 114.5) heading 270 degrees")
 
-    stream = Stream(32)
     for number, odometry in enumerate(((300, 20, -0x0200), (-128, 0, 0x0800)), 1):
-        pose = move_pose(pose, odometry)
-        beams = measure(grid, pose, fan(start=17), stream, jitter=32)
-        case.packet(odometry, beams, f"update {number}")
+        bearings = steady_bearings(case.engine, odometry, 10 * 256)
+        beams = fitted_beams(case.engine, odometry, bearings)
+        record = case.packet(odometry, beams, f"update {number}")
+        check_sensitivity(case, record, beams)
     return case
 
 
 def update_n256():
     grid = dense_map(41)
     start = (cells(140.4), cells(77.7))
-    grid.fill(139, 76, 141, 79, 0)
+
+    # enclose the start, with clutter along the walls
+    grid.fill(133, 71, 148, 85, 0)
+    outline(grid, 133, 71, 148, 85)
+    grid.fill(134, 72, 135, 73)
+    grid.fill(144, 84, 147, 84)
+    grid.fill(147, 75, 147, 77)
+    grid.fill(134, 80, 134, 81)
     case = Case("update_n256", grid, 0x80030000)
     pose = (start[0], start[1], 0x5555)
     case.setup({
-        LOG2_N: 8, SEED: 0x0BADF00D,
+        LOG2_N: 8, SEED: 0x0BADF00E,
         SIGMA_XY: 0x0400, SIGMA_H: 0x0200,
         INIT_X: pose[0], INIT_Y: pose[1], INIT_H: pose[2],
-        INIT_SIGMA_XY: 0x1000, INIT_SIGMA_H: 0x0800,
-        INV_VAR: 0x2000, COST_CLAMP: 0x0100,
-    }, "Init 1,024 particles in a dense map")
+        INIT_SIGMA_XY: 0x1800, INIT_SIGMA_H: 0xFFFF,
+        INV_VAR: 0x0020, COST_CLAMP: 0x0400,
+    }, "Init 1,024 particles in a closed room, headings over the whole turn")
 
-    stream = Stream(42)
     odometry = (200, -50, 0x0100)
-    pose = move_pose(pose, odometry)
-    beams = measure(grid, pose, fan(start=3), stream, jitter=8)
+    beams = fitted_beams(case.engine, odometry, fan(start=3), passes=1)
     record = case.packet(odometry, beams, "update 1: short rays")
+    check_sensitivity(case, record, beams)
     lengths = ray_lengths(record)
-    assert sum(lengths) / len(lengths) < 10, "rays too long for update_n256"
+    assert sum(lengths) / len(lengths) < 10, f"rays too long for update_n256 ({sum(lengths) / len(lengths):.1f})"
     return case
 
 
@@ -652,6 +668,168 @@ def short_march(grid, x, y, entry, axis):
             return Ray(False, min(distance, MASK16), entered, (cx, cy))
 
 
+# Sensitivity of the pose to every particle
+
+def particle_terms(word):
+    x, y, h = unpack_particle(word)
+    cosine, sine, _, _ = DIRECTION_TABLE[h >> 8]
+    return x, y, cosine, sine
+
+
+def pose_from(particles, log_weights):
+    maximum = max(log_weights)
+    sums = [0, 0, 0, 0]
+    total = 0
+    for word, lw in zip(particles, log_weights):
+        weight = linear_weight(maximum - lw)
+        total += weight
+        for index, value in enumerate(particle_terms(word)):
+            sums[index] += weight * value
+    return sums[0] // total, sums[1] // total, cordic_atan2(sums[3], sums[2])
+
+
+def moving_particles(record):
+    particles, log_weights = record.particles, record.log_weights
+    maximum = record.maximum
+    terms = [particle_terms(word) for word in particles]
+    moved = []
+    for g, lw in enumerate(log_weights):
+        poses = []
+        for changed in (lw + 1, lw - 1):
+            if not 0 <= changed <= MASK16:
+                continue
+            if lw == maximum or changed > maximum:
+                trial = list(log_weights)
+                trial[g] = changed
+                poses.append(pose_from(particles, trial))
+                continue
+
+            # change one weight in the sums
+            delta = linear_weight(maximum - changed) - record.weights[g]
+            sums = [total + delta * value for total, value in zip(record.sums, terms[g])]
+            total = record.total + delta
+            poses.append((sums[0] // total, sums[1] // total, cordic_atan2(sums[3], sums[2])))
+        moved.append(bool(poses) and all(pose != record.pose for pose in poses))
+    return moved
+
+
+# Score the particles of one cluster again after moving each slot's word one slot down
+def shifted_pose(engine, record, beams, cluster):
+    n = len(record.particles) // 4
+    particles = list(record.particles)
+    log_weights = list(record.log_weights)
+    block = particles[cluster * n:cluster * n + n]
+    particles[cluster * n:cluster * n + n] = block[1:] + block[-1:]
+    for g in range(cluster * n, cluster * n + n):
+        log_weights[g] = engine.score(particles[g], beams)[1]
+    return pose_from(particles, log_weights)
+
+
+def check_sensitivity(case, record, beams):
+    n = len(record.particles) // 4
+    moved = moving_particles(record)
+    counts = [sum(moved[cluster * n:cluster * n + n]) for cluster in range(4)]
+    shifted = [shifted_pose(case.engine, record, beams, cluster) != record.pose for cluster in range(4)]
+
+    # count the costs that follow a cell more or less
+    inv_var = case.engine.registers[INV_VAR]
+    costs = [beam_cost(ray, beam_range, inv_var, MASK16)
+             for rays in record.rays for ray, (beam_range, _) in zip(rays, beams)]
+    changing = sum(1 for rays in record.rays for ray, (beam_range, _) in zip(rays, beams)
+                   if any(beam_cost(Ray(ray.hit, clamp(ray.distance + step, 0, MASK16), 0, None),
+                                    beam_range, inv_var, MASK16) != beam_cost(ray, beam_range, inv_var, MASK16)
+                          for step in (-256, 256)))
+
+    # count the ray outcomes and the hits behind a tile change in both axes
+    outcomes = [0, 0, 0]
+    crossing = 0
+    for word, rays in zip(record.particles, record.rays):
+        x, y, h = unpack_particle(word)
+        for ray, (_, bearing) in zip(rays, beams):
+            outcomes[0 if ray.hit else 1 if ray.entered == MAX_ENTERED else 2] += 1
+            if ray.hit:
+                path = walk_cells(x, y, ray_entry(h, bearing), ray.entered)
+                crossing += all(len({cell[axis] >> 3 for cell in path}) > 1 for axis in (0, 1))
+
+    gap = record.maximum - min(record.log_weights)
+    print(f"    update {record.count}: a change of one log-weight by 1 moves the pose for "
+          f"{'/'.join(str(count) for count in counts)} of {n} particles a cluster, "
+          f"largest gap {gap}, largest beam cost {max(costs)}, "
+          f"shifted slots move it in {sum(shifted)} of 4 clusters", flush=True)
+    print(f"      rays: {outcomes[0]} hit ({crossing} after a tile change in x and in y), "
+          f"{outcomes[1]} full length, {outcomes[2]} left the window, "
+          f"{changing} of {len(costs)} costs change with one cell more or less", flush=True)
+    assert all(count * 100 >= 95 * n for count in counts), f"{case.name}: weights too far apart"
+    assert all(shifted), f"{case.name}: a shifted cluster leaves the pose"
+    assert max(costs) < case.engine.registers[COST_CLAMP], f"{case.name}: a beam cost is clamped"
+
+
+# Rays of every particle after the motion of the next packet
+def coming_rays(engine, odometry, bearings):
+    trial = copy.deepcopy(engine)
+    trial.motion(*odometry[:3])
+    n = trial.active
+    probe = [(0, bearing) for bearing in bearings]
+    return [trial.score(trial.particles(cluster)[slot], probe)[2]
+            for cluster in range(4) for slot in range(n)]
+
+
+# Keep the bearings whose rays end alike for every particle, evenly over the turn
+def steady_bearings(engine, odometry, limit, count=64):
+    candidates = list(range(0, 4096, 8))
+    rays = coming_rays(engine, odometry, candidates)
+    steady = []
+    for index, bearing in enumerate(candidates):
+        column = [particle_rays[index] for particle_rays in rays]
+        if not any(ray.hit for ray in column):
+            steady.append(bearing)
+        elif all(ray.hit for ray in column):
+            distances = [ray.distance for ray in column]
+            if max(distances) - min(distances) <= limit:
+                steady.append(bearing)
+    assert len(steady) >= count, f"only {len(steady)} steady bearings"
+    return [steady[k * len(steady) // count] for k in range(count)]
+
+
+# Keep every range at least a cell away from the ray, so that a cell more or less changes the cost
+def range_candidates(column):
+    low = min(ray.distance for ray in column)
+    high = max(ray.distance for ray in column)
+    below = [low - step * 128 for step in range(2, 7) if low - step * 128 >= 0]
+    above = [high + step * 128 for step in range(2, 7)]
+    if not any(ray.hit for ray in column):
+        return [MASK16] + below
+    return below + above
+
+
+# Choose each range so that the sums of the costs stay close together
+def fitted_beams(engine, odometry, bearings, passes=2):
+    rays = coming_rays(engine, odometry, bearings)
+    inv_var = engine.registers[INV_VAR]
+    ranges = [range_candidates([particle_rays[b] for particle_rays in rays])[0]
+              for b in range(len(bearings))]
+    costs = [[beam_cost(particle_rays[b], ranges[b], inv_var, MASK16) for b in range(len(bearings))]
+             for particle_rays in rays]
+    totals = [sum(row) for row in costs]
+
+    # move one range at a time to the candidate with the least spread
+    for _ in range(passes):
+        for b in range(len(bearings)):
+            candidates = range_candidates([particle_rays[b] for particle_rays in rays])
+            best = None
+            for candidate in sorted(candidates):
+                column = [beam_cost(particle_rays[b], candidate, inv_var, MASK16) for particle_rays in rays]
+                trial_totals = [total - row[b] + cost for total, row, cost in zip(totals, costs, column)]
+                low = min(trial_totals)
+                score = sum((total - low) ** 2 for total in trial_totals)
+                if best is None or score < best[0]:
+                    best = (score, candidate, column, trial_totals)
+            _, ranges[b], column, totals = best
+            for row, cost in zip(costs, column):
+                row[b] = cost
+    return [(clamp(beam_range, 0, MASK16), bearing) for beam_range, bearing in zip(ranges, bearings)]
+
+
 def seeds():
     grid = room_map(81)
     case = Case("seeds", grid, 0x80070000)
@@ -784,8 +962,50 @@ def last_weight():
     return case
 
 
+def sensitive_map(seed):
+    grid = OccupancyMap()
+    stream = Stream(seed)
+
+    # Put walls and clutter in the first cell after a tile change on the way out,
+    # so that a marcher that keeps the old tile there gets the hit wrong.
+    grid.fill(223, 95, 248, 95)
+    grid.fill(223, 95, 223, 112)
+    grid.fill(248, 95, 248, 115)
+    grid.fill(248, 102, 248, 106, 0)
+    grid.fill(224, 96, 225, 97)
+    grid.fill(232, 96, 233, 96)
+    grid.fill(247, 112, 247, 115)
+    grid.fill(224, 104, 224, 106)
+
+    # clutter away from the open side
+    scatter(grid, stream, 500, 0, 0, 129, 255)
+    scatter(grid, stream, 300, 130, 0, 255, 93)
+    scatter(grid, stream, 60, 130, 96, 221, 116)
+    return grid
+
+
+def sensitive():
+    grid = sensitive_map(111)
+    case = Case("sensitive", grid, 0x800A0000)
+    pose = (cells(238.4), cells(105.6), 0x1C40)
+    case.setup({
+        LOG2_N: 3, SEED: 0x5E45C0DE,
+        SIGMA_XY: 0x1000, SIGMA_H: 0x0600,
+        INIT_X: pose[0], INIT_Y: pose[1], INIT_H: pose[2],
+        INIT_SIGMA_XY: 0x1C00, INIT_SIGMA_H: 0x0C00,
+        INV_VAR: 0x0020, COST_CLAMP: 0x0400,
+    }, "Init 32 particles spread over a few cells of a room by the east edge")
+
+    for number, odometry in enumerate(((256, 0, 0x0100), (192, 64, -0x0300), (320, -32, 0x0200)), 1):
+        bearings = steady_bearings(case.engine, odometry, 8 * 256)
+        beams = fitted_beams(case.engine, odometry, bearings)
+        record = case.packet(odometry, beams, f"update {number}: ranges that keep every weight large")
+        check_sensitivity(case, record, beams)
+    return case
+
+
 GENERATORS = (smoke, update_n1, update_n16, update_n256, workload, shift_edge,
-              rays, seeds, equal_weights, last_weight)
+              rays, seeds, equal_weights, last_weight, sensitive)
 
 
 def main():

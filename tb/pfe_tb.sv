@@ -1481,16 +1481,17 @@ module pfe_tb;
     axi_random_faults = 0;
   endtask
 
-  // Run: model comparison at 1, 16 and 256 particles a cluster
+  // Run: model comparison at 1, 8, 16 and 256 particles a cluster
   // R3 model comparison at n = 1, 16 and 256
   task automatic test_updates();
-    string names [0:2];
+    string names [0:3];
     int index;
     names[0] = "update_n1";
     names[1] = "update_n16";
     names[2] = "update_n256";
+    names[3] = "sensitive";
     statistics_each_update = 1'b1;
-    for (index = 0; index < 3; index++) begin
+    for (index = 0; index < 4; index++) begin
       fresh_start();
       run_case(names[index]);
     end
@@ -1521,7 +1522,7 @@ module pfe_tb;
     end
   endtask
 
-  // Run: sustained workload for the throughput figure and power
+  // Run: sustained workload for the throughput figure and power, then the pose-sensitive cases
   // R4 throughput at the chosen marcher count
   task automatic test_workload();
     logic [31:0] score;
@@ -1546,6 +1547,14 @@ module pfe_tb;
     if (case_cycles_max > 0 && particle_cycles > case_cycles_max)
       $display("note: %0d scoring cycles a particle is above the case's cycles_max of %0d", particle_cycles,
                case_cycles_max);
+
+    // Check the poses of the sensitive cases after the figures
+    // The cluster's own sign-off runs only this entry, so a fault in one cluster must show here.
+    progress("workload figures taken, now the cases whose poses follow every particle");
+    fresh_start();
+    run_case("sensitive");
+    fresh_start();
+    run_case("update_n256");
   endtask
 
   // Run: register map, reset values and accesses during a long core reset
@@ -2262,7 +2271,7 @@ module pfe_tb;
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 32'h0)
       random_state = 32'h1;
-    if (test_name == "updates")
+    if (test_name == "updates" || test_name == "workload")
       watchdog_ns = 1.0e6;
     else if (test_name == "cases")
       watchdog_ns = 1.4e6;
