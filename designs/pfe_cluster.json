@@ -53,7 +53,9 @@
     "inc": [],
     "instance": "dut.u_cluster0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=updates",
+      "+test=cases"
     ]
   },
   "spec": "doc/plan.rst",
