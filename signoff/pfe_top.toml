@@ -105,3 +105,9 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_n", "presetn"]
 reason = "test_mode bypasses the reset synchronizers so that the tester drives both resets directly"
+
+# Power from the workload's sustained scoring only
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -70,6 +70,21 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY        = 0.45
 export GPL_TIMING_DRIVEN    = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+# Routability-driven placement is off as well. The congestion that it
+# estimates lies inside the clusters' outlines just below their pin edges,
+# where no cell can move, so inflating cells never reached the target there
+# and only cost time. Global routing clears that overflow by itself.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree
+# The tree uses BUFx12 in the flops' Vt. Timing is repaired in the hook after
+# the tree, which first reads the constraints again so that the port budgets
+# count from the built tree. SDC_FILE is unset by then, hence PFE_TOP_SDC.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL            = $(TOP_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PFE_TOP_SDC            = $(SDC_FILE)
 
 # Timing corners
 export CORNERS = slow fast
