@@ -54,8 +54,9 @@ recorded run.
      - Beams form one stream across particles, each tagged with its
        particle, and go to the next free marcher. The budget is 10 cycles a
        beam beyond its steps.
-     - Bench run ``workload`` at the chosen ``NUM_MARCHERS`` and at one
-       other accepted count
+     - Bench run ``workload`` at the chosen ``NUM_MARCHERS`` of 4 (1,964
+       cycles), and the cluster's unit bench (``tests/unit/cluster/run.sh``)
+       at 3 and 6 marchers (2,617 and 1,313 cycles against 2,800 and 1,400)
    * - R5
      - A register with a synchronous reset and an enable is gated on the
        enable alone. With the pose stream stalled, ``tvalid`` stays 1
@@ -167,7 +168,8 @@ recorded run.
        update can mix old and new settings and no model can predict it.
      - serious
      - Writes to the settings are refused with ``pslverr`` while the engine
-       is busy. A write in the same cycle as the start is applied first.
+       is busy. A write in the same cycle as the start is applied first, and
+       the beam stream is not ready in the cycle of a ``COMMAND`` write.
      - Bench run ``errors`` (writes refused while receiving and during an
        update). No run yet checks a write in the cycle of the start.
    * - S5
