@@ -121,7 +121,7 @@ Cases
 
 The scoring column estimates the cycles that a cluster spends scoring over
 the whole case, as n x 64 x (mean ray length + 8) / 4 for each update. The
-whole set comes to about 290,000 cycles.
+whole set comes to about 295,000 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -171,7 +171,14 @@ whole set comes to about 290,000 cycles.
      - 33,000
      - Particles near the window centre with nothing occupied within 125
        cells, so that every ray runs 120 cells. It sets ``cycles_max 2100``
-       for the throughput figure.
+       for the throughput figure. ``INV_VAR`` is 0x4000, so half a cell of
+       error costs 16. Each range is 0xFFFF, the longest end distance D of
+       its ray over the particles, D - 1 or D - 16 to D - 31, so every cost
+       is 0 and every weight equal, while the particles that reach D take the
+       branch R < D of the no-hit rule. The generator checks that adding 1
+       to every fourth beam of cluster 0, or costing half a cell of error on
+       every fourth beam where the rule gives 0 (in cluster 0 or in all
+       four), moves the pose for each of the four offsets.
    * - ``shift_edge``
      - 0
      - 4
@@ -229,6 +236,19 @@ whole set comes to about 290,000 cycles.
        that particle 1023 (cluster 3, slot 255) measures, and every other
        particle is at least 256 below it, so every sample copies particle
        1023.
+   * - ``table``
+     - 2
+     - 2
+     - 4,700
+     - A direction table with the standard cosines and sines but long steps
+       near the axes. Within four entries of an axis the step across it is
+       0xFFFF on the axis entry and the standard step plus 0x8000 on the
+       others, and the step along it is doubled. 16 particles in a room
+       with clutter aim 48 of the 64 beams within six entries of an axis,
+       and most of their rays hit after crossings on both axes. The generator checks that every
+       crossing distance t stays below 1024 cells (the 18-bit accumulators)
+       and that clearing bit 15 of every ``step_x``, of every ``step_y`` or
+       of both moves the pose of both updates.
 
 Settings of ``INV_VAR`` and ``COST_CLAMP`` are chosen per case so that the
 best log-weights of an update differ by tens to hundreds of units.

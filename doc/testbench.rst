@@ -43,16 +43,17 @@ Runs
      - 7 to 8 s
    * - ``+test=cases``
      - Cases ``smoke``, ``rays``, ``shift_edge``, ``seeds``,
-       ``equal_weights`` and ``last_weight`` with gaps on the beam stream,
-       random ``tready`` on the pose stream and gaps on both AXI4 channels
-     - 723 us
+       ``equal_weights``, ``last_weight`` and ``table`` with gaps on the beam
+       stream, random ``tready`` on the pose stream and gaps on both AXI4
+       channels
+     - 767 us
      - 7 to 9 s
    * - ``+test=workload``
      - Case ``workload`` with no back-pressure and the same counter checks
        as ``updates``. Prints the throughput figures and the counters of
        each cluster, and gives the activity for power. After the figures it
-       runs ``sensitive`` and ``update_n256``
-     - 500 us
+       runs ``sensitive``, ``update_n256`` and ``table``
+     - 549 us
      - 5 to 7 s
    * - ``+test=registers``
      - Reset values, unmapped and misaligned offsets, read-only registers,
@@ -108,7 +109,8 @@ cluster moves the pose (see *Reference model and test cases*, section
 Pose-sensitive cases). A fault in a marcher, in the beam setup, in motion or
 in the particle store of one cluster then shows as a wrong pose beat within
 this run, unless it leaves every beam cost and particle unchanged. ``update_n256`` is needed for faults that show only with more than 32
-active slots. The figures are printed before these cases start, so
+active slots, and ``table`` for faults in bit 15 of a direction-table step,
+which the standard table never sets. The figures are printed before these cases start, so
 ``workload_end_ns`` still bounds the workload itself.
 
 The design review's cases are covered as follows: R1 by the packet before

@@ -12,7 +12,7 @@ from pfe_model import (
     INIT_SIGMA_XY, INIT_X, INIT_Y, INV_VAR, IRQ_STATUS, LOG2_N, MAP_BASE,
     MASK16, MASK32, MAX_ENTERED, OccupancyMap, SEED, SHIFT_X, SHIFT_Y, SIGMA_H,
     SIGMA_XY, STATUS, UPDATE_COUNT, XY_MAX, Ray, beam_cost, clamp, cordic_atan2,
-    linear_weight, march, ray_entry, unpack_direction, unpack_particle,
+    linear_weight, march, pack_direction, ray_entry, unpack_direction, unpack_particle,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -78,7 +78,7 @@ class Case:
         if code == 3:
             self.trace_particles("shift")
 
-    def setup(self, settings, note):
+    def setup(self, settings, note, table=DIRECTION_WORDS):
         self.note("identify the engine")
         self.read(ID)
 
@@ -87,7 +87,7 @@ class Case:
 
         self.note("direction table, all 256 entries from index 0")
         self.write(DIR_INDEX, 0)
-        for word in DIRECTION_WORDS:
+        for word in table:
             self.write(DIR_LO, word & MASK32)
             self.write(DIR_HI, word >> 32)
         self.read(DIR_INDEX)
@@ -420,15 +420,63 @@ def workload():
         SIGMA_XY: 0x0400, SIGMA_H: 0x0100,
         INIT_X: pose[0], INIT_Y: pose[1], INIT_H: pose[2],
         INIT_SIGMA_XY: 0x0800, INIT_SIGMA_H: 0x0400,
-        INV_VAR: 0x0100, COST_CLAMP: 0x00FF,
+        INV_VAR: 0x4000, COST_CLAMP: 0x00FF,
     }, "Init 64 particles near the window centre, nothing occupied within 125 cells")
 
-    beams = [(stream.between(cells(95) >> 4, cells(135) >> 4), bearing) for bearing in fan(start=7)]
+    # Put each range at or just below the longest end distance of its ray, so
+    # that every cost is 0 but the particles that reach that distance take the
+    # other branch of the no-hit rule.
+    odometry = (128, 0, 0x0040)
+    bearings = fan(start=7)
+    rays = coming_rays(case.engine, odometry, bearings)
+    beams = []
+    for b, bearing in enumerate(bearings):
+        longest = max(particle_rays[b].distance for particle_rays in rays)
+        if b % 7 == 6:
+            beam_range = MASK16
+        elif b % 7 == 2:
+            beam_range = longest
+        elif b % 7 == 4:
+            beam_range = longest - 1
+        else:
+            beam_range = longest - stream.between(16, 31)
+        beams.append((beam_range, bearing))
     case.note("full-length beams: the scoring cycles per particle must not exceed this")
     case.lines.append("cycles_max 2100")
-    record = case.packet((128, 0, 0x0040), beams, "update 1: every ray runs 120 cells")
+    record = case.packet(odometry, beams, "update 1: every ray runs 120 cells, every cost 0")
     assert all(not ray.hit and ray.entered == 120 for rays in record.rays for ray in rays)
+    assert not any(record.cost_sums) and record.sources == list(range(len(record.sources)))
+    check_no_hit_rule(case, record, beams)
     return case
+
+
+# Check that a small cost on one marcher's share of the beams moves the pose
+def check_no_hit_rule(case, record, beams):
+    inv_var = case.engine.registers[INV_VAR]
+    half_cell = (8 * 8 * inv_var) >> 16
+    n = len(record.particles) // 4
+    for share in range(4):
+        # add 1 to every 4th beam of cluster 0
+        log_weights = list(record.log_weights)
+        for g in range(n):
+            log_weights[g] -= len(beams[share::4])
+        assert pose_from(record.particles, log_weights) != record.pose, \
+            f"workload: a cost of 1 on share {share} of cluster 0 leaves the pose"
+
+        # cost half a cell of error where the rule gives 0, in cluster 0 and in all four
+        for clusters in ((0,), (0, 1, 2, 3)):
+            log_weights = list(record.log_weights)
+            for g in (g for cluster in clusters for g in range(cluster * n, cluster * n + n)):
+                shared = list(zip(record.rays[g], beams))[share::4]
+                log_weights[g] -= half_cell * sum(1 for ray, (beam_range, _) in shared
+                                                  if not ray.hit and beam_range >= ray.distance)
+            assert pose_from(record.particles, log_weights) != record.pose, \
+                f"workload: an error of 128 on share {share} of clusters {clusters} leaves the pose"
+
+    short = sum(1 for rays in record.rays for ray, (beam_range, _) in zip(rays, beams) if beam_range < ray.distance)
+    print(f"    every cost 0, {short} of {len(record.rays) * len(beams)} ranges just short of their ray; "
+          f"half a cell of error ({half_cell} a beam) where the no-hit rule gives 0, or a cost of 1, "
+          f"on any share of every 4th beam moves the pose", flush=True)
 
 
 def shift_edge():
@@ -1004,8 +1052,112 @@ def sensitive():
     return case
 
 
+# Standard cosines and sines, with steps of 128 cells and more near the axes
+def long_step_table():
+    words = []
+    for index, (cosine, sine, step_x, step_y) in enumerate(DIRECTION_TABLE):
+        from_x_axis = min(index % 128, 127 - index % 128)
+        from_y_axis = min(abs(index - 63.5), abs(index - 191.5)) - 0.5
+        if from_x_axis <= 4:
+            step_y = MASK16 if from_x_axis == 0 else step_y | 0x8000
+            step_x *= 2
+        elif from_y_axis <= 4:
+            step_x = MASK16 if from_y_axis == 0 else step_x | 0x8000
+            step_y *= 2
+        words.append(pack_direction((cosine, sine, step_x, step_y)))
+    return words
+
+
+# March as the model does, counting the crossings on each axis and the largest t
+def counted_march(grid, x, y, entry):
+    cosine, sine, step_x, step_y = entry
+    cx, cy = x >> 12, y >> 12
+    fx, fy = (x & 0xFFF) >> 4, (y & 0xFFF) >> 4
+    t_x = ((fx if cosine < 0 else 256 - fx) * step_x) >> 8
+    t_y = ((fy if sine < 0 else 256 - fy) * step_y) >> 8
+    largest = max(t_x, t_y)
+    crossings = [0, 0]
+    for _ in range(MAX_ENTERED):
+        if grid.occupied(cx, cy):
+            return True, crossings, largest
+        if t_x <= t_y:
+            cx += -1 if cosine < 0 else 1
+            t_x += step_x
+            crossings[0] += 1
+        else:
+            cy += -1 if sine < 0 else 1
+            t_y += step_y
+            crossings[1] += 1
+        largest = max(largest, t_x, t_y)
+        if not (0 <= cx <= 255 and 0 <= cy <= 255):
+            return False, crossings, largest
+    return bool(grid.occupied(cx, cy)), crossings, largest
+
+
+def table_map(seed):
+    grid = OccupancyMap()
+    stream = Stream(seed)
+    outline(grid, 70, 88, 190, 170)
+    grid.fill(100, 96, 100, 112)
+    grid.fill(150, 150, 170, 150)
+    grid.fill(176, 100, 176, 120)
+    grid.fill(84, 140, 96, 140)
+    scatter(grid, stream, 260, 71, 89, 189, 169,
+            keep_clear=lambda x, y: abs(x - 128) < 4 and abs(y - 128) < 4)
+    scatter(grid, stream, 400, 0, 0, 255, 255)
+    return grid
+
+
+def table():
+    grid = table_map(121)
+    case = Case("table", grid, 0x800B0000)
+    words = long_step_table()
+    pose = (cells(128.3), cells(127.95), 0x0300)
+    case.setup({
+        LOG2_N: 2, SEED: 0x7AB1E00C,
+        SIGMA_XY: 0x0400, SIGMA_H: 0x0080,
+        INIT_X: pose[0], INIT_Y: pose[1], INIT_H: pose[2],
+        INIT_SIGMA_XY: 0x0C00, INIT_SIGMA_H: 0x0100,
+        INV_VAR: 0x0020, COST_CLAMP: 0x0400,
+    }, "Init 16 particles in a room, with steps of 128 cells and more near the axes", table=words)
+
+    # aim most beams near an axis
+    bearings = [(quarter * 1024 + offset * 16 - 48) & 0xFFF for quarter in range(4) for offset in range(-6, 6)]
+    bearings += fan(16, start=96)
+    moved = {"x": 0, "y": 0, "both": 0}
+    reach = 0
+    used = 0
+    for number, odometry in enumerate(((192, 0, 0x0080), (128, 48, -0x0100)), 1):
+        beams = fitted_beams(case.engine, odometry, bearings)
+        before = copy.deepcopy(case.engine)
+        packet = packet_words(odometry, beams)
+        record = case.packet(odometry, beams, f"update {number}: rays that cross with long steps")
+        assert len(set(record.log_weights)) > 1, "table: every weight is equal"
+
+        # check the accumulators and count the hits after long steps on both axes
+        for word in record.particles:
+            x, y, h = unpack_particle(word)
+            for _, bearing in beams:
+                entry = unpack_direction(words[ray_entry(h, bearing)])
+                hit, crossings, largest = counted_march(grid, x, y, entry)
+                reach = max(reach, largest)
+                used += hit and max(entry[2:]) >= 0x8000 and min(crossings) >= 1
+
+        # clear bit 15 of the steps on one axis or both
+        for name, mask in (("x", 1 << 47), ("y", 1 << 63), ("both", 1 << 47 | 1 << 63)):
+            trial = copy.deepcopy(before)
+            trial.direction = [word & ~mask for word in trial.direction]
+            moved[name] += trial.update(packet).beat != record.beat
+    assert reach < 1 << 18, f"table: t reaches {reach / 256:.1f} cells"
+    assert all(moved.values()), f"table: bit 15 of a step leaves every pose, {moved}"
+    print(f"    {used} hits after a step of 128 cells or more with crossings on both axes, "
+          f"largest t {reach / 256:.1f} cells; clearing bit 15 of step_x, step_y or both moves "
+          f"{moved['x']}, {moved['y']} and {moved['both']} of 2 poses", flush=True)
+    return case
+
+
 GENERATORS = (smoke, update_n1, update_n16, update_n256, workload, shift_edge,
-              rays, seeds, equal_weights, last_weight, sensitive)
+              rays, seeds, equal_weights, last_weight, sensitive, table)
 
 
 def main():

@@ -1503,8 +1503,9 @@ module pfe_tb;
   // R6 rays along both axes (rays)
   // R10 pose heading near 0 and 180 degrees (rays, update cases)
   // R13 all weight on the last particle of cluster 3 (last_weight)
+  // Direction-table steps of 128 cells and more (table)
   task automatic test_cases();
-    string names [0:5];
+    string names [0:6];
     int index;
     names[0] = "smoke";
     names[1] = "rays";
@@ -1512,11 +1513,12 @@ module pfe_tb;
     names[3] = "seeds";
     names[4] = "equal_weights";
     names[5] = "last_weight";
+    names[6] = "table";
     beam_gap_percent = 30;
     pose_ready_percent = 40;
     axi_gap_percent = 25;
     axi_arready_percent = 50;
-    for (index = 0; index < 6; index++) begin
+    for (index = 0; index < 7; index++) begin
       fresh_start();
       run_case(names[index]);
     end
@@ -1555,6 +1557,8 @@ module pfe_tb;
     run_case("sensitive");
     fresh_start();
     run_case("update_n256");
+    fresh_start();
+    run_case("table");
   endtask
 
   // Run: register map, reset values and accesses during a long core reset
