@@ -23,12 +23,13 @@ ci: function mutants cluster-ci views top-synth early
 
 # Sources, bench and lock at both levels
 function:
-	@echo "function: lock, design and bench of pfe_cluster and pfe_top"
-	$(SIGNOFF) run signoff/pfe_cluster.toml --only lock,design,bench -j $(JOBS) --out build/signoff_function_pfe_cluster
-	$(SIGNOFF) run signoff/pfe_top.toml --only lock,design,bench -j $(JOBS) --out build/signoff_function_pfe_top
+	@echo "function: lock, design, bench and coverage of pfe_cluster and pfe_top"
+	$(SIGNOFF) run signoff/pfe_cluster.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff_function_pfe_cluster
+	$(SIGNOFF) run signoff/pfe_top.toml --only lock,design,bench,coverage -j $(JOBS) --out build/signoff_function_pfe_top
 
 mutants:
-	@echo "mutants: error injection into the RTL of pfe_top"
+	@echo "mutants: error injection into the RTL of pfe_cluster and pfe_top"
+	$(SIGNOFF) run signoff/pfe_cluster.toml --only mutants -j $(JOBS) --out build/signoff_mutants_pfe_cluster
 	$(SIGNOFF) run signoff/pfe_top.toml --only mutants -j $(JOBS) --out build/signoff_mutants_pfe_top
 
 # Cluster through placement, with the floorplan, scan and supply checks
