@@ -26,6 +26,13 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Propagate the clock once the tree is built
+# The port budgets below count from the tree's mean arrival, which an ideal
+# clock would put at zero, so the clock is propagated before they are set.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [get_clocks clk]
+}
+
 # Derate cells and nets
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
@@ -43,6 +50,15 @@ if {$mode eq "func"} {
   # Shift mode loads every scan flip-flop from SI and opens every clock gate
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+}
+
+# Leave the test controls' setup to shift mode
+# The flow mode keeps scan_en and test_mode free so that the shift paths get
+# hold repair. They change only at the shift clock's pace, and their setup at
+# the functional period (a 750 ps budget into every clock gate's SE) binds in
+# neither sign-off mode.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Drive the inputs and load the outputs

@@ -46,3 +46,9 @@ output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
 against = "mean"
+
+# Power from the workload's sustained scoring only
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

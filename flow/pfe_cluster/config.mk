@@ -54,8 +54,29 @@ export MACRO_CHANNEL       = 6.0
 export M6_BAND_HEIGHT      = 43.5
 
 # Placement
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY         = 0.62
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/supply_connect.tcl
+
+# Timing corners
+# Hold is repaired at the fast corner and setup at the slow one. The SRAMs
+# have one typical view, which serves both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Clock tree
+# Timing is repaired in POST_CTS_TCL, after the SRAM clock pins are on the
+# tree and the constraints are read with it built. The stock flow unsets
+# SDC_FILE by then, so the path goes under a name of its own.
+export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pfe_cluster/cts_pre.tcl
+export POST_CTS_TCL           = $(PROJECT_DIR)/flow/pfe_cluster/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export PFE_SDC_FILE           = $(SDC_FILE)
+export PFE_CLOCK_LAYER        = M5
+export HOLD_SLACK_MARGIN      = 10
 
 # Routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M6
+export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pfe_cluster/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/supply_connect.tcl
