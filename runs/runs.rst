@@ -1,0 +1,195 @@
+Tarboro-PFE runs
+================
+
+Every flow run that decided something is listed here, failed ones too. Slack
+is the functional mode at the slow corner (SS, 0.63 V, 100 C) with scan
+flip-flops, 5% OCV and 35 ps of setup uncertainty, and hold is at the corner
+named. Placement slack is read with an ideal clock. All top figures rest on
+views of a placed or tree-built cluster, and every figure rests on the
+fakeram abstracts, so all are estimates until sign-off. No run has reached
+detailed routing yet, so no DRC count exists. Area is standard-cell area
+without taps.
+
+Cluster
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Area (um2)
+     - Record
+   * - First synthesis, hierarchy kept, early RTL
+     - before 65702ba
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - 45,908 cells
+     - synthesis.rst
+   * - Flat synthesis, 3 and 4 marchers
+     - bb1bee4
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - 23,423 and 28,567 cells
+     - synthesis.rst
+   * - First placement
+     - bb1bee4
+     - placement
+     - +53.4
+     - 0
+     - +18.4 (slow)
+     - \-
+     - 4,443.3 (50.8%)
+     - cluster_place.rst
+   * - Reset registered at its pin
+     - b652ba9
+     - placement
+     - +124.4
+     - 0
+     - -4.7 (fast)
+     - \-
+     - 4,434.1 (50.7%)
+     - cluster_place.rst
+   * - CI run from an empty build folder
+     - a8671ae
+     - placement
+     - +162.8
+     - 0
+     - +18.4 (slow)
+     - \-
+     - 4,436.3 (50.7%)
+     - cluster_place.rst
+   * - Clock tree, SRAMs on the register tree (run 6 of 6)
+     - b652ba9
+     - clock tree
+     - +34.2
+     - 0
+     - +7.2 (fast)
+     - \-
+     - 5,028.0 (57.4%)
+     - cluster_grt.rst
+   * - Global route, stock layer adjustment
+     - b652ba9
+     - global route, failed (GRT-0116)
+     - \-
+     - \-
+     - \-
+     - 14
+     - \-
+     - cluster_grt.rst
+   * - Global route with congestion allowed
+     - b652ba9
+     - global route, failed (GRT-0232)
+     - \-
+     - \-
+     - \-
+     - 14
+     - \-
+     - cluster_grt.rst
+   * - Global route, M3 and M5 kept for routing
+     - b652ba9
+     - global route
+     - +4.6
+     - 0
+     - +9.9
+     - 0
+     - 5,043.7 (57.6%)
+     - cluster_grt.rst
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - Area (um2)
+     - Record
+   * - First placement, routability-driven
+     - bb1bee4
+     - placement
+     - -172.5 before repair, +0.23 after
+     - 0 after repair
+     - +33.7 (slow)
+     - 119 (placer's estimate)
+     - 2,431 (18,063 cells)
+     - top_place.rst
+   * - Beam handshake off the register file
+     - c5f61da
+     - placement
+     - -100.9 before repair, +5.2 after
+     - -1,058 before repair
+     - \-
+     - 0 at global route
+     - 2,430 (17,944 cells)
+     - top_place.rst
+   * - AXI4 read channel registered
+     - cae5a94
+     - placement
+     - +25.0 before repair, +24.7 after
+     - 0
+     - \-
+     - \-
+     - 2,454 (17,892 cells)
+     - top_place.rst
+   * - Clock tree and global route
+     - cae5a94
+     - global route
+     - +15.5
+     - 0
+     - +8.2
+     - 0
+     - \-
+     - top_place.rst
+
+Function checks
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Commit
+     - Result
+   * - ``signoff --only lock,design,bench``, both levels
+     - e4e8baa
+     - PASS; scoring 1,964 cycles a particle at 4 marchers
+   * - ``signoff --only mutants``, top
+     - e4e8baa
+     - FAIL: the Yosys view hung in update 2 of update_n16 (a part-select
+       that Verilator reads wrongly in that view); fixed in c5f61da
+   * - ``signoff --only mutants``, top
+     - c5f61da
+     - FAIL: 24 of 30 caught (bar 26)
+   * - ``signoff --only mutants``, top
+     - 38a2e6d
+     - PASS: 27 of 30, control passed
+   * - ``signoff --only mutants``, cluster
+     - 38a2e6d
+     - FAIL: 20 of 30 and 12 of 20 in control
+   * - ``signoff --only mutants``, cluster
+     - 911aabc
+     - FAIL: 24 of 30, control passed
+   * - ``signoff --only mutants``, cluster
+     - 1780d07
+     - PASS; five survivors listed in the README
+   * - ``signoff --only coverage``, both levels
+     - 1780d07
+     - PASS

@@ -13,9 +13,9 @@ holds 34 SRAMs: eight in each cluster and two in the top.
 ![Placed top level: four clusters along the south edge, top logic and both SRAMs in the north band](runs/top_placed.png)
 
 The design is **not signed off**. The RTL, the reference model and the
-testbench are complete and pass, and both levels are placed with timing
-met at placement. Scan stitching, the clock trees, routing and the whole
-sign-off run are still open.
+testbench are complete and pass, and both levels reach global routing with
+setup met in the flow's estimates. Scan stitching, detailed routing and the
+whole sign-off run are still open.
 
 ## Targets and measured results
 
@@ -24,24 +24,24 @@ tree or routed wires, are estimates.
 
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +53 ps, top +8.3 ps worst setup slack at placement (estimates) | commit bb1bee4, runs/cluster_place.rst; commit c5f61da, runs/top_place.rst | open: no clock tree or routing yet |
-| Hold 8 ps at SS and FF | not measured | | open |
-| APB clock 100 MHz, asynchronous | constrained, crossings bounded by `set_max_delay` | `signoff --early` PARTIAL, no failed item | open until sign-off |
-| Modes func and scan shift at 100 MHz | both modes in the SDC of each level | `signoff --early`, both modes | open until sign-off |
-| Full scan | every flip-flop but the synchronizers swapped for SDFH after the floorplan; chains not stitched | runs/cluster_place.rst | open |
-| Clock gating | 149 ICGx1 gates in the cluster, 96 in the top, enables include the reset | runs/synthesis.rst, flow reports | done at synthesis |
-| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in constraints/pfe_top.sdc from the mean clock arrival | `signoff --early` | open until sign-off |
-| SLVT at most 35% of cells | 0% at both levels (LVT and RVT only) | scripts/vt_share.py on the placed databases | met at placement |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +4.6 ps at global route (+124 ps placed); top +15.5 ps at global route (+25 ps placed) | runs/cluster_grt.rst (RTL b652ba9, flow a8671ae); runs/top_place.rst (cae5a94) | open: estimates before detailed routing and extraction |
+| Hold 8 ps at SS and FF | cluster +9.9 ps at global route in the flow's session, -17.2 ps at FF when read again from the route guides; top +8.2 ps | runs/cluster_grt.rst, runs/top_place.rst | open: SRAM write-data hold in the cluster |
+| APB clock 100 MHz, asynchronous | constrained; crossings bounded by `set_max_delay` with a hold false path | `signoff --early`, PARTIAL without a failed item | open until sign-off |
+| Modes func and scan shift at 100 MHz | both modes in each level's SDC | `signoff --early` | open until sign-off |
+| Full scan | every flip-flop but the synchronizer stages swapped for SDFH after the floorplan | runs/cluster_place.rst | open: chains not stitched |
+| Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst, runs/cluster_place.rst | done at synthesis |
+| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in constraints/pfe_top.sdc, from the mean clock arrival | `signoff --early` | open until sign-off |
+| SLVT at most 35% of cells | 0% at both levels (LVT and RVT only) | scripts/vt_share.py, runs/cluster_grt.rst | met at global route |
 | Static IR drop 3% per rail (1.5% each level) | not run | | open |
-| Cluster outline about 1.3:1, pins on the north edge | 142.236 x 109.89 um die (1.29:1), all pins north on M5 | scripts/floorplan_check.tcl | met |
-| Cluster layers M1 to M6, a third of M6 for the top | M6 band 43.5 um tall, 584 free tracks against 573 needed | scripts/m6_band.tcl | met at placement |
-| Cluster utilization 54% final, near 50% base | 50.8% base | scripts/utilization.tcl | base met; final not built |
+| Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), pins north on M5 | scripts/floorplan_check.tcl | met |
+| Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | scripts/m6_band.tcl | met at placement |
+| Cluster utilization 54% final, near 50% base | 50.7% base at placement (57.6% after tree and hold buffers) | scripts/utilization.tcl, runs/cluster_place.rst | base met; final not built |
 | Top: clusters in a row on the south edge, channels at most 10 um | 6.372 um channels, die 601.3 x 205.2 um | scripts/channel_width.tcl, runs/top_place.rst | met at placement |
-| Top pins: AXI4 and APB north, beam west, pose east; M1 to M7, M8 and M9 power | placed so; checked | scripts/top_floorplan_check.tcl | met at placement |
-| Scoring at most 2,100 cycles a particle (4 marchers) | 1,964 cycles at 4 marchers | bench run `+test=workload`, commit e4e8baa | met in RTL simulation |
-| Cells: cluster 26,000 planned (ceiling 52,000), top 16,000 (ceiling 32,000) | cluster 28,567, top's own 17,944 at synthesis | runs/synthesis.rst | within the ceilings |
+| Top pins AXI4/APB north, beam west, pose east; signals M1 to M7, M8 and M9 power | placed so | scripts/top_floorplan_check.tcl | met at placement |
+| Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench run `+test=workload` (figure bench_particle_cycles) | met in RTL simulation |
+| Cells: cluster 26,000 planned (ceiling 52,000), top 16,000 (ceiling 32,000) | cluster 28,567, top's own 17,892 at synthesis | runs/synthesis.rst, runs/top_place.rst | within the ceilings; plan corrected |
 | Both revisions in the same outlines and pins | base only | | open: the range-noise revision is not built |
-| Sign-off (`signoff run`) PASS at every level | lock, design, bench and coverage pass at both levels | `signoff run --only lock,design,bench` | open: see below |
+| `signoff run` PASS at every level | lock, design, bench, coverage and mutants pass at both levels | runs/runs.rst | open: no routed layout yet |
 
 ## What is closed and what is open
 
@@ -49,16 +49,29 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the bit-accurate reference model and
 its cases (`model/`, `tests/cases/`), the full RTL of both levels, the
 self-checking testbench (`tb/pfe_tb.sv`, ten runs) and the four-state check
-(`tests/xcheck/run.sh`). `signoff run --only lock,design,bench` passes at both
-levels, and coverage passes at the top. Both levels are synthesized with
-clock gates, floorplanned from the data flow, given their power grids and
-placed, and `signoff run --early` gives PARTIAL without a failed item.
+(`tests/xcheck/run.sh`). `signoff run --only lock,design,bench,coverage,mutants`
+passes at both levels. Both levels are synthesized with clock gates,
+floorplanned from the data flow, given their power grids, placed, and carried
+through the clock tree and global routing without overflow; `signoff run
+--early` gives PARTIAL without a failed item.
 
-Open, in the order they will be taken: mutants (listed in
-`signoff/pending`), scan stitching and the scan shift simulation, clock trees,
-routing and GDS, the cluster's routed views for the top, a whole sign-off run
-at both levels, flat timing across the hierarchy, IR drop, and the range-noise
-revision.
+Mutants that survive within the bars, each reviewed: at the cluster, a tile
+walker that does not stop at the north edge of the window (it only fetches
+tiles that the stepper discards), a wider window of particles in flight in
+beam setup, a weight-collector valid bit set during reset, a particle-store
+bank select forced in one branch, and one bit of the motion unit's slot count
+in its last step; at the top, the exchange's write valid and the APB state
+machine's settle state during reset, and a map bank's read enable during
+reset, which change no port that the specification defines, and in control
+logic a marcher's next-beam load, the decode of the odometry heading register
+and one bit of the normalizer's slot count. They are the next targets for
+better tests.
+
+Open, in the order they will be taken: hold at the cluster's SRAM write-data
+pins, scan stitching and the scan shift simulation, detailed routing and GDS
+at both levels, the cluster's routed views for the top, a whole sign-off run
+at both levels with each miss in `signoff/pending`, flat timing across the
+hierarchy, IR drop, and the range-noise revision.
 
 ## Using the repository
 
@@ -68,8 +81,8 @@ Icarus Verilog and Python 3. The test command that CI runs is
 
     .ci/run
 
-which runs `make` step by step: `function` (sign-off lock, design and bench
-at both levels), `mutants`, `cluster-ci` (the cluster through placement with
+which runs `make` step by step: `function` (sign-off lock, design, bench and
+coverage at both levels), `mutants`, `cluster-ci` (the cluster through placement with
 its floorplan, scan and supply checks), `views`, `top-synth` and `early`, and
 ends with a count of passed and failed steps.
 
