@@ -641,9 +641,45 @@ and a frozen table that holds the pins, their order and the outline to the
 base layout at each level, and that check is the pin comparison of the
 hand-off.
 
-Sizes to be confirmed
----------------------
+Sizes from the first synthesis
+------------------------------
 
-The cell counts, the mean cell area and the outlines above are first
-estimates. The first synthesis replaces them, and the cluster outline is
-sized again from its cell area before it joins the limits at RTL freeze.
+The cell counts, the mean cell area and the outlines above were first
+estimates, and the first synthesis replaced them. Where they differ, the
+figures below are the plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - First estimate
+     - From synthesis and floorplan
+   * - Cluster cells, base revision
+     - 26,000
+     - 28,600 at four marchers (23,400 at three)
+   * - Cluster cells, range-noise revision
+     - 28,100
+     - about 30,900
+   * - Top cells of its own
+     - 16,000
+     - 17,900
+   * - Cluster die
+     - about 131 x 101 um core
+     - 142.236 x 109.89 um (1.29 : 1)
+   * - Cluster M6 band
+     - about 38 um
+     - 43.5 um (584 free tracks, 573 needed)
+   * - Top die
+     - about 560 x 200 um
+     - 601.344 x 205.20 um, channels 6.372 um
+
+Four marchers were kept: the cluster at three marchers lies 2,577 cells under
+the first estimate and at four 2,567 over it, so four are marginally nearer,
+and they keep the throughput figure further from its limit. The cluster is
+larger than estimated because each marcher, with its tile walker and its
+six-tile prefetch queue, takes about 3,300 cells rather than the 2,500 that
+the estimate allowed. The top is larger because the normalizer keeps a
+collection buffer for each cluster's log-weights and because the pose
+output's divider and CORDIC take about 3,000 cells. Both levels stay well
+under the specification's ceilings (52,000 and 32,000 cells). The outline,
+which follows the cluster's cell area, joins the limits at RTL freeze.
