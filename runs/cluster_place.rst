@@ -52,19 +52,20 @@ the check reads 0 open pins on all 59,216 supply pins.
 Results
 -------
 
-The third column is the clean CI run of the same RTL with the settings as
-committed, which time both corners from the floorplan on.
+The third column is the clean CI run of the same cluster RTL with the
+settings and constraints as committed, which time both corners from the
+floorplan on and leave the test controls' setup out of the flow mode.
 
 ==========================================  ============  ============  ============
 Figure                                      Previous      This run      CI run
 ==========================================  ============  ============  ============
-Standard cells (taps left out)              28,370        28,345        28,350
+Standard cells (taps left out)              28,370        28,345        28,222
 Flip-flops (all SDFHx1)                     5,971         5,992         5,992
 Clock gates (ICGx1)                         149           149           149
-Buffers and inverters                       4,396         4,570         4,575
-Cell area, taps left out (um2)              4,443.3       4,434.1       4,436.3
-Utilization of the rows                     50.8%         50.7%         50.7%
-Setup WNS, func, slow (ps)                  +53.4         +124.4        +162.8
+Buffers and inverters                       4,396         4,570         4,447
+Cell area, taps left out (um2)              4,443.3       4,434.1       4,421.0
+Utilization of the rows                     50.8%         50.7%         50.6%
+Setup WNS, func, slow (ps)                  +53.4         +124.4        +97.4
 Setup TNS, func, slow (ps)                  0             0             0
 Hold WNS, func, slow, ideal clock (ps)      +18.4         +18.2         +18.4
 Hold WNS, func, fast, ideal clock (ps)      not read      -4.7          not read
@@ -91,5 +92,5 @@ Hold at placement is read with an ideal clock, and the fast corner's -4.7 ps
 (the direction table's ``wd_in`` inputs against the SRAM's 50 ps hold time)
 is left to the repair after the tree. The scan chains are still not
 stitched, so the flip-flops' scan inputs take their own outputs. The CI run
-took 13 minutes on four cores from an empty build folder, of which global
-placement took 4.3.
+took 14 minutes on four cores from an empty build folder, of which global
+placement took about 4.

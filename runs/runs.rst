@@ -64,11 +64,11 @@ Cluster
    * - CI run from an empty build folder
      - a8671ae
      - placement
-     - +162.8
+     - +97.4
      - 0
      - +18.4 (slow)
      - \-
-     - 4,436.3 (50.7%)
+     - 4,421.0 (50.6%)
      - cluster_place.rst
    * - Clock tree, SRAMs on the register tree (run 6 of 6)
      - b652ba9
