@@ -84,7 +84,9 @@ Icarus Verilog and Python 3. The test command that CI runs is
 which runs `make` step by step: `function` (sign-off lock, design, bench and
 coverage at both levels), `mutants`, `cluster-ci` (the cluster through placement with
 its floorplan, scan and supply checks), `views`, `top-synth` and `early`, and
-ends with a count of passed and failed steps.
+ends with a count of passed and failed steps. From a fresh clone at commit
+a8671ae it passed all six steps in 32 minutes, most of it in the mutants
+(15 minutes) and the cluster's flow (12 minutes).
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
