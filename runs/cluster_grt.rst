@@ -161,3 +161,19 @@ first thing to look at.
 Detailed routing was not run. Hold is repaired with a 10 ps margin in the
 flow mode only. Sign-off's clock slew and port skew checks were not run.
 The scan chains are still not stitched.
+
+One pass with the committed settings
+------------------------------------
+
+The chain from synthesis to global route was then run once with the settings
+as committed at a8671ae, on four cores
+(``make -f flow/Makefile.flow grt NUM_CORES=4``), which the runs above had
+not done in one go. The clock tree took 194 s and the global route 866 s,
+and the route ended without overflow::
+
+   Total          1486419        354425           23.84%             0 /  0 /  0
+
+The flow's report at global route reads a worst setup slack of +33.0 ps, TNS
+0 and no hold violation, with 31,653 cells. It was not read again in a fresh
+session, so the hold question above stays open.
+

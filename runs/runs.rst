@@ -106,6 +106,15 @@ Cluster
      - 0
      - 5,043.7 (57.6%)
      - cluster_grt.rst
+   * - Synthesis to global route in one pass, committed settings
+     - a8671ae
+     - global route
+     - +33.0
+     - 0
+     - no violation (flow's session)
+     - 0
+     - 31,653 cells
+     - cluster_grt.rst
 
 Top
 ---
