@@ -174,6 +174,16 @@ and the route ended without overflow::
    Total          1486419        354425           23.84%             0 /  0 /  0
 
 The flow's report at global route reads a worst setup slack of +33.0 ps, TNS
-0 and no hold violation, with 31,653 cells. It was not read again in a fresh
-session, so the hold question above stays open.
+0 and no hold violation, with 31,653 cells. Read again in a fresh session
+from the route guides (``make timing``), the same database gives::
+
+   stage timing: slow setup WNS 150.2 TNS 0.0, hold WNS 8.6 TNS 0.0
+   stage timing: fast setup WNS 360.8 TNS 0.0, hold WNS -18.3 TNS -1092.1
+
+The fast-corner hold misses are again on the map banks' ``wd_in`` pins
+(worst ``g_bank[1]`` ``wd_in[16]``, -18.3 ps against the SRAM's 50 ps hold
+time), so the flow's repair, which sees other parasitics, leaves them. The
+next run repairs hold at the SRAM inputs after global routing with the
+routes' parasitics, or with a margin at those pins that covers the
+difference.
 

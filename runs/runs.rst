@@ -111,7 +111,8 @@ Cluster
      - global route
      - +33.0
      - 0
-     - no violation (flow's session)
+     - no violation in the flow's session; -18.3 (fast) read again from
+       the route guides, TNS -1,092
      - 0
      - 31,653 cells
      - cluster_grt.rst
