@@ -24,8 +24,8 @@ tree or routed wires, are estimates.
 
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +4.6 ps at global route (+124 ps placed); top +15.5 ps at global route (+25 ps placed) | runs/cluster_grt.rst (RTL b652ba9, flow a8671ae); runs/top_place.rst (cae5a94) | open: estimates before detailed routing and extraction |
-| Hold 8 ps at SS and FF | cluster +9.9 ps at global route in the flow's session, -17.2 ps at FF when read again from the route guides; top +8.2 ps | runs/cluster_grt.rst, runs/top_place.rst | open: SRAM write-data hold in the cluster |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +150 ps at global route in a fresh session (+33 ps in the flow's own); top +15.5 ps at global route (+25 ps placed) | runs/cluster_grt.rst (one-pass run, a8671ae); runs/top_place.rst (cae5a94) | open: estimates before detailed routing and extraction |
+| Hold 8 ps at SS and FF | cluster +8.6 ps at SS and -18.3 ps at FF (TNS -1,092 ps, map banks' write data) at global route, read in a fresh session; top +8.2 ps | runs/cluster_grt.rst (one-pass run, a8671ae), runs/top_place.rst | open: SRAM write-data hold in the cluster |
 | APB clock 100 MHz, asynchronous | constrained; crossings bounded by `set_max_delay` with a hold false path | `signoff --early`, PARTIAL without a failed item | open until sign-off |
 | Modes func and scan shift at 100 MHz | both modes in each level's SDC | `signoff --early` | open until sign-off |
 | Full scan | every flip-flop but the synchronizer stages swapped for SDFH after the floorplan | runs/cluster_place.rst | open: chains not stitched |
