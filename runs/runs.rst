@@ -6,7 +6,7 @@ is the functional mode at the slow corner (SS, 0.63 V, 100 C) with scan
 flip-flops, 5% OCV and 35 ps of setup uncertainty, and hold is at the corner
 named. Placement slack is read with an ideal clock. All top figures rest on
 views of a placed or tree-built cluster, and every figure rests on the
-fakeram abstracts, so all are estimates until sign-off. No run has reached
+fakeram abstracts, so all are estimates until sign-off. No run has finished
 detailed routing yet, so no DRC count exists. Area is standard-cell area
 without taps.
 
@@ -116,6 +116,15 @@ Cluster
      - 0
      - 31,653 cells
      - cluster_grt.rst
+   * - Detailed route of that global route, stopped in iteration 2
+     - a8671ae
+     - detailed route, stopped
+     - \-
+     - \-
+     - \-
+     - 1,384 router violations after iteration 1
+     - \-
+     - cluster_route.rst
 
 Top
 ---
