@@ -7,9 +7,9 @@ fares on the cluster before hold at the SRAM inputs is mended::
 
    taskset -c 0-11 make -f flow/Makefile.flow LEVEL=pfe_cluster NUM_CORES=12 route
 
-The run was stopped in its third iteration, because the session's landing
+The run was stopped in its fourth iteration, because the session's landing
 came first. It gives no DRC count of a finished route. The router's own
-lines after the first two iterations::
+lines after the first two of its three finished iterations::
 
    [INFO DRT-0199]   Number of violations = 11072.
    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6
@@ -38,9 +38,14 @@ lines after the first two iterations::
      - 1,384
      - 24 min
      - 14.1 GB
+   * - 2
+     - 960
+     - 16 min
+     - 14.1 GB
 
-The violations fell by a factor of eight in one iteration, most of them on M2
-and M3 end-of-line rules, so the route converges, but at about 20 minutes
+The violations fell by a factor of eight in the first iteration and by a
+third in the next, most of them on M2 and M3 end-of-line rules, so the route
+converges, though more slowly after the second iteration. At about 20 minutes
 an iteration on twelve cores a finished route needs an hour or more. Where
 the remaining markers lie (SRAM pin channels or the standard-cell area) was
 not read. The wire length after the first iteration was 205,020 um, most of

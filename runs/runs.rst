@@ -116,13 +116,13 @@ Cluster
      - 0
      - 31,653 cells
      - cluster_grt.rst
-   * - Detailed route of that global route, stopped in iteration 2
+   * - Detailed route of that global route, stopped in iteration 3
      - a8671ae
      - detailed route, stopped
      - \-
      - \-
      - \-
-     - 1,384 router violations after iteration 1
+     - 960 router violations after iteration 2
      - \-
      - cluster_route.rst
 
