@@ -55,6 +55,8 @@ export M6_BAND_HEIGHT      = 43.5
 
 # Placement
 export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PFE_SCAN_CHAINS       = clk {0 1 2 3}
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/supply_connect.tcl
 
 # Timing corners

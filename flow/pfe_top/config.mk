@@ -26,6 +26,10 @@ export PFE_TEST_PINS      = free
 export CLUSTER_VIEWS ?= $(PROJECT_DIR)/build/flow/pfe_top/views
 export CLUSTER_LEF    = $(CLUSTER_VIEWS)/pfe_cluster.lef
 
+# Cluster layout for the GDS merge
+export CLUSTER_GDS    ?= $(PROJECT_DIR)/build/flow/pfe_cluster/results/asap7/pfe_cluster/$(VARIANT)/6_final.gds
+export ADDITIONAL_GDS  = $(CLUSTER_GDS)
+
 # Macros
 SRAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
             $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -70,6 +74,17 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY        = 0.45
 export GPL_TIMING_DRIVEN    = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
+# Scan chains
+# The APB domain's 86 flip-flops get a chain of their own, so that no chain
+# mixes clocks and no lockup latch is needed. The chains take the ungated
+# registers first and then each clock gate's registers together: stitched
+# by location alone, hops from gated registers to the register tree, which
+# the tree builder clocks up to 150 ps later here, left 3,674 shift-path
+# hold misses that repair could not clear (-50.6 ps).
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
+export PFE_SCAN_CHAINS       = clk {0 1 2} pclk {3}
+export PFE_SCAN_ORDER        = gates
 # Routability-driven placement is off as well. The congestion that it
 # estimates lies inside the clusters' outlines just below their pin edges,
 # where no cell can move, so inflating cells never reached the target there
@@ -79,12 +94,12 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Clock tree
 # The tree uses BUFx12 in the flops' Vt. Timing is repaired in the hook after
 # the tree, which first reads the constraints again so that the port budgets
-# count from the built tree. SDC_FILE is unset by then, hence PFE_TOP_SDC.
+# count from the built tree. SDC_FILE is unset by then, hence PFE_SDC_FILE.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export PFE_TOP_SDC            = $(SDC_FILE)
+export PFE_SDC_FILE            = $(SDC_FILE)
 
 # Timing corners
 export CORNERS = slow fast

@@ -66,9 +66,9 @@ foreach entry $::sram_clock_pins {
 # Read the constraints again with the tree built
 # Port budgets then count from the registers' mean clock arrival, which
 # needs the propagated tree. SDC_FILE is not set in this stage, so the
-# configuration passes the path as PFE_TOP_SDC.
+# configuration passes the path as PFE_SDC_FILE.
 set ::clock_tree_built 1
-read_sdc $::env(PFE_TOP_SDC)
+read_sdc $::env(PFE_SDC_FILE)
 estimate_parasitics -placement
 
 # Repair setup and hold at both corners
