@@ -13,7 +13,8 @@ TOP_RESULTS = build/flow/pfe_top/results/asap7/pfe_top/$(VARIANT)
 VIEWS      = build/flow/pfe_top/views
 
 .PHONY: all ci test function mutants early cluster top views cases model-test \
-        unit xcheck sim signoff clean
+        unit xcheck sim signoff clean \
+        signoff-runs signoff-cluster signoff-top signoff-scripts scan flat-timing final-checks
 
 all: cluster top
 
@@ -42,8 +43,9 @@ cluster:
 
 # Cluster views for the top, one corner a session
 views:
-	@echo "views: LEF and Liberty of the newest cluster database"
-	openroad -exit -no_init flow/scripts/abstract_for_top.tcl
+	@echo "views: LEF and Liberty of $(or $(CLUSTER_ODB),the newest cluster database) into $(VIEWS)"
+	CLUSTER_VIEWS=$(abspath $(VIEWS)) $(if $(CLUSTER_ODB),CLUSTER_ODB=$(CLUSTER_ODB)) \
+	  openroad -exit -no_init flow/scripts/abstract_for_top.tcl
 
 top-synth:
 	$(FLOW) LEVEL=pfe_top synth
@@ -76,15 +78,53 @@ xcheck:
 	bash tests/xcheck/run.sh
 
 # Whole sign-off of both levels
+# Each level is built to GDS with its routed-database ECO, the cluster's
+# views are written from its final layout one corner a session, and the top
+# is built on them. The sign-off runs and the project's own scripts all run
+# before the verdicts print, and the target fails unless every one passed.
+FINAL_VIEWS = $(RESULTS)
+SIGNOFF_OUT = build/signoff
 signoff:
 	$(FLOW) LEVEL=pfe_cluster finish
-	$(MAKE) views
-	$(FLOW) LEVEL=pfe_top finish
-	$(SIGNOFF) run signoff/pfe_cluster.toml -D variant=$(VARIANT) -j $(JOBS) || true
-	$(SIGNOFF) run signoff/pfe_top.toml -D variant=$(VARIANT) -j $(JOBS) || true
-	@for level in pfe_cluster pfe_top; do \
-	  printf '%s: ' $$level; tail -n 1 build/signoff/$$level-$(VARIANT)/report.txt 2>/dev/null || echo "no verdict"; \
-	done
+	$(MAKE) --no-print-directory views VIEWS=$(FINAL_VIEWS) CLUSTER_ODB=$(abspath $(RESULTS))/6_final.odb
+	$(FLOW) LEVEL=pfe_top CLUSTER_VIEWS=$(abspath $(FINAL_VIEWS)) finish
+	$(MAKE) --no-print-directory -k signoff-runs signoff-scripts; \
+	  status=$$?; \
+	  for level in pfe_cluster pfe_top; do \
+	    printf '%s: ' $$level; \
+	    tail -n 1 $(SIGNOFF_OUT)/$$level-$(VARIANT).log 2>/dev/null || echo "no verdict"; \
+	  done; \
+	  exit $$status
+
+signoff-runs: signoff-cluster signoff-top
+
+signoff-cluster:
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/pfe_cluster.toml -D variant=$(VARIANT) -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/pfe_cluster-$(VARIANT) 2>&1 | tee $(SIGNOFF_OUT)/pfe_cluster-$(VARIANT).log; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/pfe_cluster-$(VARIANT).log
+
+signoff-top:
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/pfe_top.toml -D variant=$(VARIANT) -j $(JOBS) \
+	  --out $(SIGNOFF_OUT)/pfe_top-$(VARIANT) 2>&1 | tee $(SIGNOFF_OUT)/pfe_top-$(VARIANT).log; \
+	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/pfe_top-$(VARIANT).log
+
+# The project's own checks on the final layouts and netlists
+signoff-scripts: scan flat-timing final-checks xcheck
+
+scan:
+	bash tests/scan/run.sh pfe_cluster $(RESULTS)/6_final.v
+	bash tests/scan/run.sh pfe_top $(TOP_RESULTS)/6_final.v $(RESULTS)/6_final.v
+
+flat-timing:
+	TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
+	CLUSTER_NETLIST=$(RESULTS)/6_final.v CLUSTER_SPEF=$(RESULTS)/6_final.spef \
+	FLAT_OUT=build/flat_timing bash scripts/flat_timing.sh
+
+final-checks:
+	$(FLOW) LEVEL=pfe_cluster final-checks
+	$(FLOW) LEVEL=pfe_top CLUSTER_VIEWS=$(abspath $(FINAL_VIEWS)) final-checks
 
 clean:
 	rm -rf build/flow build/signoff* build/xcheck
