@@ -568,8 +568,10 @@ Scan
 
 ``scan_en`` and ``test_mode`` are inputs, and ``scan_in[19:0]`` and
 ``scan_out[19:0]`` the chains: 0 to 3 are the top's own, and 4 + 4k to 7 + 4k
-are those of cluster k. In ``test_mode`` the reset synchronizers are bypassed,
-so that ``rst_n`` and ``presetn`` act directly.
+are those of cluster k. Chain 3 is clocked by ``pclk`` and every other chain
+by ``clk``. The chain lengths are set by the layout. In ``test_mode`` the
+reset synchronizers are bypassed, so that ``rst_n`` and ``presetn`` act
+directly.
 
 Processing of one update
 ------------------------

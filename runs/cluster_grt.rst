@@ -187,3 +187,22 @@ next run repairs hold at the SRAM inputs after global routing with the
 routes' parasitics, or with a margin at those pins that covers the
 difference.
 
+
+The fast-corner hold miss was the reading's, not the design's
+---------------------------------------------------------------------
+
+The flat timing script's development showed that ``read_guides`` followed by
+``estimate_parasitics -global_routing`` breaks each estimated wire into
+pieces (GRT-0008) and leaves many loads without wire. ``make timing`` now
+estimates from the routes that the database keeps, without the guides file.
+On the scan-stitched run of this pass (``5_1_grt.odb``, see
+``runs/scan.rst``), read so in a fresh session::
+
+   stage timing: slow setup WNS 33.7 TNS 0.0, hold WNS 26.5 TNS 0.0
+   stage timing: fast setup WNS 305.6 TNS 0.0, hold WNS 9.4 TNS 0.0
+
+These equal the flow's own figures at global routing (+33.66 ps setup,
++9.43 ps hold). The -18.3 ps at the map banks' ``wd_in`` above came from the
+broken wires, so no repair for it went into the flow. Hold on the routed
+database is read with extracted wires by the ECO stage
+(``flow/scripts/eco.tcl``).

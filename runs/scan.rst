@@ -72,8 +72,31 @@ Setup WNS after (ps)   +6.2             +9.3
 Chain hops (um)        9,095            14,195
 =====================  ===============  ======================
 
-The cluster keeps the order by location, which met hold there. Both top
-runs used views of the placed cluster, so their figures are estimates.
+Both top runs used views of the placed cluster, so their figures are
+estimates.
+
+The cluster was then carried to global routing once more with the same
+order, in a work folder of its own from the same floorplan
+(``PFE_SCAN_ORDER=gates`` on the command line), while the run by location
+went on into detailed routing:
+
+=======================  ===============  ======================
+Cluster                  By location      Ungated first, by gate
+=======================  ===============  ======================
+Hold buffers, tree       5,659            2,042
+Hold buffers, route      267              197
+Cells at global route    36,750           33,068
+Cell area (um2)          5,345.4          5,080.1
+Setup WNS, route (ps)    +33.7            +44.0
+Hold WNS, route (ps)     +9.4             +10.0
+Routing resources used   25.01%           25.36%
+Overflow                 0                0
+=======================  ===============  ======================
+
+The order by gate saves 3,700 cells and 5% of cell area and gains 10 ps
+of setup for 1.4% more wire. The cluster run that this pass signs off was
+already routing by location and stays so in ``flow/pfe_cluster/config.mk``.
+The next cluster run takes the order by gate.
 
 Checks
 ------

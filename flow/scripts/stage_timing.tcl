@@ -28,9 +28,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 if { [info exists ::env(PFE_CLOCK_LAYER)] } {
   set_wire_rc -clock -layer $::env(PFE_CLOCK_LAYER)
 }
-set guides [file join [file dirname $database] route.guide]
-if { $stage >= 5 && [file exists $guides] } {
-  read_guides $guides
+# The routes come from the database. Read from route.guide as well, they
+# broke into pieces (GRT-0008), and the wires of many loads went missing.
+if { $stage >= 5 } {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
