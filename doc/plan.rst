@@ -686,3 +686,21 @@ collection buffer for each cluster's log-weights and because the pose
 output's divider and CORDIC take about 3,000 cells. Both levels stay well
 under the specification's ceilings (52,000 and 32,000 cells). The outline,
 which follows the cluster's cell area, joins the limits at RTL freeze.
+
+RTL freeze
+----------
+
+The base revision's RTL is frozen at commit cae5a94, the last change to
+``rtl/``, and its testbench at 1780d07. The first full pass through scan,
+clock trees, routing and the ECO stage called for no RTL change. From here
+on, a change to ``rtl/`` needs a reason from a report, a review or a failing
+test, named in its commit and in ``runs/``. Coverage at the freeze is 99.6%
+of lines and 99.0% of branches in the cluster and 99.1% and 97.8% in the top,
+and ``make function`` checks it in CI. The range-noise revision is built as a
+patch on this frozen base, as described above.
+
+Two weaknesses of the frozen RTL are known and listed. The marcher's
+assertions can fire in simulation from a random start before a reset has
+been seen, and the scorer's sequential shift-and-add takes about 31 cycles
+a beam, which limits scenes in which most beams hit a wall within a few
+cells. Neither changes a result that the specification defines.

@@ -39,3 +39,14 @@ export SCAN_EXCLUDE      = *_sync*stage*
 # Placement
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Timing ECO on the routed database
+# The ECO runs as the hook after the fill stage, on wires extracted in a
+# session of its own and read at each corner, and writes the fill stage's
+# database. The fill cells' list is
+# passed under a name of its own, since the stage clears the route's.
+export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/scripts/eco.tcl
+export PFE_FLOW_SCRIPTS      = $(PROJECT_DIR)/flow/scripts
+export PFE_FILL_CELLS        = $(FILL_CELLS)
+export ECO_HOLD_MARGIN       = 10
+export ECO_SETUP_MARGIN      = 0

@@ -125,6 +125,24 @@ Cluster
      - 960 router violations after iteration 2
      - \-
      - cluster_route.rst
+   * - Scan chains stitched by location, clock tree and global route
+     - 4d8a245
+     - global route
+     - +33.7
+     - 0
+     - +9.4 (fast), 5,659 hold buffers at the tree
+     - 0
+     - 5,345.4 (36,750 cells)
+     - scan.rst, cluster_grt.rst
+   * - Same, chains ordered by clock gate, separate work folder
+     - 4d8a245 with ``PFE_SCAN_ORDER=gates``
+     - global route
+     - +44.0
+     - 0
+     - +10.0 (fast), 2,042 hold buffers at the tree
+     - 0
+     - 5,080.1 (33,068 cells)
+     - scan.rst
 
 Top
 ---
@@ -177,6 +195,24 @@ Top
      - 0
      - \-
      - top_place.rst
+   * - Scan chains stitched by location, clock tree
+     - 4d8a245 before the order by gate
+     - clock tree
+     - +6.2
+     - 0
+     - -50.5, 3,674 shift-hold misses that repair left
+     - \-
+     - \-
+     - scan.rst
+   * - Chains ordered by clock gate, clock tree and global route
+     - 4d8a245
+     - detailed route, stopped in iteration 3 with 741 router violations after iteration 2
+     - -0.8
+     - \-
+     - +17.2
+     - 0
+     - 3,749.3 (32,199 cells)
+     - scan.rst
 
 Function checks
 ---------------

@@ -38,7 +38,21 @@ if { $block == "NULL" } {
     set percent [expr {100.0 * $cell_area / $row_area}]
     puts [format "utilization: %.1f um2 of cells in %.1f um2 of rows" $cell_area $row_area]
     puts [format "utilization: %.1f%% against %.1f to %.1f%% for %s" $percent $low $high $variant]
-    if { $percent >= $low && $percent <= $high } {
+    # Report a later stage without judging it
+    # The target is the utilization that placement starts from. The clock
+    # tree, hold buffers and repairs add to it later, so a database with a
+    # clock tree is only reported.
+    set tree_buffers 0
+    foreach inst [$block getInsts] {
+      if { [string match clkbuf_* [$inst getName]] } {
+        incr tree_buffers
+      }
+    }
+    if { $tree_buffers } {
+      set ::utilization_ok 1
+      puts "utilization: $tree_buffers clock-tree buffers, so this is a later stage, reported and not judged"
+      puts "utilization: PASS (report only)"
+    } elseif { $percent >= $low && $percent <= $high } {
       set ::utilization_ok 1
       puts "utilization: PASS"
     } else {

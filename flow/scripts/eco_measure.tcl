@@ -1,0 +1,41 @@
+# Routed timing for the ECO
+
+# Load the routed database in a session of its own
+# Extraction drops the router's patches from the wires in memory, so it
+# never runs in the session that writes the database.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_ODB) 5_route.sdc
+
+# Read the constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(PFE_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Extract the wires and read them at each corner
+# One read for all corners left fast-corner hold a few ps off sign-off's.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+
+# Report each corner in ps
+set worst_setup 1e9
+set worst_hold 1e9
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -corner $corner]
+  set hold [sta::worst_slack -min -corner $corner]
+  puts [format "eco: %s %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $::env(ECO_LABEL) $corner \
+    $setup [sta::total_negative_slack -max -corner $corner] \
+    $hold [sta::total_negative_slack -min -corner $corner]]
+  set worst_setup [expr {min($worst_setup, $setup)}]
+  set worst_hold [expr {min($worst_hold, $hold)}]
+}
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -group_path_count 5 -format end
+
+# Hand the worst slack to the ECO
+set channel [open $::env(ECO_RESULT) w]
+puts $channel [list $worst_setup $worst_hold]
+close $channel
