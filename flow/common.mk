@@ -50,3 +50,9 @@ export PFE_FLOW_SCRIPTS      = $(PROJECT_DIR)/flow/scripts
 export PFE_FILL_CELLS        = $(FILL_CELLS)
 export ECO_HOLD_MARGIN       = 10
 export ECO_SETUP_MARGIN      = 0
+
+# Detailed routing
+# The cluster's route came down to five markers at SRAM pin edges by its
+# 29th iteration and held them through the 51st. The cap ends the stage
+# there, and the ECO stage routes those markers' nets again.
+export DETAILED_ROUTE_END_ITERATION = 32

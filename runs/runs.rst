@@ -7,7 +7,7 @@ flip-flops, 5% OCV and 35 ps of setup uncertainty, and hold is at the corner
 named. Placement slack is read with an ideal clock. All top figures rest on
 views of a placed or tree-built cluster, and every figure rests on the
 fakeram abstracts, so all are estimates until sign-off. No run has finished
-detailed routing yet, so no DRC count exists. Area is standard-cell area
+detailed routing yet, so no DRC count of a finished route exists. Area is standard-cell area
 without taps.
 
 Cluster
@@ -143,6 +143,15 @@ Cluster
      - 0
      - 5,080.1 (33,068 cells)
      - scan.rst
+   * - Detailed route of the scan-stitched global route, by location
+     - 4d8a245
+     - detailed route, not ended at the landing
+     - \-
+     - \-
+     - \-
+     - 5 router violations from iteration 29 to 51, at SRAM pin edges
+     - \-
+     - cluster_route.rst
 
 Top
 ---

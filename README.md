@@ -12,10 +12,12 @@ holds 34 SRAMs: eight in each cluster and two in the top.
 
 ![Placed top level: four clusters along the south edge, top logic and both SRAMs in the north band](runs/top_placed.png)
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench are complete and pass, and both levels reach global routing with
-setup met in the flow's estimates. Scan stitching, detailed routing and the
-whole sign-off run are still open.
+The design is **not signed off**. The RTL (frozen at cae5a94), the reference
+model and the testbench are complete and pass. Both levels have scan chains
+stitched by location and reach global routing without overflow; the
+cluster's detailed route is the first of the two to run to its end. The
+routed top, the whole sign-off runs with their pending list, flat timing and
+IR drop are still open.
 
 ## Targets and measured results
 
@@ -24,18 +26,18 @@ tree or routed wires, are estimates.
 
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +150 ps at global route in a fresh session (+33 ps in the flow's own); top +15.5 ps at global route (+25 ps placed) | runs/cluster_grt.rst (one-pass run, a8671ae); runs/top_place.rst (cae5a94) | open: estimates before detailed routing and extraction |
-| Hold 8 ps at SS and FF | cluster +8.6 ps at SS and -18.3 ps at FF (TNS -1,092 ps, map banks' write data) at global route, read in a fresh session; top +8.2 ps | runs/cluster_grt.rst (one-pass run, a8671ae), runs/top_place.rst | open: SRAM write-data hold in the cluster |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +33.7 ps at global route (flow and fresh session agree); top -1.5 ps at global route on the cluster's tree-built views | runs/scan.rst, runs/cluster_grt.rst (4d8a245); runs/top_route.rst | open: estimates before extraction |
+| Hold 8 ps at SS and FF | cluster +9.4 ps at FF at global route; top -45.3 ps at FF on three shift paths at global route | runs/cluster_grt.rst (4d8a245), runs/top_route.rst | open: top shift-path hold; the cluster's earlier -18.3 ps was a misreading of the route guides |
 | APB clock 100 MHz, asynchronous | constrained; crossings bounded by `set_max_delay` with a hold false path | `signoff --early`, PARTIAL without a failed item | open until sign-off |
 | Modes func and scan shift at 100 MHz | both modes in each level's SDC | `signoff --early` | open until sign-off |
-| Full scan | every flip-flop but the synchronizer stages swapped for SDFH after the floorplan | runs/cluster_place.rst | open: chains not stitched |
+| Full scan | every flip-flop but the synchronizer stages on a chain: cluster 4 x 1,498, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; shift simulation passes on the stitched netlists (20 chains, 27,462 flip-flops) | scripts/scan_chain_check.tcl, tests/scan/run.sh, runs/scan.rst | open: shift simulation of the final netlists |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst, runs/cluster_place.rst | done at synthesis |
 | I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in constraints/pfe_top.sdc, from the mean clock arrival | `signoff --early` | open until sign-off |
-| SLVT at most 35% of cells | 0% at both levels (LVT and RVT only) | scripts/vt_share.py, runs/cluster_grt.rst | met at global route |
+| SLVT at most 35% of cells | 0% at both levels (LVT and RVT only) | scripts/vt_share.py on the cluster's global route (4d8a245) | met at global route |
 | Static IR drop 3% per rail (1.5% each level) | not run | | open |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), pins north on M5 | scripts/floorplan_check.tcl | met |
-| Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | scripts/m6_band.tcl | met at placement |
-| Cluster utilization 54% final, near 50% base | 50.7% base at placement (57.6% after tree and hold buffers) | scripts/utilization.tcl, runs/cluster_place.rst | base met; final not built |
+| Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | scripts/m6_band.tcl on the global route (4d8a245) | met at global route |
+| Cluster utilization 54% final, near 50% base | 50.6% base at placement (4d8a245) | scripts/utilization.tcl | base met; final not built |
 | Top: clusters in a row on the south edge, channels at most 10 um | 6.372 um channels, die 601.3 x 205.2 um | scripts/channel_width.tcl, runs/top_place.rst | met at placement |
 | Top pins AXI4/APB north, beam west, pose east; signals M1 to M7, M8 and M9 power | placed so | scripts/top_floorplan_check.tcl | met at placement |
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench run `+test=workload` (figure bench_particle_cycles) | met in RTL simulation |
@@ -47,13 +49,17 @@ tree or routed wires, are estimates.
 
 Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the design
 review table (`doc/design_review.rst`), the bit-accurate reference model and
-its cases (`model/`, `tests/cases/`), the full RTL of both levels, the
-self-checking testbench (`tb/pfe_tb.sv`, ten runs) and the four-state check
-(`tests/xcheck/run.sh`). `signoff run --only lock,design,bench,coverage,mutants`
-passes at both levels. Both levels are synthesized with clock gates,
-floorplanned from the data flow, given their power grids, placed, and carried
-through the clock tree and global routing without overflow; `signoff run
---early` gives PARTIAL without a failed item.
+its cases (`model/`, `tests/cases/`), the full RTL of both levels (frozen at
+cae5a94, see the plan's section "RTL freeze"), the self-checking testbench
+(`tb/pfe_tb.sv`, ten runs) and the four-state check (`tests/xcheck/run.sh`).
+`signoff run --only lock,design,bench,coverage,mutants` passes at both
+levels, with coverage at 99.6% of lines and 99.0% of branches in the cluster
+and 99.1% and 97.8% in the top. Both levels are synthesized with clock gates,
+floorplanned from the data flow, given their power grids, placed with scan
+chains stitched by location, and carried through the clock tree and global
+routing without overflow. The project's checks of the floorplan, macros,
+supplies, Vt share, M6 band and scan chains pass on the cluster's placement
+and global route.
 
 Mutants that survive within the bars, each reviewed: at the cluster, a tile
 walker that does not stop at the north edge of the window (it only fetches
@@ -67,11 +73,13 @@ logic a marcher's next-beam load, the decode of the odometry heading register
 and one bit of the normalizer's slot count. They are the next targets for
 better tests.
 
-Open, in the order they will be taken: hold at the cluster's SRAM write-data
-pins, scan stitching and the scan shift simulation, detailed routing and GDS
-at both levels, the cluster's routed views for the top, a whole sign-off run
-at both levels with each miss in `signoff/pending`, flat timing across the
-hierarchy, IR drop, and the range-noise revision.
+Open, in the order they will be taken: the end of the cluster's detailed
+route and its ECO stage, the cluster's routed views, the top's detailed route
+on them, a whole sign-off run at both levels with each miss in
+`signoff/pending`, the scan shift simulation and flat timing on the final
+netlists, IR drop, the cluster's chain order by clock gate (5% less cell
+area, runs/scan.rst), and the range-noise revision. SLVT cells are not
+loaded, since timing has closed without them so far.
 
 ## Using the repository
 
@@ -90,9 +98,14 @@ a8671ae it passed all six steps in 32 minutes, most of it in the mutants
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
-(regenerate the test cases from the model), `make model-test`, and
-`make signoff` (every level to GDS and the whole sign-off run). `build/` holds
-every result and is not committed.
+(regenerate the test cases from the model), `make model-test`, `make scan`
+(scan shift simulation of both final netlists), `make flat-timing` (the top
+with each cluster copy's netlist and parasitics, SS and FF, both modes),
+`make final-checks` (the project's checks on both final layouts), and
+`make signoff`, which builds every level to GDS with its ECO stage, writes
+the cluster's views, runs `signoff` on each level and the project's scripts,
+and prints each level's verdict. `make signoff` takes hours and has not yet
+been run whole. `build/` holds every result and is not committed.
 
 | Folder | Contents |
 |---|---|
