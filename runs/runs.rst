@@ -70,6 +70,15 @@ Cluster
      - \-
      - 4,421.0 (50.6%)
      - cluster_place.rst
+   * - CI run from an empty build folder, chains stitched
+     - 7b512f7
+     - placement
+     - +101.6
+     - 0
+     - -4.5 (before the tree)
+     - \-
+     - 4,459.2 (50.6%)
+     - scan.rst
    * - Clock tree, SRAMs on the register tree (run 6 of 6)
      - b652ba9
      - clock tree

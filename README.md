@@ -93,8 +93,9 @@ which runs `make` step by step: `function` (sign-off lock, design, bench and
 coverage at both levels), `mutants`, `cluster-ci` (the cluster through placement with
 its floorplan, scan and supply checks), `views`, `top-synth` and `early`, and
 ends with a count of passed and failed steps. From a fresh clone at commit
-a8671ae it passed all six steps in 32 minutes, most of it in the mutants
-(15 minutes) and the cluster's flow (12 minutes).
+7b512f7 it passed all six steps in 36 minutes, most of it in the mutants
+(17 minutes) and the cluster's flow through placement and its checks
+(13 minutes).
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
