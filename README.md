@@ -14,10 +14,11 @@ holds 34 SRAMs: eight in each cluster and two in the top.
 
 The design is **not signed off**. The RTL (frozen at cae5a94), the reference
 model and the testbench are complete and pass. Both levels have scan chains
-stitched by location and reach global routing without overflow; the
-cluster's detailed route is the first of the two to run to its end. The
-routed top, the whole sign-off runs with their pending list, flat timing and
-IR drop are still open.
+stitched by location and reach global routing without overflow. The
+cluster's detailed route came down to five router markers at SRAM pin edges
+but had not ended at this revision (runs/cluster_route.rst). The routed
+layouts, the whole sign-off runs with their pending list, flat timing and IR
+drop are still open.
 
 ## Targets and measured results
 
