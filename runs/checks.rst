@@ -52,6 +52,23 @@ and seen to fail, as below. The bad inputs were scratch copies under
      - ``FAIL connected: 1 supply pins unconnected (_27057_/VDD)``,
        ``FAIL kind: ... (_26997_/VDD on VSS)``, ``FAIL grid: check_power_grid
        on VDD`` after PSM-0038, each with exit 1
+   * - ``scripts/scan_chain_check.tcl``
+     - a copy of the stitched cluster with the scan input of one flip-flop
+       of chain 2 moved to ``scan_en``
+     - ``FAIL chain 2: 755 flip-flops from scan_en``, ``FAIL cover: 5992
+       scan flip-flops, 743 on no chain``, exit 1
+   * - ``tests/scan/run.sh``
+     - ``--tie-si``: a copy of the stitched cluster netlist with the SI pin
+       of the 100th scan flip-flop tied to 0; a made-up cell in the netlist
+     - ``chain lengths sum to 4494, not 5992``, ``scan: FAIL``, exit 1; and
+       ``no model for FOOx1_ASAP7_75t_R``, FAIL
+   * - ``scripts/flat_timing.tcl`` and ``flat_timing.sh``
+     - development netlists: a cluster netlist with one cell renamed, a top
+       SPEF without the boundary net ``cfg_addr[4]``, a missing SPEF, a 5 s
+       time-out
+     - ``FAIL pfe_top does not link``; ``FAIL 0 wired drivers without
+       parasitics and 1 partly annotated``; ``FAIL <run> gave no summary``
+       (exit codes 1 and 124); each with exit 1
 
 The manufacturing-grid rule of ``scripts/macro_check.tcl`` cannot fail at
 ASAP7's 1 nm grid with macros placed by the flow. It was seen to fail only
