@@ -57,6 +57,11 @@ export M6_BAND_HEIGHT      = 43.5
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 export PFE_SCAN_CHAINS       = clk {0 1 2 3}
+# The chains take the ungated flip-flops first and then each clock gate's
+# flip-flops together. Against the order by location alone this gave 2,042
+# hold buffers at the clock tree instead of 5,659, 33,068 cells instead of
+# 36,750, and 44.0 ps setup slack at global route instead of 33.7 ps.
+export PFE_SCAN_ORDER        = gates
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/supply_connect.tcl
 
 # Timing corners
