@@ -100,6 +100,14 @@ if {$test_pins_free} {
 }
 set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
+
+# Leave the test controls' setup to shift mode
+# Free in the flow so that the shift paths get hold repair, scan_en and
+# test_mode change only at the shift clock's pace. Their setup at the
+# functional period binds in neither sign-off mode.
+if {$test_pins_free} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
 set_output_delay {*}$core_clock -max $scan_budget [ports_of scan_out* output]
 set_output_delay {*}$core_clock -min 0 [ports_of scan_out* output]
 
