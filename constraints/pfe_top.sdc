@@ -101,12 +101,13 @@ if {$test_pins_free} {
 set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 
-# Leave the test controls' setup to shift mode
-# Free in the flow so that the shift paths get hold repair, scan_en and
-# test_mode change only at the shift clock's pace. Their setup at the
-# functional period binds in neither sign-off mode.
+# Leave the test controls untimed in the flow
+# They are free in the flow only so that the shift and functional paths are
+# repaired in one session. Both sign-off modes hold them constant, so no path
+# from them is timed there. Left timed, their hold into the SE pins stopped
+# the global route's repair at -69 ps after 23 minutes.
 if {$test_pins_free} {
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 set_output_delay {*}$core_clock -max $scan_budget [ports_of scan_out* output]
 set_output_delay {*}$core_clock -min 0 [ports_of scan_out* output]
