@@ -24,6 +24,22 @@ proc eco_measure { database label } {
   return $slack
 }
 
+# Legalize new and resized cells with every old cell held
+proc legalize_new_cells { before } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
 # Time the routed database
 lassign [eco_measure 5_route.odb before] setup hold
 set timing_repair [expr {$setup < $setup_margin || $hold < $hold_margin}]
@@ -93,18 +109,13 @@ if { $timing_repair } {
   }
 
   # Place the new cells with every old cell held
-  set held {}
-  foreach inst [$block getInsts] {
-    if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
+  legalize_new_cells $before
+
+  # Pad the endpoints that repair left under the margin
+  source $::env(PFE_FLOW_SCRIPTS)/hold_pad.tcl
+  if { [pad_hold_endpoints $hold_margin BUFx2_ASAP7_75t_R 6] } {
+    legalize_new_cells $before
   }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
 
   # Take the wires off every net of a new or resized cell
   set new_cells 0
