@@ -48,8 +48,16 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DENSITY_FILL_TCL = $(PROJECT_DIR)/flow/scripts/eco.tcl
 export PFE_FLOW_SCRIPTS      = $(PROJECT_DIR)/flow/scripts
 export PFE_FILL_CELLS        = $(FILL_CELLS)
-export ECO_HOLD_MARGIN       = 10
+# The margins are zero because the ECO times the extracted wires at each
+# corner as sign-off does, and any repair sends the whole block through the
+# detailed router again (its first pass alone took 25 minutes at the
+# cluster). The router's last markers are routed again only with
+# ECO_REROUTE_MARKERS = 1. The cluster's route had already failed on them
+# for twenty iterations, so a second pass of the same router does not clear
+# them by itself.
+export ECO_HOLD_MARGIN       = 0
 export ECO_SETUP_MARGIN      = 0
+export ECO_REROUTE_MARKERS  ?= 0
 
 # Detailed routing
 # The cluster's route came down to five markers at SRAM pin edges by its

@@ -51,6 +51,7 @@ set timing_repair [expr {$setup < $setup_margin || $hold < $hold_margin}]
 set marked_nets [dict create]
 set markers 0
 set drc_report $reports/5_route_drc.rpt
+set reroute_markers [expr {[info exists ::env(ECO_REROUTE_MARKERS)] && $::env(ECO_REROUTE_MARKERS)}]
 if { [file exists $drc_report] } {
   set channel [open $drc_report]
   foreach line [split [read $channel] \n] {
@@ -73,6 +74,10 @@ if { [file exists $drc_report] } {
   close $channel
 }
 puts "eco: $markers router violations left, on [dict size $marked_nets] signal nets"
+if { !$reroute_markers } {
+  set marked_nets [dict create]
+  puts "eco: the markers' nets stay as routed (ECO_REROUTE_MARKERS is off)"
+}
 
 # Leave a database that needs nothing as it is
 if { !$timing_repair && [dict size $marked_nets] == 0 } {
@@ -154,6 +159,7 @@ set route_args {}
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $reports/5_4_eco_drc.rpt -verbose 1 {*}$route_args
 
 # Repair antennas on the new wires
