@@ -24,6 +24,17 @@ model = ["macros/fakeram7_64x28.v"]
 [[macro]]
 name = "fakeram_256x128"
 
+# Inputs that the base revision leaves unread
+[[allow]]
+what = "unread_input"
+names = ["beam_data[28]", "beam_data[29]", "beam_data[30]", "beam_data[31]"]
+reason = "the beam word's spare bits select the inverse-variance factor in the final revision only, and the base leaves them unread"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared with the scan ports so that the cluster's test interface matches the top's; the cluster has no synchronizer or reset bypass for it to switch"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pfe_cluster.sdc"]
