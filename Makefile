@@ -117,9 +117,12 @@ scan:
 	bash tests/scan/run.sh pfe_cluster $(RESULTS)/6_final.v
 	bash tests/scan/run.sh pfe_top $(TOP_RESULTS)/6_final.v $(RESULTS)/6_final.v
 
+# It reads each level's netlist and parasitics as its sign-off run wrote them.
 flat-timing:
-	TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(TOP_RESULTS)/6_final.spef \
-	CLUSTER_NETLIST=$(RESULTS)/6_final.v CLUSTER_SPEF=$(RESULTS)/6_final.spef \
+	TOP_NETLIST=$(SIGNOFF_OUT)/pfe_top-$(VARIANT)/layout/final.v \
+	TOP_SPEF='$(SIGNOFF_OUT)/pfe_top-$(VARIANT)/parasitics/{process}.spef' \
+	CLUSTER_NETLIST=$(SIGNOFF_OUT)/pfe_cluster-$(VARIANT)/layout/final.v \
+	CLUSTER_SPEF='$(SIGNOFF_OUT)/pfe_cluster-$(VARIANT)/parasitics/{process}.spef' \
 	FLAT_OUT=build/flat_timing bash scripts/flat_timing.sh
 
 final-checks:

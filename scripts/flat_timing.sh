@@ -7,7 +7,8 @@ project=$(cd "$(dirname "$0")/.." && pwd)
 results=$project/build/flow
 
 # Inputs, the final results of both levels unless set
-# A SPEF path may hold {corner}, which each session replaces by its corner.
+# A SPEF path may hold {corner} or {process}, which each session replaces by
+# its corner (slow, fast) or the kit's name for it (SS, FF).
 export TOP_NETLIST=${TOP_NETLIST:-$results/pfe_top/results/asap7/pfe_top/base/6_final.v}
 export TOP_SPEF=${TOP_SPEF:-$results/pfe_top/results/asap7/pfe_top/base/6_final.spef}
 export CLUSTER_NETLIST=${CLUSTER_NETLIST:-$results/pfe_cluster/results/asap7/pfe_cluster/base/6_final.v}
@@ -51,7 +52,10 @@ session() {
   local run=$1 core=$2
   local corner=${run%_*} mode=${run#*_}
   echo "flat timing: $run started on core $core"
-  TOP_SPEF=${TOP_SPEF//\{corner\}/$corner} CLUSTER_SPEF=${CLUSTER_SPEF//\{corner\}/$corner} \
+  local process=SS
+  [[ $corner == fast ]] && process=FF
+  local top_spef=${TOP_SPEF//\{corner\}/$corner} cluster_spef=${CLUSTER_SPEF//\{corner\}/$corner}
+  TOP_SPEF=${top_spef//\{process\}/$process} CLUSTER_SPEF=${cluster_spef//\{process\}/$process} \
   FLAT_CORNER=$corner FLAT_MODE=$mode timeout "$limit" \
     taskset -c "$core" sta -no_splash -exit "$project/scripts/flat_timing.tcl" \
     > "$FLAT_OUT/$run.log" 2>&1
