@@ -101,3 +101,67 @@ about 30 iterations the count no longer falls, and the ECO stage routes the
 nets of the router's last markers again from their guides with every other
 wire in place (``flow/scripts/eco.tcl``). Whether that clears the five
 markers is not known yet.
+
+Third try, chains ordered by clock gate, to GDS
+-----------------------------------------------
+
+The cluster was carried from the global route of the chain order by clock
+gate (see ``runs/scan.rst``) through detailed routing and the finish stage
+on eight cores, at commit 16277c3::
+
+   taskset -c 0-7 make -f flow/Makefile.flow LEVEL=pfe_cluster NUM_CORES=8 route finish
+
+The route ended at its cap of 32 iterations after 2 h 17 min, with 14
+markers that it had held from iteration 18 on:
+
+========== ========== =======
+Iteration  Violations Elapsed
+========== ========== =======
+0          12,254     27 min
+1          1,645      33 min
+2          1,082      21 min
+3          82         13 min
+4 to 17    51 to 19   1 to 9 min each
+18 to 31   14 to 18   under 2 min each
+========== ========== =======
+
+All 14 lie on M4 at the pin edges of map banks 1, 2 and 3 and particle
+bank 0, ten shorts and four spacing violations::
+
+   Viol/Layer          M4
+   Metal Spacing        4
+   Short               10
+
+The DEF shows the pattern. The read-data net of map bank 3's ``rd_out[56]``
+leaves the 24 nm pin westward on M4 into the macro, to a V4 at x = 96.588,
+and climbs on M5 over the macro::
+
+   NEW M4 ( 96588 17292 ) ( 96668 * 0 )
+   NEW M5 ( 96588 17292 ) ( * 43356 )
+   NEW M4 ( 96588 17292 ) VIA45
+
+The macro's M4 obstruction covers the whole block and its VSS strap on that
+row starts 48 nm inside the edge, so the stub and the via's landing short
+to both. Each of the three 6 um pin channels carries the pins of two facing
+SRAMs, about 280 nets, which must leave the channel on M3 or M5, and the
+router took M5 over the macros where the channel ran out. This is a
+floorplan fault, and the next run widens the channels or takes rows out of
+them.
+
+With ``ECO_HOLD_MARGIN`` at 10 ps, the ECO stage read +0.8 ps of hold at the
+fast corner on the extracted wires, added 21 hold buffers and rerouted the
+8 marked nets. The router then routed the whole block again: its first
+pass took 25 minutes and left 1,038 markers, mostly M1 and M2 spacing, so
+the stage was stopped. The ECO now acts only on real misses (margins of
+0 ps) and leaves the markers' nets as routed unless
+``ECO_REROUTE_MARKERS`` is set, and the stage was run again::
+
+   eco: before slow setup WNS 88.4 TNS 0.0, hold WNS 26.1 TNS 0.0
+   eco: before fast setup WNS 338.0 TNS 0.0, hold WNS 0.8 TNS 0.0
+   eco: 14 router violations left, on 8 signal nets
+   eco: nothing to repair, the fill stage's copy of the route stands
+
+The slack is in the flow's mode, with the test pins free. The final
+layout has 31,813 cells, and ``scripts/utilization.tcl`` counts 5,080.1 um2
+of cells in 8,816.7 um2 of rows (57.6%), which it reports without judging
+once a clock tree is in. The routed picture is ``runs/cluster_routed.png``.

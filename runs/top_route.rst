@@ -73,3 +73,52 @@ Not done: the top's detailed route on these views, its GDS, and a whole
 sign-off run. At four cores the route alone takes over two hours, so it is
 the first run of the next pass, on eight cores, once the routed cluster's
 views exist.
+
+Top routed to GDS on the cluster's tree-built views
+---------------------------------------------------
+
+The global route above went into detailed routing on four cores while the
+cluster routed::
+
+   taskset -c 8-11 make -f flow/Makefile.flow LEVEL=pfe_top NUM_CORES=4 \
+     WORK_HOME=build/flow/pfe_top_final CLUSTER_VIEWS=build/flow/pfe_top_final/views_grt route
+
+It ended clean after seven iterations and 2 h 50 min:
+
+========== ========== =======
+Iteration  Violations Elapsed
+========== ========== =======
+0          9,246      50 min
+1          1,244      57 min
+2          866        25 min
+3          32         14 min
+4          5          6 min
+5          5          under 1 min
+6          0          12 min
+========== ========== =======
+
+The cluster's final views have the same size and pins as the tree-built
+ones, but their obstructions start at y = 0.085 um instead of 1.08 um,
+since the abstract is drawn round every shape of the final layout. odb keeps
+a master's obstructions once read, so the routed top went through DEF onto
+the final LEF (``make -f flow/Makefile.flow LEVEL=pfe_top refresh-cluster``,
+which fails if any net loses its wires). The finish stage then ran on the
+final views with the ECO held to measuring, since any repair sends the whole
+top through the router again (three hours on four cores)::
+
+   make -C $FLOW_HOME ... CLUSTER_VIEWS=<cluster results> ECO_HOLD_MARGIN=-1e9 ECO_SETUP_MARGIN=-1e9 do-finish do-gds
+
+On the extracted wires, in the flow's mode, the top misses both setup and
+hold::
+
+   eco: before slow setup WNS -62.4 TNS -62.5, hold WNS -12.9 TNS -162.1
+   eco: before fast setup WNS 239.4 TNS 0.0, hold WNS -48.1 TNS -1252.7
+
+The setup miss is one clock gate's enable (``_31248_/ENA``, -62.4 ps) and
+``u_pose_out.remainder[9]`` (-0.1 ps). The worst hold misses are the scan
+hop into ``u_normalizer.partial_word[2][39]`` (-48.1 ps) and the pose
+stream's data outputs (``m_axis_pose_tdata[18]``, -38.9 ps), whose registers
+are clocked ahead of the mean arrival that the port budget counts from. The
+top's tree was balanced to the tree-built views, and these misses have not
+yet been set against the two views' clock-to-output. They are left for the
+ECO run of the next pass, on eight cores.
