@@ -68,6 +68,16 @@ proc ports_of {pattern direction} {
   get_ports -quiet -filter "direction == $direction" $pattern
 }
 
+proc filter_ports {ports direction} {
+  set kept {}
+  foreach port $ports {
+    if {[get_property $port direction] eq $direction} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
+
 # AXI4 read master
 set_input_delay {*}$core_clock -max 625 [ports_of m_axi_* input]
 set_input_delay {*}$core_clock -min 0 [ports_of m_axi_* input]
@@ -92,14 +102,24 @@ set_output_delay {*}$core_clock -min 0 [get_ports irq]
 
 # Scan
 # The test pins are quasi-static and the chains shift at 100 MHz, so a fifth
-# of the core period is left outside on each side.
+# of the core period is left outside on each side. Chain 3 shifts the APB
+# domain's registers, so its ports count from pclk.
 set scan_budget [expr {0.2 * $clk_period}]
-set scan_inputs [ports_of scan_in* input]
-if {$test_pins_free} {
-  lappend scan_inputs {*}[get_ports {scan_en test_mode}]
+set apb_chain [get_ports {scan_in[3] scan_out[3]}]
+set core_chain {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_full_name $port] ni {scan_in[3] scan_out[3]}} {
+    lappend core_chain $port
+  }
 }
-set_input_delay {*}$core_clock -max $scan_budget $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
+foreach {clock ports} [list $core_clock $core_chain $apb_clock $apb_chain] {
+  set inputs [filter_ports $ports input]
+  set outputs [filter_ports $ports output]
+  set_input_delay {*}$clock -max $scan_budget $inputs
+  set_input_delay {*}$clock -min 0 $inputs
+  set_output_delay {*}$clock -max $scan_budget $outputs
+  set_output_delay {*}$clock -min 0 $outputs
+}
 
 # Leave the test controls untimed in the flow
 # They are free in the flow only so that the shift and functional paths are
@@ -107,10 +127,11 @@ set_input_delay {*}$core_clock -min 0 $scan_inputs
 # from them is timed there. Left timed, their hold into the SE pins stopped
 # the global route's repair at -69 ps after 23 minutes.
 if {$test_pins_free} {
-  set_false_path -from [get_ports {scan_en test_mode}]
+  set test_controls [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_clock -max $scan_budget $test_controls
+  set_input_delay {*}$core_clock -min 0 $test_controls
+  set_false_path -from $test_controls
 }
-set_output_delay {*}$core_clock -max $scan_budget [ports_of scan_out* output]
-set_output_delay {*}$core_clock -min 0 [ports_of scan_out* output]
 
 # APB3 slave
 set_input_delay {*}$apb_clock -max 4000 [ports_of s_apb_* input]

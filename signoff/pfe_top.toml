@@ -17,6 +17,12 @@ synth = "build/flow/pfe_top/results/asap7/pfe_top/$variant/1_2_yosys.v"
 odb = "build/flow/pfe_top/results/asap7/pfe_top/$variant/6_final.odb"
 gds = "build/flow/pfe_top/results/asap7/pfe_top/$variant/6_final.gds"
 
+# Outputs that are constant by protocol
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axis_pose_tlast"]
+reason = "every map read is an INCR burst of 16 beats of 16 bytes, and every pose is a packet of one beat"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pfe_top.sdc"]
