@@ -24,6 +24,13 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 }
 read_def $def
 
+# Connect the supplies again
+# DEF carries the wires but not the global connection rules, so every cell's
+# supply pins come back unconnected.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+
 # Check the routed design came through whole
 set block [ord::get_db_block]
 set unrouted 0
@@ -34,6 +41,17 @@ foreach net [$block getNets] {
 }
 if { $unrouted } {
   utl::error FLW 964 "refresh cluster: $unrouted nets lost their wires through DEF"
+}
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] == "NULL" } {
+      incr floating
+    }
+  }
+}
+if { $floating } {
+  utl::error FLW 965 "refresh cluster: $floating supply pins on no net"
 }
 write_db $database
 file delete $def
