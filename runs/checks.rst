@@ -69,6 +69,16 @@ and seen to fail, as below. The bad inputs were scratch copies under
      - ``FAIL pfe_top does not link``; ``FAIL 0 wired drivers without
        parasitics and 1 partly annotated``; ``FAIL <run> gave no summary``
        (exit codes 1 and 124); each with exit 1
+   * - ``scripts/top_floorplan_check.tcl``, signal layers of a routed top
+     - a copy of the check with the highest signal layer set to M5, on the
+       routed top
+     - ``FAIL signal_layers: 1086 signal nets above M7`` (the label keeps
+       the real layer), exit 1
+   * - ``flow/pfe_top/refresh_cluster.tcl``, supply guard
+     - a copy without the global connection after the DEF pass, on the
+       routed top
+     - ``[ERROR FLW-0965] refresh cluster: 369302 supply pins on no net``,
+       the count that sign-off's grid check gave on the first refresh
 
 The manufacturing-grid rule of ``scripts/macro_check.tcl`` cannot fail at
 ASAP7's 1 nm grid with macros placed by the flow. It was seen to fail only

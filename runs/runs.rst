@@ -4,11 +4,11 @@ Tarboro-PFE runs
 Every flow run that decided something is listed here, failed ones too. Slack
 is the functional mode at the slow corner (SS, 0.63 V, 100 C) with scan
 flip-flops, 5% OCV and 35 ps of setup uncertainty, and hold is at the corner
-named. Placement slack is read with an ideal clock. All top figures rest on
-views of a placed or tree-built cluster, and every figure rests on the
-fakeram abstracts, so all are estimates until sign-off. No run has finished
-detailed routing yet, so no DRC count of a finished route exists. Area is standard-cell area
-without taps.
+named. Placement slack is read with an ideal clock. Top figures before the
+routed top rest on views of a placed or tree-built cluster, and every figure
+rests on the fakeram abstracts, so all are estimates. Area is standard-cell
+area without taps. Figures marked sign-off come from a whole ``signoff run``
+(``runs/signoff.rst``), the others from the flow's own sessions.
 
 Cluster
 -------
@@ -161,6 +161,16 @@ Cluster
      - 5 router violations from iteration 29 to 51, at SRAM pin edges
      - \-
      - cluster_route.rst
+   * - Chains ordered by clock gate, detailed route, ECO and GDS, whole
+       sign-off run
+     - 16277c3 (route), c15b106 (finish)
+     - GDS, sign-off FAIL on routing, lvs, clocks and structure
+     - +88.4 (sign-off)
+     - 0
+     - +0.76 (FF, sign-off)
+     - 14 router violations (M4, SRAM pin edges)
+     - 5,043.5 (31,813 cells)
+     - cluster_route.rst, signoff.rst
 
 Top
 ---

@@ -10,41 +10,47 @@ host configures it over APB3, the window arrives over a 128-bit AXI4 read
 master, and odometry and beams arrive on a 32-bit AXI4-Stream. The design
 holds 34 SRAMs: eight in each cluster and two in the top.
 
-![Placed top level: four clusters along the south edge, top logic and both SRAMs in the north band](runs/top_placed.png)
+![Routed top level: four clusters along the south edge, top logic and both SRAMs in the north band, signal wires shown](runs/top_routed.png)
 
 The design is **not signed off**. The RTL (frozen at cae5a94), the reference
-model and the testbench are complete and pass. Both levels have scan chains
-stitched by location and reach global routing without overflow. The
-cluster's detailed route came down to five router markers at SRAM pin edges
-but had not ended at this revision (runs/cluster_route.rst). The routed
-layouts, the whole sign-off runs with their pending list, flat timing and IR
-drop are still open.
+model and the testbench are complete and pass. Both levels of the base
+revision are routed to GDS, and each has had one whole sign-off run
+(`runs/signoff.rst`). Each level misses on a few items, listed with their
+figures and causes in `signoff/pending`. The cluster misses on 14 router
+markers at SRAM pin edges (with the two LVS shorts that they make) and on
+the clock slew of four pins. The top misses hold by up to 48 ps on four
+endpoints, setup by 0.07 ps on one, clock and signal slew, port-register
+skew, and its gate-level simulation. The range-noise revision is not
+built.
 
 ## Targets and measured results
 
-Figures that rest on the fakeram abstracts, or on placement without a clock
-tree or routed wires, are estimates.
+Figures name the run that gave them. "Sign-off" is a whole `signoff run` of
+that level, recorded in `runs/signoff.rst` and `runs/signoff.csv`. Every
+timing and power figure rests on the fakeram abstracts and their typical
+views, so all are estimates.
 
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +33.7 ps at global route (flow and fresh session agree); top -1.5 ps at global route on the cluster's tree-built views | runs/scan.rst, runs/cluster_grt.rst (4d8a245); runs/top_route.rst | open: estimates before extraction |
-| Hold 8 ps at SS and FF | cluster +9.4 ps at FF at global route; top -45.3 ps at FF on three shift paths at global route | runs/cluster_grt.rst (4d8a245), runs/top_route.rst | open: top shift-path hold; the cluster's earlier -18.3 ps was a misreading of the route guides |
-| APB clock 100 MHz, asynchronous | constrained; crossings bounded by `set_max_delay` with a hold false path | `signoff --early`, PARTIAL without a failed item | open until sign-off |
-| Modes func and scan shift at 100 MHz | both modes in each level's SDC | `signoff --early` | open until sign-off |
-| Full scan | every flip-flop but the synchronizer stages on a chain: cluster 4 x 1,498, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; shift simulation passes on the stitched netlists (20 chains, 27,462 flip-flops) | scripts/scan_chain_check.tcl, tests/scan/run.sh, runs/scan.rst | open: shift simulation of the final netlists |
-| Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst, runs/cluster_place.rst | done at synthesis |
-| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in constraints/pfe_top.sdc, from the mean clock arrival | `signoff --early` | open until sign-off |
-| SLVT at most 35% of cells | 0% at both levels (LVT and RVT only) | scripts/vt_share.py on the cluster's global route (4d8a245) | met at global route |
-| Static IR drop 3% per rail (1.5% each level) | not run | | open |
-| Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), pins north on M5 | scripts/floorplan_check.tcl | met |
-| Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | scripts/m6_band.tcl on the global route (4d8a245) | met at global route |
-| Cluster utilization 54% final, near 50% base | 50.6% base at placement (4d8a245) | scripts/utilization.tcl | base met; final not built |
-| Top: clusters in a row on the south edge, channels at most 10 um | 6.372 um channels, die 601.3 x 205.2 um | scripts/channel_width.tcl, runs/top_place.rst | met at placement |
-| Top pins AXI4/APB north, beam west, pose east; signals M1 to M7, M8 and M9 power | placed so | scripts/top_floorplan_check.tcl | met at placement |
-| Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench run `+test=workload` (figure bench_particle_cycles) | met in RTL simulation |
-| Cells: cluster 26,000 planned (ceiling 52,000), top 16,000 (ceiling 32,000) | cluster 28,567, top's own 17,892 at synthesis | runs/synthesis.rst, runs/top_place.rst | within the ceilings; plan corrected |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +88.4 ps; top -0.07 ps on one endpoint; flat SS func -0.07 ps | sign-off runs of the cluster (layout of 16277c3, finish c15b106) and of the top (route of 4d8a245, finish ab15c43); `make flat-timing` on their netlists and SPEF | cluster met; top open by 0.07 ps |
+| Hold 8 ps uncertainty at SS and FF | cluster +0.76 ps at FF; top -48.1 ps at FF and -12.2 ps at SS on scan hops into `u_normalizer.partial_word` | same runs | cluster met; top open |
+| APB clock 100 MHz, asynchronous | crossings pass; bounded by `set_max_delay` with a hold false path | sign-off crossings and constrained, both levels | met |
+| Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.7 ns at the cluster | sign-off slack | met at the cluster; top hold open as in func |
+| Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; shift simulation passes on both final netlists (4 and 20 chains) | `scripts/scan_chain_check.tcl`, `tests/scan/run.sh` on `6_final.v` | met |
+| Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
+| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 85.1 ps on 4 of 5,992 pins; top 87.5 ps on 20 of 3,504 pins, at TT | sign-off clocks | open at both levels |
+| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 98.9 ps against 62.5 ps on 43 of 351 registers at SS | sign-off sdc and clocks, top | open: port skew |
+| SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
+| Static IR drop 3% per rail (1.5% each level) | cluster 1.10% (7.67 mV) | sign-off ir, cluster | cluster met; top in `runs/signoff.rst` |
+| Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
+| Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | `scripts/m6_band.tcl` on the final layout | met |
+| Cluster utilization 54% final, near 50% base | 50.6% base at placement (4d8a245); 57.6% of the rows on the final layout, with the clock tree and repair | `scripts/utilization.tcl` | base met at placement; final revision not built |
+| Top: clusters in a row on the south edge, channels at most 10 um | 6.372 um channels, die 601.3 x 205.2 um | `scripts/channel_width.tcl` on the final layout | met |
+| Top pins AXI4/APB north, beam west, pose east; signals M1 to M7, M8 and M9 power | 410 pins on their sides, no signal above M7, straps up to M9 | `scripts/top_floorplan_check.tcl` on the final layout | met |
+| Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
+| Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 31,813 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
 | Both revisions in the same outlines and pins | base only | | open: the range-noise revision is not built |
-| `signoff run` PASS at every level | lock, design, bench, coverage and mutants pass at both levels | runs/runs.rst | open: no routed layout yet |
+| `signoff run` PASS at every level | cluster FAIL on routing, lvs, clocks (structure passed after its listing); top FAIL, see `runs/signoff.rst` | runs/signoff.rst | open |
 
 ## What is closed and what is open
 
@@ -53,14 +59,14 @@ review table (`doc/design_review.rst`), the bit-accurate reference model and
 its cases (`model/`, `tests/cases/`), the full RTL of both levels (frozen at
 cae5a94, see the plan's section "RTL freeze"), the self-checking testbench
 (`tb/pfe_tb.sv`, ten runs) and the four-state check (`tests/xcheck/run.sh`).
-`signoff run --only lock,design,bench,coverage,mutants` passes at both
-levels, with coverage at 99.6% of lines and 99.0% of branches in the cluster
-and 99.1% and 97.8% in the top. Both levels are synthesized with clock gates,
-floorplanned from the data flow, given their power grids, placed with scan
-chains stitched by location, and carried through the clock tree and global
-routing without overflow. The project's checks of the floorplan, macros,
-supplies, Vt share, M6 band and scan chains pass on the cluster's placement
-and global route.
+Coverage is 99.6% of lines and 99.0% of branches in the cluster and 99.1%
+and 97.8% in the top. Both levels are floorplanned from the data flow,
+scan-stitched, given their clock trees and routed to GDS, the cluster with
+the ECO stage measuring its routed database and the top through the same
+stage on the cluster's final views. At the cluster, slack, equivalence,
+gate-level simulation, mutants, power, IR drop, DRC and the macro checks
+pass in sign-off. The project's scan, floorplan, macro, supply, Vt, M6-band,
+channel and top-floorplan checks pass on both final layouts.
 
 Mutants that survive within the bars, each reviewed: at the cluster, a tile
 walker that does not stop at the north edge of the window (it only fetches
@@ -74,13 +80,26 @@ logic a marcher's next-beam load, the decode of the odometry heading register
 and one bit of the normalizer's slot count. They are the next targets for
 better tests.
 
-Open, in the order they will be taken: the end of the cluster's detailed
-route and its ECO stage, the cluster's routed views, the top's detailed route
-on them, a whole sign-off run at both levels with each miss in
-`signoff/pending`, the scan shift simulation and flat timing on the final
-netlists, IR drop, the cluster's chain order by clock gate (5% less cell
-area, runs/scan.rst), and the range-noise revision. SLVT cells are not
-loaded, since timing has closed without them so far.
+Open, in the order they will be taken:
+
+1. The cluster's pin channels. Read-data wires at the pin edges of the map
+   banks and particle bank 0 short to the SRAMs' M4 straps, because the 6 um
+   channels between facing SRAMs are short of M3 and M5 tracks. The next
+   floorplan gives them more room, and the cluster is routed again.
+2. Clock-pin slew at both levels: a few leaf nets span up to 100 um. The
+   next trees limit the sinks' spread.
+3. The top's ECO run with repair on eight cores: hold on four scan hops,
+   setup on one path, the signal slew of 248 pins at SS (worst 0.56 ns
+   behind `load_slew1078`), port-register skew, and a buffer at
+   `scan_in[3]`, which the scan stitch connects straight to a flip-flop.
+   Any repair sends the whole top through the detailed router again.
+4. The top's gate-level simulation fails at its first clock edge: the
+   marchers' queue assertions are checked while the clusters' reset
+   registers still hold their power-up values. See `signoff/pending`.
+5. The top rebuilt from synthesis on the routed cluster's views, as
+   `make signoff` does. The top of this pass was routed on views of the
+   cluster's global route and finished on its final views.
+6. The range-noise revision.
 
 ## Using the repository
 
@@ -94,8 +113,8 @@ which runs `make` step by step: `function` (sign-off lock, design, bench and
 coverage at both levels), `mutants`, `cluster-ci` (the cluster through placement with
 its floorplan, scan and supply checks), `views`, `top-synth` and `early`, and
 ends with a count of passed and failed steps. From a fresh clone at commit
-7b512f7 it passed all six steps in 36 minutes, most of it in the mutants
-(17 minutes) and the cluster's flow through placement and its checks
+1fa045f it passed all six steps in 34 minutes, most of it in the mutants
+(15 minutes) and the cluster's flow through placement and its checks
 (13 minutes).
 
 Other targets: `make cluster` and `make top` (through placement),
@@ -107,7 +126,10 @@ with each cluster copy's netlist and parasitics, SS and FF, both modes),
 `make signoff`, which builds every level to GDS with its ECO stage, writes
 the cluster's views, runs `signoff` on each level and the project's scripts,
 and prints each level's verdict. `make signoff` takes hours and has not yet
-been run whole. `build/` holds every result and is not committed.
+been run whole. Its stages were run one by one in this pass, as the run
+records say, except that the top was routed on views of the cluster's
+global route. `make -f flow/Makefile.flow LEVEL=pfe_top refresh-cluster`
+takes a top routed on earlier views onto the cluster's final LEF. `build/` holds every result and is not committed.
 
 | Folder | Contents |
 |---|---|
