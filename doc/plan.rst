@@ -386,10 +386,10 @@ the next scan input, so the data inverts at each flip-flop of a chain, and a
 shift test must expect each bit inverted once per flip-flop that it has
 passed. Chains are stitched by placement and never mix clocks. The top has
 four chains and each cluster four, in the order given in the Tarboro-PFE
-interface, section "Scan". At the top, each chain takes its ungated
+interface, section "Scan". At both levels, each chain takes its ungated
 registers first and then each clock gate's registers together, because the
-tree builder clocks the ungated registers well after the gated ones there,
-and a hop the other way would need that difference in hold buffers. The scan ports are declared in the RTL at both
+tree builder clocks the ungated registers well after the gated ones, and a
+hop the other way would need that difference in hold buffers. The scan ports are declared in the RTL at both
 levels, with their outputs tied low until scan insertion, so the cluster's RTL
 and its abstract always have the same ports.
 

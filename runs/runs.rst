@@ -241,6 +241,16 @@ Top
      - 0
      - 3,749.3 (32,199 cells)
      - scan.rst
+   * - Detailed route of that global route on the cluster's tree-built
+       views, finish on its final views, whole sign-off run
+     - 4d8a245 (route), ab15c43 (finish)
+     - GDS, sign-off FAIL on slack, electrical, clocks, gatesim and ir
+     - -0.07 (sign-off)
+     - -0.07
+     - -48.1 (FF, sign-off), 4 endpoints
+     - 0 router violations
+     - \-
+     - top_route.rst, signoff.rst
 
 Function checks
 ---------------

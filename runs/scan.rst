@@ -114,3 +114,19 @@ of the cluster with one scan input moved to ``scan_en`` it failed::
 
 The shift simulation through every chain of the final netlists is
 ``tests/scan/run.sh``.
+
+Final netlists
+--------------
+
+From 16277c3 the cluster orders its chains by clock gate too. Both final
+netlists were shifted through every chain with ``tests/scan/run.sh``, the
+cluster alone and the top with four copies of the cluster's final netlist::
+
+   scan: pfe_cluster PASS in 120 s
+   scan: pfe_top PASS in 572 s
+
+The top run shifts 20 chains, its own four and the four of each cluster,
+27,462 flip-flops in all. ``scripts/scan_chain_check.tcl`` passes on both
+final layouts (``make final-checks``). Sign-off's shift mode times the same
+chains at both corners. The cluster meets it, and the top misses hold on
+the scan hop into ``u_normalizer.partial_word[2][39]`` (``runs/signoff.rst``).

@@ -74,3 +74,57 @@ The ECO stage's own reading of the routed database (+88.4 ps setup, +0.8 ps
 hold at FF) equals sign-off's, which confirms that reading the extracted
 wires once a corner in a fresh session serves. The slack and the power rest
 on the fakeram abstracts and their typical views, so they are estimates.
+
+Top, base revision
+------------------
+
+The top's layout (route of 4d8a245 on the cluster's tree-built views,
+taken onto the final cluster LEF and finished on the final views at
+ab15c43, see ``runs/top_route.rst``) went through a whole run on six cores::
+
+   taskset -c 8-13 signoff run signoff/pfe_top.toml -D variant=base -j 6 --record \
+     --out build/signoff/pfe_top-base
+
+A first run on the top's first refresh was stopped once it showed three
+faults of the project's own making. The DEF pass of the refresh had left
+369,302 supply pins on no net, scan chain 3, which shifts the APB domain,
+was timed on ``clk`` at ``scan_out[3]`` (a crossing from ``prdata[21]``),
+and the constant AXI4 burst fields were not listed. The refresh now connects
+the supplies and fails if any pin is left open, chain 3's ports count from
+``pclk``, and the constant outputs are listed with their reason. In the
+second run grid, crossings, structure and routing pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause and next step
+   * - slack
+     - FAIL: setup -0.07 ps at SS on one endpoint; hold -48.1 ps at FF and
+       -12.2 ps at SS on four scan hops, in both modes
+     - The ECO ran without repair, since any repair sends the top through
+       the router again. The next ECO run repairs them on eight cores.
+   * - electrical
+     - FAIL: 248 pins over the 0.32 ns slew limit at SS, worst 0.56 ns on
+       ``net1073`` (88 loads over 69 um); ``scan_in[3]`` without a port
+       buffer
+     - Repair by ``repair_design`` in the same ECO run. The scan stitch
+       connects ``scan_in[3]`` straight to the first flip-flop's SI, after
+       the ports were buffered, and must buffer it.
+   * - clocks
+     - FAIL: clock-pin slew 87.5 ps at TT on 20 of 3,504 pins; port-register
+       skew up to 98.9 ps against 62.5 ps on 43 of 351 registers at SS
+     - The top's tree was balanced to the tree-built cluster views and is
+       built again on the final ones when the top is rebuilt.
+   * - gatesim
+     - FAIL: every run stops at 1 ns on the marcher's queue assertion
+       (``pfe_marcher.sv`` line 427), in a cluster simulated as RTL under
+       the top's netlist
+     - At the first clock edge the clusters' reset registers still hold
+       their power-up values, so ``disable iff (!rst_n)`` does not hold the
+       assertion off. The cluster's own gate-level runs pass.
+   * - ir
+     - FAIL: 2.07% on VDD and 2.93% on VSS against the top's 1.5%, both
+       worst points inside a cluster's outline
+     - Not analysed yet. The cluster's own drop is 1.10%.
