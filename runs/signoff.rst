@@ -128,3 +128,49 @@ second run grid, crossings, structure and routing pass.
      - FAIL: 2.07% on VDD and 2.93% on VSS against the top's 1.5%, both
        worst points inside a cluster's outline
      - Not analysed yet. The cluster's own drop is 1.10%.
+   * - drc
+     - FAIL: 524 markers of M5.AUX.3 (M5 may not bend) in the 257 of 1,281
+       windows that the deck ran on, the first at (319.26, 166.30) um
+       beside the 256x128 SRAM
+     - Stock blocks have none. Where the jogs come from was not read yet.
+   * - levels
+     - FAIL: the cluster's own run says FAIL
+     - Follows the cluster.
+   * - every other check
+     - PASS, among them routing (no marker), lvs, grid, crossings,
+       structure, equiv, power, mutants, coverage and macros
+     -
+
+The run took 79 minutes, most of it in the DRC windows, and ended::
+
+   SIGNOFF FAIL pfe_top-base (not signed off): 22 passed; failed: gatesim, ir, drc, slack, clocks, electrical, levels
+
+=============================== =============
+Figure                          Value
+=============================== =============
+Setup slack, func, SS           -0.07 ps
+Hold slack, func, FF            -48.1 ps
+Setup slack, shift, SS          +5,504 ps
+Clock skew                      237 ps
+Clock latency, SS               474 ps
+Static IR drop                  2.93% (VSS), 2.07% (VDD)
+Power, sustained scoring        184.5 mW, each cluster at 42.6 mW
+Cells, placed (top's own)       27,783
+Cells, all levels               122,828
+Standard-cell area (top's own)  3,662.2 um2
+Router markers                  0
+Wire length                     427,152 um
+Coverage, lines and branches    99.2% and 98.8%
+Mutants killed                  90%
+=============================== =============
+
+Flat timing of the two final netlists, each cluster copy with its own
+parasitics (``make flat-timing``, four sessions on one core), reads the
+same worst slack as the top's own run. Its total of hold misses at FF is
+-99.9 ps against the top run's -88.7 ps, so a few endpoints that the top
+alone does not see miss as well. They were not read yet::
+
+   FAIL setup and hold corner slow mode func setup WNS -0.07 TNS -0.07 hold WNS -12.23 TNS -16.71 ps endpoints 60271
+   FAIL hold corner slow mode shift setup WNS 5519.17 TNS 0.00 hold WNS -13.62 TNS -13.62 ps endpoints 60271
+   FAIL hold corner fast mode func setup WNS 304.70 TNS 0.00 hold WNS -48.09 TNS -99.87 ps endpoints 60271
+   FAIL hold corner fast mode shift setup WNS 5710.47 TNS 0.00 hold WNS -11.60 TNS -11.60 ps endpoints 60271

@@ -20,8 +20,8 @@ figures and causes in `signoff/pending`. The cluster misses on 14 router
 markers at SRAM pin edges (with the two LVS shorts that they make) and on
 the clock slew of four pins. The top misses hold by up to 48 ps on four
 endpoints, setup by 0.07 ps on one, clock and signal slew, port-register
-skew, and its gate-level simulation. The range-noise revision is not
-built.
+skew, IR drop (2.93% against its 1.5%), 524 M5 bend markers in DRC, and its
+gate-level simulation. The range-noise revision is not built.
 
 ## Targets and measured results
 
@@ -41,7 +41,7 @@ views, so all are estimates.
 | Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 85.1 ps on 4 of 5,992 pins; top 87.5 ps on 20 of 3,504 pins, at TT | sign-off clocks | open at both levels |
 | I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 98.9 ps against 62.5 ps on 43 of 351 registers at SS | sign-off sdc and clocks, top | open: port skew |
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
-| Static IR drop 3% per rail (1.5% each level) | cluster 1.10% (7.67 mV) | sign-off ir, cluster | cluster met; top in `runs/signoff.rst` |
+| Static IR drop 3% per rail (1.5% each level) | cluster 1.10% (7.67 mV); top 2.93% on VSS and 2.07% on VDD | sign-off ir | cluster met; top open |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
 | Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | `scripts/m6_band.tcl` on the final layout | met |
 | Cluster utilization 54% final, near 50% base | 50.6% base at placement (4d8a245); 57.6% of the rows on the final layout, with the clock tree and repair | `scripts/utilization.tcl` | base met at placement; final revision not built |
@@ -50,7 +50,7 @@ views, so all are estimates.
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 31,813 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
 | Both revisions in the same outlines and pins | base only | | open: the range-noise revision is not built |
-| `signoff run` PASS at every level | cluster FAIL on routing, lvs, clocks (structure passed after its listing); top FAIL, see `runs/signoff.rst` | runs/signoff.rst | open |
+| `signoff run` PASS at every level | cluster FAIL on routing, lvs and clocks (structure passed once its unread inputs were listed); top FAIL on slack, electrical, clocks, gatesim, ir, drc and levels | runs/signoff.rst | open |
 
 ## What is closed and what is open
 
@@ -96,10 +96,12 @@ Open, in the order they will be taken:
 4. The top's gate-level simulation fails at its first clock edge: the
    marchers' queue assertions are checked while the clusters' reset
    registers still hold their power-up values. See `signoff/pending`.
-5. The top rebuilt from synthesis on the routed cluster's views, as
+5. The top's IR drop, with both worst points inside a cluster's outline,
+   and the M5 bends beside its 256x128 SRAM.
+6. The top rebuilt from synthesis on the routed cluster's views, as
    `make signoff` does. The top of this pass was routed on views of the
    cluster's global route and finished on its final views.
-6. The range-noise revision.
+7. The range-noise revision.
 
 ## Using the repository
 
@@ -121,7 +123,8 @@ Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
 (regenerate the test cases from the model), `make model-test`, `make scan`
 (scan shift simulation of both final netlists), `make flat-timing` (the top
-with each cluster copy's netlist and parasitics, SS and FF, both modes),
+with each cluster copy's netlist and parasitics, SS and FF, both modes, read
+from each level's sign-off run),
 `make final-checks` (the project's checks on both final layouts), and
 `make signoff`, which builds every level to GDS with its ECO stage, writes
 the cluster's views, runs `signoff` on each level and the project's scripts,
