@@ -117,7 +117,9 @@ its floorplan, scan and supply checks), `views`, `top-synth` and `early`, and
 ends with a count of passed and failed steps. From a fresh clone at commit
 1fa045f it passed all six steps in 34 minutes, most of it in the mutants
 (15 minutes) and the cluster's flow through placement and its checks
-(13 minutes).
+(13 minutes). The later commits change the top's constraints, both sign-off
+configurations' listings and scripts outside CI. The top's early run and
+`--only lock,design` at both levels passed on them.
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
