@@ -92,9 +92,22 @@ module pfe_exchange (
   assign xwr_index = {4{write_index}};
   assign xwr_data  = {4{read_data}};
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // The top's reset registers power up with any value, so the first clock
+  // edges can find reset_n high here before any reset has arrived.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Expect the source word when its copy reaches the last tag stage
-  assert property (@(posedge clk) disable iff (!reset_n)
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
     arriving == 4'h0 || xrd_rvalid != 4'h0);
+`endif
 
   always_comb begin
     idle = xrd_valid == 4'h0 && xwr_valid == 4'h0;

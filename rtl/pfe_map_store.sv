@@ -36,6 +36,19 @@ module pfe_map_store #(
   logic [NUM_BANKS-1:0]    read_done;
   logic [63:0]             bank_output [NUM_BANKS];
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // The top's reset registers power up with any value, so the first clock
+  // edges can find rst_n high here before any reset has arrived.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+`endif
+
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     logic [NUM_MARCHERS-1:0] bank_request;
     logic [NUM_MARCHERS-1:0] priority_mask;
@@ -129,7 +142,9 @@ module pfe_map_store #(
     end
 
     // Map loads and tile reads never share a cycle
-    assert property (@(posedge clk) disable iff (!rst_n) !(write_enable[b] && read_enable[b]));
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_enable[b] && read_enable[b]));
+`endif
   end
 
   // Return each tile to its marcher
@@ -184,11 +199,15 @@ module pfe_map_store #(
     // read by its bank in c + 2, registered in c + 3 and returned in c + 4,
     // so the tile is in the queue in c + 5. These checks hold the return
     // path in step with the read of the bank.
-    assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !tile_grant[m] || (tile_request[m] && read_enable[granted_bank]
                          && read_address[granted_bank] == request_address[m]));
-    assert property (@(posedge clk) disable iff (!rst_n)
+`endif
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       !read_valid[m] || read_done[read_bank]);
+`endif
   end
 
 endmodule

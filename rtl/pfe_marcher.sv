@@ -423,13 +423,26 @@ module pfe_marcher #(
   assign conflict = tile_request && request_waiting && !tile_grant;
   assign busy = next_valid || stepper_active || tile_request || reserved_count != 3'd0;
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // The top's reset registers power up with any value, so the first clock
+  // edges can find rst_n high here before any reset has arrived.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the queue
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     reserved_count <= 3'(QUEUE_DEPTH) && present_count <= reserved_count);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !take_on_step || head_tag == stepper_tag);
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(stepper_active && first_tile_taken && !tile_loaded && !ending && head_available)
     || head_tag == stepper_tag);
+`endif
 
 endmodule

@@ -138,8 +138,21 @@ module pfe_scorer #(
     endcase
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // The top's reset registers power up with any value, so the first clock
+  // edges can find rst_n high here before any reset has arrived.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The cluster dispatches no beam whose result could find this register full
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !result_valid || !waiting_valid || begin_scoring);
+`endif
 
 endmodule

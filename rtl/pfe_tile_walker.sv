@@ -158,8 +158,21 @@ module pfe_tile_walker (
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // The top's reset registers power up with any value, so the first clock
+  // edges can find rst_n high here before any reset has arrived.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Check the start
-  assert property (@(posedge clk) disable iff (!rst_n) !start || idle);
-  assert property (@(posedge clk) disable iff (!rst_n) !(preparing && advance));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !start || idle);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(preparing && advance));
+`endif
 
 endmodule
