@@ -480,13 +480,20 @@ macros and their keep-outs. The outline is sized so that the range-noise
 revision places at 54%, which puts the base near 50%.
 
 The macros have all their pins on the west edge on M4, so they are placed in
-facing pairs (one of them mirrored) that share a pin channel of about 6 um.
-Along the south edge they run from west to east as particle bank A, map banks
-0 to 3 and the direction table, which makes three pairs of 2 x 16.72 + 6 =
-39.4 um. The 12.7 um that the pairs leave of the core width is split into
-gaps of under 4 um between the pairs and at the edges. With the 2 um row halo
-such a gap holds no rows, so the whole 42 um strip counts as blocked. Particle
-bank B stands above bank A at the west edge.
+facing pairs (one of them mirrored) that share a pin channel of 7.5 um. Along
+the south edge they run from west to east as particle bank A, map banks 0 to
+3 and the direction table, three pairs of 2 x 16.72 + 7.5 = 40.9 um that
+stand back to back from the core's west edge. The 17.3 um left at the east end
+of the strip hold rows. Particle bank B stands on bank A at the west edge and
+the beam buffer on the direction table at the east edge, each with its pins
+toward the logic.
+
+About 280 nets of two facing macros leave each pin channel, and they can
+only use M3 and M5, since the macros block M4 and the band takes M6. A 6 um
+channel offers about 290 tracks on those two layers, and the router ran out
+of them at the pin edges. At 7.5 um it offers about 360. A 1 um M5 blockage
+inside each pin edge keeps the router from reaching a pin from the macro's
+side.
 
 .. list-table::
    :header-rows: 1
@@ -616,6 +623,11 @@ fakerams are abstracts and not real memories.
      - 0
 
 A cluster's SRAMs are therefore taken to draw 18.3 mW and the top's 6.5 mW.
+
+The analysis draws each cluster's current at its M6 supply pins, about 60 mA
+a rail per cluster, so the top's grid is densest over the clusters. Its M7
+straps stand at a 2.7 um pitch and its M8 straps at 7.2 um, and the M9
+straps at 21.6 um are the top's supply pins.
 
 SLVT cells may make up at most 35% of the cells at each level.
 

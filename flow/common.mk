@@ -40,6 +40,12 @@ export SCAN_EXCLUDE      = *_sync*stage*
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Clock tree
+# A leaf's sinks beyond this many um from its driver get a driver of their
+# own (clock_split.tcl). It keeps the leaf wires within the clock-pin slew
+# limit at TT.
+export PFE_CLOCK_SPLIT_DISTANCE = 40
+
 # Timing ECO on the routed database
 # The ECO runs as the hook after the fill stage, on wires extracted in a
 # session of its own and read at each corner, and writes the fill stage's

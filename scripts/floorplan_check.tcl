@@ -48,7 +48,7 @@ set plan {
   {*u_map_store*bank*2*       R0  south {}}
   {*u_map_store*bank*3*       MY  south {}}
   {*u_beam_setup*direction*   R0  south {}}
-  {*u_beam_setup*beam*        R0  south {}}
+  {*u_beam_setup*beam*        R0  {}    {}}
 }
 set macros {}
 foreach inst [$block getInsts] {

@@ -47,7 +47,12 @@ export IO_CONSTRAINTS      = $(PROJECT_DIR)/flow/pfe_cluster/pins.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pfe_cluster/macros.tcl
 export PDN_TCL             = $(PROJECT_DIR)/flow/pfe_cluster/pdn.tcl
 export POST_PDN_TCL        = $(PROJECT_DIR)/flow/pfe_cluster/band.tcl
-export MACRO_CHANNEL       = 6.0
+# Each pin channel carries the pins of two facing macros, about 280 nets,
+# which leave it on M3 and M5 only. At 6 um the router ran short of tracks
+# and climbed onto the macros beside their pins (14 markers). With the beam
+# buffer moved onto the direction table, 7.5 um channels still leave 17 um
+# of rows at the strip's east end, which keeps the base near 50% of the rows.
+export MACRO_CHANNEL       = 7.5
 
 # A third of the 1,717 M6 tracks over the die must stay free for the top.
 # One track in seven lies under a supply strap, so the band is 43.5 um tall.

@@ -110,6 +110,9 @@ foreach pin $::sram_clock_pins {
   incr index
 }
 
+# Split the leaves that reach far sinks
+source $::env(PFE_FLOW_SCRIPTS)/clock_split.tcl
+
 # Average the clock arrival over a list of pins
 # The late arrival is the slow corner's and the early one the fast corner's.
 proc mean_arrival { pins property } {

@@ -45,9 +45,10 @@ foreach {west east} [list $bank_a [lindex $map_banks 0] \
   set x [expr {$x + $big_width}]
 }
 
-# Put the beam buffer east of the direction table, pins toward it
-set x [expr {$x + $channel}]
-lappend strip [list $beam_buffer R0 $x $core_y]
+# Stack the beam buffer on the direction table, pins toward the logic
+# In the strip it took a channel of its own, and the three pin channels
+# were then too narrow for the read-data wires of two facing macros.
+lappend strip [list $beam_buffer R0 [expr {$x - $big_width}] [expr {$core_y + $big_height}]]
 
 # Stack particle bank B on bank A, pins toward the logic
 lappend strip [list $bank_b MY $core_x [expr {$core_y + $big_height}]]

@@ -66,6 +66,7 @@ export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan.tcl
 export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW)/pdn_trim.tcl
 
 # Placement
 # Timing-driven global placement stops with RSZ-2008 while it rebuffers an

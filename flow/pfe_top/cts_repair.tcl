@@ -63,6 +63,9 @@ foreach entry $::sram_clock_pins {
     [ord::dbu_to_microns $best_distance]]
 }
 
+# Split the leaves that reach far sinks
+source $::env(PFE_FLOW_SCRIPTS)/clock_split.tcl
+
 # Read the constraints again with the tree built
 # Port budgets then count from the registers' mean clock arrival, which
 # needs the propagated tree. SDC_FILE is not set in this stage, so the

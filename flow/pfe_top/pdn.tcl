@@ -15,8 +15,15 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.384 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+
+# Feed the clusters densely
+# The drop analysis draws each cluster's current at its M6 pins, so the M7
+# and M8 straps over the clusters carry 60 mA a rail. At a 5.4 um M7 pitch
+# and a 21.6 um M8 pitch the drop on VSS was 2.93% against the top's 1.5%.
+# Halving the M7 pitch and taking M8 to 7.2 um brought it to 0.95%. M8 is a
+# supply layer only, and M7 keeps about 70% of its tracks.
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.384 -pitch 2.7 -offset 1.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 7.2 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 
 # Join the layers

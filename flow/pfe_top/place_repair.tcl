@@ -1,5 +1,44 @@
 # Setup repair after placement
 
+# Buffer the scan ports
+# The chains are stitched after buffer_ports has run, so a scan input would
+# drive its first flip-flop straight from the pin. Each scan port gets the
+# buffer that buffer_ports gives the other ports, placed at the pin.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if { ![string match {scan_[io]*} [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  set index [string map {[ _ ] {}} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $buffer_master ${index}_port_buffer]
+  set inner [odb::dbNet_create $block ${index}_port]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if { [$bterm getIoType] eq "INPUT" } {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  set core [$block getCoreArea]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {max([$core xMin] + 1000, min($x, [$core xMax] - 1000))}]
+  set y [expr {max([$core yMin] + 1000, min($y, [$core yMax] - 1000))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr buffered
+}
+puts "place repair: $buffered scan ports buffered"
+global_connect
+detailed_placement
+
+
 # Repair setup on the placed netlist
 # Paths from the stream and AXI inputs reach deep into the register file and
 # miss by up to 0.17 ns once placed, because placement only repairs slew and
