@@ -711,8 +711,14 @@ of lines and 99.0% of branches in the cluster and 99.1% and 97.8% in the top,
 and ``make function`` checks it in CI. The range-noise revision is built as a
 patch on this frozen base, as described above.
 
-Two weaknesses of the frozen RTL are known and listed. The marcher's
-assertions can fire in simulation from a random start before a reset has
-been seen, and the scorer's sequential shift-and-add takes about 31 cycles
-a beam, which limits scenes in which most beams hit a wall within a few
-cells. Neither changes a result that the specification defines.
+One change followed the freeze, at 811c8f4. The top's gate-level run in
+sign-off stopped at its first clock edge on a marcher assertion, because the
+clusters, simulated as RTL, saw ``rst_n`` high before any reset had reached
+them. The assertions of the marcher, map store, scorer, tile walker and
+exchange now wait for a first reset. They are left out of synthesis, so the
+netlists are unchanged.
+
+One weakness of the frozen RTL is known and listed. The scorer's sequential
+shift-and-add takes about 31 cycles a beam, which limits scenes in which most
+beams hit a wall within a few cells. It changes no result that the
+specification defines.

@@ -8,7 +8,9 @@ named. Placement slack is read with an ideal clock. Top figures before the
 routed top rest on views of a placed or tree-built cluster, and every figure
 rests on the fakeram abstracts, so all are estimates. Area is standard-cell
 area without taps. Figures marked sign-off come from a whole ``signoff run``
-(``runs/signoff.rst``), the others from the flow's own sessions.
+(``runs/signoff.rst``), the others from the flow's own sessions. Overflow is the
+global router's, and DRC is the detailed router's count at the end of its
+run unless sign-off DRC is named.
 
 Cluster
 -------
@@ -23,11 +25,13 @@ Cluster
      - TNS (ps)
      - Hold (ps)
      - Overflow
+     - DRC
      - Area (um2)
      - Record
    * - First synthesis, hierarchy kept, early RTL
      - before 65702ba
      - synthesis
+     - \-
      - \-
      - \-
      - \-
@@ -41,6 +45,7 @@ Cluster
      - \-
      - \-
      - \-
+     - \-
      - 23,423 and 28,567 cells
      - synthesis.rst
    * - First placement
@@ -49,6 +54,7 @@ Cluster
      - +53.4
      - 0
      - +18.4 (slow)
+     - \-
      - \-
      - 4,443.3 (50.8%)
      - cluster_place.rst
@@ -59,6 +65,7 @@ Cluster
      - 0
      - -4.7 (fast)
      - \-
+     - \-
      - 4,434.1 (50.7%)
      - cluster_place.rst
    * - CI run from an empty build folder
@@ -67,6 +74,7 @@ Cluster
      - +97.4
      - 0
      - +18.4 (slow)
+     - \-
      - \-
      - 4,421.0 (50.6%)
      - cluster_place.rst
@@ -77,6 +85,7 @@ Cluster
      - 0
      - -4.5 (before the tree)
      - \-
+     - \-
      - 4,459.2 (50.6%)
      - scan.rst
    * - Clock tree, SRAMs on the register tree (run 6 of 6)
@@ -85,6 +94,7 @@ Cluster
      - +34.2
      - 0
      - +7.2 (fast)
+     - \-
      - \-
      - 5,028.0 (57.4%)
      - cluster_grt.rst
@@ -96,6 +106,7 @@ Cluster
      - \-
      - 14
      - \-
+     - \-
      - cluster_grt.rst
    * - Global route with congestion allowed
      - b652ba9
@@ -105,6 +116,7 @@ Cluster
      - \-
      - 14
      - \-
+     - \-
      - cluster_grt.rst
    * - Global route, M3 and M5 kept for routing
      - b652ba9
@@ -113,6 +125,7 @@ Cluster
      - 0
      - +9.9
      - 0
+     - \-
      - 5,043.7 (57.6%)
      - cluster_grt.rst
    * - Synthesis to global route in one pass, committed settings
@@ -123,11 +136,13 @@ Cluster
      - no violation in the flow's session; -18.3 (fast) read again from
        the route guides, TNS -1,092
      - 0
+     - \-
      - 31,653 cells
      - cluster_grt.rst
    * - Detailed route of that global route, stopped in iteration 3
      - a8671ae
      - detailed route, stopped
+     - \-
      - \-
      - \-
      - \-
@@ -141,6 +156,7 @@ Cluster
      - 0
      - +9.4 (fast), 5,659 hold buffers at the tree
      - 0
+     - \-
      - 5,345.4 (36,750 cells)
      - scan.rst, cluster_grt.rst
    * - Same, chains ordered by clock gate, separate work folder
@@ -150,11 +166,13 @@ Cluster
      - 0
      - +10.0 (fast), 2,042 hold buffers at the tree
      - 0
+     - \-
      - 5,080.1 (33,068 cells)
      - scan.rst
    * - Detailed route of the scan-stitched global route, by location
      - 4d8a245
      - detailed route, not ended at the landing
+     - \-
      - \-
      - \-
      - \-
@@ -168,6 +186,7 @@ Cluster
      - +88.4 (sign-off)
      - 0
      - +0.76 (FF, sign-off)
+     - 0
      - 14 router violations (M4, SRAM pin edges)
      - 5,043.5 (31,813 cells)
      - cluster_route.rst, signoff.rst
@@ -185,6 +204,7 @@ Top
      - TNS (ps)
      - Hold (ps)
      - Overflow
+     - DRC
      - Area (um2)
      - Record
    * - First placement, routability-driven
@@ -194,6 +214,7 @@ Top
      - 0 after repair
      - +33.7 (slow)
      - 119 (placer's estimate)
+     - \-
      - 2,431 (18,063 cells)
      - top_place.rst
    * - Beam handshake off the register file
@@ -203,6 +224,7 @@ Top
      - -1,058 before repair
      - \-
      - 0 at global route
+     - \-
      - 2,430 (17,944 cells)
      - top_place.rst
    * - AXI4 read channel registered
@@ -210,6 +232,7 @@ Top
      - placement
      - +25.0 before repair, +24.7 after
      - 0
+     - \-
      - \-
      - \-
      - 2,454 (17,892 cells)
@@ -222,6 +245,7 @@ Top
      - +8.2
      - 0
      - \-
+     - \-
      - top_place.rst
    * - Scan chains stitched by location, clock tree
      - 4d8a245 before the order by gate
@@ -229,6 +253,7 @@ Top
      - +6.2
      - 0
      - -50.5, 3,674 shift-hold misses that repair left
+     - \-
      - \-
      - \-
      - scan.rst
@@ -239,6 +264,7 @@ Top
      - \-
      - +17.2
      - 0
+     - \-
      - 3,749.3 (32,199 cells)
      - scan.rst
    * - Detailed route of that global route on the cluster's tree-built
@@ -248,7 +274,8 @@ Top
      - -0.07 (sign-off)
      - -0.07
      - -48.1 (FF, sign-off), 4 endpoints
-     - 0 router violations
+     - 0
+     - 0 router violations; sign-off DRC 524 M5.AUX.3
      - \-
      - top_route.rst, signoff.rst
 

@@ -109,6 +109,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/pfe_c
 export HOLD_SLACK_MARGIN = 20
 
 # Routing
+# The repair after global routing keeps a fifth of the slew and load limits
+# in hand. Without it, 248 pins of the routed top were over the 320 ps slew
+# limit at SS, led by a net of 88 loads across 69 um.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
