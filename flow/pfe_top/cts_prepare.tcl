@@ -1,9 +1,9 @@
 # Top clock tree set-up
 
-# Estimate clock wires on M5
+# Estimate clock wires on the clock layer
 # The platform's clock wire is 51 ohm/um, where M5 has 19, which would
 # make the tree builder insert far more buffers than the wires need.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(PFE_CLOCK_LAYER)
 
 # Take the SRAMs off the clock before the tree is built
 # The tree builder would put them on a macro tree with the clusters, clocked
