@@ -1057,6 +1057,7 @@ module pfe_tb;
   real         first_packet_ns = 0.0;
   real         last_pose_ns = 0.0;
   bit          statistics_each_update = 1'b0;
+  bit          shift_after_init = 1'b0;
 
   task automatic read_case(input string name);
     string path;
@@ -1232,6 +1233,22 @@ module pfe_tb;
     apb_write(REG_IRQ_STATUS, IRQ_ALL);
   endtask
 
+  // Shift every particle by zero cells
+  // This moves no particle but makes the other bank current, so the case's poses still hold while
+  // every later pass reads and writes the banks the other way round.
+  task automatic shift_in_place(input string where);
+    logic [31:0] shift_x;
+    logic [31:0] shift_y;
+    shift_x = shadow_value[REG_SHIFT_X >> 2];
+    shift_y = shadow_value[REG_SHIFT_Y >> 2];
+    $display("%12.1f ns  %s: Shift by zero cells after Init", $realtime, case_name);
+    apb_write(REG_SHIFT_X, 32'h0);
+    apb_write(REG_SHIFT_Y, 32'h0);
+    run_command(2'd3, {where, ", Shift by zero cells"});
+    apb_write(REG_SHIFT_X, shift_x);
+    apb_write(REG_SHIFT_Y, shift_y);
+  endtask
+
   task automatic execute_op(input int index);
     string where;
     where = $sformatf("case %s line %0d", case_name, op_line[index]);
@@ -1244,8 +1261,11 @@ module pfe_tb;
         apb_write(op_address[index][11:0], op_data[index][31:0]);
       OP_READ:
         apb_expect(op_address[index][11:0], op_data[index][31:0], where);
-      OP_COMMAND:
+      OP_COMMAND: begin
         run_command(op_data[index][1:0], where);
+        if (op_data[index][1:0] == 2'd2 && shift_after_init)
+          shift_in_place(where);
+      end
       OP_PACKET:
         send_case_packet(int'(op_data[index]));
       OP_POSE: begin
@@ -1571,6 +1591,7 @@ module pfe_tb;
     logic [31:0] low_word;
     int index;
     int count;
+    int first_edges;
     bit slverr;
     bit completed;
 
@@ -1679,6 +1700,20 @@ module pfe_tb;
     apb_reset(APB_RESET_CYCLES);
     apb_expect(REG_ID, ID_VALUE, "first access after the APB reset");
     check_settings("after an APB reset alone");
+
+    // Time the first access once the handshake is at rest
+    // The reset is released within six pclk cycles and the handshake rests within six more, so an
+    // access started after twelve must take exactly as long as the one after it.
+    progress("first access after an APB reset, at rest");
+    @(negedge pclk);
+    apb_reset(APB_RESET_CYCLES);
+    repeat (12) @(posedge pclk);
+    apb_expect(REG_ID, ID_VALUE, "first access at rest after the APB reset");
+    first_edges = apb_last_edges;
+    apb_expect(REG_ID, ID_VALUE, "second access after the APB reset");
+    if (first_edges != apb_last_edges)
+      fail($sformatf("the first access at rest after an APB reset took %0d pclk cycles and the next %0d",
+                     first_edges, apb_last_edges));
 
     // Clear the settings with a core reset of minimum length
     progress("core reset while idle");
@@ -2272,6 +2307,7 @@ module pfe_tb;
     found = $value$plusargs("case=%s", reset_case);
     found = $value$plusargs("case_root=%s", case_root);
     apb_trace = $test$plusargs("apb_trace");
+    shift_after_init = $test$plusargs("shift_after_init");
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 32'h0)
       random_state = 32'h1;
