@@ -249,6 +249,15 @@ whole set comes to about 295,000 cycles.
        crossing distance t stays below 1024 cells (the 18-bit accumulators)
        and that clearing bit 15 of every ``step_x``, of every ``step_y`` or
        of both moves the pose of both updates.
+   * - ``long_rays``
+     - 3
+     - 1
+     - 12,700
+     - 32 particles spread over several cells in the middle of a large room,
+       with rays of 91 cells on average. Each marcher is still stepping when
+       its next beam arrives, so it holds a waiting beam across a change of
+       particle. The generator checks that neighbouring slots start in
+       different cell columns and that most weights differ.
 
 Settings of ``INV_VAR`` and ``COST_CLAMP`` are chosen per case so that the
 best log-weights of an update differ by tens to hundreds of units.

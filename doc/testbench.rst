@@ -38,13 +38,17 @@ Runs
      - Cases ``update_n1``, ``update_n16``, ``update_n256`` and
        ``sensitive`` against the model. After each update the counters of
        every cluster are read: 64 n beams scored, and counters 0 to 2 within
-       the bounds given under the readings below
+       the bounds given under the readings below. In ``update_n16`` a Shift
+       by zero cells follows Init, so every later pass uses the particle
+       banks the other way round
      - 546 us
      - 7 to 8 s
    * - ``+test=cases``
      - Cases ``smoke``, ``rays``, ``shift_edge``, ``seeds``,
-       ``equal_weights``, ``last_weight`` and ``table`` with gaps on the beam
-       stream, random ``tready`` on the pose stream and gaps on both AXI4
+       ``equal_weights``, ``last_weight``, ``table`` and ``long_rays`` (rays
+       of about 90 cells from particles in different cells, so that each
+       marcher holds a waiting beam across a particle change) with gaps on
+       the beam stream, random ``tready`` on the pose stream and gaps on both AXI4
        channels
      - 767 us
      - 7 to 9 s
@@ -59,7 +63,8 @@ Runs
      - Reset values, unmapped and misaligned offsets, read-only registers,
        unsupported values, reserved bits, ``DIR_INDEX`` wrap, settings kept
        through an APB reset and cleared by a core reset, accesses during a
-       long core reset, resets in ``test_mode``
+       long core reset, resets in ``test_mode``, and the first access twelve
+       ``pclk`` cycles after an APB reset taking as long as the next
      - 25 us
      - 0.3 s
    * - ``+test=apb_sweep``

@@ -1156,8 +1156,45 @@ def table():
     return case
 
 
+# A large room whose walls end most rays after 50 cells or more
+def long_rays():
+    grid = OccupancyMap()
+    stream = Stream(141)
+    outline(grid, 48, 52, 206, 200)
+    grid.fill(60, 64, 72, 64)
+    grid.fill(190, 70, 190, 86)
+    grid.fill(180, 185, 194, 185)
+    grid.fill(64, 170, 64, 188)
+    scatter(grid, stream, 300, 0, 0, 255, 255,
+            keep_clear=lambda x, y: 47 < x < 207 and 51 < y < 201)
+    case = Case("long_rays", grid, 0x800C0000)
+    pose = (cells(128.5), cells(126.5), 0x2000)
+    case.setup({
+        LOG2_N: 3, SEED: 0x10C6A7E5,
+        SIGMA_XY: 0x0400, SIGMA_H: 0x0100,
+        INIT_X: pose[0], INIT_Y: pose[1], INIT_H: pose[2],
+        INIT_SIGMA_XY: 0x3000, INIT_SIGMA_H: 0x0400,
+        INV_VAR: 0x0010, COST_CLAMP: 0x0400,
+    }, "Init 32 particles spread over several cells in the middle of a large room")
+
+    # Check that the marchers are busy long enough to hold a waiting beam, and
+    # that neighbouring slots start their rays from different cells
+    odometry = (256, 0, 0x0100)
+    bearings = steady_bearings(case.engine, odometry, 24 * 256)
+    beams = fitted_beams(case.engine, odometry, bearings)
+    record = case.packet(odometry, beams, "update 1: rays of 50 cells and more to the walls")
+    moved = moving_particles(record)
+    assert all(sum(moved[c * 8:c * 8 + 8]) >= 6 for c in range(4)), "long_rays: weights too far apart"
+    lengths = ray_lengths(record)
+    assert sum(lengths) / len(lengths) > 50, f"long_rays: rays too short ({sum(lengths) / len(lengths):.1f})"
+    columns = [[word >> 12 & 0xFF for word in record.particles[c * 8:c * 8 + 8]] for c in range(4)]
+    assert all(sum(a != b for a, b in zip(column, column[1:])) >= 4 for column in columns), \
+        "long_rays: neighbouring slots share a cell column too often"
+    return case
+
+
 GENERATORS = (smoke, update_n1, update_n16, update_n256, workload, shift_edge,
-              rays, seeds, equal_weights, last_weight, sensitive, table)
+              rays, seeds, equal_weights, last_weight, sensitive, table, long_rays)
 
 
 def main():

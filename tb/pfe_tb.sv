@@ -1503,6 +1503,7 @@ module pfe_tb;
 
   // Run: model comparison at 1, 8, 16 and 256 particles a cluster
   // R3 model comparison at n = 1, 16 and 256
+  // A Shift by zero cells after Init in update_n16 swaps which bank each later pass reads
   task automatic test_updates();
     string names [0:3];
     int index;
@@ -1513,8 +1514,10 @@ module pfe_tb;
     statistics_each_update = 1'b1;
     for (index = 0; index < 4; index++) begin
       fresh_start();
+      shift_after_init = (names[index] == "update_n16");
       run_case(names[index]);
     end
+    shift_after_init = 1'b0;
   endtask
 
   // Run: feature cases under back-pressure on every stream
@@ -1524,8 +1527,9 @@ module pfe_tb;
   // R10 pose heading near 0 and 180 degrees (rays, update cases)
   // R13 all weight on the last particle of cluster 3 (last_weight)
   // Direction-table steps of 128 cells and more (table)
+  // Rays long enough that each marcher holds a waiting beam, from particles in different cells (long_rays)
   task automatic test_cases();
-    string names [0:6];
+    string names [0:7];
     int index;
     names[0] = "smoke";
     names[1] = "rays";
@@ -1534,11 +1538,12 @@ module pfe_tb;
     names[4] = "equal_weights";
     names[5] = "last_weight";
     names[6] = "table";
+    names[7] = "long_rays";
     beam_gap_percent = 30;
     pose_ready_percent = 40;
     axi_gap_percent = 25;
     axi_arready_percent = 50;
-    for (index = 0; index < 7; index++) begin
+    for (index = 0; index < 8; index++) begin
       fresh_start();
       run_case(names[index]);
     end
@@ -2307,7 +2312,6 @@ module pfe_tb;
     found = $value$plusargs("case=%s", reset_case);
     found = $value$plusargs("case_root=%s", case_root);
     apb_trace = $test$plusargs("apb_trace");
-    shift_after_init = $test$plusargs("shift_after_init");
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 32'h0)
       random_state = 32'h1;
