@@ -45,13 +45,20 @@ foreach {west east} [list $bank_a [lindex $map_banks 0] \
   set x [expr {$x + $big_width}]
 }
 
+# Leave a gap above the strip for the stacked macros
+# Their lowest pin lies 48 nm above their bottom edge. Abutting the macro
+# below, the router's via landing on that pin came within 24 nm of the
+# lower macro's M4 obstruction (one spacing marker each). Six M4 tracks
+# keep the pins on their tracks.
+set stack_y [expr {$core_y + $big_height + 6 * 0.048}]
+
 # Stack the beam buffer on the direction table, pins toward the logic
 # In the strip it took a channel of its own, and the three pin channels
 # were then too narrow for the read-data wires of two facing macros.
-lappend strip [list $beam_buffer R0 [expr {$x - $big_width}] [expr {$core_y + $big_height}]]
+lappend strip [list $beam_buffer R0 [expr {$x - $big_width}] $stack_y]
 
 # Stack particle bank B on bank A, pins toward the logic
-lappend strip [list $bank_b MY $core_x [expr {$core_y + $big_height}]]
+lappend strip [list $bank_b MY $core_x $stack_y]
 
 # Place and fix them
 foreach macro $strip {
