@@ -8,6 +8,7 @@
 set split_block [ord::get_db_block]
 set split_reach [ord::microns_to_dbu $::env(PFE_CLOCK_SPLIT_DISTANCE)]
 set split_count 0
+set split_buffers 0
 set split_sinks 0
 
 # Find the leaves of the tree
@@ -16,10 +17,22 @@ foreach net [$split_block getNets] {
   set driver {}
   set branches 0
   foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
     if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    } elseif { [regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]] } {
-      incr branches
+      set driver $inst
+      continue
+    }
+    if { ![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]] } {
+      continue
+    }
+
+    # Count a buffer or inverter as a branch only if it drives something
+    # The tree builder hangs dummy loads (clkload*) with open outputs on
+    # leaves to balance them, and such a leaf is still a leaf.
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+        incr branches
+      }
     }
   }
   if { $driver ne {} && !$branches && [string match clkbuf_* [$driver getName]] } {
@@ -65,6 +78,9 @@ foreach leaf $split_leaves {
       set sum_y [expr {$sum_y + [lindex $sink 2]}]
     }
     set parent [[$driver findITerm A] getNet]
+    while { [$split_block findInst clkbuf_split_$split_count] != "NULL" } {
+      incr split_count
+    }
     set buffer [odb::dbInst_create $split_block [$driver getMaster] clkbuf_split_$split_count]
     set split_net [odb::dbNet_create $split_block clknet_split_$split_count]
     $split_net setSigType CLOCK
@@ -79,7 +95,8 @@ foreach leaf $split_leaves {
     $buffer setPlacementStatus PLACED
     puts [format "clock split: %d sinks of %s on %s" [llength $group] [$net getName] [$buffer getName]]
     incr split_count
+    incr split_buffers
     incr split_sinks [llength $group]
   }
 }
-puts "clock split: $split_sinks sinks moved onto $split_count new leaf buffers"
+puts "clock split: $split_sinks sinks moved onto $split_buffers new leaf buffers"
