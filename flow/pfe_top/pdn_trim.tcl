@@ -3,12 +3,15 @@
 # Remove the rail-to-M7 via stacks where a rail ends under an M7 strap
 # There pdngen cuts the stack's arrays short, and the M5 landing of the
 # shorter array sticks out of the stack's M5 pad. The deck reads that as a
-# bent M5 shape (M5.AUX.3, 524 markers beside the 256x128 SRAM). The rail
-# stays joined to the M7 straps that it crosses in full.
+# bent M5 shape (M5.AUX.3, 524 markers beside the 256x128 SRAM). The
+# stack's vias and its pads on M3 to M6 go, since pads left alone float.
+# The rail stays joined to the M7 straps that it crosses in full. The
+# script can run again on a later database of the same grid.
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set rail_layer [$tech findLayer M2]
 set strap_layer [$tech findLayer M7]
+set pad_limit [ord::microns_to_dbu 1.0]
 set removed 0
 
 foreach net_name {VDD VSS} {
@@ -21,6 +24,9 @@ foreach net_name {VDD VSS} {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if { [$box isVia] } {
+        lappend vias $box
+      } elseif { [[$box getTechLayer] getName] in {M3 M4 M5 M6}
+                 && [$box getDX] < $pad_limit && [$box getDY] < $pad_limit } {
         lappend vias $box
       } elseif { [$box getTechLayer] eq $rail_layer } {
         dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
@@ -63,4 +69,4 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "pdn trim: $removed vias removed where a rail ends under an M7 strap"
+puts "pdn trim: $removed vias and pads removed where a rail ends under an M7 strap"
