@@ -36,19 +36,6 @@ module pfe_map_store #(
   logic [NUM_BANKS-1:0]    read_done;
   logic [63:0]             bank_output [NUM_BANKS];
 
-`ifndef SYNTHESIS
-  // Arm the checks at the first reset
-  // The top's reset registers power up with any value, so the first clock
-  // edges can find rst_n high here before any reset has arrived.
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-`endif
-
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank
     logic [NUM_MARCHERS-1:0] bank_request;
     logic [NUM_MARCHERS-1:0] priority_mask;
@@ -140,11 +127,6 @@ module pfe_map_store #(
         bank_output[b] <= read_data;
       end
     end
-
-    // Map loads and tile reads never share a cycle
-`ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_enable[b] && read_enable[b]));
-`endif
   end
 
   // Return each tile to its marcher
@@ -193,21 +175,37 @@ module pfe_map_store #(
     end
 
     assign tile_data[m] = bank_output[return_bank];
-
-    // Check the fetch latency
-    // A request made in cycle c is seen here in c + 1 and, granted then, is
-    // read by its bank in c + 2, registered in c + 3 and returned in c + 4,
-    // so the tile is in the queue in c + 5. These checks hold the return
-    // path in step with the read of the bank.
-`ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !tile_grant[m] || (tile_request[m] && read_enable[granted_bank]
-                         && read_address[granted_bank] == request_address[m]));
-`endif
-`ifndef SYNTHESIS
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !read_valid[m] || read_done[read_bank]);
-`endif
   end
+
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // The top's reset registers power up with any value, so the first clock
+  // edges can find rst_n high here before any reset has arrived.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Map loads and tile reads never share a cycle
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_enable[b] && read_enable[b]));
+  end
+
+  // Check the fetch latency
+  // A request made in cycle c is seen here in c + 1 and, granted then, is
+  // read by its bank in c + 2, registered in c + 3 and returned in c + 4,
+  // so the tile is in the queue in c + 5. These checks hold the return
+  // path in step with the read of the bank.
+  for (genvar m = 0; m < NUM_MARCHERS; m++) begin : g_marcher_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !tile_grant[m] || (tile_request[m] && read_enable[g_marcher[m].granted_bank]
+                         && read_address[g_marcher[m].granted_bank] == request_address[m]));
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+      !read_valid[m] || read_done[g_marcher[m].read_bank]);
+  end
+`endif
 
 endmodule
