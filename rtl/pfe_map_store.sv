@@ -129,6 +129,24 @@ module pfe_map_store #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks at the first reset
+  // The top's reset registers power up with any value, so the first clock
+  // edges can find rst_n high here before any reset has arrived.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  // Map loads and tile reads never share a cycle
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_check
+    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_enable[b] && read_enable[b]));
+  end
+`endif
+
   // Return each tile to its marcher
   // A marcher holds its request through the cycle in which it sees the
   // grant, so that cycle is masked here to avoid a second read.
@@ -175,37 +193,19 @@ module pfe_map_store #(
     end
 
     assign tile_data[m] = bank_output[return_bank];
-  end
 
+    // Check the fetch latency
+    // A request made in cycle c is seen here in c + 1 and, granted then, is
+    // read by its bank in c + 2, registered in c + 3 and returned in c + 4,
+    // so the tile is in the queue in c + 5. These checks hold the return
+    // path in step with the read of the bank.
 `ifndef SYNTHESIS
-  // Arm the checks at the first reset
-  // The top's reset registers power up with any value, so the first clock
-  // edges can find rst_n high here before any reset has arrived.
-  logic reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
-  // Map loads and tile reads never share a cycle
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_bank_check
-    assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(write_enable[b] && read_enable[b]));
-  end
-
-  // Check the fetch latency
-  // A request made in cycle c is seen here in c + 1 and, granted then, is
-  // read by its bank in c + 2, registered in c + 3 and returned in c + 4,
-  // so the tile is in the queue in c + 5. These checks hold the return
-  // path in step with the read of the bank.
-  for (genvar m = 0; m < NUM_MARCHERS; m++) begin : g_marcher_check
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !tile_grant[m] || (tile_request[m] && read_enable[g_marcher[m].granted_bank]
-                         && read_address[g_marcher[m].granted_bank] == request_address[m]));
+      !tile_grant[m] || (tile_request[m] && read_enable[granted_bank]
+                         && read_address[granted_bank] == request_address[m]));
     assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-      !read_valid[m] || read_done[g_marcher[m].read_bank]);
-  end
+      !read_valid[m] || read_done[read_bank]);
 `endif
+  end
 
 endmodule
