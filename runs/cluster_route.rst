@@ -165,3 +165,57 @@ The slack is in the flow's mode, with the test pins free. The final
 layout has 31,813 cells, and ``scripts/utilization.tcl`` counts 5,080.1 um2
 of cells in 8,816.7 um2 of rows (57.6%), which it reports without judging
 once a clock tree is in. The routed picture is ``runs/cluster_routed.png``.
+
+Fourth try, wider pin channels
+------------------------------
+
+The third try had put its 14 markers down to the pin channels. The
+floorplan of 994163b moves the beam buffer onto the direction table, which
+gives up the strip's own channel for it, and widens the three pin channels
+from 6 to 7.5 um. A 1 um M5 blockage inside each SRAM pin edge
+(``grt_pre.tcl``) keeps the router from taking a pin from the macro's side.
+``clock_split.tcl`` gives far sinks of a clock leaf their own copy of the
+leaf's driver. The run, on eight cores::
+
+   taskset -c 0-7 make -f flow/Makefile.flow LEVEL=pfe_cluster NUM_CORES=8 redo-floorplan
+   ... redo-place, redo-cts, redo-grt, redo-route, redo-finish
+
+A first floorplan with 13 um channels had placed at 55.7% of the rows, since
+the strip then held no rows at all, against the 48 to 52% that the base is
+held to. 7.5 um leaves 17.3 um of rows at the strip's east end and placed at
+51.4%. The placement, floorplan, macro, supply and chain checks pass.
+
+The tree builder left one gated leaf with nine sinks far from the rest,
+and the split took them onto their own buffer::
+
+   clock split: 3 sinks of clknet_3_3__leaf__26706_ on clkbuf_split_0
+   clock split: 9 sinks of clknet_3_7__leaf__26709_ on clkbuf_split_1
+
+After the tree the flow read +85.6 ps setup and +6.7 ps hold, and at global
+route +41.9 ps with no overflow; M3 was 36.8% used and M5 8.9%.
+
+================= ============ ============
+Iteration         Third try    Fourth try
+================= ============ ============
+0                 12,254       11,236
+1                 1,645        1,362
+2                 1,082        1,083
+3                 82           22
+last              14 (32nd)    2
+route time        2 h 17 min   2 h 05 min
+================= ============ ============
+
+The pin channels routed clean. The two markers left are M4 spacing
+violations at the lowest pin of each stacked macro::
+
+   Metal Spacing  inst:u_particle_store.g_bank\[0\].u_bank.u_ram
+                  net:u_particle_store.bank_read_data\[64\]  (17.776, 43.104) on M4
+   Metal Spacing  inst:u_beam_setup.u_direction_table.u_ram
+                  net:u_beam_setup.beam_word\[0\]  (107.180, 43.104) on M4
+
+Bank B and the beam buffer stood directly on the macros below them. Their
+lowest pin is 48 nm above their bottom edge, and the via landing on it
+reached within 24 nm of the lower macro's M4 obstruction. One of the third
+try's 14 markers was this one. From 5ea0433 the stacked macros stand six
+M4 tracks higher, which the macro check passes on the floorplan; that
+change had no run to routing yet.

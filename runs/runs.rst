@@ -190,6 +190,18 @@ Cluster
      - 14 router violations (M4, SRAM pin edges)
      - 5,043.5 (31,813 cells)
      - cluster_route.rst, signoff.rst
+   * - Wider pin channels, beam buffer on the direction table, clock leaf
+       split; detailed route, finish with the ECO measuring, whole sign-off
+       run
+     - 994163b (floorplan to finish), GDS by ``orfs-do-gds``
+     - GDS, sign-off: see signoff.rst
+     - +85.6 after the tree, +41.9 at global route, +92.5 extracted
+     - 0
+     - -2.4 (FF, extracted, ECO's reading); ECO repair stopped on DRT-1231
+     - 0
+     - 2 router violations (M4, lowest pins of the stacked macros)
+     - 51.4% of the rows at placement
+     - cluster_route.rst, signoff.rst
 
 Top
 ---
@@ -278,6 +290,19 @@ Top
      - 0 router violations; sign-off DRC 524 M5.AUX.3
      - \-
      - top_route.rst, signoff.rst
+   * - Denser grid over the clusters and trimmed via stacks, scan port
+       buffers, clock leaf split, 20% slew margin; route on the third
+       cluster's views, finish on the fourth's, whole sign-off run
+     - 040c117 (floorplan to route), 93889e5 (trim again, finish)
+     - GDS, sign-off: see signoff.rst
+     - +19.1 after the tree, -22.1 at global route (sign-off mode), +26.2
+       extracted
+     - 0
+     - +3.2 (FF, extracted)
+     - 0
+     - 0 router violations
+     - \-
+     - top_grid.rst, top_route.rst, signoff.rst
 
 Function checks
 ---------------

@@ -122,3 +122,55 @@ are clocked ahead of the mean arrival that the port budget counts from. The
 top's tree was balanced to the tree-built views, and these misses have not
 yet been set against the two views' clock-to-output. They are left for the
 ECO run of the next pass, on eight cores.
+
+Second routed top, on the denser grid
+-------------------------------------
+
+The top was built again from its floorplan at 994163b and 040c117 on seven
+cores, on the views of the third cluster try, with the grid of
+``runs/top_grid.rst`` (M7 at 2.7 um, M8 at 7.2 um, ``pdn_trim.tcl``),
+buffers on the 40 scan ports after stitching, the clock leaf split, and a
+20% slew and load margin in the repair after global routing::
+
+   make -f flow/Makefile.flow LEVEL=pfe_top NUM_CORES=7 CLUSTER_VIEWS=<run 3 views> redo-floorplan
+   ... redo-place, redo-cts, redo-grt, orfs-do-5_2_route ...
+
+The trim removed 815 vias at the 256x128 SRAM's west row ends. The tree
+builder left 24 sinks of three leaves far from their drivers, and the split
+took them onto three new buffers. After the tree the flow read +19.1 ps
+setup and +17.7 ps hold, and the same database in the sign-off constraints
+read +19.1 ps and +16.7 ps once the stage timing script estimated clock
+wires on M5 as the tree builder does (with the platform's clock wire figure
+it read -47.9 ps of hold). At global route there was no overflow; the
+func mode read -22.1 ps setup at one clock gate's enable (``_31276_/ENA``)
+and +19.5 ps hold at FF.
+
+========== ========== =======
+Iteration  Violations Elapsed
+========== ========== =======
+0          11,879     42 min
+1          2,081      47 min
+2          1,535      23 min
+3          64         13 min
+4 to 6     21 to 16   under 2 min each
+7          0          29 min
+========== ========== =======
+
+The route ended clean after 2 h 37 min. ``make ... refresh-cluster`` moved it
+onto the final LEF of the fourth cluster try, and the finish stage ran with
+the ECO held to measuring. On the extracted wires the top met both setup and
+hold in the flow's mode::
+
+   eco: before slow setup WNS 26.2 TNS 0.0, hold WNS 15.2 TNS 0.0
+   eco: before fast setup WNS 336.0 TNS 0.0, hold WNS 3.2 TNS 0.0
+
+The final report's drop analysis then stopped on 489 floating pads
+(PSM-0069 on VSS): the trim had taken the cut stacks' vias but not their
+M3 to M6 pads. The trim was corrected (it now removes both) and run again on
+the fill stage's database, and the report and GDS were written from it::
+
+   openroad: read 6_1_fill.odb, source flow/pfe_top/pdn_trim.tcl, write 6_1_fill.odb
+   make -f flow/Makefile.flow LEVEL=pfe_top ... orfs-do-6_1_fill.sdc orfs-do-6_final.sdc orfs-do-6_report orfs-do-gds
+
+The flow's own drop analysis read 0.88%. A top built again from the
+floorplan gets no such pads, since the trim runs once the grid is built.
