@@ -219,3 +219,24 @@ reached within 24 nm of the lower macro's M4 obstruction. One of the third
 try's 14 markers was this one. From 5ea0433 the stacked macros stand six
 M4 tracks higher, which the macro check passes on the floorplan; that
 change had no run to routing yet.
+
+The finish stage's ECO read the extracted wires as::
+
+   eco: before slow setup WNS 92.5 TNS 0.0, hold WNS 29.1 TNS 0.0
+   eco: before fast setup WNS 309.9 TNS 0.0, hold WNS -2.4 TNS -3.4
+
+It inserted three hold buffers and routed their six nets again, and the
+router stopped 23 minutes in, in its first iteration with 518 violations,
+on a pin of a net that the ECO had not touched::
+
+   [ERROR DRT-1231] Pin u_ctrl.direction_low\[31\]$_SDFF_PN0_/SE does not have access point
+
+The finish stage then ran with the ECO held to measuring
+(``ECO_HOLD_MARGIN=-1e9 ECO_SETUP_MARGIN=-1e9``). Sign-off read +6.5 ps of
+hold at FF on the same layout, so the ECO's -2.4 ps was not a sign-off miss.
+An ECO route that takes off the wires of the nets around a pin that loses its
+access point, and routes again, is still to be written.
+
+``redo-finish`` ran the stock ``do-finish``, which stops after the report, so
+the first sign-off run read the previous GDS. ``make ... orfs-do-gds`` wrote
+the GDS, and since 13846b8 ``redo-finish`` does so itself.

@@ -194,10 +194,12 @@ Cluster
        split; detailed route, finish with the ECO measuring, whole sign-off
        run
      - 994163b (floorplan to finish), GDS by ``orfs-do-gds``
-     - GDS, sign-off: see signoff.rst
-     - +85.6 after the tree, +41.9 at global route, +92.5 extracted
+     - GDS, sign-off FAIL on electrical (5 slew pins), open on routing and
+       clocks
+     - +85.6 after the tree, +41.9 at global route, +92.5 (sign-off)
      - 0
-     - -2.4 (FF, extracted, ECO's reading); ECO repair stopped on DRT-1231
+     - +6.5 (FF, sign-off); -2.4 on the ECO's own extraction, whose repair
+       route stopped on DRT-1231
      - 0
      - 2 router violations (M4, lowest pins of the stacked macros)
      - 51.4% of the rows at placement
@@ -294,11 +296,11 @@ Top
        buffers, clock leaf split, 20% slew margin; route on the third
        cluster's views, finish on the fourth's, whole sign-off run
      - 040c117 (floorplan to route), 93889e5 (trim again, finish)
-     - GDS, sign-off: see signoff.rst
+     - GDS, sign-off FAIL on record, open on clocks, electrical and levels
      - +19.1 after the tree, -22.1 at global route (sign-off mode), +26.2
-       extracted
+       (sign-off)
      - 0
-     - +3.2 (FF, extracted)
+     - +3.2 (FF, sign-off)
      - 0
      - 0 router violations
      - \-
@@ -338,3 +340,14 @@ Function checks
    * - ``signoff --only coverage``, both levels
      - 1780d07
      - PASS
+   * - ``signoff --only gatesim``, top, on the first routed top
+     - 811c8f4
+     - PASS: 20 of 20 simulations, where every one had stopped at 1 ns on a
+       marcher assertion before the checks were armed at the first reset
+   * - ``signoff --only bench``, both levels, with three new checks
+     - 2a8facd
+     - PASS: 14 of 14 at the top, 6 of 6 at the cluster; each new check
+       fails on a hand-mutated copy of the RTL
+   * - ``.ci/run`` from a fresh clone, empty HOME
+     - 06a0088
+     - PASS: 6 of 6 steps in 35 minutes, mutants included

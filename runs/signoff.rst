@@ -174,3 +174,87 @@ alone does not see miss as well. They were not read yet::
    FAIL hold corner slow mode shift setup WNS 5519.17 TNS 0.00 hold WNS -13.62 TNS -13.62 ps endpoints 60271
    FAIL hold corner fast mode func setup WNS 304.70 TNS 0.00 hold WNS -48.09 TNS -99.87 ps endpoints 60271
    FAIL hold corner fast mode shift setup WNS 5710.47 TNS 0.00 hold WNS -11.60 TNS -11.60 ps endpoints 60271
+
+Second pass, both levels
+------------------------
+
+Both levels were run whole again on the layouts of this pass, with the RTL
+and bench of ddd2bfa, each in a run of its own::
+
+   taskset -c 0-7 make signoff-cluster JOBS=8
+   taskset -c 8-14 make signoff-top JOBS=7
+
+A first cluster run read a stale GDS, since ``redo-finish`` did not write
+one (130,902 cells differ in LVS), and failed the design check on a
+simulation-only block in the map store that held no assertion. Both were
+mended (13846b8, ddd2bfa) and the runs started again. The cluster ended::
+
+   SIGNOFF FAIL pfe_cluster-base (not signed off): 25 passed; failed: lvs, electrical;
+     open: routing, clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its LVS failed only on the pending row of the last pass's shorts, which no
+longer occur, and the row has been removed.
+
+=============================== ================ ================
+Cluster figure                  First pass       Second pass
+=============================== ================ ================
+Setup slack, func, SS           +88.4 ps         +92.5 ps
+Hold slack, func, FF            +0.76 ps         +6.5 ps
+Setup slack, shift, SS          +3,718 ps        +3,694 ps
+Clock skew                      45 ps            63 ps
+Clock latency, SS               268 ps           275 ps
+Clock-pin slew, worst at TT     85.1 ps, 4 pins  75.2 ps, 1 pin
+Signal slew over 0.32 ns at SS  0 pins           5 pins (0.335 ns)
+Static IR drop                  1.10%            0.87% (6.07 mV)
+Power, sustained scoring        42.6 mW          42.5 mW
+Cells, placed                   31,813           32,325
+Router markers                  14               2
+LVS shorts                      2                0
+DRC violations, judged rules    0                0
+Mutants caught                  90%              90%
+=============================== ================ ================
+
+The ECO stage had read -2.4 ps of hold at FF on its own extraction, where
+sign-off reads +6.5 ps. The cause of the difference was not traced.
+
+The top ended::
+
+   SIGNOFF FAIL pfe_top-base (not signed off): 23 passed; failed: ir, drc, slack, record;
+     open: clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults
+
+Its ir, drc and slack checks failed only on the pending rows of the first
+pass, which no longer fail, and the rows have been removed. The record
+check failed because setup, hold and power moved by more than 2% from the
+first pass's recorded figures; this pass's runs were not made with
+``--record``.
+
+This run's power and IR drop leave out the clusters. The cluster's own run
+was made without ``--record``, so the top found no run that had judged the
+cluster's GDS (the levels check) and gave the four cluster instances no
+power: 0.0 W each in the drop script, against 42.6 mW each in the first
+pass. The top's 14.2 mW and its drops of 0.35% and 0.31% are therefore not
+a measure of the grid with the clusters drawing current. The grid trial of
+``runs/top_grid.rst``, with the clusters' 42.6 mW, read 0.95% on VSS, and
+that is the estimate until both levels run again with ``--record``.
+
+=============================== ================ ================
+Top figure                      First pass       Second pass
+=============================== ================ ================
+Setup slack, func, SS           -0.07 ps         +26.2 ps
+Hold slack, func, FF            -48.1 ps         +3.2 ps
+Hold slack, func, SS            -12.2 ps         +15.2 ps
+Clock-pin slew, worst at TT     87.5 ps, 20 pins 79.6 ps, 5 pins
+Port-register skew, SS          98.9 ps, 43 regs 98.2 ps, 64 regs
+Signal slew over 0.32 ns at SS  248 pins         18 pins (0.400 ns)
+Port without a buffer           scan_in[3]       none
+Static IR drop, VSS             2.93%            not measured (clusters unpowered)
+DRC, judged rules               524 M5.AUX.3     0
+LVS                             pass             pass
+Router markers                  0                0
+Gate-level simulation           0 of 20          20 of 20
+=============================== ================ ================
+
+Flat timing of the two final netlists, each cluster copy with its own
+parasitics (``make flat-timing``): setup +26.2 ps and hold +17.3 ps at SS
+func, setup +343.1 ps and hold +0.9 ps at FF func, hold +31.8 ps at SS
+shift and +7.1 ps at FF shift, all on 60,271 endpoints.

@@ -12,16 +12,21 @@ holds 34 SRAMs: eight in each cluster and two in the top.
 
 ![Routed top level: four clusters along the south edge, top logic and both SRAMs in the north band, signal wires shown](runs/top_routed.png)
 
-The design is **not signed off**. The RTL (frozen at cae5a94), the reference
+The design is **not signed off**. The RTL (frozen at cae5a94, with one
+assertion change since, see the plan's section "RTL freeze"), the reference
 model and the testbench are complete and pass. Both levels of the base
-revision are routed to GDS, and each has had one whole sign-off run
-(`runs/signoff.rst`). Each level misses on a few items, listed with their
-figures and causes in `signoff/pending`. The cluster misses on 14 router
-markers at SRAM pin edges (with the two LVS shorts that they make) and on
-the clock slew of four pins. The top misses hold by up to 48 ps on four
-endpoints, setup by 0.07 ps on one, clock and signal slew, port-register
-skew, IR drop (2.93% against its 1.5%), 524 M5 bend markers in DRC, and its
-gate-level simulation. The range-noise revision is not built.
+revision are routed to GDS, and each has had a second whole sign-off run in
+this pass (`runs/signoff.rst`). Each level misses on a few items, listed with
+their figures and causes in `signoff/pending`. The cluster now passes slack,
+LVS, DRC and IR drop, and misses on 2 router markers at the lowest pins of
+its two stacked SRAMs, the clock slew of one pin, and the signal slew of five
+pins on one net. The top now passes slack, DRC, LVS, routing and its
+gate-level simulation, and misses on the signal slew of 19 pins, the clock
+slew of 5 pins and port-register skew (98 ps against 62.5 ps). Its IR drop
+was not measured in this pass, because the run gave the four clusters no
+power; a trial of the new grid with their power estimates 0.95%. The fixes for
+the cluster's two misses of routing and clock slew are committed and have
+not yet been run to routing. The range-noise revision is not built.
 
 ## Targets and measured results
 
@@ -32,25 +37,25 @@ views, so all are estimates.
 
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +88.4 ps; top -0.07 ps on one endpoint; flat SS func -0.07 ps | sign-off runs of the cluster (layout of 16277c3, finish c15b106) and of the top (route of 4d8a245, finish ab15c43); `make flat-timing` on their netlists and SPEF | cluster met; top open by 0.07 ps |
-| Hold 8 ps uncertainty at SS and FF | cluster +0.76 ps at FF; top -48.1 ps at FF and -12.2 ps at SS on scan hops into `u_normalizer.partial_word` | same runs | cluster met; top open |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +92.5 ps; top +26.2 ps; flat SS func +26.2 ps | sign-off runs of the cluster (layout of 994163b) and of the top (layout of 040c117, finished at 93889e5), both run at ddd2bfa; `make flat-timing` on their netlists and SPEF | met |
+| Hold 8 ps uncertainty at SS and FF | cluster +6.5 ps at FF; top +3.2 ps at FF; flat FF func +0.9 ps, FF shift +7.1 ps | same runs | met |
 | APB clock 100 MHz, asynchronous | crossings pass; bounded by `set_max_delay` with a hold false path | sign-off crossings and constrained, both levels | met |
-| Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.7 ns at the cluster | sign-off slack | met at the cluster; top hold open as in func |
-| Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; shift simulation passes on both final netlists (4 and 20 chains) | `scripts/scan_chain_check.tcl`, `tests/scan/run.sh` on `6_final.v` | met |
+| Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
+| Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes on both final layouts | `scripts/scan_chain_check.tcl` on `6_final.odb`; the shift simulation of these final netlists is listed under open | met on the layouts |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
-| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 85.1 ps on 4 of 5,992 pins; top 87.5 ps on 20 of 3,504 pins, at TT | sign-off clocks | open at both levels |
-| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 98.9 ps against 62.5 ps on 43 of 351 registers at SS | sign-off sdc and clocks, top | open: port skew |
+| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 75.2 ps on 1 of 5,992 pins; top 79.6 ps on 5 of 3,504 pins | sign-off clocks | open at both levels |
+| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 98.2 ps against 62.5 ps on 64 of 351 registers at SS | sign-off sdc and clocks, top | open: port skew |
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
-| Static IR drop 3% per rail (1.5% each level) | cluster 1.10% (7.67 mV); top 2.93% on VSS and 2.07% on VDD | sign-off ir | cluster met; top open |
+| Static IR drop 3% per rail (1.5% each level) | cluster 0.87% (6.07 mV); top about 0.95% on VSS, an estimate from the grid trial with 42.6 mW in each cluster (this pass's top run gave the clusters no power and read 0.35%) | sign-off ir of the cluster; runs/top_grid.rst | cluster met; top to be measured |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
 | Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | `scripts/m6_band.tcl` on the final layout | met |
-| Cluster utilization 54% final, near 50% base | 50.6% base at placement (4d8a245); 57.6% of the rows on the final layout, with the clock tree and repair | `scripts/utilization.tcl` | base met at placement; final revision not built |
+| Cluster utilization 54% final, near 50% base | 51.4% base at placement (994163b); 59.0% of the rows on the final layout, with the clock tree and repair | `scripts/utilization.tcl` | base met at placement; final revision not built |
 | Top: clusters in a row on the south edge, channels at most 10 um | 6.372 um channels, die 601.3 x 205.2 um | `scripts/channel_width.tcl` on the final layout | met |
 | Top pins AXI4/APB north, beam west, pose east; signals M1 to M7, M8 and M9 power | 410 pins on their sides, no signal above M7, straps up to M9 | `scripts/top_floorplan_check.tcl` on the final layout | met |
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
-| Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 31,813 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
+| Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 32,325 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
 | Both revisions in the same outlines and pins | base only | | open: the range-noise revision is not built |
-| `signoff run` PASS at every level | cluster FAIL on routing, lvs and clocks (structure passed once its unread inputs were listed); top FAIL on slack, electrical, clocks, gatesim, ir, drc and levels | runs/signoff.rst | open |
+| `signoff run` PASS at every level | cluster FAIL on electrical (lvs failed only on a pending row that was no longer needed, now removed), open on routing and clocks; top FAIL on record (ir, drc and slack failed only on first-pass pending rows, now removed), open on clocks, electrical and levels | runs/signoff.rst | open |
 
 ## What is closed and what is open
 
@@ -61,47 +66,55 @@ cae5a94, see the plan's section "RTL freeze"), the self-checking testbench
 (`tb/pfe_tb.sv`, ten runs) and the four-state check (`tests/xcheck/run.sh`).
 Coverage is 99.6% of lines and 99.0% of branches in the cluster and 99.1%
 and 97.8% in the top. Both levels are floorplanned from the data flow,
-scan-stitched, given their clock trees and routed to GDS, the cluster with
-the ECO stage measuring its routed database and the top through the same
-stage on the cluster's final views. At the cluster, slack, equivalence,
-gate-level simulation, mutants, power, IR drop, DRC and the macro checks
-pass in sign-off. The project's scan, floorplan, macro, supply, Vt, M6-band,
-channel and top-floorplan checks pass on both final layouts.
+scan-stitched, given their clock trees and routed to GDS, with the ECO stage
+measuring each routed database. In sign-off, slack, equivalence, LVS, DRC,
+IR drop, power, gate-level simulation, mutants and the macro checks pass at
+the cluster, and slack, equivalence, LVS, DRC, routing and gate-level
+simulation pass at the top. Flat timing of the two final netlists
+meets setup and hold at SS and FF in both modes. The project's floorplan,
+macro, supply, chain, Vt, M6-band, channel and top-floorplan checks pass on
+both final layouts.
 
 Mutants that survive within the bars, each reviewed: at the cluster, a tile
-walker that does not stop at the north edge of the window (it only fetches
-tiles that the stepper discards), a wider window of particles in flight in
-beam setup, a weight-collector valid bit set during reset, a particle-store
-bank select forced in one branch, and one bit of the motion unit's slot count
-in its last step; at the top, the exchange's write valid and the APB state
-machine's settle state during reset, and a map bank's read enable during
-reset, which change no port that the specification defines, and in control
-logic a marcher's next-beam load, the decode of the odometry heading register
-and one bit of the normalizer's slot count. They are the next targets for
-better tests.
+walker that does not stop at the north edge of the window (its extra tiles
+carry the old beam's tag and are dropped, and in the one case tried it did
+not even change the cycle counts), a wider window of particles in flight in
+beam setup (a slot is issued only once the previous slot's 64 beams are out),
+a weight-collector valid bit set during reset (it reloads from the scorers'
+valid, which the reset clears first) and one bit of the motion unit's slot
+count (read only while running, and cleared at each command); at the top,
+the exchange's write valid during reset (a zero word into a bank slot that
+Init rewrites before any read), a map bank's read enable (it only adds bank
+reads), the decode of the odometry heading register (the top rewrites it
+before every motion) and one bit of the normalizer's slot count (right on
+every cycle that issues reads). Three survivors of the previous list, the
+particle-store bank select, the marcher's next-beam load and the APB settle
+state, are caught by checks added in 2a8facd, each seen to fail on a mutated
+copy of the RTL. The mutant runs of both levels have not been repeated on
+that bench, except as the CI run below.
 
 Open, in the order they will be taken:
 
-1. The cluster's pin channels. Read-data wires at the pin edges of the map
-   banks and particle bank 0 short to the SRAMs' M4 straps, because the 6 um
-   channels between facing SRAMs are short of M3 and M5 tracks. The next
-   floorplan gives them more room, and the cluster is routed again.
-2. Clock-pin slew at both levels: a few leaf nets span up to 100 um. The
-   next trees limit the sinks' spread.
-3. The top's ECO run with repair on eight cores: hold on four scan hops,
-   setup on one path, the signal slew of 248 pins at SS (worst 0.56 ns
-   behind `load_slew1078`), port-register skew, and a buffer at
-   `scan_in[3]`, which the scan stitch connects straight to a flip-flop.
-   Any repair sends the whole top through the detailed router again.
-4. The top's gate-level simulation fails at its first clock edge: the
-   marchers' queue assertions are checked while the clusters' reset
-   registers still hold their power-up values. See `signoff/pending`.
-5. The top's IR drop, with both worst points inside a cluster's outline,
-   and the M5 bends beside its 256x128 SRAM.
-6. The top rebuilt from synthesis on the routed cluster's views, as
-   `make signoff` does. The top of this pass was routed on views of the
-   cluster's global route and finished on its final views.
-7. The range-noise revision.
+1. The cluster run again from its floorplan with the two fixes that have not
+   reached routing yet: the stacked SRAMs stand six M4 tracks clear of the
+   strip (5ea0433, for the 2 router markers), and the clock leaf split also
+   takes leaves that carry the tree builder's dummy loads (1e123f6, for the
+   one slow clock pin).
+2. An ECO stage that survives DRT-1231. The cluster's hold repair of three
+   buffers stopped in its route on a pin without an access point, on a net
+   it had not touched, so this pass's ECO only measured. With that mended,
+   repair_design takes the signal slew at both levels: 5 pins on one net at
+   the cluster, and 19 at the top, most on exchange read data that a
+   cluster's output pin drives across about 160 um.
+3. The top's clock tree: 5 pins with 80 ps of slew below a leaf buffer that
+   drives a delay chain 53 fF away, and 98 ps of port-register skew on 64
+   of 351 registers at SS.
+4. Whole sign-off runs of both levels with `--record`, so that the top's
+   levels check finds the cluster's judged GDS and takes its power, which
+   the top's power and IR drop need, and so that the record check holds.
+5. `make signoff` run whole from a clean checkout. It needs most of a
+   session with every core.
+6. The range-noise revision.
 
 ## Using the repository
 
@@ -115,11 +128,10 @@ which runs `make` step by step: `function` (sign-off lock, design, bench and
 coverage at both levels), `mutants`, `cluster-ci` (the cluster through placement with
 its floorplan, scan and supply checks), `views`, `top-synth` and `early`, and
 ends with a count of passed and failed steps. From a fresh clone at commit
-1fa045f it passed all six steps in 34 minutes, most of it in the mutants
-(15 minutes) and the cluster's flow through placement and its checks
-(13 minutes). The later commits change the top's constraints, both sign-off
-configurations' listings and scripts outside CI. The top's early run and
-`--only lock,design` at both levels passed on them.
+06a0088, with an empty HOME, it passed all six steps in 35 minutes, most of
+it in the mutants (15 minutes) and the cluster's flow through placement and
+its checks (14 minutes). The later commits change only records, the README
+and the pending list.
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
@@ -132,9 +144,12 @@ from each level's sign-off run),
 the cluster's views, runs `signoff` on each level and the project's scripts,
 and prints each level's verdict. `make signoff` takes hours and has not yet
 been run whole. Its stages were run one by one in this pass, as the run
-records say, except that the top was routed on views of the cluster's
-global route. `make -f flow/Makefile.flow LEVEL=pfe_top refresh-cluster`
-takes a top routed on earlier views onto the cluster's final LEF. `build/` holds every result and is not committed.
+records say, except that the top was routed on the previous cluster's final
+views and moved onto this pass's cluster with
+`make -f flow/Makefile.flow LEVEL=pfe_top refresh-cluster`, and its fill
+stage's database had the grid trim run again on it. `make -f flow/Makefile.flow
+LEVEL=... orfs-<target>` runs one step of the stock flow, such as
+`orfs-do-5_2_route`. `build/` holds every result and is not committed.
 
 | Folder | Contents |
 |---|---|
