@@ -716,7 +716,9 @@ sign-off stopped at its first clock edge on a marcher assertion, because the
 clusters, simulated as RTL, saw ``rst_n`` high before any reset had reached
 them. The assertions of the marcher, map store, scorer, tile walker and
 exchange now wait for a first reset. They are left out of synthesis, so the
-netlists are unchanged.
+netlists are unchanged. The map store's block was rearranged twice more
+(13846b8, ddd2bfa) so that sign-off's design check and Verilator both
+accept it.
 
 One weakness of the frozen RTL is known and listed. The scorer's sequential
 shift-and-add takes about 31 cycles a beam, which limits scenes in which most

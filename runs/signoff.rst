@@ -258,3 +258,7 @@ Flat timing of the two final netlists, each cluster copy with its own
 parasitics (``make flat-timing``): setup +26.2 ps and hold +17.3 ps at SS
 func, setup +343.1 ps and hold +0.9 ps at FF func, hold +31.8 ps at SS
 shift and +7.1 ps at FF shift, all on 60,271 endpoints.
+
+The scan shift simulation (``tests/scan/run.sh``) passed on both final
+netlists of this pass: the cluster's 4 chains in 502 s and the top's 20 in
+650 s.

@@ -31,7 +31,8 @@ not yet been run to routing. The range-noise revision is not built.
 ## Targets and measured results
 
 Figures name the run that gave them. "Sign-off" is a whole `signoff run` of
-that level, recorded in `runs/signoff.rst` and `runs/signoff.csv`. Every
+that level, recorded in `runs/signoff.rst` (`runs/signoff.csv` holds the
+figures that the first pass's runs recorded). Every
 timing and power figure rests on the fakeram abstracts and their typical
 views, so all are estimates.
 
@@ -41,7 +42,7 @@ views, so all are estimates.
 | Hold 8 ps uncertainty at SS and FF | cluster +6.5 ps at FF; top +3.2 ps at FF; flat FF func +0.9 ps, FF shift +7.1 ps | same runs | met |
 | APB clock 100 MHz, asynchronous | crossings pass; bounded by `set_max_delay` with a hold false path | sign-off crossings and constrained, both levels | met |
 | Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
-| Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes on both final layouts | `scripts/scan_chain_check.tcl` on `6_final.odb`; the shift simulation of these final netlists is listed under open | met on the layouts |
+| Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on both final netlists (4 and 20 chains) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
 | Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 75.2 ps on 1 of 5,992 pins; top 79.6 ps on 5 of 3,504 pins | sign-off clocks | open at both levels |
 | I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 98.2 ps against 62.5 ps on 64 of 351 registers at SS | sign-off sdc and clocks, top | open: port skew |
