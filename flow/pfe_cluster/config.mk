@@ -92,3 +92,9 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6
 export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_DIR)/flow/pfe_cluster/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/supply_connect.tcl
+
+# Keep a fifth of the slew and load limits in hand in the repairs
+# Without it, an INVx1 drove five loads 79 um away at 0.335 ns at SS on the
+# routed cluster, against the 0.32 ns limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
