@@ -102,6 +102,15 @@ export PRE_CTS_TCL            = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PFE_SDC_FILE            = $(SDC_FILE)
+export PFE_TOP_FLOW           = $(TOP_FLOW)
+
+# Port registers within 30 ps of their mean arrival in the tree's estimate,
+# half of the 62.5 ps that sign-off allows, so that routing and extraction
+# can move them a little. A late register looks for a new leaf within 30 um.
+export PFE_PORT_SKEW_WINDOW   = 30
+export PFE_PORT_SKEW_REACH    = 30
+export PFE_PORT_SKEW_ROUNDS   = 4
+export PFE_PORT_SKEW_BUFFER   = BUFx12_ASAP7_75t_L
 
 # Timing corners
 export CORNERS = slow fast

@@ -74,6 +74,9 @@ set ::clock_tree_built 1
 read_sdc $::env(PFE_SDC_FILE)
 estimate_parasitics -placement
 
+# Bring the port registers' clocks within reach of their mean
+source $::env(PFE_TOP_FLOW)/port_skew.tcl
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
