@@ -111,6 +111,7 @@ export PFE_PORT_SKEW_WINDOW   = 30
 export PFE_PORT_SKEW_REACH    = 30
 export PFE_PORT_SKEW_ROUNDS   = 4
 export PFE_PORT_SKEW_BUFFER   = BUFx12_ASAP7_75t_L
+export PFE_PORT_SKEW_STAGE    = 22
 
 # Timing corners
 export CORNERS = slow fast

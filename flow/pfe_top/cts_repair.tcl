@@ -66,6 +66,13 @@ foreach entry $::sram_clock_pins {
 # Split the leaves that reach far sinks
 source $::env(PFE_FLOW_SCRIPTS)/clock_split.tcl
 
+# Buffer the clock nets that the split made long
+# A leaf driver's copy among far sinks lengthens the net that feeds the
+# leaf drivers. One such net at the top spanned 180 um and read 550 ps of
+# slew at global route.
+estimate_parasitics -placement
+repair_clock_nets
+
 # Read the constraints again with the tree built
 # Port budgets then count from the registers' mean clock arrival, which
 # needs the propagated tree. SDC_FILE is not set in this stage, so the

@@ -4,14 +4,20 @@
 # each port register may sit at most 5% of the period from that mean. The
 # tree builder balances gated branches against free ones only coarsely, so
 # the pose stream's data registers, behind one clock gate, came 80 ps before
-# the mean and a few free leaves 100 ps after it. Early groups get a clock
-# buffer of their own in front of their clock pins, one more each round, and
-# a late free register moves to a nearby free leaf that is nearer the mean.
+# the mean and a few free leaves 100 ps after it. Early groups get a
+# chain of clock buffers of their own in front of their clock pins, about
+# one buffer for each stage delay that they lie early, and a late free
+# register moves to a nearby free leaf that is nearer the mean. The resets
+# are left out, since their paths are timed without the tree's latency.
 set skew_block [ord::get_db_block]
 set skew_window $::env(PFE_PORT_SKEW_WINDOW)
 set skew_reach [ord::microns_to_dbu $::env(PFE_PORT_SKEW_REACH)]
 set skew_buffer [[ord::get_db] findMaster $::env(PFE_PORT_SKEW_BUFFER)]
-set skew_skip {clk pclk scan_en test_mode}
+set skew_skip {clk pclk rst_n presetn scan_en test_mode}
+set skew_stage $::env(PFE_PORT_SKEW_STAGE)
+set skew_changed 0
+set ::port_skew_nets {}
+set skew_estimate [expr {![info exists ::port_skew_routed] || !$::port_skew_routed}]
 
 # Find the register behind each data input and ahead of each data output
 proc skew_sequential {master} {
@@ -161,32 +167,41 @@ for {set round 1} {$round <= $::env(PFE_PORT_SKEW_ROUNDS)} {incr round} {
     }
   }
 
-  # Put one more buffer in front of each early group
+  # Put a chain of buffers in front of each early group
   dict for {net_name group} $early {
     set net [$skew_block findNet $net_name]
     set sum_x 0
     set sum_y 0
+    set sum_arrival 0.0
     foreach iterm $group {
       lassign [$iterm getAvgXY] found x y
       incr sum_x $x
       incr sum_y $y
+      set sum_arrival [expr {$sum_arrival + [skew_arrival $iterm]}]
     }
-    while {[$skew_block findInst clkbuf_port_$skew_count] ne "NULL"} {
+    set count [llength $group]
+    set stages [expr {max(1, round(($mean - $sum_arrival / $count) / $skew_stage))}]
+    set input_net $net
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      while {[$skew_block findInst clkbuf_port_$skew_count] ne "NULL"} {
+        incr skew_count
+      }
+      set buffer [odb::dbInst_create $skew_block $skew_buffer clkbuf_port_$skew_count]
+      set new_net [odb::dbNet_create $skew_block clknet_port_$skew_count]
+      $new_net setSigType CLOCK
+      [$buffer findITerm A] connect $input_net
+      [$buffer findITerm Y] connect $new_net
+      $buffer setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $buffer setPlacementStatus PLACED
+      set input_net $new_net
       incr skew_count
     }
-    set buffer [odb::dbInst_create $skew_block $skew_buffer clkbuf_port_$skew_count]
-    set new_net [odb::dbNet_create $skew_block clknet_port_$skew_count]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $new_net
     foreach iterm $group {
       $iterm disconnect
-      $iterm connect $new_net
+      $iterm connect $input_net
     }
-    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-    $buffer setPlacementStatus PLACED
-    puts "port skew: round $round, [llength $group] early registers of $net_name behind [$buffer getName]"
-    incr skew_count
+    lappend ::port_skew_nets $net_name
+    puts "port skew: round $round, $count early registers of $net_name behind $stages buffers"
     incr changed
   }
 
@@ -221,16 +236,23 @@ for {set round 1} {$round <= $::env(PFE_PORT_SKEW_ROUNDS)} {incr round} {
       continue
     }
     puts "port skew: round $round, [[$iterm getInst] getName] moves from [[$iterm getNet] getName] to [$best getName]"
+    lappend ::port_skew_nets [[$iterm getNet] getName] [$best getName]
     $iterm disconnect
     $iterm connect $best
     incr changed
   }
 
-  if {!$changed} {
+  incr skew_changed $changed
+  if {!$changed || !$skew_estimate} {
     break
   }
   estimate_parasitics -placement
 }
 
-lassign [skew_spread $skew_pins] mean low high
-puts [format "port skew: after, mean %.1f ps, from %.1f to %.1f ps" $mean $low $high]
+# Report the estimate, where there is one
+# On a routed database the new nets have no extracted wires yet, so the ECO
+# times the result in a session of its own instead.
+if {$skew_estimate} {
+  lassign [skew_spread $skew_pins] mean low high
+  puts [format "port skew: after, mean %.1f ps, from %.1f to %.1f ps" $mean $low $high]
+}
