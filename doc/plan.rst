@@ -401,6 +401,20 @@ flip-flops with an asynchronous clear, because ASAP7 has no scan flip-flop
 with one, and they stay out of the chains. The other flip-flops have a
 synchronous reset or none.
 
+The clock trees are built for the slow corner from ``BUFx12`` cells in the
+flip-flops' Vt, with their wires estimated on M5, which carries them. The
+SRAM clock pins are taken off the clock before the tree is built and hung on
+the nearest leaf of the register tree afterwards, so that an SRAM is clocked
+with the flip-flops that read it. A leaf whose sinks lie more than 40 um from
+its driver gets a copy of that driver among the far sinks, because such a
+leaf broke the 60 ps clock-pin slew limit at TT. At the top, a net that the
+copies make long is buffered again, and the port registers' clock arrivals
+are then brought within 30 ps of their mean in the tree's estimate, because
+the port budgets count from that mean and the specification's limits allow
+each port register 5% of the period from it. A group that arrives early gets a chain of clock
+buffers of its own, and a late ungated register moves to a nearby leaf that
+is nearer the mean.
+
 Resets
 ------
 
