@@ -35,7 +35,17 @@ foreach corner {slow fast} {
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
-# Hand the worst slack to the ECO
+# Count the pins over their slew, load and fanout limits at either corner
+# The report runs first: the fanout count alone crashed the session
+# (CheckFanouts::check) on this design, which sets no fanout limit.
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set slew [sta::max_slew_violation_count]
+set cap [sta::max_capacitance_violation_count]
+set fanout [sta::max_fanout_violation_count]
+puts [format "eco: %s electrical %d slew, %d cap, %d fanout violations, worst slew slack %.1f ps" \
+  $::env(ECO_LABEL) $slew $cap $fanout [sta::max_slew_check_slack]]
+
+# Hand the worst slack and the counts to the ECO
 set channel [open $::env(ECO_RESULT) w]
-puts $channel [list $worst_setup $worst_hold]
+puts $channel [list $worst_setup $worst_hold $slew $cap $fanout]
 close $channel

@@ -1,0 +1,281 @@
+# Steps of the ECO on the routed database
+
+# Time a database in a session of its own
+# Returns the worst setup and hold slack over both corners in ps and the
+# counts of slew, load and fanout violations.
+proc eco_measure { database label } {
+  set ::env(ECO_ODB) $database
+  set ::env(ECO_LABEL) $label
+  set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_4_eco_$label.spef
+  set ::env(ECO_RESULT) $::env(RESULTS_DIR)/5_4_eco_$label.txt
+  set report $::env(REPORTS_DIR)/5_4_eco_$label.rpt
+  file delete $::env(ECO_RESULT)
+  exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(PFE_FLOW_SCRIPTS)/eco_measure.tcl \
+    > $report 2>@1
+  set channel [open $::env(ECO_RESULT)]
+  set result [gets $channel]
+  close $channel
+  if { [llength $result] != 5 } {
+    error "eco: $::env(ECO_RESULT) does not hold five figures: $result"
+  }
+  foreach figure $result {
+    if { ![string is double -strict $figure] } {
+      error "eco: $::env(ECO_RESULT) holds $figure, which is not a number"
+    }
+  }
+  foreach line [split [exec grep {^eco: } $report] \n] {
+    puts $line
+  }
+  return $result
+}
+
+# Legalize new and resized cells with every other cell held
+proc legalize_new_cells { before } {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Note the cell of each instance
+proc eco_cells { } {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  return $cells
+}
+
+# Note the pins of each signal net
+proc eco_net_pins { } {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Find the nets that repair changed
+# A net is changed if its pins are not those it had, if it is new, or if it
+# reaches a new or resized cell. Nets that a removed buffer joined have new
+# pins, so they count too.
+proc eco_changed_nets { cells_before pins_before } {
+  set changed [dict create]
+  set new_cells 0
+  set resized 0
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $cells_before $name] } {
+      incr new_cells
+    } elseif { [dict get $cells_before $name] ne [[$inst getMaster] getName] } {
+      incr resized
+    } else {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  set removed [expr {[dict size $cells_before] + $new_cells - [llength [$block getInsts]]}]
+  dict for {name pins} [eco_net_pins] {
+    if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+      dict set changed $name [$block findNet $name]
+    }
+  }
+  puts "eco: $new_cells new cells, $resized resized, $removed removed, [dict size $changed] nets changed"
+  return $changed
+}
+
+# Take the wires off nets
+# Returns the number of nets that had wires.
+proc eco_take_wires { nets } {
+  set taken 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if { $wire != "NULL" } {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+  return $taken
+}
+
+# Find an instance by the name that the router prints
+proc eco_find_inst { name } {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set inst [$block findInst $candidate]
+    if { $inst != "NULL" } {
+      return $inst
+    }
+  }
+  return "NULL"
+}
+
+# Find the nets around pins that the router found no access point for
+# Every net of the pin's instance is taken, and the signal nets of each
+# standard cell within radius um of it, and a port's own net. The clock
+# nets and the macros' nets around stay, since one macro alone has
+# hundreds of pins and a clock leaf reaches far beyond the pin.
+proc eco_access_nets { pins radius } {
+  set block [ord::get_db_block]
+  set reach [expr {round($radius * [$block getDbUnitsPerMicron])}]
+  set nets [dict create]
+  set boxes {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst "NULL"
+    if { $slash > 0 } {
+      set inst [eco_find_inst [string range $pin 0 [expr {$slash - 1}]]]
+    }
+    if { $inst != "NULL" } {
+      set box [$inst getBBox]
+      lappend boxes [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net != "NULL" && ![$net isSpecial] } {
+          dict set nets [$net getName] $net
+        }
+      }
+      continue
+    }
+    set bterm [$block findBTerm [string map {\\ {}} $pin]]
+    if { $bterm == "NULL" } {
+      error "eco: the router's pin $pin is neither an instance pin nor a port"
+    }
+    set net [$bterm getNet]
+    if { $net != "NULL" } {
+      dict set nets [$net getName] $net
+    }
+  }
+  set near 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    set hit 0
+    foreach area $boxes {
+      lassign $area x0 y0 x1 y1
+      if { [$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1 } {
+        set hit 1
+        break
+      }
+    }
+    if { !$hit } {
+      continue
+    }
+    incr near
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && [$net getSigType] eq "SIGNAL" } {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "eco: $near instances within $radius um of [llength $pins] pins without access, on [dict size $nets] nets"
+  return $nets
+}
+
+# Count the markers in a router's report
+proc eco_marker_count { report } {
+  if { ![file exists $report] } {
+    error "eco: the router wrote no report $report"
+  }
+  set channel [open $report]
+  set markers [regexp -all -line {violation type} [read $channel]]
+  close $channel
+  return $markers
+}
+
+# Route the database in sessions of their own
+# The database in memory has the wires of the nets to route taken off. A
+# session writes it, routes it, repairs antennas, fills the rows if fill is
+# set and writes the result to out. When the router finds a pin without an
+# access point (DRT-1231), the wires of the nets around that pin come off
+# too, and the route starts again with a wider reach each round. Any other
+# failure, or pins still without access after the last round, ends the
+# stage. The time-out stays in the stage's process group, so that stopping
+# the stage stops the route too.
+proc eco_route { out fill } {
+  set results $::env(RESULTS_DIR)
+  set reports $::env(REPORTS_DIR)
+  set rounds [expr {[info exists ::env(ECO_ROUTE_ROUNDS)] ? $::env(ECO_ROUTE_ROUNDS) : 4}]
+  set radius [expr {[info exists ::env(ECO_ACCESS_RADIUS)] ? $::env(ECO_ACCESS_RADIUS) : 2}]
+  set timeout [expr {[info exists ::env(ECO_ROUTE_TIMEOUT)] ? $::env(ECO_ROUTE_TIMEOUT) : 14400}]
+  if { ![info exists ::env(ECO_ROUTE_END_ITERATION)] } {
+    set ::env(ECO_ROUTE_END_ITERATION) 16
+  }
+  set ::env(ECO_ROUTE_IN) 5_4_eco_unrouted.odb
+  set ::env(ECO_ROUTE_OUT) $out
+  set ::env(ECO_ROUTE_DRC) $reports/5_4_eco_drc.rpt
+  set ::env(ECO_ROUTE_FILL) $fill
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    write_db $results/$::env(ECO_ROUTE_IN)
+    file delete $results/$out $::env(ECO_ROUTE_DRC)
+    set log $reports/5_4_eco_route_$round.log
+    set start [clock seconds]
+    set failed [catch {
+      exec timeout --foreground $timeout openroad -exit -no_init -threads $::env(NUM_CORES) \
+        $::env(PFE_FLOW_SCRIPTS)/eco_route.tcl > $log 2>@1
+    } message]
+    set minutes [expr {([clock seconds] - $start) / 60}]
+    if { !$failed } {
+      if { ![file exists $results/$out] } {
+        error "eco: route round $round ended without writing $out, see $log"
+      }
+      set markers [eco_marker_count $::env(ECO_ROUTE_DRC)]
+      puts "eco: route round $round done in $minutes min, $markers router markers left"
+      file delete $results/$::env(ECO_ROUTE_IN)
+      return $markers
+    }
+
+    # Take the pins without access, and fail on anything else
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {- pin} [regexp -all -inline -line {\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+    set pins [lsort -unique $pins]
+    set errors [regexp -all -inline -line {^.*\[ERROR (?!DRT-1231\]).*$} $text]
+    if { ![llength $pins] || [llength $errors] } {
+      error "eco: route round $round failed after $minutes min ($message), see $log: [join $errors {; }]"
+    }
+    puts "eco: route round $round stopped after $minutes min on [llength $pins] pins without access point: [join $pins {, }]"
+    if { $round == $rounds } {
+      error "eco: pins still without access point after $rounds route rounds, see $log"
+    }
+    set taken [eco_take_wires [eco_access_nets $pins [expr {$radius * $round}]]]
+    if { !$taken } {
+      error "eco: no wires left to take off around [join $pins {, }], see $log"
+    }
+    puts "eco: $taken nets more to route again"
+  }
+}
