@@ -14,7 +14,8 @@ VIEWS      = build/flow/pfe_top/views
 
 .PHONY: all ci test function mutants early cluster top views cases model-test \
         unit xcheck sim signoff clean \
-        signoff-runs signoff-cluster signoff-top signoff-scripts scan flat-timing final-checks
+        signoff-runs signoff-cluster signoff-top signoff-scripts scan flat-timing final-checks \
+        final-rtl
 
 all: cluster top
 
@@ -67,6 +68,20 @@ cases:
 
 model-test:
 	python3 model/test_model.py
+
+# Final revision's RTL from the frozen base and the range-noise patch
+# The patch must apply exactly to a fresh copy, so that a hunk that no longer
+# fits the frozen base stops the target rather than landing with fuzz.
+FINAL_RTL = build/rtl_final
+final-rtl:
+	@echo "final-rtl: rtl/ with eco/range_noise.patch into $(FINAL_RTL)"
+	rm -rf $(FINAL_RTL) $(FINAL_RTL).work
+	mkdir -p $(FINAL_RTL).work
+	cp -r rtl $(FINAL_RTL).work/rtl
+	patch -p1 -d $(FINAL_RTL).work --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
+	  < eco/range_noise.patch || { echo "final-rtl: FAIL, eco/range_noise.patch does not apply to rtl/" >&2; exit 1; }
+	mv $(FINAL_RTL).work/rtl $(FINAL_RTL)
+	rm -rf $(FINAL_RTL).work
 
 # Unit benches and the four-state check
 unit:

@@ -307,9 +307,10 @@ is 1.
      - \-
      - [31:0] the selected cluster counter
 
-Offsets 0x080 to 0x0FC are kept for the range-noise revision and are not in
-the base revision's map. Reads of ``DIR_LO`` and ``DIR_HI`` return the last
-values written; the table itself cannot be read back.
+Offsets 0x080 to 0x0FC are kept for the range-noise revision (section
+Range-noise revision) and are not in the base revision's map. Reads of
+``DIR_LO`` and ``DIR_HI`` return the last values written; the table itself
+cannot be read back.
 
 The cluster counters that ``STAT_SELECT`` chooses are cleared at the start of
 each scoring phase:
@@ -413,7 +414,8 @@ Particle word
      - 65,536 units a turn, counter-clockwise from +x
    * - [63:56]
      - reserved
-     - written as zero in the base revision
+     - written as zero in the base revision, the count of short readings in
+       the final revision
 
 x and y saturate at 0 and 0xFFFFF and never wrap.
 
@@ -470,7 +472,8 @@ A packet is exactly 66 words, with ``tlast`` on the last word only.
      - beam bearing, 4,096 units a turn, relative to the heading
    * -
      - [31:28]
-     - spare bits: unread in the base revision
+     - spare bits: unread in the base revision, the factor select in the
+       final revision
 
 Pose beat
 ~~~~~~~~~
@@ -798,7 +801,8 @@ to each cluster separately.
      - 0
 
 Other addresses are ignored; 0x20 to 0x3F are kept for the range-noise
-revision. The top sends cluster writes only while the cluster is idle.
+revision (section Range-noise revision). The top sends cluster writes only
+while the cluster is idle.
 
 Cluster commands
 ~~~~~~~~~~~~~~~~
@@ -825,3 +829,167 @@ its tile to the marcher's prefetch queue in the fifth cycle after the marcher
 made it, and a request that loses arbitration is held and retried in the next
 cycle. The order of grants between marchers changes only the time of scoring,
 never a result.
+
+Range-noise revision
+--------------------
+
+The final revision (``CAPS`` revision 1) lets the beam noise depend on the
+range. Each beam selects one of 16 inverse-variance factors with the spare
+bits [31:28] of its packet word, and that factor takes the place of
+``INV_VAR`` in the beam's cost. A reading that is shorter than its ray by more
+than ``SHORT_MARGIN``, as when something that the map does not hold stands in
+front of the sensor, is costed as if it were exactly ``SHORT_MARGIN`` short,
+and it is counted. Each particle's count travels in the reserved byte of its
+particle word, and the top reports the sum and the maximum of the counts of
+every update.
+
+You switch the revision on with ``RANGE_CONTROL.ENABLE``. While it is 0, its
+reset value, the final revision behaves exactly as the base revision, to the
+bit and to the cycle: the spare bits are ignored, ``INV_VAR`` scales every
+beam, no reading is clamped or counted, the reserved byte stays zero, and
+``SHORT_SUM`` and ``SHORT_MAX`` read 0 after each update. Only ``CAPS`` and
+the registers below tell the two revisions apart.
+
+Registers
+~~~~~~~~~
+
+The registers follow the rules of the base register map, and every write of
+a setting is copied to the four clusters like the base settings. Offsets
+0x0D0 to 0x0FC stay out of the map, so an access to them ends with
+``pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Busy
+     - Fields
+   * - 0x080 + 4k, k = 0 to 15
+     - ``FACTOR0`` to ``FACTOR15``
+     - RW
+     - 0x0100
+     - refused
+     - [15:0] inverse-variance factor k, unsigned 8.8
+   * - 0x0C0
+     - ``RANGE_CONTROL``
+     - RW
+     - 0
+     - refused
+     - [0] ``ENABLE``: score with the factors and the margin
+   * - 0x0C4
+     - ``SHORT_MARGIN``
+     - RW
+     - 0xFFFF
+     - refused
+     - [15:0] margin of a short reading, unsigned 8.8 cells
+   * - 0x0C8
+     - ``SHORT_SUM``
+     - RO
+     - 0
+     - \-
+     - [16:0] short readings of the last update, summed over its particles
+   * - 0x0CC
+     - ``SHORT_MAX``
+     - RO
+     - 0
+     - \-
+     - [7:0] largest count of short readings of one particle in the last
+       update
+
+Scoring with the factors
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``ENABLE`` is 1, beam b of a packet is scored as follows. Let k be bits
+[31:28] of its packet word, and let R, D and err be as in section Scoring. The
+reading is *short* when D - R > ``SHORT_MARGIN``, whether or not the ray
+ended with a hit. Its error magnitude e is ``SHORT_MARGIN`` when it is
+short and ``min(abs(err), 65535)`` otherwise. The beam's cost is then
+``q = e >> 4`` and ``cost = min((q * q * FACTORk) >> 16, COST_CLAMP)``, and
+the log-weight is formed from the 64 costs as in the base revision. q has 12
+bits, q * q has 24 and the product before the shift 40, so nothing is rounded
+or saturated before the shift and the clamp. ``INV_VAR`` is not used.
+
+A reading exactly ``SHORT_MARGIN`` short is not short, and it costs the same
+as a short one. A reading at or beyond D is never short. At its reset value
+of 0xFFFF, ``SHORT_MARGIN`` makes no reading short, and only the factors
+change the costs.
+
+Count of short readings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A particle's count is the number of its 64 beams whose reading was short in
+the update. It lies between 0 and 64, so it never saturates, and it is
+written as an unsigned byte to bits [63:56] of the particle word.
+
+Init, motion and Shift write that byte as zero in both revisions. While
+``ENABLE`` is 1, scoring then writes each active particle's count into its
+word in the current bank, after the particle's last cost and before the
+cluster completes the score command. The normalization pass reads the word
+with its count over the exchange. Resampling copies whole words, so after the
+update each particle carries the count of the particle that it was copied
+from, until the next Init, motion or Shift clears it.
+
+The top forms two figures over the N active particles that the normalization
+pass reads: the sum of their counts and the largest count. ``SHORT_SUM`` and
+``SHORT_MAX`` take these values in the cycle in which the update ends, when
+``UPDATE_COUNT`` advances and ``IRQ_STATUS`` bit 0 is set, and they keep them
+until the next update ends. A core reset clears them. Commands, packets that
+start no update and register writes leave them unchanged. The largest sum is
+65,536, for 1,024 particles with 64 short readings each.
+
+Cluster registers of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top forwards each write of the settings to all four clusters at a
+``cfg_addr`` of the APB offset divided by 4. Addresses 0x32 to 0x3F stay
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - Register
+     - Reset
+   * - 0x20 + k, k = 0 to 15
+     - ``FACTORk`` [15:0]
+     - 0x0100
+   * - 0x30
+     - ``RANGE_CONTROL`` [0]
+     - 0
+   * - 0x31
+     - ``SHORT_MARGIN`` [15:0]
+     - 0xFFFF
+
+While ``ENABLE`` is 1, a cluster writes each count back in three cycles after
+the slot's log-weight has left the weight collector. It reads the slot from
+the current bank, holds the word, and writes it back with the new byte. The
+next slot's log-weight waits for that write, so ``lw_valid`` pulses are at
+least four cycles apart, and ``ctl_done`` of the score command follows the
+write of the last active slot. The count writes lengthen scoring by at most
+about three cycles a particle and never change a result.
+
+Order of accesses in the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Where two requests can meet, the outcome is as follows.
+
+* A write to ``FACTORk``, ``RANGE_CONTROL`` or ``SHORT_MARGIN`` while
+  ``STATUS.BUSY`` is 1 is refused, and a write carried out in the cycle that
+  starts a command or an update applies to it, as section "Busy and the
+  order of accesses" gives for every setting.
+* A read of ``SHORT_SUM`` or ``SHORT_MAX`` that the core carries out in the
+  cycle in which an update ends already returns the new figure, as a read of
+  ``UPDATE_COUNT`` does.
+* In a cluster, the count write of a slot and a beam setup read of the
+  current bank can fall due in the same cycle. The count write goes first and
+  the beam setup waits.
+* Motion and the exchange never use the particle banks during scoring, so
+  they never meet a count write. The normalization pass starts only after
+  every cluster has completed the score command, so it always reads the
+  counts of the same update.
+* The factors and the spare bits of the beam words are written only while a
+  cluster is idle, by register writes and by beam reception, and read only
+  while it scores, so a read never meets a write.

@@ -652,20 +652,33 @@ The final revision makes the beam noise depend on range. The four spare bits
 of each beam word select one of 16 programmable inverse-variance factors in
 each scorer. A reading shorter than the expected range by more than a
 programmable margin is clamped, and such readings are counted per particle.
-The count travels in the reserved byte of the particle word, so it reaches the
-top on the pose pass, and the top reports its sum and maximum over APB in the
-register offsets kept for the revision. ``CAPS`` reads revision 1.
+The count travels in the reserved byte of the particle word. Scoring writes
+it into the current bank once the particle's 64 costs are summed, so it
+reaches the top on the normalization pass that forms the pose sums, and the
+top reports its sum and maximum over APB in the register offsets kept for the
+revision. ``CAPS`` reads revision 1. An enable bit, clear at reset, leaves
+every result and every cycle as in the base revision, so the testbench runs
+its base cases unchanged on the final RTL. The Tarboro-PFE interface gives the
+registers and the arithmetic in its section "Range-noise revision".
+
+Each count is written back by a read and a write of the particle's word in
+the current bank. The particle banks have one port and no write mask, and
+only the beam setup reads the current bank during scoring, so the beam setup
+waits for the three cycles of each count write. It waits only when it would
+have read in those cycles, so scoring takes at most about three cycles a
+particle longer, against the 136 cycles left in the throughput budget.
 
 The revision adds about 8% to the cluster (the factor table, a 64 x 4 register
-array for the spare bits beside the beam buffer, and the factor multiplexer,
-compare and count in each scorer) and a small register block to the top. It
-adds no port, no pin and no SRAM, and both levels keep the base outlines and
-pin positions. In the base revision the spare bits are unread and the
-reserved byte is written as zero.
+array for the spare bits beside the beam buffer, the factor multiplexer,
+compare and count in each scorer, and the count write in the particle store)
+and a small register block to the top. It adds no port, no pin and no SRAM,
+and both levels keep the base outlines and pin positions. In the base
+revision the spare bits are unread and the reserved byte is written as zero.
 
 The base RTL and scripts stay as frozen. The revision is a patch in ``eco/``
-that make applies to a copy of the frozen base, which the same scripts then
-build into the same outlines. Its sign-off configuration uses the same limits
+that make applies to a copy of the frozen base (``make final-rtl`` writes
+``build/rtl_final``), which the same scripts then build into the same
+outlines. Its sign-off configuration uses the same limits
 and a frozen table that holds the pins, their order and the outline to the
 base layout at each level, and that check is the pin comparison of the
 hand-off.

@@ -46,6 +46,13 @@ SCORE_CYCLES = 0x064
 STAT_SELECT = 0x068
 STAT_DATA = 0x06C
 
+# range-noise revision
+FACTORS = tuple(0x080 + 4 * k for k in range(16))
+RANGE_CONTROL = 0x0C0
+SHORT_MARGIN = 0x0C4
+SHORT_SUM = 0x0C8
+SHORT_MAX = 0x0CC
+
 ID_VALUE = 0x50460001
 
 # writable registers and their field masks
@@ -94,6 +101,12 @@ RESET_VALUES = {
     DIR_HI: 0,
     STAT_SELECT: 0,
 }
+
+RANGE_WRITE_MASKS = {RANGE_CONTROL: 0x1, SHORT_MARGIN: MASK16}
+RANGE_WRITE_MASKS.update({address: MASK16 for address in FACTORS})
+
+RANGE_RESET_VALUES = {RANGE_CONTROL: 0, SHORT_MARGIN: 0xFFFF}
+RANGE_RESET_VALUES.update({address: 0x0100 for address in FACTORS})
 
 IRQ_UPDATE = 1 << 0
 IRQ_MAP = 1 << 1
@@ -180,6 +193,10 @@ def pack_particle(x, y, heading):
 
 def unpack_particle(word):
     return word & XY_MAX, (word >> 20) & XY_MAX, (word >> 40) & MASK16
+
+
+def with_count(word, count):
+    return (word & ((1 << 56) - 1)) | (count & 0xFF) << 56
 
 
 def pack_pose(x, y, heading, count):
@@ -273,6 +290,21 @@ def beam_cost(ray, beam_range, inv_var, cost_clamp):
     return min((q * q * inv_var) >> 16, cost_clamp)
 
 
+# A reading short of the ray by more than the margin costs as if it were
+# exactly the margin short, and is counted.
+def short_beyond(ray, beam_range, margin):
+    return ray.distance - beam_range > margin
+
+
+def range_noise_cost(ray, beam_range, factor, margin, cost_clamp):
+    if short_beyond(ray, beam_range, margin):
+        magnitude = margin
+    else:
+        magnitude = min(abs(beam_error(ray, beam_range)), MASK16)
+    q = magnitude >> 4
+    return min((q * q * factor) >> 16, cost_clamp)
+
+
 def ray_entry(heading, bearing):
     return ((heading + 16 * bearing) & MASK16) >> 8
 
@@ -330,6 +362,7 @@ class UpdateRecord:
     odometry: tuple
     particles: list = field(default_factory=list)
     cost_sums: list = field(default_factory=list)
+    short_counts: list = field(default_factory=list)
     log_weights: list = field(default_factory=list)
     rays: list = field(default_factory=list)
     weights: list = field(default_factory=list)
@@ -345,8 +378,15 @@ class UpdateRecord:
 class Engine:
     def __init__(self, memory=None, marchers=4, revision=0):
         self.memory = memory
+        self.revision = revision
         self.caps = marchers | revision << 4 | CLUSTERS << 8
+        self.write_masks = dict(WRITE_MASKS)
         self.registers = dict(RESET_VALUES)
+        if revision:
+            self.write_masks.update(RANGE_WRITE_MASKS)
+            self.registers.update(RANGE_RESET_VALUES)
+        self.short_sum = 0
+        self.short_max = 0
         self.direction = [0] * 256
         self.grid = OccupancyMap()
         self.banks = [[[0] * SLOTS for _ in range(2)] for _ in range(CLUSTERS)]
@@ -362,6 +402,10 @@ class Engine:
     def active(self):
         return 1 << self.registers[LOG2_N]
 
+    @property
+    def range_noise(self):
+        return self.revision == 1 and self.registers[RANGE_CONTROL] == 1
+
     # APB access
     def write(self, address, data):
         data &= MASK32
@@ -373,10 +417,10 @@ class Engine:
         if address == IRQ_STATUS:
             self.irq_status &= ~data & 0x1F
             return True
-        if address not in WRITE_MASKS:
+        if address not in self.write_masks:
             return False
 
-        value = data & WRITE_MASKS[address]
+        value = data & self.write_masks[address]
         if address == LOG2_N and value > 8:
             return False
         self.registers[address] = value
@@ -398,7 +442,11 @@ class Engine:
             return self.irq_status
         if address == UPDATE_COUNT:
             return self.update_count
-        if address in WRITE_MASKS:
+        if self.revision and address == SHORT_SUM:
+            return self.short_sum
+        if self.revision and address == SHORT_MAX:
+            return self.short_max
+        if address in self.write_masks:
             return self.registers[address]
         return None
 
@@ -473,18 +521,28 @@ class Engine:
                 self.write_other(cluster, slot, pack_particle(x, y, h))
         self.swap()
 
+    # Each beam is (range, bearing) or (range, bearing, factor select)
     def score(self, word, beams):
         x, y, h = unpack_particle(word)
         inv_var = self.registers[INV_VAR]
         cost_clamp = self.registers[COST_CLAMP]
+        margin = self.registers.get(SHORT_MARGIN)
         total = 0
+        shorts = 0
         rays = []
-        for beam_range, bearing in beams:
+        for beam in beams:
+            beam_range, bearing = beam[0], beam[1]
             entry = unpack_direction(self.direction[ray_entry(h, bearing)])
             ray = march(self.grid, x, y, entry)
-            total += beam_cost(ray, beam_range, inv_var, cost_clamp)
+            if self.range_noise:
+                select = beam[2] if len(beam) > 2 else 0
+                factor = self.registers[FACTORS[select]]
+                total += range_noise_cost(ray, beam_range, factor, margin, cost_clamp)
+                shorts += short_beyond(ray, beam_range, margin)
+            else:
+                total += beam_cost(ray, beam_range, inv_var, cost_clamp)
             rays.append(ray)
-        return total, MASK16 - min(total, MASK16), rays
+        return total, MASK16 - min(total, MASK16), rays, shorts
 
     def update(self, words):
         if len(words) != PACKET_WORDS or not self.initialized:
@@ -494,7 +552,7 @@ class Engine:
         dx = signed(words[0], 16)
         dy = signed(words[0] >> 16, 16)
         dh = signed(words[1], 16)
-        beams = [(word & MASK16, (word >> 16) & 0xFFF) for word in words[2:]]
+        beams = [(word & MASK16, (word >> 16) & 0xFFF, word >> 28 & 0xF) for word in words[2:]]
         record = UpdateRecord(self.update_count + 1, (dx, dy, dh))
 
         # move
@@ -505,11 +563,18 @@ class Engine:
 
         # score
         for word in record.particles:
-            total, log_weight, rays = self.score(word, beams)
+            total, log_weight, rays, shorts = self.score(word, beams)
             record.cost_sums.append(total)
             record.log_weights.append(log_weight)
+            record.short_counts.append(shorts)
             if self.keep_rays:
                 record.rays.append(rays)
+
+        # write each count into its particle word in the current bank
+        if self.range_noise:
+            for g, shorts in enumerate(record.short_counts):
+                record.particles[g] = with_count(record.particles[g], shorts)
+                self.particles(g // n)[g % n] = record.particles[g]
 
         # normalize
         record.maximum = max(record.log_weights)
@@ -544,5 +609,8 @@ class Engine:
 
         self.update_count = (self.update_count + 1) & MASK32
         record.beat = pack_pose(*record.pose, self.update_count)
+        counts = [word >> 56 for word in record.particles]
+        self.short_sum = sum(counts)
+        self.short_max = max(counts)
         self.irq_status |= IRQ_UPDATE
         return record

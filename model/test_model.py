@@ -10,8 +10,41 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pfe_model as model
 from pfe_model import (
     ATAN_TABLE, DIRECTION_TABLE, DIRECTION_WORDS, EXP_TABLE, Engine, Generator,
-    OccupancyMap, cordic_atan2, march, resample_sources,
+    OccupancyMap, Ray, cordic_atan2, march, range_noise_cost,
+    ray_entry, resample_sources, short_beyond, unpack_particle,
 )
+
+
+def ready_engine(grid, log2_n, revision=0, init=(128 << 12, 128 << 12, 0), spread=0x4000):
+    beats = grid.beats()
+    engine = Engine(memory=lambda address: beats[address >> 4], revision=revision)
+    engine.write(model.LOG2_N, log2_n)
+    engine.write(model.INIT_X, init[0])
+    engine.write(model.INIT_Y, init[1])
+    engine.write(model.INIT_H, init[2])
+    engine.write(model.INIT_SIGMA_XY, spread)
+    engine.write(model.INIT_SIGMA_H, spread)
+    engine.write(model.SIGMA_XY, 0x0400)
+    engine.write(model.DIR_INDEX, 0)
+    for word in DIRECTION_WORDS:
+        engine.write(model.DIR_LO, word & 0xFFFFFFFF)
+        engine.write(model.DIR_HI, word >> 32)
+    engine.command(model.CMD_LOAD_MAP)
+    engine.command(model.CMD_INIT)
+    return engine
+
+
+def room(x0, y0, x1, y1, clutter_seed=None):
+    grid = OccupancyMap()
+    grid.fill(x0, y0, x1, y0)
+    grid.fill(x0, y1, x1, y1)
+    grid.fill(x0, y0, x0, y1)
+    grid.fill(x1, y0, x1, y1)
+    if clutter_seed is not None:
+        stream = Generator(clutter_seed)
+        for _ in range(12):
+            grid.set(x0 + 2 + stream.draw() % (x1 - x0 - 3), y0 + 2 + stream.draw() % (y1 - y0 - 3))
+    return grid
 
 
 def random_map(stream, density_percent):
@@ -194,22 +227,7 @@ class CordicTests(unittest.TestCase):
 
 class UpdateTests(unittest.TestCase):
     def engine(self, log2_n):
-        grid = OccupancyMap()
-        beats = grid.beats()
-        engine = Engine(memory=lambda address: beats[address >> 4])
-        engine.write(model.LOG2_N, log2_n)
-        engine.write(model.INIT_X, 128 << 12)
-        engine.write(model.INIT_Y, 128 << 12)
-        engine.write(model.INIT_SIGMA_XY, 0x4000)
-        engine.write(model.INIT_SIGMA_H, 0x4000)
-        engine.write(model.SIGMA_XY, 0x0400)
-        engine.write(model.DIR_INDEX, 0)
-        for word in DIRECTION_WORDS:
-            engine.write(model.DIR_LO, word & 0xFFFFFFFF)
-            engine.write(model.DIR_HI, word >> 32)
-        engine.command(model.CMD_LOAD_MAP)
-        engine.command(model.CMD_INIT)
-        return engine
+        return ready_engine(OccupancyMap(), log2_n)
 
     def test_equal_weights_keep_every_particle(self):
         for log2_n in (0, 4, 8):
@@ -251,6 +269,158 @@ class UpdateTests(unittest.TestCase):
             word = engine.particles(cluster)[0]
             self.assertEqual(word & 0xFFFFF, 0xFFFFF)
             self.assertEqual((word >> 20) & 0xFFFFF, 0)
+
+
+class RangeNoiseTests(unittest.TestCase):
+    # Packet whose ranges are those of the rays from (128, 128), with every
+    # third beam cut short and the spare bits counting through 0 to 15
+    @staticmethod
+    def packet(grid, short=0x0100):
+        words = [128 | 32 << 16, 0x0040]
+        for k in range(64):
+            bearing = k * 64
+            ray = march(grid, 128 << 12, 128 << 12, DIRECTION_TABLE[ray_entry(0, bearing)])
+            beam_range = short if k % 3 == 0 else ray.distance
+            words.append(beam_range | bearing << 16 | (k % 16) << 28)
+        return words
+
+    def test_base_keeps_the_revision_offsets_free(self):
+        engine = Engine()
+        self.assertEqual(engine.read(model.CAPS) >> 4 & 0xF, 0)
+        for address in range(0x080, 0x100, 4):
+            self.assertIsNone(engine.read(address))
+            self.assertFalse(engine.write(address, 1))
+
+    def test_revision_registers(self):
+        engine = Engine(revision=1)
+        self.assertEqual(engine.read(model.CAPS) >> 4 & 0xF, 1)
+        for address in model.FACTORS:
+            self.assertEqual(engine.read(address), 0x0100)
+        self.assertEqual(engine.read(model.RANGE_CONTROL), 0)
+        self.assertEqual(engine.read(model.SHORT_MARGIN), 0xFFFF)
+        self.assertEqual(engine.read(model.SHORT_SUM), 0)
+        self.assertEqual(engine.read(model.SHORT_MAX), 0)
+
+        self.assertTrue(engine.write(model.FACTORS[15], 0xFFFFFFFF))
+        self.assertEqual(engine.read(model.FACTORS[15]), 0xFFFF)
+        self.assertTrue(engine.write(model.RANGE_CONTROL, 0xFFFFFFFF))
+        self.assertEqual(engine.read(model.RANGE_CONTROL), 1)
+        self.assertFalse(engine.write(model.SHORT_SUM, 1))
+        self.assertFalse(engine.write(model.SHORT_MAX, 1))
+        for address in range(0x0D0, 0x100, 4):
+            self.assertIsNone(engine.read(address))
+            self.assertFalse(engine.write(address, 1))
+
+    def test_cost_and_clamp(self):
+        hit = Ray(True, 0x1000, 16, None)
+        free = Ray(False, 0x2000, 120, None)
+        # (ray, range, margin, short, cost with factor 0x0200 and no clamp)
+        examples = (
+            (hit, 0x0800, 0x0400, True, 32),       # 8 cells short, costed as 4
+            (hit, 0x0C00, 0x0400, False, 32),      # exactly the margin short
+            (hit, 0x0BFF, 0x0400, True, 32),       # one unit more
+            (hit, 0x0C01, 0x0400, False, 31),
+            (hit, 0x1800, 0x0400, False, 128),     # long readings are never clamped
+            (free, 0x1000, 0x0800, True, 128),     # short of a free ray
+            (free, 0x3000, 0x0000, False, 0),      # beyond a free ray costs nothing
+            (hit, 0x0000, 0xFFFF, False, 512),     # the reset margin clamps nothing
+        )
+        for ray, beam_range, margin, short, cost in examples:
+            with self.subTest(distance=ray.distance, beam_range=beam_range, margin=margin):
+                self.assertEqual(short_beyond(ray, beam_range, margin), short)
+                self.assertEqual(range_noise_cost(ray, beam_range, 0x0200, margin, 0xFFFF), cost)
+        self.assertEqual(range_noise_cost(hit, 0x0000, 0x0200, 0xFFFF, 100), 100)
+
+    def test_disabled_revision_is_the_base(self):
+        grid = room(112, 110, 150, 141, clutter_seed=5)
+        words = self.packet(grid)
+        base = ready_engine(grid, 3)
+        final = ready_engine(grid, 3, revision=1)
+        final.write(model.FACTORS[3], 0x4000)
+        final.write(model.SHORT_MARGIN, 0)
+        for _ in range(2):
+            expected = base.update(words)
+            record = final.update(words)
+            self.assertEqual(record.beat, expected.beat)
+            self.assertEqual(record.log_weights, expected.log_weights)
+            self.assertEqual(record.particles, expected.particles)
+            self.assertEqual(record.sources, expected.sources)
+        self.assertEqual(final.banks, base.banks)
+        self.assertEqual((final.read(model.SHORT_SUM), final.read(model.SHORT_MAX)), (0, 0))
+
+    def test_flat_table_without_margin_is_the_base(self):
+        grid = room(112, 110, 150, 141, clutter_seed=6)
+        words = self.packet(grid)
+        base = ready_engine(grid, 2)
+        base.write(model.INV_VAR, 0x0300)
+        final = ready_engine(grid, 2, revision=1)
+        final.write(model.RANGE_CONTROL, 1)
+        for address in model.FACTORS:
+            final.write(address, 0x0300)
+        expected = base.update(words)
+        record = final.update(words)
+        self.assertEqual(record.log_weights, expected.log_weights)
+        self.assertEqual(record.beat, expected.beat)
+        self.assertEqual(final.read(model.SHORT_SUM), 0)
+
+    def test_spare_bits_select_the_factor(self):
+        grid = room(112, 110, 150, 141, clutter_seed=7)
+        words = self.packet(grid)
+        engine = ready_engine(grid, 2, revision=1)
+        engine.write(model.RANGE_CONTROL, 1)
+        engine.write(model.SHORT_MARGIN, 0x0300)
+        engine.write(model.COST_CLAMP, 0xFFFF)
+        factors = [0x0040 * (k + 1) for k in range(16)]
+        for address, factor in zip(model.FACTORS, factors):
+            engine.write(address, factor)
+        record = engine.update(words)
+        for word, cost_sum, count in zip(record.particles, record.cost_sums, record.short_counts):
+            x, y, h = unpack_particle(word)
+            expected_sum = expected_count = 0
+            for beam in words[2:]:
+                beam_range, bearing, select = beam & 0xFFFF, beam >> 16 & 0xFFF, beam >> 28
+                ray = march(engine.grid, x, y, DIRECTION_TABLE[ray_entry(h, bearing)])
+                expected_sum += range_noise_cost(ray, beam_range, factors[select], 0x0300, 0xFFFF)
+                expected_count += short_beyond(ray, beam_range, 0x0300)
+            self.assertEqual((cost_sum, count), (expected_sum, expected_count))
+        self.assertNotEqual(sum(record.short_counts), 0)
+
+    def test_counts_travel_in_the_particle_word(self):
+        grid = room(112, 110, 150, 141, clutter_seed=8)
+        words = self.packet(grid)
+        engine = ready_engine(grid, 4, revision=1)
+        engine.write(model.RANGE_CONTROL, 1)
+        engine.write(model.SHORT_MARGIN, 0x0200)
+        record = engine.update(words)
+        n = engine.active
+        counts = [word >> 56 for word in record.particles]
+        print(f"\n  counts {min(counts)} to {max(counts)}, sum {sum(counts)}", end=" ")
+        self.assertEqual(counts, record.short_counts)
+        self.assertEqual(engine.read(model.SHORT_SUM), sum(counts))
+        self.assertEqual(engine.read(model.SHORT_MAX), max(counts))
+        self.assertGreater(max(counts), min(counts))
+
+        # resampling copies the count with the word
+        for k, g in enumerate(record.sources):
+            self.assertEqual(engine.particles(k // n)[k % n], record.particles[g])
+
+        # a refused packet leaves the figures, and Shift clears the byte
+        engine.update(words[:-1])
+        self.assertEqual(engine.read(model.SHORT_SUM), sum(counts))
+        engine.command(model.CMD_SHIFT)
+        for cluster in range(4):
+            self.assertTrue(all(word >> 56 == 0 for word in engine.particles(cluster)[:n]))
+
+    def test_every_beam_short(self):
+        grid = room(120, 120, 136, 136)
+        engine = ready_engine(grid, 8, revision=1, init=((128 << 12) + 0x800, (128 << 12) + 0x800, 0), spread=0)
+        engine.write(model.RANGE_CONTROL, 1)
+        engine.write(model.SHORT_MARGIN, 0)
+        words = [0, 0] + [(k * 64) << 16 | 0xF << 28 for k in range(64)]
+        record = engine.update(words)
+        self.assertEqual(set(record.short_counts), {64})
+        self.assertEqual(engine.read(model.SHORT_SUM), 65536)
+        self.assertEqual(engine.read(model.SHORT_MAX), 64)
 
 
 if __name__ == "__main__":
