@@ -27,6 +27,12 @@ The model covers every part of the engine that decides a value at the ports:
 * systematic resampling, the copy to cluster k div n, slot k mod n, and the
   pose beat with the low byte of ``UPDATE_COUNT``.
 
+The final revision's range noise is in the model behind ``Engine(revision=1)``:
+the 16 factors, the margin of a short reading and its clamp, the count in the
+particle word's reserved byte, and ``SHORT_SUM`` and ``SHORT_MAX``. The
+default, ``revision=0``, is the base revision, and every case under
+``tests/cases/`` is generated with it.
+
 Timing is not modelled. ``SCORE_CYCLES``, the cluster counters behind
 ``STAT_DATA``, the busy rules, resets and the error paths of the AXI4 reader
 and the beam stream are left to the testbench.
