@@ -240,3 +240,54 @@ access point, and routes again, is still to be written.
 ``redo-finish`` ran the stock ``do-finish``, which stops after the report, so
 the first sign-off run read the previous GDS. ``make ... orfs-do-gds`` wrote
 the GDS, and since 13846b8 ``redo-finish`` does so itself.
+
+Fifth try, stacked macros clear of the strip
+--------------------------------------------
+
+The cluster ran again from its floorplan at 2eee8ba, with the stacked macros
+six M4 tracks above the strip (5ea0433), the leaf split that also takes
+leaves with a dummy load (1e123f6), and the repairs holding a fifth of the
+slew and load limits in hand, as the top already did::
+
+   taskset -c 0-7 make -f flow/Makefile.flow LEVEL=pfe_cluster NUM_CORES=8 redo-floorplan
+   ... redo-place, redo-cts, redo-grt, orfs-do-5_2_route ... orfs-do-5_route.sdc
+
+Placement used 51.5% of the rows. The split moved 33 sinks onto 9 copies
+of their leaf drivers. After the tree the flow read +116.1 ps setup and
++5.2 ps hold, and at global route +88.3 ps and +10.0 ps with no overflow and
+no slew or load miss.
+
+================= ============ ============ ============
+Iteration         Third try    Fourth try   Fifth try
+================= ============ ============ ============
+0                 12,254       11,236       7,745
+1                 1,645        1,362        1,127
+2                 1,082        1,083        755
+3                 82           22           28
+last              14 (32nd)    2            0 (7th)
+route time        2 h 17 min   2 h 05 min   2 h 00 min
+================= ============ ============ ============
+
+The route ended clean in its seventh iteration, so the gap under the
+stacked macros cured the last two markers.
+
+The finish stage's ECO measured only (``ECO_HOLD_MARGIN=-1e9
+ECO_SETUP_MARGIN=-1e9 ECO_ELECTRICAL=0``)::
+
+   eco: before slow setup WNS 101.8 TNS 0.0, hold WNS 25.5 TNS 0.0
+   eco: before fast setup WNS 325.0 TNS 0.0, hold WNS -1.3 TNS -1.3
+   eco: before electrical 0 slew, 0 cap, 0 fanout violations, worst slew slack 55.5 ps
+
+It was held to measuring because an ECO route on this block takes hours.
+On a copy of the fourth try, with the ECO of 0efbffe, repair_design added 9
+buffers on 6 nets, the net of the five slow pins among them, and hold
+repair added three buffers. The route then stopped
+after 57 minutes on the same pin without an access point as before
+(``u_ctrl.direction_low[31]/SE``), took the wires off 196 nets within 2 um of
+it and started again, and passed that point. Its first pass over the kept
+wires found 1,524 markers, mostly M1 and M2 spacing on nets it had not
+touched, and it was stopped in its second pass with 1,359 left, so no
+routed result came out of it. Why the router finds so many markers on
+wires that it wrote itself is not yet understood. The fourth try's ECO
+read 9 ps less hold at FF than sign-off did on the same layout, so the
+-1.3 ps above is judged by sign-off itself.

@@ -3,19 +3,19 @@ pfe_cluster-base,bench_marchers,4
 pfe_cluster-base,bench_particle_cycles,1964
 pfe_cluster-base,bench_workload_end_ns,73956
 pfe_cluster-base,bench_workload_start_ns,33653
-pfe_cluster-base,cell_area_um2,5043.53
+pfe_cluster-base,cell_area_um2,5067.5
 pfe_cluster-base,core_area_um2,15090.4
 pfe_cluster-base,die_area_um2,15630.3
 pfe_cluster-base,excepted_endpoints,0
 pfe_cluster-base,exceptions,4
-pfe_cluster-base,hold_slack_ns,0.000759
+pfe_cluster-base,hold_slack_ns,0.000899
 pfe_cluster-base,period_ns,1.25
-pfe_cluster-base,power_mw,42.6341
+pfe_cluster-base,power_mw,42.5539
 pfe_cluster-base,scoring_cycles_per_particle,1964
-pfe_cluster-base,setup_slack_ns,0.088448
+pfe_cluster-base,setup_slack_ns,0.101765
 pfe_cluster-base,synth_cells,28552
 pfe_cluster-base,timed_endpoints,25630
-pfe_cluster-base,wire_length_um,217360
+pfe_cluster-base,wire_length_um,216942
 pfe_top-base,bench_marchers,4
 pfe_top-base,bench_particle_cycles,1964
 pfe_top-base,bench_workload_end_ns,73956
