@@ -204,6 +204,18 @@ Cluster
      - 2 router violations (M4, lowest pins of the stacked macros)
      - 51.4% of the rows at placement
      - cluster_route.rst, signoff.rst
+   * - Stacked macros clear of the strip, leaf split with dummy loads,
+       20% slew and load margin; detailed route, finish with the ECO
+       measuring, whole sign-off run with ``--record``
+     - 2eee8ba (floorplan to finish), sign-off at 18d7a47
+     - GDS, SIGNOFF PASS
+     - +116.1 after the tree, +88.3 at global route, +101.8 (sign-off)
+     - 0
+     - +0.9 (FF, sign-off); -1.3 on the ECO's own extraction
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 51.5% of the rows at placement, 5,067.5 (32,128 cells) final
+     - cluster_route.rst, signoff.rst
 
 Top
 ---

@@ -262,3 +262,46 @@ shift and +7.1 ps at FF shift, all on 60,271 endpoints.
 The scan shift simulation (``tests/scan/run.sh``) passed on both final
 netlists of this pass: the cluster's 4 chains in 502 s and the top's 20 in
 650 s.
+
+Third pass: the cluster signed off
+----------------------------------
+
+The fifth cluster try (``runs/cluster_route.rst``) routed clean, and its
+first whole run failed only on the pending rows of the three items that it
+no longer missed (routing, clocks, electrical)::
+
+   FAIL  electrical   13 of 14 items passed
+           fail pending/*: nothing fails under the pending row pfe_cluster:electrical: remove the row
+
+That run was stopped once the clocks check had reported, the three rows
+were removed (18d7a47), and the cluster was run again whole with
+``--record`` on eight cores, in 46 minutes::
+
+   signoff run signoff/pfe_cluster.toml -D variant=base -j 8 --record --out build/signoff/pfe_cluster-base
+   SIGNOFF PASS pfe_cluster-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures are in ``runs/signoff.csv``.
+
+=============================== ================ ================
+Cluster figure                  Second pass      Third pass
+=============================== ================ ================
+Setup slack, func, SS           +92.5 ps         +101.8 ps
+Hold slack, func, FF            +6.5 ps          +0.9 ps
+Clock latency, SS (mean)        275 ps           286 ps
+Port-register skew, SS          \-               30.5 ps, 0 of 435 over
+Clock-pin slew, worst at TT     75.2 ps, 1 pin   38.3 ps, 0 pins
+Signal slew, worst at SS        0.335 ns, 5 pins 0.265 ns, 0 pins
+Static IR drop                  0.87% (6.07 mV)  0.86% (6.03 mV, VDD)
+Power, sustained scoring        42.5 mW          42.6 mW
+Cells, placed                   32,325           32,128
+Router markers                  2                0
+DRC violations, judged rules    0                0
+Mutants caught                  90%              90% (control 95%)
+Coverage, lines and branches    99.6%, 99.0%     99.6%, 99.0%
+=============================== ================ ================
+
+The worst hold path at FF, +0.9 ps, runs from a direction-table register
+to the direction table's write data (``u_ctrl.direction_low[13]`` to
+``wd_in[13]``). Hold inside a block can read a few ps worse in flat timing
+than in the block's own run, so this path is the first to look at in the
+next flat run, which waits for the third routed top.
