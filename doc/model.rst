@@ -38,7 +38,7 @@ Timing is not modelled. ``SCORE_CYCLES``, the cluster counters behind
 and the beam stream are left to the testbench.
 
 Readings of the specification
-----------------------------
+-----------------------------
 
 Where *Tarboro-PFE interface* leaves room, the model reads it as follows, and
 the RTL must agree:

@@ -216,6 +216,17 @@ Cluster
      - 0 router violations, 0 sign-off DRC
      - 51.5% of the rows at placement, 5,067.5 (32,128 cells) final
      - cluster_route.rst, signoff.rst
+   * - Final revision (range-noise patch), synthesis and placement in the
+       base outline
+     - 3890d57
+     - placement, utilization check FAIL
+     - +200.5 (ideal clock)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 5,122.1 (33,210 cells), 59.2% of the rows against 52 to 56%
+     - final_revision.rst
 
 Top
 ---

@@ -12,21 +12,18 @@ holds 34 SRAMs: eight in each cluster and two in the top.
 
 ![Routed top level: four clusters along the south edge, top logic and both SRAMs in the north band, signal wires shown](runs/top_routed.png)
 
-The design is **not signed off**. The RTL (frozen at cae5a94, with one
+The design is **not signed off** as a whole. The cluster partition is signed
+off, since its fifth routed try gives SIGNOFF PASS in a whole `signoff run`
+with its figures recorded (`runs/signoff.rst`, third pass). The top is not. Its last
+whole run, on the second routed top, misses on the signal slew of 19 pins,
+the clock slew of 5 pins and port-register skew (98 ps against 62.5 ps), and
+was made on a cluster that had not yet passed. A third top, with a new
+clock tree for those misses (`runs/top_clock.rst`), was in detailed routing
+when these records were written. The RTL (frozen at cae5a94, with one
 assertion change since, see the plan's section "RTL freeze"), the reference
-model and the testbench are complete and pass. Both levels of the base
-revision are routed to GDS, and each has had a second whole sign-off run in
-this pass (`runs/signoff.rst`). Each level misses on a few items, listed with
-their figures and causes in `signoff/pending`. The cluster now passes slack,
-LVS, DRC and IR drop, and misses on 2 router markers at the lowest pins of
-its two stacked SRAMs, the clock slew of one pin, and the signal slew of five
-pins on one net. The top now passes slack, DRC, LVS, routing and its
-gate-level simulation, and misses on the signal slew of 19 pins, the clock
-slew of 5 pins and port-register skew (98 ps against 62.5 ps). Its IR drop
-was not measured in this pass, because the run gave the four clusters no
-power; a trial of the new grid with their power estimates 0.95%. The fixes for
-the cluster's two misses of routing and clock slew are committed and have
-not yet been run to routing. The range-noise revision is not built.
+model and the testbench are complete and pass. The range-noise revision is
+specified, modelled and written as a patch (`eco/range_noise.patch`,
+`make final-rtl`), but not yet built by the flow or tested by the bench.
 
 ## Targets and measured results
 
@@ -38,25 +35,25 @@ views, so all are estimates.
 
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +92.5 ps; top +26.2 ps; flat SS func +26.2 ps | sign-off runs of the cluster (layout of 994163b) and of the top (layout of 040c117, finished at 93889e5), both run at ddd2bfa; `make flat-timing` on their netlists and SPEF | met |
-| Hold 8 ps uncertainty at SS and FF | cluster +6.5 ps at FF; top +3.2 ps at FF; flat FF func +0.9 ps, FF shift +7.1 ps | same runs | met |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +101.8 ps; top +26.2 ps; flat SS func +26.2 ps | cluster: sign-off run at 18d7a47 of the layout of 2eee8ba; top: sign-off run at ddd2bfa of the layout of 040c117 (finished at 93889e5), on the previous cluster; flat: `make flat-timing` on the previous pair | met |
+| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +3.2 ps at FF; flat FF func +0.9 ps, FF shift +7.1 ps | same runs | met; flat timing not yet run on the new cluster |
 | APB clock 100 MHz, asynchronous | crossings pass; bounded by `set_max_delay` with a hold false path | sign-off crossings and constrained, both levels | met |
 | Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
-| Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on both final netlists (4 and 20 chains) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
+| Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the second top's (20 chains) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
-| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 75.2 ps on 1 of 5,992 pins; top 79.6 ps on 5 of 3,504 pins | sign-off clocks | open at both levels |
-| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 98.2 ps against 62.5 ps on 64 of 351 registers at SS | sign-off sdc and clocks, top | open: port skew |
+| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 79.6 ps on 5 of 3,504 pins | sign-off clocks | cluster met; top open |
+| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 98.2 ps against 62.5 ps on 64 of 351 registers at SS (cluster 30.5 ps, 0 of 435 over) | sign-off sdc and clocks | open at the top: port skew |
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
-| Static IR drop 3% per rail (1.5% each level) | cluster 0.87% (6.07 mV); top about 0.95% on VSS, an estimate from the grid trial with 42.6 mW in each cluster (this pass's top run gave the clusters no power and read 0.35%) | sign-off ir of the cluster; runs/top_grid.rst | cluster met; top to be measured |
+| Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top about 0.95% on VSS, an estimate from the grid trial with 42.6 mW in each cluster (the second top's run gave the clusters no power and read 0.35%) | sign-off ir of the cluster; runs/top_grid.rst | cluster met; top to be measured |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
 | Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | `scripts/m6_band.tcl` on the final layout | met |
-| Cluster utilization 54% final, near 50% base | 51.4% base at placement (994163b); 59.0% of the rows on the final layout, with the clock tree and repair | `scripts/utilization.tcl` | base met at placement; final revision not built |
+| Cluster utilization 54% final, near 50% base | base 51.5% at placement (2eee8ba), 59.0% of the rows on the final layout with the clock tree and repair; final revision 59.2% at placement (3890d57) | `scripts/utilization.tcl`, runs/final_revision.rst | base met; final missed: the patch adds 14.8% of cell area against the 8% planned |
 | Top: clusters in a row on the south edge, channels at most 10 um | 6.372 um channels, die 601.3 x 205.2 um | `scripts/channel_width.tcl` on the final layout | met |
 | Top pins AXI4/APB north, beam west, pose east; signals M1 to M7, M8 and M9 power | 410 pins on their sides, no signal above M7, straps up to M9 | `scripts/top_floorplan_check.tcl` on the final layout | met |
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
-| Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 32,325 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
+| Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 32,128 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
 | Both revisions in the same outlines and pins | base only | | open: the range-noise revision is not built |
-| `signoff run` PASS at every level | cluster FAIL on electrical (lvs failed only on a pending row that was no longer needed, now removed), open on routing and clocks; top FAIL on record (ir, drc and slack failed only on first-pass pending rows, now removed), open on clocks, electrical and levels | runs/signoff.rst | open |
+| `signoff run` PASS at every level | cluster SIGNOFF PASS, recorded; top FAIL on record, open on clocks, electrical and levels (second top, on the previous cluster) | runs/signoff.rst | cluster closed; top open |
 
 ## What is closed and what is open
 
@@ -67,14 +64,14 @@ cae5a94, see the plan's section "RTL freeze"), the self-checking testbench
 (`tb/pfe_tb.sv`, ten runs) and the four-state check (`tests/xcheck/run.sh`).
 Coverage is 99.6% of lines and 99.0% of branches in the cluster and 99.1%
 and 97.8% in the top. Both levels are floorplanned from the data flow,
-scan-stitched, given their clock trees and routed to GDS, with the ECO stage
-measuring each routed database. In sign-off, slack, equivalence, LVS, DRC,
-IR drop, power, gate-level simulation, mutants and the macro checks pass at
-the cluster, and slack, equivalence, LVS, DRC, routing and gate-level
-simulation pass at the top. Flat timing of the two final netlists
-meets setup and hold at SS and FF in both modes. The project's floorplan,
-macro, supply, chain, Vt, M6-band, channel and top-floorplan checks pass on
-both final layouts.
+scan-stitched, given their clock trees and routed to GDS. The cluster
+partition is signed off: every check of its whole sign-off run passes,
+with its figures in `runs/signoff.csv`, and the project's floorplan, macro,
+supply, chain, Vt and M6-band checks and its scan shift simulation pass on
+its final layout and netlist. At the top, slack, equivalence, LVS, DRC,
+routing and gate-level simulation passed on the second routed top, and
+flat timing of that top with the previous cluster met setup and hold at SS
+and FF in both modes.
 
 Mutants that survive within the bars, each reviewed: at the cluster, a tile
 walker that does not stop at the north edge of the window (its extra tiles
@@ -96,26 +93,34 @@ that bench, except as the CI run below.
 
 Open, in the order they will be taken:
 
-1. The cluster run again from its floorplan with the two fixes that have not
-   reached routing yet: the stacked SRAMs stand six M4 tracks clear of the
-   strip (5ea0433, for the 2 router markers), and the clock leaf split also
-   takes leaves that carry the tree builder's dummy loads (1e123f6, for the
-   one slow clock pin).
-2. An ECO stage that survives DRT-1231. The cluster's hold repair of three
-   buffers stopped in its route on a pin without an access point, on a net
-   it had not touched, so this pass's ECO only measured. With that mended,
-   repair_design takes the signal slew at both levels: 5 pins on one net at
-   the cluster, and 19 at the top, most on exchange read data that a
-   cluster's output pin drives across about 160 um.
-3. The top's clock tree: 5 pins with 80 ps of slew below a leaf buffer that
-   drives a delay chain 53 fF away, and 98 ps of port-register skew on 64
-   of 351 registers at SS.
-4. Whole sign-off runs of both levels with `--record`, so that the top's
-   levels check finds the cluster's judged GDS and takes its power, which
-   the top's power and IR drop need, and so that the record check holds.
-5. `make signoff` run whole from a clean checkout. It needs most of a
-   session with every core.
-6. The range-noise revision.
+1. The third top (`runs/top_clock.rst`): its clock tree splits far leaves,
+   buffers the long nets that the split makes, and balances the port
+   registers' clock arrivals. It was in detailed routing when these records
+   were written. It then takes the fifth cluster's views, and gets a whole
+   sign-off run with `--record`, which also gives the top its levels check
+   and the four clusters' power in its IR drop.
+2. Port-register skew on the extracted wires. The tree's estimate placed the
+   pose stream's data registers 30 ps later than extraction did on the
+   second top, so the balance after the tree may not be enough. The same
+   balance can run in the ECO stage on the extracted wires
+   (`flow/pfe_top/port_skew.tcl` already works on a routed database), but an
+   ECO route costs hours on these blocks, see the next item.
+3. The ECO route. It now survives DRT-1231, but its first pass over the kept
+   wires finds about 1,500 markers on nets it did not touch, so a repair
+   with a few buffers runs for hours (`runs/cluster_route.rst`, fifth try).
+4. Flat timing and the scan shift simulation on the third top with the fifth
+   cluster. The cluster's worst hold at FF is +0.9 ps.
+5. `make signoff` run whole from a clean checkout. At the present route times
+   (two hours a level on seven or eight cores) it needs more than one
+   session; the build folder keeps every finished stage, so a second
+   `make signoff` goes on from the stage that was cut.
+6. The range-noise revision: a run of both levels with VARIANT=final
+   (`make final-rtl`, then the flow with `VARIANT=final`), bench checks of its
+   registers and counts, written from the Tarboro-PFE interface by someone
+   other than the patch's author, its own sign-off configuration with a
+   `[frozen]` table against the base layout, and the pin comparison. First
+   the patch must shrink: the cluster placed at 59.2% of the rows in the
+   base outline, against the 54% it was sized for (`runs/final_revision.rst`).
 
 ## Using the repository
 
