@@ -41,8 +41,9 @@ The tree's estimate does not see the pose registers as early, however. On
 the second top, the global-route estimate and the extraction differ by a
 nearly constant 81 ps for every unit except the pose data registers (110
 ps), so the estimate placed them 30 ps later than extraction did, within the
-30 ps window. The balance is therefore run once more in the ECO stage on the
-extracted wires.
+30 ps window. The same script works on a routed database with its extracted
+wires, so the balance can run again in the ECO stage; it has not been run
+there yet.
 
 .. list-table::
    :header-rows: 1
