@@ -287,7 +287,15 @@ after 57 minutes on the same pin without an access point as before
 it and started again, and passed that point. Its first pass over the kept
 wires found 1,524 markers, mostly M1 and M2 spacing on nets it had not
 touched, and it was stopped in its second pass with 1,359 left, so no
-routed result came out of it. Why the router finds so many markers on
-wires that it wrote itself is not yet understood. The fourth try's ECO
+routed result came out of it.
+
+A probe then read the fifth try's clean route (``5_route.odb``, 0 markers) in
+a session of its own and ran ``detailed_route`` on it unchanged, on four
+cores. Its first pass had 817 markers at 80% after 41 minutes, so the
+router reworks a routed block whatever the ECO changes, and any ECO that
+routes costs about as much as the later passes of a whole route. Repairs
+that keep every cell's footprint need no route: a swap between Vt flavors
+of the same cell leaves its pins in place and changes only the GDS, and it
+can take small hold, setup and slew misses. The fourth try's ECO
 read 9 ps less hold at FF than sign-off did on the same layout, so the
 -1.3 ps above is judged by sign-off itself.

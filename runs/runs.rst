@@ -374,3 +374,10 @@ Function checks
    * - ``.ci/run`` from a fresh clone, empty HOME
      - 06a0088
      - PASS: 6 of 6 steps in 35 minutes, mutants included
+   * - ``.ci/run`` from a fresh clone, empty HOME, four cores
+     - 3890d57
+     - PASS: 6 of 6 steps in 50 minutes, mutants included
+   * - ``detailed_route`` again on the fifth cluster's clean route, nothing
+       changed
+     - fe89ae0
+     - stopped at 80% of the first pass with 817 markers after 41 minutes

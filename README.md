@@ -105,9 +105,12 @@ Open, in the order they will be taken:
    balance can run in the ECO stage on the extracted wires
    (`flow/pfe_top/port_skew.tcl` already works on a routed database), but an
    ECO route costs hours on these blocks, see the next item.
-3. The ECO route. It now survives DRT-1231, but its first pass over the kept
-   wires finds about 1,500 markers on nets it did not touch, so a repair
-   with a few buffers runs for hours (`runs/cluster_route.rst`, fifth try).
+3. The ECO route. It now survives DRT-1231, but the router reworks a routed
+   block even when nothing changed (817 markers in the first pass over the
+   clean cluster), so a repair with a few buffers runs for hours
+   (`runs/cluster_route.rst`, fifth try). Small misses are to be repaired by
+   swapping cells between Vt flavors, which keeps every pin in place and
+   needs no route.
 4. Flat timing and the scan shift simulation on the third top with the fifth
    cluster. The cluster's worst hold at FF is +0.9 ps.
 5. `make signoff` run whole from a clean checkout. At the present route times
@@ -134,10 +137,10 @@ which runs `make` step by step: `function` (sign-off lock, design, bench and
 coverage at both levels), `mutants`, `cluster-ci` (the cluster through placement with
 its floorplan, scan and supply checks), `views`, `top-synth` and `early`, and
 ends with a count of passed and failed steps. From a fresh clone at commit
-06a0088, with an empty HOME, it passed all six steps in 35 minutes, most of
-it in the mutants (15 minutes) and the cluster's flow through placement and
-its checks (14 minutes). The later commits change only records, the README
-and the pending list.
+3890d57, with an empty HOME and four cores, it passed all six steps in 50
+minutes, most of it in the mutants (25 minutes) and the cluster's flow
+through placement and its checks (17 minutes). The later commits change
+only records, the README and the pending list.
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
