@@ -328,6 +328,18 @@ Top
      - 0 router violations
      - \-
      - top_grid.rst, top_route.rst, signoff.rst
+   * - New clock tree (far-leaf split with dummy loads, long clock nets
+       buffered again, port registers balanced), global and detailed route
+       on the fourth cluster's views
+     - 298aa8d
+     - detailed route, clean; finish and sign-off not ended at the landing
+     - +0.8 at global route
+     - 0
+     - +16.4 at global route
+     - 0
+     - 0 router violations
+     - \-
+     - top_clock.rst, top_route.rst
 
 Function checks
 ---------------

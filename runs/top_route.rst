@@ -174,3 +174,39 @@ the fill stage's database, and the report and GDS were written from it::
 
 The flow's own drop analysis read 0.88%. A top built again from the
 floorplan gets no such pads, since the trim runs once the grid is built.
+
+Third routed top, on the new clock tree
+---------------------------------------
+
+The top ran again from its placement at 298aa8d with the tree of
+``runs/top_clock.rst``: the leaf split with dummy loads counted, the long
+nets it makes buffered again, and the port registers balanced after the
+tree. It was built on the fourth cluster try's views, since the fifth was
+still routing::
+
+   make -f flow/Makefile.flow LEVEL=pfe_top NUM_CORES=3 CLUSTER_VIEWS=<run 4 views> redo-cts redo-grt
+   make ... NUM_CORES=7 orfs-do-5_2_route orfs-do-5_3_fillcell orfs-do-5_route orfs-do-5_route.sdc
+
+The placement is the second top's, from the floorplan of 040c117, so its
+grid still has the trim of before 93889e5, and the trim runs again on the
+fill stage's database as before.
+
+At global route there was no overflow, and the flow read +0.8 ps setup and
++16.4 ps hold with no slew or load miss.
+
+========== ============ ============
+Iteration  Second top   Third top
+========== ============ ============
+0          11,879       9,873
+1          2,081        1,898
+2          1,535        1,352
+3          64           61
+4 to 6     21 to 16     29 to 19
+last       0 (7th)      0 (8th)
+route time 2 h 37 min   4 h 05 min
+========== ============ ============
+
+The route ended clean. It took longer than the second top's because other
+runs shared its seven cores for its first two hours (an ECO test on four
+of them). The finish stage, the move onto the fifth cluster's views and the
+sign-off run had not ended when these records were written.

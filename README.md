@@ -18,8 +18,9 @@ with its figures recorded (`runs/signoff.rst`, third pass). The top is not. Its 
 whole run, on the second routed top, misses on the signal slew of 19 pins,
 the clock slew of 5 pins and port-register skew (98 ps against 62.5 ps), and
 was made on a cluster that had not yet passed. A third top, with a new
-clock tree for those misses (`runs/top_clock.rst`), was in detailed routing
-when these records were written. The RTL (frozen at cae5a94, with one
+clock tree for those misses (`runs/top_clock.rst`), is routed clean; its
+finish stage and sign-off run had not ended when these records were
+written. The RTL (frozen at cae5a94, with one
 assertion change since, see the plan's section "RTL freeze"), the reference
 model and the testbench are complete and pass. The range-noise revision is
 specified, modelled and written as a patch (`eco/range_noise.patch`,
@@ -95,10 +96,10 @@ Open, in the order they will be taken:
 
 1. The third top (`runs/top_clock.rst`): its clock tree splits far leaves,
    buffers the long nets that the split makes, and balances the port
-   registers' clock arrivals. It was in detailed routing when these records
-   were written. It then takes the fifth cluster's views, and gets a whole
-   sign-off run with `--record`, which also gives the top its levels check
-   and the four clusters' power in its IR drop.
+   registers' clock arrivals. It is routed clean (`runs/top_route.rst`). It
+   then takes the fifth cluster's views, and gets a whole sign-off run with
+   `--record`, which also gives the top its levels check and the four
+   clusters' power in its IR drop.
 2. Port-register skew on the extracted wires. The tree's estimate placed the
    pose stream's data registers 30 ps later than extraction did on the
    second top, so the balance after the tree may not be enough. The same
