@@ -332,10 +332,12 @@ Top
        buffered again, port registers balanced), global and detailed route
        on the fourth cluster's views
      - 298aa8d
-     - detailed route, clean; finish and sign-off not ended at the landing
-     - +0.8 at global route
+     - detailed route, clean, finish on the fifth cluster's views; no
+       sign-off run yet
+     - +0.8 at global route, +4.2 on the ECO's extraction
      - 0
-     - +16.4 at global route
+     - +16.4 at global route; -19.6 at FF on the ECO's extraction (pose
+       data outputs), 17 slew misses
      - 0
      - 0 router violations
      - \-

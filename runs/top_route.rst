@@ -208,5 +208,24 @@ route time 2 h 37 min   4 h 05 min
 
 The route ended clean. It took longer than the second top's because other
 runs shared its seven cores for its first two hours (an ECO test on four
-of them). The finish stage, the move onto the fifth cluster's views and the
-sign-off run had not ended when these records were written.
+of them). ``make ... refresh-cluster`` moved it onto the fifth cluster's
+views, and the finish stage's ECO, held to measuring, read::
+
+   eco: before slow setup WNS 4.2 TNS 0.0, hold WNS 17.4 TNS 0.0
+   eco: before fast setup WNS 282.7 TNS 0.0, hold WNS -19.6 TNS -543.9
+   eco: before electrical 17 slew, 0 cap, 0 fanout violations, worst slew slack -79.5 ps
+
+The hold misses at FF are the output hold of the pose stream's data ports,
+which count from the mean clock arrival at the port registers::
+
+   m_axis_pose_tdata[10] (output)        397.88  378.32  -19.56 (VIOLATED)
+
+So the pose data registers still launch well before the mean, as the
+second top's port skew showed. The balance after the tree did not see
+them as early (``runs/top_clock.rst``), and it must run on extracted wires,
+or the tree must give the pose stream's gated branch its latency in the
+first place. The 17 slew misses are the second top's, on the exchange read
+data that a cluster's output pin drives across about 160 um (worst
+``_27224_/A2``, 0.400 ns): global routing's estimate saw no miss there, so
+these nets need buffers from placement on. The sign-off run of this top
+had not started when these records were written.

@@ -18,9 +18,10 @@ with its figures recorded (`runs/signoff.rst`, third pass). The top is not. Its 
 whole run, on the second routed top, misses on the signal slew of 19 pins,
 the clock slew of 5 pins and port-register skew (98 ps against 62.5 ps), and
 was made on a cluster that had not yet passed. A third top, with a new
-clock tree for those misses (`runs/top_clock.rst`), is routed clean; its
-finish stage and sign-off run had not ended when these records were
-written. The RTL (frozen at cae5a94, with one
+clock tree for those misses (`runs/top_clock.rst`), is routed clean, but
+the ECO's measure of it still finds output hold misses at FF on the pose
+stream's data ports (-19.6 ps) and 17 slew misses, and it has no sign-off
+run yet. The RTL (frozen at cae5a94, with one
 assertion change since, see the plan's section "RTL freeze"), the reference
 model and the testbench are complete and pass. The range-noise revision is
 specified, modelled and written as a patch (`eco/range_noise.patch`,
@@ -101,11 +102,13 @@ Open, in the order they will be taken:
    `--record`, which also gives the top its levels check and the four
    clusters' power in its IR drop.
 2. Port-register skew on the extracted wires. The tree's estimate placed the
-   pose stream's data registers 30 ps later than extraction did on the
-   second top, so the balance after the tree may not be enough. The same
-   balance can run in the ECO stage on the extracted wires
-   (`flow/pfe_top/port_skew.tcl` already works on a routed database), but an
-   ECO route costs hours on these blocks, see the next item.
+   pose stream's data registers 30 ps later than extraction did, and on the
+   third top they still launch early enough to miss output hold at FF by
+   19.6 ps on the ECO's extraction (`runs/top_route.rst`). The balance has
+   to see them as early before routing, or run in the ECO stage
+   (`flow/pfe_top/port_skew.tcl` works on a routed database), where a route
+   costs hours, see the next item. The 17 slew misses on the exchange read
+   data also remain, and need buffers on those nets from placement on.
 3. The ECO route. It now survives DRT-1231, but the router reworks a routed
    block even when nothing changed (817 markers in the first pass over the
    clean cluster), so a repair with a few buffers runs for hours
