@@ -332,12 +332,13 @@ Top
        buffered again, port registers balanced), global and detailed route
        on the fourth cluster's views
      - 298aa8d
-     - detailed route, clean, finish on the fifth cluster's views; no
-       sign-off run yet
-     - +0.8 at global route, +4.2 on the ECO's extraction
+     - GDS on the fifth cluster's views; sign-off of slack, clocks and
+       electrical only: slack pass, port skew 73.9 ps on 9 registers,
+       clock-pin slew 72.7 ps on 6 pins, 17 slew misses
+     - +0.8 at global route, +15.1 (sign-off checks)
      - 0
-     - +16.4 at global route; -19.6 at FF on the ECO's extraction (pose
-       data outputs), 17 slew misses
+     - +16.4 at global route, +4.4 (FF, sign-off checks); -19.6 at FF on
+       the ECO's own extraction
      - 0
      - 0 router violations
      - \-

@@ -215,17 +215,29 @@ views, and the finish stage's ECO, held to measuring, read::
    eco: before fast setup WNS 282.7 TNS 0.0, hold WNS -19.6 TNS -543.9
    eco: before electrical 17 slew, 0 cap, 0 fanout violations, worst slew slack -79.5 ps
 
-The hold misses at FF are the output hold of the pose stream's data ports,
-which count from the mean clock arrival at the port registers::
+The hold misses at FF in the ECO's session are the output hold of the pose
+stream's data ports::
 
    m_axis_pose_tdata[10] (output)        397.88  378.32  -19.56 (VIOLATED)
 
-So the pose data registers still launch well before the mean, as the
-second top's port skew showed. The balance after the tree did not see
-them as early (``runs/top_clock.rst``), and it must run on extracted wires,
-or the tree must give the pose stream's gated branch its latency in the
-first place. The 17 slew misses are the second top's, on the exchange read
-data that a cluster's output pin drives across about 160 um (worst
-``_27224_/A2``, 0.400 ns): global routing's estimate saw no miss there, so
-these nets need buffers from placement on. The sign-off run of this top
-had not started when these records were written.
+A sign-off run of only the slack, clocks and electrical checks on the same
+layout (``--only slack,clocks,electrical``, so no sign-off) disagrees::
+
+   slack  setup/func/SS        0.015052 ns, u_pose_out.remainder[5] to u_pose_out.pose_x[0]
+   slack  hold/func/FF         0.004424 ns, m_axi_rdata[19] to u_map_reader.read_data[19]
+   slack  output_hold/func/FF  0.042585 ns, u_pose_out.m_axis_pose_tdata[10] to m_axis_pose_tdata[10]
+   clocks port_skew/func/SS/clk 0.073929 ns (at most 0.0625), u_pose_out.angle_state[0] at 0.661,
+          mean 0.587; 9 of 351 port registers over
+   clocks slew/func/TT         72.713 ps (at most 60), u_normalizer.u_sums.high_add; 6 of 3504 pins over
+   electrical slew/func/SS     17 pins over; worst _27224_/A2 0.3995 ns (at most 0.32)
+
+The ECO times the constraints in the flow's mode on its own extraction, and
+the cause of the difference has not been traced, so its -19.6 ps is not
+taken as a sign-off miss. The new tree took port-register skew from 98.2 ps
+on 64 registers to 73.9 ps on 9, the worst of them late, and clock-pin slew
+from 5 pins at 79.6 ps to 6 at 72.7 ps under another leaf. The 17 slew
+misses are the second top's, on the exchange read data that a cluster's
+output pin drives across about 160 um (worst ``_27224_/A2``): global
+routing's estimate saw no miss there, so these nets need buffers from
+placement on. A whole sign-off run of this top, with ``--record``, is
+still to be made.

@@ -18,20 +18,24 @@ with its figures recorded (`runs/signoff.rst`, third pass). The top is not. Its 
 whole run, on the second routed top, misses on the signal slew of 19 pins,
 the clock slew of 5 pins and port-register skew (98 ps against 62.5 ps), and
 was made on a cluster that had not yet passed. A third top, with a new
-clock tree for those misses (`runs/top_clock.rst`), is routed clean, but
-the ECO's measure of it still finds output hold misses at FF on the pose
-stream's data ports (-19.6 ps) and 17 slew misses, and it has no sign-off
-run yet. The RTL (frozen at cae5a94, with one
+clock tree for those misses (`runs/top_clock.rst`), is routed clean and
+moved onto the signed-off cluster. A sign-off run of its slack, clocks and
+electrical checks alone passes slack (+15.1 ps setup, +4.4 ps hold at FF)
+and still misses port-register skew (73.9 ps on 9 of 351 registers, from
+98.2 ps on 64), clock-pin slew (72.7 ps on 6 pins) and signal slew (17
+pins); it has no whole sign-off run yet. The RTL (frozen at cae5a94, with one
 assertion change since, see the plan's section "RTL freeze"), the reference
 model and the testbench are complete and pass. The range-noise revision is
 specified, modelled and written as a patch (`eco/range_noise.patch`,
-`make final-rtl`), but not yet built by the flow or tested by the bench.
+`make final-rtl`), and its cluster placed at 59.2% of the rows in the base
+outline against 54%, so the patch must shrink before the revision is built
+further. The bench does not test it yet.
 
 ## Targets and measured results
 
 Figures name the run that gave them. "Sign-off" is a whole `signoff run` of
 that level, recorded in `runs/signoff.rst` (`runs/signoff.csv` holds the
-figures that the first pass's runs recorded). Every
+cluster's figures from this pass and the top's from the first pass). Every
 timing and power figure rests on the fakeram abstracts and their typical
 views, so all are estimates.
 
@@ -101,14 +105,14 @@ Open, in the order they will be taken:
    then takes the fifth cluster's views, and gets a whole sign-off run with
    `--record`, which also gives the top its levels check and the four
    clusters' power in its IR drop.
-2. Port-register skew on the extracted wires. The tree's estimate placed the
-   pose stream's data registers 30 ps later than extraction did, and on the
-   third top they still launch early enough to miss output hold at FF by
-   19.6 ps on the ECO's extraction (`runs/top_route.rst`). The balance has
-   to see them as early before routing, or run in the ECO stage
-   (`flow/pfe_top/port_skew.tcl` works on a routed database), where a route
-   costs hours, see the next item. The 17 slew misses on the exchange read
-   data also remain, and need buffers on those nets from placement on.
+2. The third top's remaining misses (`runs/top_route.rst`): port-register
+   skew of 73.9 ps on 9 registers, led by a late pose register, clock-pin
+   slew of 72.7 ps on 6 pins under one leaf, and 17 slew misses on the
+   exchange read data that a cluster's output pin drives across about
+   160 um, which global routing's estimate did not see and which need
+   buffers from placement on. The port balance can also run in the ECO
+   stage (`flow/pfe_top/port_skew.tcl` works on a routed database), where a
+   route costs hours, see the next item.
 3. The ECO route. It now survives DRT-1231, but the router reworks a routed
    block even when nothing changed (817 markers in the first pass over the
    clean cluster), so a repair with a few buffers runs for hours
