@@ -47,8 +47,8 @@ views, so all are estimates.
 | Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
 | Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the second top's (20 chains) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
-| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 79.6 ps on 5 of 3,504 pins | sign-off clocks | cluster met; top open |
-| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 98.2 ps against 62.5 ps on 64 of 351 registers at SS (cluster 30.5 ps, 0 of 435 over) | sign-off sdc and clocks | open at the top: port skew |
+| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 72.7 ps on 6 of 3,504 pins (third top; second top 79.6 ps on 5) | sign-off clocks; for the third top a run of slack, clocks and electrical only (`runs/top_route.rst`) | cluster met; top open |
+| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 73.9 ps against 62.5 ps on 9 of 351 registers at SS on the third top (98.2 ps on 64 on the second); cluster 30.5 ps, 0 of 435 over | sign-off sdc and clocks | open at the top: port skew |
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
 | Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top about 0.95% on VSS, an estimate from the grid trial with 42.6 mW in each cluster (the second top's run gave the clusters no power and read 0.35%) | sign-off ir of the cluster; runs/top_grid.rst | cluster met; top to be measured |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
