@@ -148,7 +148,7 @@ ends with a count of passed and failed steps. From a fresh clone at commit
 3890d57, with an empty HOME and four cores, it passed all six steps in 50
 minutes, most of it in the mutants (25 minutes) and the cluster's flow
 through placement and its checks (17 minutes). The later commits change
-only records, the README and the pending list.
+only records, documents, the README and the pending list.
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
