@@ -1,32 +1,54 @@
 # Steps of the ECO on the routed database
 
-# Time a database in a session of its own
+# Time a database one corner a session
 # Returns the worst setup and hold slack over both corners in ps and the
-# counts of slew, load and fanout violations.
+# counts of slew, load and fanout violations. With both corners in one
+# session the port budgets' reference register mixed the corners' clock
+# latencies, and the top read -19.6 ps of output hold at FF where sign-off,
+# one corner a session, read +42.6 ps. The slow session extracts the wires
+# and the fast one reads them.
 proc eco_measure { database label } {
   set ::env(ECO_ODB) $database
   set ::env(ECO_LABEL) $label
   set ::env(ECO_SPEF) $::env(RESULTS_DIR)/5_4_eco_$label.spef
-  set ::env(ECO_RESULT) $::env(RESULTS_DIR)/5_4_eco_$label.txt
-  set report $::env(REPORTS_DIR)/5_4_eco_$label.rpt
-  file delete $::env(ECO_RESULT)
-  exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(PFE_FLOW_SCRIPTS)/eco_measure.tcl \
-    > $report 2>@1
-  set channel [open $::env(ECO_RESULT)]
-  set result [gets $channel]
-  close $channel
-  if { [llength $result] != 5 } {
-    error "eco: $::env(ECO_RESULT) does not hold five figures: $result"
-  }
-  foreach figure $result {
-    if { ![string is double -strict $figure] } {
-      error "eco: $::env(ECO_RESULT) holds $figure, which is not a number"
+  set flow_corners $::env(CORNERS)
+  file delete $::env(ECO_SPEF)
+  set setup 1e9
+  set hold 1e9
+  set counts {0 0 0}
+  foreach corner {slow fast} {
+    set ::env(CORNERS) $corner
+    set ::env(ECO_RESULT) $::env(RESULTS_DIR)/5_4_eco_${label}_$corner.txt
+    set report $::env(REPORTS_DIR)/5_4_eco_${label}_$corner.rpt
+    file delete $::env(ECO_RESULT)
+    set failed [catch {
+      exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(PFE_FLOW_SCRIPTS)/eco_measure.tcl \
+        > $report 2>@1
+    } message]
+    set ::env(CORNERS) $flow_corners
+    if { $failed } {
+      error "eco: timing $database at $corner failed, see $report: $message"
     }
+    set channel [open $::env(ECO_RESULT)]
+    set result [gets $channel]
+    close $channel
+    if { [llength $result] != 5 } {
+      error "eco: $::env(ECO_RESULT) does not hold five figures: $result"
+    }
+    foreach figure $result {
+      if { ![string is double -strict $figure] } {
+        error "eco: $::env(ECO_RESULT) holds $figure, which is not a number"
+      }
+    }
+    foreach line [split [exec grep {^eco: } $report] \n] {
+      puts $line
+    }
+    lassign $result corner_setup corner_hold slew cap fanout
+    set setup [expr {min($setup, $corner_setup)}]
+    set hold [expr {min($hold, $corner_hold)}]
+    set counts [lmap total $counts count [list $slew $cap $fanout] { expr {max($total, $count)} }]
   }
-  foreach line [split [exec grep {^eco: } $report] \n] {
-    puts $line
-  }
-  return $result
+  return [list $setup $hold {*}$counts]
 }
 
 # Legalize new and resized cells with every other cell held

@@ -11,39 +11,33 @@ set ::clock_tree_built 1
 read_sdc $::env(PFE_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# Extract the wires and read them at each corner
-# One read for all corners left fast-corner hold a few ps off sign-off's.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+# Extract the wires, or read those of the first session
+if { ![file exists $::env(ECO_SPEF)] } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
 }
+set corner $::env(CORNERS)
+read_spef -corner $corner $::env(ECO_SPEF)
 
-# Report each corner in ps
-set worst_setup 1e9
-set worst_hold 1e9
-foreach corner {slow fast} {
-  set setup [sta::worst_slack -max -corner $corner]
-  set hold [sta::worst_slack -min -corner $corner]
-  puts [format "eco: %s %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $::env(ECO_LABEL) $corner \
-    $setup [sta::total_negative_slack -max -corner $corner] \
-    $hold [sta::total_negative_slack -min -corner $corner]]
-  set worst_setup [expr {min($worst_setup, $setup)}]
-  set worst_hold [expr {min($worst_hold, $hold)}]
-}
+# Report the corner in ps
+set worst_setup [sta::worst_slack -max -corner $corner]
+set worst_hold [sta::worst_slack -min -corner $corner]
+puts [format "eco: %s %s setup WNS %.1f TNS %.1f, hold WNS %.1f TNS %.1f" $::env(ECO_LABEL) $corner \
+  $worst_setup [sta::total_negative_slack -max -corner $corner] \
+  $worst_hold [sta::total_negative_slack -min -corner $corner]]
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -group_path_count 5 -format end
 
-# Count the pins over their slew, load and fanout limits at either corner
+# Count the pins over their slew, load and fanout limits
 # The report runs first: the fanout count alone crashed the session
 # (CheckFanouts::check) on this design, which sets no fanout limit.
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set slew [sta::max_slew_violation_count]
 set cap [sta::max_capacitance_violation_count]
 set fanout [sta::max_fanout_violation_count]
-puts [format "eco: %s electrical %d slew, %d cap, %d fanout violations, worst slew slack %.1f ps" \
-  $::env(ECO_LABEL) $slew $cap $fanout [sta::max_slew_check_slack]]
+puts [format "eco: %s %s electrical %d slew, %d cap, %d fanout violations, worst slew slack %.1f ps" \
+  $::env(ECO_LABEL) $corner $slew $cap $fanout [sta::max_slew_check_slack]]
 
 # Hand the worst slack and the counts to the ECO
 set channel [open $::env(ECO_RESULT) w]
