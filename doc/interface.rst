@@ -720,7 +720,8 @@ All pins are on the north edge.
    * - ``beam_valid``, ``beam_index``, ``beam_data``
      - 1, 6, 32
      - in
-     - Beam word for the beam buffer
+     - Beam word for the beam buffer, and factor pairs between beam words in
+       the range-noise revision
    * - ``lw_valid``, ``lw_index``, ``lw_weight``
      - 1, 8, 16
      - out
@@ -853,10 +854,10 @@ the registers below tell the two revisions apart.
 Registers
 ~~~~~~~~~
 
-The registers follow the rules of the base register map, and every write of
-a setting is copied to the four clusters like the base settings. Offsets
-0x0D0 to 0x0FC stay out of the map, so an access to them ends with
-``pslverr``.
+The registers follow the rules of the base register map. Every write of
+``RANGE_CONTROL`` or ``SHORT_MARGIN`` is copied to the four clusters like the
+base settings, and the factors stay in the top. Offsets 0x0D0 to 0x0FC stay
+out of the map, so an access to them ends with ``pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -943,9 +944,9 @@ start no update and register writes leave them unchanged. The largest sum is
 Cluster registers of the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top forwards each write of the settings to all four clusters at a
-``cfg_addr`` of the APB offset divided by 4. Addresses 0x32 to 0x3F stay
-ignored.
+The top forwards each write of the two settings to all four clusters at a
+``cfg_addr`` of the APB offset divided by 4. Addresses 0x20 to 0x2F and 0x32
+to 0x3F stay ignored.
 
 .. list-table::
    :header-rows: 1
@@ -953,9 +954,6 @@ ignored.
    * - ``cfg_addr``
      - Register
      - Reset
-   * - 0x20 + k, k = 0 to 15
-     - ``FACTORk`` [15:0]
-     - 0x0100
    * - 0x30
      - ``RANGE_CONTROL`` [0]
      - 0
@@ -963,9 +961,23 @@ ignored.
      - ``SHORT_MARGIN`` [15:0]
      - 0xFFFF
 
-While ``ENABLE`` is 1, a cluster writes each count back in three cycles after
-the slot's log-weight has left the weight collector. It reads the slot from
-the current bank, holds the word, and writes it back with the new byte. The
+The top sends the factors on the beam port in every cycle in which it sends
+no beam word, two at a time and with ``beam_valid`` at 0. ``beam_index``
+[2:0] counts up by one a cycle, [5:3] are 0, and for ``beam_index`` = j the
+port carries factor 2j + 1 in ``beam_data`` [31:16] and factor 2j in [15:0].
+A scorer takes the factor of its beam from these pairs while it squares the
+error, which takes 12 cycles against the 8 of a round, so the clusters keep
+no copy of the factors.
+
+A cluster keeps the spare bits of the beam words in the order in which the
+words arrive, and takes them in the same order as it dispatches the beams.
+The top must therefore write the 64 beam words of a packet in index order,
+as it does. A packet cut short leaves the order right, because the next
+complete packet writes all 64 again.
+
+While ``ENABLE`` is 1, a cluster writes each count back in the three cycles
+after the slot's log-weight has left the weight collector. It reads the slot
+from the current bank and writes the word back with the new byte. The
 next slot's log-weight waits for that write, so ``lw_valid`` pulses are at
 least four cycles apart, and ``ctl_done`` of the score command follows the
 write of the last active slot. The count writes lengthen scoring by at most
@@ -990,6 +1002,7 @@ Where two requests can meet, the outcome is as follows.
   they never meet a count write. The normalization pass starts only after
   every cluster has completed the score command, so it always reads the
   counts of the same update.
-* The factors and the spare bits of the beam words are written only while a
-  cluster is idle, by register writes and by beam reception, and read only
-  while it scores, so a read never meets a write.
+* The factors change only while ``STATUS.BUSY`` is 0, and the spare bits of
+  the beam words are written only while a cluster is idle, by beam
+  reception. Both are read only while a cluster scores, so a read never
+  meets a write.

@@ -668,12 +668,18 @@ waits for the three cycles of each count write. It waits only when it would
 have read in those cycles, so scoring takes at most about three cycles a
 particle longer, against the 136 cycles left in the throughput budget.
 
-The revision adds about 8% to the cluster (the factor table, a 64 x 4 register
-array for the spare bits beside the beam buffer, the factor multiplexer,
-compare and count in each scorer, and the count write in the particle store)
-and a small register block to the top. It adds no port, no pin and no SRAM,
-and both levels keep the base outlines and pin positions. In the base
-revision the spare bits are unread and the reserved byte is written as zero.
+The factors stay in the top's register block, which sends them to the
+clusters on the beam port, two in every cycle that carries no beam word. A
+scorer takes its beam's factor from these pairs while it squares the error,
+so a cluster keeps no copy of the table. The cluster adds a 64 x 4 register
+ring for the spare bits beside the beam buffer, a queue of two selects for
+each marcher, the margin compare and the short flag in each scorer, the
+counts in the weight collector and the count write in the particle store.
+That is about 6% of the base cluster's cell area, most of it in the 359
+added flip-flops, and the top gains a small register block. The revision
+adds no port, no pin and no SRAM, and both levels keep the base outlines and
+pin positions. In the base revision the spare bits are unread and the
+reserved byte is written as zero.
 
 The base RTL and scripts stay as frozen. The revision is a patch in ``eco/``
 that make applies to a copy of the frozen base (``make final-rtl`` writes

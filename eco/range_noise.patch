@@ -1,3 +1,34 @@
+--- a/rtl/pfe_beam_in.sv
++++ b/rtl/pfe_beam_in.sv
+@@ -19,6 +19,9 @@
+   output logic [31:0] odometry_xy,
+   output logic [15:0] odometry_h,
+ 
++  input  logic [2:0]  factor_index,
++  input  logic [31:0] factor_pair,
++
+   output logic        beam_valid,
+   output logic [5:0]  beam_index,
+   output logic [31:0] beam_data
+@@ -64,7 +67,7 @@
+     end
+   end
+ 
+-  // Broadcast words 2 to 65 as beams 0 to 63
++  // Broadcast words 2 to 65 as beams 0 to 63, and the factor pairs between them
+   wire is_beam = word_count >= 7'd2 && word_count <= LAST_WORD;
+ 
+   always_ff @(posedge clk) begin
+@@ -77,6 +80,9 @@
+       if (word_taken && is_beam) begin
+         beam_index <= 6'(word_count - 7'd2);
+         beam_data  <= s_axis_beam_tdata;
++      end else begin
++        beam_index <= {3'd0, factor_index};
++        beam_data  <= factor_pair;
+       end
+     end
+   end
 --- a/rtl/pfe_beam_setup.sv
 +++ b/rtl/pfe_beam_setup.sv
 @@ -9,7 +9,7 @@
@@ -17,16 +48,17 @@
    input  logic [7:0]               last_slot,
    input  logic [8:0]               window_base,
  
-@@ -37,7 +38,7 @@
+@@ -37,7 +38,8 @@
    output logic [17:0]              dispatch_cross_y,
    output logic [15:0]              dispatch_step_x,
    output logic [15:0]              dispatch_step_y,
 -  output logic [WINDOW_BITS+15:0]  dispatch_info
-+  output logic [WINDOW_BITS+19:0]  dispatch_info
++  output logic [WINDOW_BITS+15:0]  dispatch_info,
++  output logic [NUM_MARCHERS-1:0][3:0] factor_select
  );
  
    localparam int MARCHER_BITS = $clog2(NUM_MARCHERS);
-@@ -54,9 +55,10 @@
+@@ -54,9 +56,10 @@
    logic       output_taken;
  
    // Issue one beam at a time while its particle fits the window
@@ -38,7 +70,7 @@
  
    always_ff @(posedge clk) begin
      if (!rst_n) begin
-@@ -100,15 +102,26 @@
+@@ -100,7 +103,7 @@
      .enable     (beam_write || issue),
      .write      (beam_write),
      .address    (beam_write ? beam_write_index : beam),
@@ -47,47 +79,59 @@
      .read_data  (beam_word)
    );
  
-+  // Keep the factor selects beside the buffer
+@@ -211,11 +214,29 @@
+     end
+   end
+ 
++  // Keep the factor selects in a ring in the order of the beams
++  // The top writes a packet's beams in index order and they leave in the
++  // same order, so a write shifts a select in and a dispatch turns the ring
++  // by one. Each particle turns it a whole round.
 +  logic [63:0][3:0] beam_select;
 +
 +  always_ff @(posedge clk) begin
 +    if (beam_write)
-+      beam_select[beam_write_index] <= beam_write_data[31:28];
++      beam_select <= {beam_write_data[31:28], beam_select[63:1]};
++    else if (output_taken)
++      beam_select <= {beam_select[0], beam_select[63:1]};
 +  end
 +
-   logic [WINDOW_BITS-1:0] issue_tag;
-+  logic [3:0]             issue_select;
+   // Keep at most two beams a marcher between dispatch and scored cost, so
+   // that a result never finds its scorer's holding register full
+   logic [NUM_MARCHERS-1:0][1:0] outstanding;
+   logic [NUM_MARCHERS-1:0]      eligible;
  
-   always_ff @(posedge clk) begin
--    if (issue)
--      issue_tag <= slot[WINDOW_BITS-1:0];
-+    if (issue) begin
-+      issue_tag    <= slot[WINDOW_BITS-1:0];
-+      issue_select <= beam_select[beam];
-+    end
-   end
++  // Queue the factor selects of each marcher's beams in the same order
++  // The head is the beam that the marcher's scorer works on.
++  logic [NUM_MARCHERS-1:0][1:0][3:0] queued_select;
++  logic [NUM_MARCHERS-1:0]           queue_head;
++
+   for (genvar marcher = 0; marcher < NUM_MARCHERS; marcher++) begin : g_outstanding
+     assign eligible[marcher] = dispatch_ready[marcher] && outstanding[marcher] != 2'd2;
  
-   // Form the direction entry from heading and bearing
-@@ -207,7 +220,7 @@
-       dispatch_cross_y    <= {1'b0, high_y, low_y[8]};
-       dispatch_step_x     <= step_x;
-       dispatch_step_y     <= step_y;
--      dispatch_info       <= {issue_tag, beam_range};
-+      dispatch_info       <= {issue_tag, issue_select, beam_range};
+@@ -227,6 +248,20 @@
+       else if (!dispatch_valid[marcher] && beam_retired[marcher])
+         outstanding[marcher] <= outstanding[marcher] - 2'd1;
      end
++
++    always_ff @(posedge clk) begin
++      if (!rst_n)
++        queue_head[marcher] <= 1'b0;
++      else if (beam_retired[marcher])
++        queue_head[marcher] <= !queue_head[marcher];
++    end
++
++    always_ff @(posedge clk) begin
++      if (dispatch_valid[marcher])
++        queued_select[marcher][queue_head[marcher] ^ outstanding[marcher][0]] <= beam_select[0];
++    end
++
++    assign factor_select[marcher] = queued_select[marcher][queue_head[marcher]];
    end
  
+   // Grant the beam to the next eligible marcher in round-robin order
 --- a/rtl/pfe_cluster.sv
 +++ b/rtl/pfe_cluster.sv
-@@ -54,7 +54,7 @@
- 
- 
-   localparam int WINDOW_BITS = 2;
--  localparam int INFO_WIDTH  = WINDOW_BITS + 16;
-+  localparam int INFO_WIDTH  = WINDOW_BITS + 20;
- 
-   // Register the inputs at the pins
-   logic         cfg_valid_q;
 @@ -67,7 +67,7 @@
    logic [127:0] map_data_q;
    logic         beam_valid_q;
@@ -112,7 +156,7 @@
    logic [15:0] cost_clamp;
 +  logic        range_enable;
 +  logic [15:0] short_margin;
-+  logic [15:0][15:0] factors;
++  logic [NUM_MARCHERS-1:0][3:0] factor_select;
    logic        direction_write;
    logic [7:0]  direction_write_entry;
    logic [63:0] direction_write_data;
@@ -124,17 +168,16 @@
    logic [31:0] stat_value;
  
    logic [NUM_MARCHERS-1:0] marcher_stall;
-@@ -171,6 +175,9 @@
+@@ -171,6 +175,8 @@
      .odometry_dh           (odometry_dh),
      .inverse_variance      (inverse_variance),
      .cost_clamp            (cost_clamp),
 +    .range_enable          (range_enable),
 +    .short_margin          (short_margin),
-+    .factors               (factors),
      .direction_write       (direction_write),
      .direction_write_entry (direction_write_entry),
      .direction_write_data  (direction_write_data),
-@@ -179,6 +186,7 @@
+@@ -179,6 +185,7 @@
      .motion_done           (motion_done),
      .score_start           (score_start),
      .score_finished        (score_finished),
@@ -142,7 +185,7 @@
      .swap                  (swap),
      .marcher_stall         (marcher_stall),
      .marcher_conflict      (marcher_conflict),
-@@ -187,7 +195,12 @@
+@@ -187,7 +194,12 @@
      .stat_value            (stat_value)
    );
  
@@ -156,7 +199,7 @@
    logic        motion_read;
    logic [7:0]  motion_read_slot;
    logic        motion_write;
-@@ -197,6 +210,8 @@
+@@ -197,6 +209,8 @@
    logic [7:0]  setup_read_slot;
    logic [63:0] particle_read_data;
  
@@ -165,7 +208,7 @@
    pfe_particle_store u_particle_store (
      .clk                 (clk),
      .rst_n               (reset_n),
-@@ -213,7 +228,11 @@
+@@ -213,7 +227,11 @@
      .motion_write_data   (motion_write_data),
      .exchange_write      (xwr_valid_q),
      .exchange_write_slot (xwr_index_q),
@@ -178,7 +221,7 @@
    );
  
    // Init, motion and Shift
-@@ -282,6 +301,7 @@
+@@ -282,6 +300,7 @@
      .motion_direction_entry (motion_direction_entry),
      .direction_read_data    (direction_read_data),
      .start                  (score_start),
@@ -186,6 +229,16 @@
      .last_slot              (last_slot),
      .window_base            (window_base),
      .particle_read          (setup_read),
+@@ -298,7 +317,8 @@
+     .dispatch_cross_y       (dispatch_cross_y),
+     .dispatch_step_x        (dispatch_step_x),
+     .dispatch_step_y        (dispatch_step_y),
+-    .dispatch_info          (dispatch_info)
++    .dispatch_info          (dispatch_info),
++    .factor_select          (factor_select)
+   );
+ 
+   // Marchers, map store and scorers
 @@ -310,6 +330,7 @@
    logic [NUM_MARCHERS-1:0][63:0]            tile_data;
    logic [NUM_MARCHERS-1:0][WINDOW_BITS-1:0] cost_tag;
@@ -194,20 +247,19 @@
  
    pfe_map_store #(
      .NUM_MARCHERS (NUM_MARCHERS)
-@@ -372,23 +393,24 @@
+@@ -372,6 +393,11 @@
        .rst_n            (reset_n),
        .inverse_variance (inverse_variance),
        .cost_clamp       (cost_clamp),
 +      .range_enable     (range_enable),
 +      .short_margin     (short_margin),
-+      .factors          (factors),
++      .factor_index     (beam_index_q[2:0]),
++      .factor_pair      (beam_data_q),
++      .factor_select    (factor_select[marcher]),
        .result_valid     (result_valid),
        .result_hit       (result_hit),
        .result_distance  (result_distance),
-       .result_range     (result_info[15:0]),
--      .result_tag       (result_info[INFO_WIDTH-1:16]),
-+      .result_select    (result_info[19:16]),
-+      .result_tag       (result_info[INFO_WIDTH-1:20]),
+@@ -380,15 +406,12 @@
        .cost_valid       (cost_valid[marcher]),
        .cost_tag         (cost_tag[marcher]),
        .cost             (cost[marcher]),
@@ -224,7 +276,7 @@
    pfe_weight_collector #(
      .NUM_MARCHERS (NUM_MARCHERS),
      .WINDOW_BITS  (WINDOW_BITS)
-@@ -402,10 +424,13 @@
+@@ -402,10 +425,13 @@
      .cost_valid     (cost_valid),
      .cost_tag       (cost_tag),
      .cost           (cost),
@@ -241,17 +293,16 @@
    // Register the outputs at the pins
 --- a/rtl/pfe_cluster_ctrl.sv
 +++ b/rtl/pfe_cluster_ctrl.sv
-@@ -31,6 +31,9 @@
+@@ -31,6 +31,8 @@
    output logic [15:0]             odometry_dh,
    output logic [15:0]             inverse_variance,
    output logic [15:0]             cost_clamp,
 +  output logic                    range_enable,
 +  output logic [15:0]             short_margin,
-+  output logic [15:0][15:0]       factors,
  
    output logic                    direction_write,
    output logic [7:0]              direction_write_entry,
-@@ -41,6 +44,7 @@
+@@ -41,6 +43,7 @@
    input  logic                    motion_done,
    output logic                    score_start,
    input  logic                    score_finished,
@@ -259,7 +310,7 @@
    output logic                    swap,
  
    input  logic [NUM_MARCHERS-1:0] marcher_stall,
-@@ -79,6 +83,8 @@
+@@ -79,6 +82,8 @@
        odometry_dh      <= '0;
        inverse_variance <= 16'h0100;
        cost_clamp       <= 16'h00FF;
@@ -268,7 +319,7 @@
        direction_index  <= '0;
        direction_low    <= '0;
      end else if (cfg_valid) begin
-@@ -104,11 +110,21 @@
+@@ -104,6 +109,8 @@
          8'h10: direction_index  <= cfg_data[7:0];
          8'h11: direction_low    <= cfg_data;
          8'h12: direction_index  <= direction_index + 8'd1;
@@ -277,20 +328,7 @@
          default: ;
        endcase
      end
-   end
- 
-+  // Write the inverse-variance factors at 0x20 to 0x2F
-+  always_ff @(posedge clk) begin
-+    if (!rst_n)
-+      factors <= {16{16'h0100}};
-+    else if (cfg_valid && cfg_addr[7:4] == 4'h2)
-+      factors[cfg_addr[3:0]] <= cfg_data[15:0];
-+  end
-+
-   // Store a direction entry on each DIR_HI write
-   assign direction_write       = cfg_valid && cfg_addr == 8'h12;
-   assign direction_write_entry = direction_index;
-@@ -165,9 +181,12 @@
+@@ -165,9 +172,12 @@
          if (score_finished)
            state_next = SCORE_END;
        end
@@ -360,76 +398,64 @@
  );
  
    // Track the current bank
-@@ -32,6 +37,35 @@
+@@ -32,6 +37,25 @@
        current_bank <= !current_bank;
    end
  
 +  // Write a scored slot's count into the current bank
-+  // The bank has no write mask, so the word is read, held and written back whole.
-+  logic        count_capture;
-+  logic        count_write;
-+  logic [7:0]  count_write_slot;
-+  logic [7:0]  count_write_value;
-+  logic [55:0] count_word;
++  // The bank has no write mask, so the word is read in the cycle before the
++  // write and written back whole from the bank's output. The slot and the
++  // count stay put until the write is done.
++  logic count_read;
++  logic count_write;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      count_capture <= 1'b0;
-+      count_write   <= 1'b0;
++      count_read  <= 1'b0;
++      count_write <= 1'b0;
 +    end else begin
-+      count_capture <= count_valid;
-+      count_write   <= count_capture;
++      count_read  <= count_valid;
++      count_write <= count_read;
 +    end
 +  end
 +
-+  always_ff @(posedge clk) begin
-+    if (count_valid) begin
-+      count_write_slot  <= count_slot;
-+      count_write_value <= count_value;
-+    end
-+    if (count_capture)
-+      count_word <= read_data[55:0];
-+  end
-+
-+  assign count_busy = count_valid || count_capture || count_write;
++  assign count_busy = count_valid || count_read || count_write;
 +
    // Merge the readers of the current bank and the writers of the other
    logic        read_enable;
    logic [7:0]  read_slot;
-@@ -39,14 +73,17 @@
+@@ -39,14 +63,17 @@
    logic [7:0]  write_slot;
    logic [63:0] write_data;
  
 -  assign read_enable = motion_read || setup_read || exchange_read;
-+  assign read_enable = motion_read || setup_read || count_valid || exchange_read;
++  assign read_enable = motion_read || setup_read || count_read || exchange_read;
    assign read_slot   = motion_read ? motion_read_slot
                       : setup_read  ? setup_read_slot
-+                     : count_valid ? count_slot
++                     : count_read || count_write ? count_slot
                       : exchange_read_slot;
  
    assign write_enable = motion_write || exchange_write;
    assign write_slot   = motion_write ? motion_write_slot : exchange_write_slot;
 -  assign write_data   = motion_write ? motion_write_data : exchange_write_data;
 +  assign write_data   = motion_write ? motion_write_data
-+                      : count_write  ? {count_write_value, count_word}
++                      : count_write  ? {count_value, read_data[55:0]}
 +                      : exchange_write_data;
  
    // Place the two banks
    logic [1:0]       bank_enable;
-@@ -58,9 +95,9 @@
+@@ -58,8 +85,8 @@
      logic is_current;
  
      assign is_current          = current_bank == 1'(bank);
 -    assign bank_enable[bank]   = is_current ? read_enable : write_enable;
 -    assign bank_write[bank]    = !is_current && write_enable;
--    assign bank_address[bank]  = is_current ? read_slot : write_slot;
 +    assign bank_enable[bank]   = is_current ? read_enable || count_write : write_enable;
 +    assign bank_write[bank]    = is_current ? count_write : write_enable;
-+    assign bank_address[bank]  = is_current ? (count_write ? count_write_slot : read_slot) : write_slot;
+     assign bank_address[bank]  = is_current ? read_slot : write_slot;
  
      pfe_sram_256x64 u_bank (
-       .clk        (clk),
-@@ -82,4 +119,21 @@
+@@ -82,4 +109,19 @@
  
    assign read_data = bank_read_data[read_bank];
  
@@ -445,9 +471,7 @@
 +
 +  // The count write has the banks to itself
 +  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-+    !count_write || !(read_enable || write_enable || swap));
-+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
-+    !count_valid || !(motion_read || setup_read || exchange_read));
++    !(count_read || count_write) || !(motion_read || setup_read || exchange_read || write_enable || swap));
 +`endif
 +
  endmodule
@@ -463,7 +487,13 @@
  
    output logic         enable,
    output logic [23:0]  map_base,
-@@ -40,7 +43,7 @@
+@@ -36,11 +39,13 @@
+   output logic [7:0]   forward_address,
+   output logic [31:0]  forward_data,
+   output logic [3:0]   stat_select,
++  output logic [2:0]   factor_index,
++  output logic [31:0]  factor_pair,
+   output logic         irq
  );
  
    localparam logic [31:0] IDENTIFICATION = 32'h5046_0001;
@@ -472,7 +502,7 @@
  
    // Word offsets of the register map
    localparam logic [9:0] ID            = 10'h00;
-@@ -71,6 +74,11 @@
+@@ -71,6 +76,11 @@
    localparam logic [9:0] SCORE_CYCLES  = 10'h19;
    localparam logic [9:0] STAT_SELECT   = 10'h1A;
    localparam logic [9:0] STAT_DATA     = 10'h1B;
@@ -484,7 +514,7 @@
  
    // Cluster register addresses
    localparam logic [7:0] CLUSTER_DIR_INDEX = 8'h10;
-@@ -103,6 +111,11 @@
+@@ -103,6 +113,11 @@
    logic [5:0]  stat_choice;
    logic [31:0] stat_selected;
    logic [1:0]  forward_count;
@@ -496,7 +526,7 @@
  
    // Take a request only after it has been seen low since reset
    pfe_sync u_request_sync (
-@@ -139,7 +152,8 @@
+@@ -139,7 +154,8 @@
    // Decode the access
    wire [9:0] word = access_address[11:2];
    wire aligned    = access_address[1:0] == 2'b00;
@@ -506,7 +536,7 @@
  
    logic read_only;
    logic refused_when_busy;
-@@ -148,7 +162,7 @@
+@@ -148,7 +164,7 @@
      read_only = 1'b0;
      refused_when_busy = 1'b1;
      case (word)
@@ -515,7 +545,7 @@
          read_only = 1'b1;
        end
        IRQ_STATUS, IRQ_ENABLE, STAT_SELECT: begin
-@@ -202,7 +216,11 @@
+@@ -202,7 +218,11 @@
        SCORE_CYCLES:  read_value = score_cycles;
        STAT_SELECT:   read_value = {26'd0, stat_choice};
        STAT_DATA:     read_value = stat_selected;
@@ -528,7 +558,7 @@
      endcase
    end
  
-@@ -250,6 +268,8 @@
+@@ -250,6 +270,8 @@
        dir_hi        <= '0;
        irq_enable    <= '0;
        stat_choice   <= '0;
@@ -537,7 +567,7 @@
      end else if (write_accepted) begin
        case (word)
          CONTROL:       enable        <= value[0];
-@@ -275,12 +295,23 @@
+@@ -275,12 +297,35 @@
          end
          IRQ_ENABLE:    irq_enable    <= value[4:0];
          STAT_SELECT:   stat_choice   <= value[5:0];
@@ -558,20 +588,28 @@
 +    end
 +  end
 +
++  // Offer the factors to the clusters, a pair a cycle
++  // A cluster takes a beam's factor from the pair while it scores, so the
++  // clusters keep no copy of the table.
++  always_ff @(posedge clk) begin
++    if (!reset_n)
++      factor_index <= '0;
++    else
++      factor_index <= factor_index + 3'd1;
++  end
++
++  assign factor_pair = {factors[{factor_index, 1'b1}], factors[{factor_index, 1'b0}]};
++
    // Start a command
    assign command_start = write_accepted && word == COMMAND;
    assign command_code  = value[1:0];
-@@ -306,12 +337,18 @@
+@@ -306,12 +351,15 @@
        SHIFT_Y:       forward_target = 8'h0A;
        INV_VAR:       forward_target = 8'h0D;
        COST_CLAMP:    forward_target = 8'h0E;
--      default:       forward_single = 1'b0;
 +      RANGE_CONTROL: forward_target = 8'h30;
 +      SHORT_MARGIN:  forward_target = 8'h31;
-+      default: begin
-+        forward_single = is_factor;
-+        forward_target = word[7:0];
-+      end
+       default:       forward_single = 1'b0;
      endcase
    end
  
@@ -581,7 +619,7 @@
                              :                                     {16'd0, value[15:0]};
  
    always_ff @(posedge clk) begin
-@@ -365,4 +402,15 @@
+@@ -365,4 +413,15 @@
  
    assign stat_select = stat_choice[3:0];
  
@@ -599,21 +637,19 @@
  endmodule
 --- a/rtl/pfe_scorer.sv
 +++ b/rtl/pfe_scorer.sv
-@@ -8,27 +8,39 @@
+@@ -8,6 +8,11 @@
  
    input  logic [15:0]            inverse_variance,
    input  logic [15:0]            cost_clamp,
 +  input  logic                   range_enable,
 +  input  logic [15:0]            short_margin,
-+  input  logic [15:0][15:0]      factors,
++  input  logic [2:0]             factor_index,
++  input  logic [31:0]            factor_pair,
++  input  logic [3:0]             factor_select,
  
    input  logic                   result_valid,
    input  logic                   result_hit,
-   input  logic [15:0]            result_distance,
-   input  logic [15:0]            result_range,
-+  input  logic [3:0]             result_select,
-   input  logic [WINDOW_BITS-1:0] result_tag,
- 
+@@ -18,17 +23,25 @@
    output logic                   cost_valid,
    output logic [WINDOW_BITS-1:0] cost_tag,
    output logic [15:0]            cost,
@@ -640,76 +676,69 @@
                           : result_hit ? range_minus_distance[15:0]
                           : 16'd0;
  
-@@ -45,6 +57,8 @@
+@@ -45,6 +58,7 @@
    state_t                 state;
    logic                   waiting_valid;
    logic [11:0]            waiting_error;
-+  logic [3:0]             waiting_select;
 +  logic                   waiting_short;
    logic [WINDOW_BITS-1:0] waiting_tag;
    logic                   begin_scoring;
  
-@@ -61,8 +75,10 @@
- 
+@@ -62,13 +76,18 @@
    always_ff @(posedge clk) begin
      if (result_valid) begin
--      waiting_error <= error_magnitude[15:4];
--      waiting_tag   <= result_tag;
-+      waiting_error  <= error_magnitude[15:4];
-+      waiting_select <= result_select;
-+      waiting_short  <= short_beyond;
-+      waiting_tag    <= result_tag;
+       waiting_error <= error_magnitude[15:4];
++      waiting_short <= short_beyond;
+       waiting_tag   <= result_tag;
      end
    end
  
-@@ -73,6 +89,7 @@
+   // Multiply by shift and add, the square first and then the scale.
+   // The product accumulates in {high, low}, and the multiplier is shifted
+-  // out of the bottom of low as the product bits enter at the top.
++  // out of the bottom of low as the product bits enter at the top. The cost
++  // register is free from the take of one cost to the clamp of the next, so
++  // it holds the beam's factor, taken from the pair on the beam port while
++  // the scorer squares. The pairs come round every 8 cycles, and the square
++  // takes 12.
+   logic [23:0] multiplicand;
    logic [23:0] high;
    logic [15:0] low;
-   logic [3:0]  count;
-+  logic [3:0]  factor_select;
-   logic [24:0] partial;
- 
-   assign partial = {1'b0, high} + (low[0] ? {1'b0, multiplicand} : 25'd0);
-@@ -114,11 +131,13 @@
-   always_ff @(posedge clk) begin
-     case (state)
-       IDLE: begin
--        multiplicand <= {12'd0, waiting_error};
--        high         <= '0;
--        low          <= {4'd0, waiting_error};
--        count        <= '0;
--        cost_tag     <= waiting_tag;
-+        multiplicand  <= {12'd0, waiting_error};
-+        high          <= '0;
-+        low           <= {4'd0, waiting_error};
-+        count         <= '0;
-+        factor_select <= waiting_select;
-+        cost_tag      <= waiting_tag;
-+        cost_short    <= waiting_short;
+@@ -119,16 +138,19 @@
+         low          <= {4'd0, waiting_error};
+         count        <= '0;
+         cost_tag     <= waiting_tag;
++        cost_short   <= waiting_short;
        end
        SQUARE, SCALE: begin
          high  <= partial[24:1];
-@@ -128,7 +147,7 @@
+         low   <= {partial[0], low[15:1]};
+         count <= count + 4'd1;
++        if (state == SQUARE && factor_index == factor_select[3:1])
++          cost <= factor_select[0] ? factor_pair[31:16] : factor_pair[15:0];
+       end
        TRANSFER: begin
          multiplicand <= {high[11:0], low[15:4]};
          high         <= '0;
 -        low          <= inverse_variance;
-+        low          <= range_enable ? factors[factor_select] : inverse_variance;
++        low          <= range_enable ? cost : inverse_variance;
          count        <= '0;
        end
        CLAMP: begin
 --- a/rtl/pfe_top.sv
 +++ b/rtl/pfe_top.sv
-@@ -123,6 +123,8 @@
+@@ -123,6 +123,10 @@
    logic [31:0]  forward_data;
    logic [3:0]   stat_select;
    logic [127:0] stat_data;
 +  logic [16:0]  short_sum;
 +  logic [7:0]   short_max;
++  logic [2:0]   factor_index;
++  logic [31:0]  factor_pair;
  
    pfe_registers #(
      .NUM_MARCHERS (NUM_MARCHERS)
-@@ -146,6 +148,9 @@
+@@ -146,6 +150,9 @@
      .score_cycles    (score_cycles),
      .irq_events      ({command_finished, packet_error, map_failed, map_done, update_finished}),
      .stat_data       (stat_data),
@@ -719,7 +748,25 @@
      .enable          (enable),
      .map_base        (map_base),
      .log2_n          (log2_n),
-@@ -319,7 +324,9 @@
+@@ -157,6 +164,8 @@
+     .forward_address (forward_address),
+     .forward_data    (forward_data),
+     .stat_select     (stat_select),
++    .factor_index    (factor_index),
++    .factor_pair     (factor_pair),
+     .irq             (irq)
+   );
+ 
+@@ -212,6 +221,8 @@
+     .packet_error       (packet_error),
+     .odometry_xy        (odometry_xy),
+     .odometry_h         (odometry_h),
++    .factor_index       (factor_index),
++    .factor_pair        (factor_pair),
+     .beam_valid         (beam_valid),
+     .beam_index         (beam_index),
+     .beam_data          (beam_data)
+@@ -319,7 +330,9 @@
      .sum_x               (sum_x),
      .sum_y               (sum_y),
      .sum_cos             (sum_cos),
