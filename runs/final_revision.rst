@@ -34,3 +34,109 @@ shrink by about 390 um2 of cells to place at 54%. Selecting the factor once
 in the beam setup and sending its 16-bit value with the beam to the scorer
 would remove three of the four multiplexers and the factor table's fan-out
 to the scorers. That change has not been made or measured.
+
+Final revision: second placement
+================================
+
+A synthesis of the first patch with the hierarchy kept, using the flow's
+libraries and clock gating, showed where its area went. The cluster control
+wrote its 16 factors through an indexed store, which gave each of the 256
+bits a hold multiplexer of its own. Each scorer carried a 16-way factor
+multiplexer, the 64 x 4 spare-bit array had a 64-way read and a write decode,
+and the count write held a 56-bit word, its slot and its count. Even with
+those built lean, a cluster that keeps its own copy of the factor table
+needs about 620 more flip-flops than the base, and two such versions of the
+patch placed at 56.2% and 56.8%.
+
+The second patch (97c24ac) is built as follows.
+
+* The factors stay in the top, whose register block already holds them for
+  readback. The top sends them on the beam port in every cycle without a
+  beam word, two at a time with ``beam_valid`` at 0. A scorer takes its
+  beam's factor from these pairs while it squares the error (12 cycles,
+  against 8 for a round of pairs) and keeps it in its cost register, which
+  is free until the clamp.
+* The spare bits are kept in a 64 x 4 ring. A beam write shifts a select in
+  and a dispatch turns the ring by one, so the ring needs neither a write
+  decode nor a read multiplexer. This relies on the top writing a packet's
+  beams in index order, which it does.
+* Each marcher has a queue of two selects beside the beam setup's count of
+  beams in flight, so the select does not travel through the marcher.
+* The count write reads the slot in its second cycle and writes the word
+  back from the bank's output in its third, so nothing is held.
+
+The cluster keeps ``INV_VAR`` and uses it while the enable is clear, so its
+own ports then behave as the base cluster's. The change is visible at the
+cluster ports only, where the Tarboro-PFE interface, section "Range-noise
+revision", now gives the factor pairs and the beam order. The APB
+registers, the streams and the reference model are unchanged.
+
+The patch was applied and the cluster synthesized and placed in the base
+outline on two cores::
+
+   make final-rtl
+   make -f flow/Makefile.flow LEVEL=pfe_cluster VARIANT=final NUM_CORES=2 redo-synth
+   make -f flow/Makefile.flow LEVEL=pfe_cluster VARIANT=final NUM_CORES=2 place
+   make -f flow/Makefile.flow LEVEL=pfe_cluster VARIANT=final NUM_CORES=2 -k check
+
+Every check passes::
+
+   utilization: 4718.4 um2 of cells in 8656.8 um2 of rows
+   utilization: 54.5% against 52.0 to 56.0% for final
+   scan chains: PASS cover: 6351 scan flip-flops, 0 on no chain, 0 on more than one
+
+======================== ============== ============== ==============
+Placed cluster           Base (2eee8ba) First patch    Second patch
+======================== ============== ============== ==============
+Cell area                4,460.6 um2    5,122.1 um2    4,718.4 um2
+Added to the base        \-             14.8%          5.8%
+Utilization of the rows  51.5%          59.2%          54.5%
+Flip-flops               5,992          6,730          6,351
+Cells                    \-             33,210         31,433
+Setup slack, ideal clock +154.2 ps      +200.5 ps      +161.2 ps
+======================== ============== ============== ==============
+
+The units that the patch touches, from the synthesis with the hierarchy
+kept (cell area before the scan swap, in um2):
+
+================== ====== =========== ============
+Unit               Base   First patch Second patch
+================== ====== =========== ============
+Cluster control    135.6  310.3       142.9
+Beam setup         170.9  303.1       278.9
+Four scorers       504.4  737.6       570.8
+Particle store     36.1   68.1        47.8
+Weight collector   120.2  149.9       149.9
+================== ====== =========== ============
+
+Note that ABC maps the flat cluster as one network, so a small change to the
+patch can move the synthesized area by up to about 100 um2 either way. The
+figures above are those of the committed patch.
+
+With the enable clear, the patched RTL passes the ten runs of the testbench
+(``updates``, ``cases``, ``workload``, ``registers``, ``errors``,
+``core_resets``, ``apb_resets``, ``apb_sweep`` and ``random`` with seeds 1
+and 2) under Verilator, and each log matches the base RTL's line for line
+and to the cycle. The one exception is ``registers``, which runs 360 ns
+shorter because with ``CAPS`` revision 1 the testbench does not check
+offsets 0x080 to 0x0FC as unmapped. The four-state check passes under
+Icarus. The cluster unit testbench passes at 4, 3 and 6 marchers, run with
+the ``PROCASSINIT`` lint warning off, since that lint stops on the
+assertion-arming registers of the base RTL as well. The top unit testbench
+fails exactly its two checks of revision 0 (``CAPS`` reads 0x414, and offset
+0x080 is mapped), as it did on the first patch. ``make model-test`` passes.
+
+With the enable set, two scratch cases written from the model (the
+revision on with 8 and with 256 particles a cluster, random spare bits, 16
+different factors, a margin of 0x0300 and then 0, and an update with the
+revision off) pass against the model, and a copy of the RTL whose scorer
+takes the wrong half of the pair fails the first of them. These cases are
+not committed, since the bench checks of the revision are to be written by
+someone other than the patch's author.
+
+Not run: the mutant and coverage runs, sign-off, the clock tree and routing
+of the final cluster, the marcher unit testbench (the marcher is
+unchanged), and any run of the top. The top's extra logic (a three-bit
+count and an 8-way multiplexer of 32 bits beside its factor registers) has
+not been synthesized, and the power of the beam port, whose data now
+changes in every cycle of scoring, has not been estimated.

@@ -227,6 +227,18 @@ Cluster
      - \-
      - 5,122.1 (33,210 cells), 59.2% of the rows against 52 to 56%
      - final_revision.rst
+   * - Final revision, second patch (factors sent from the top on the beam
+       port, spare-bit ring, select queues), synthesis and placement in the
+       base outline
+     - 97c24ac
+     - placement, every check PASS
+     - +161.2 (ideal clock)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 4,718.4 (31,433 cells), 54.5% of the rows against 52 to 56%
+     - final_revision.rst
 
 Top
 ---
