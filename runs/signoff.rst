@@ -305,3 +305,69 @@ to the direction table's write data (``u_ctrl.direction_low[13]`` to
 ``wd_in[13]``). Hold inside a block can read a few ps worse in flat timing
 than in the block's own run, so this path is the first to look at in the
 next flat run, which waits for the third routed top.
+
+Fourth pass: the third top, whole and recorded
+----------------------------------------------
+
+The third routed top (``runs/top_route.rst``), on the signed-off fifth
+cluster's views and GDS, was run whole with ``--record`` on seven cores at
+4219e93. It took 2 h 19 min, most of it in mutants (103 min) and DRC
+(139 min, run alongside)::
+
+   taskset -c 8-14 signoff run signoff/pfe_top.toml -D variant=base -j 7 --record --out build/signoff/pfe_top-base
+   SIGNOFF OPEN pfe_top-base (not signed off): 27 passed; open: clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+Both open checks fail only on their pending rows, with the figures that the
+partial run had read. The levels check now passes, since the cluster's
+recorded run judged the GDS that the top uses, and the IR drop is measured
+with each cluster drawing the 42.55 mW of its own run. The run rewrote the
+top's rows of ``runs/signoff.csv``.
+
+=============================== ================ ================
+Top figure                      Second pass      Fourth pass
+=============================== ================ ================
+Setup slack, func, SS           +26.2 ps         +15.1 ps
+Hold slack, func, FF            +3.2 ps          +4.4 ps
+Hold slack, func, SS            +15.2 ps         +31.4 ps
+Clock-pin slew, worst at TT     79.6 ps, 5 pins  72.7 ps, 6 pins
+Port-register skew, SS          98.2 ps, 64 regs 73.9 ps, 9 regs
+Signal slew over 0.32 ns at SS  18 pins (0.400)  17 pins (0.3995)
+Static IR drop, VDD             not measured     1.17% (8.18 mV)
+Static IR drop, VSS             not measured     0.95% (6.62 mV)
+Power, sustained scoring        184.5 mW         184.5 mW
+Standard-cell area (top's own)  3,662.2 um2      3,693.3 um2
+DRC, judged rules               0                0
+LVS                             pass             pass
+Router markers                  0                0
+Gate-level simulation           20 of 20         20 of 20
+Mutants caught                  90%              93.3% (control 90%)
+Coverage, lines and branches    99.2%, 98.8%     99.2%, 98.8%
+=============================== ================ ================
+
+The top's drop of 1.17% on VDD and the cluster's own 0.86% add to 2.03%,
+within the 3% of the requirements, and each level stays under its 1.5%
+share.
+
+Flat timing of this pair (``make flat-timing`` on both sign-off runs'
+netlists and parasitics, one core, about 25 minutes) fails hold at FF in
+the functional mode, inside the clusters::
+
+   PASS corner slow mode func setup WNS 14.37 TNS 0.00 hold WNS 25.45 TNS 0.00 ps endpoints 60279
+   PASS corner slow mode shift setup WNS 5519.41 TNS 0.00 hold WNS 27.98 TNS 0.00 ps endpoints 60279
+   FAIL hold corner fast mode func setup WNS 332.05 TNS 0.00 hold WNS -5.52 TNS -22.25 ps endpoints 60279
+   PASS corner fast mode shift setup WNS 5717.67 TNS 0.00 hold WNS 3.21 TNS 0.00 ps endpoints 60279
+
+The ten worst are the cluster's own worst paths: the direction table's
+write data from ``u_ctrl.direction_low[13]`` (-5.5 ps in ``u_cluster3``,
++0.9 ps in the cluster's run) and the beam buffer's write data from
+``u_beam_setup.beam[1:0]`` (-1.4 ps). The top drives each cluster's clock
+pin from a leaf buffer 60 to 100 um away, one leaf for two clusters, and
+the clock reaches the cluster's first buffer with 130 ps of slew at FF,
+where the cluster was timed with a BUFx4 at its pin. The cluster's tree
+then skews its SRAM branches against its register branches by 6.4 ps more
+than in its own run. The fix is in the top (``runs/top_route.rst``).
+
+The scan shift simulation passed on this pair's final netlists: the top's
+20 chains in 1,341 s (``tests/scan/run.sh pfe_top`` with the cluster's
+netlist).

@@ -3,10 +3,10 @@
 # Time a database one corner a session
 # Returns the worst setup and hold slack over both corners in ps and the
 # counts of slew, load and fanout violations. With both corners in one
-# session the port budgets' reference register mixed the corners' clock
-# latencies, and the top read -19.6 ps of output hold at FF where sign-off,
-# one corner a session, read +42.6 ps. The slow session extracts the wires
-# and the fast one reads them.
+# session the top read -19.6 ps of output hold at FF where sign-off, one
+# corner a session, read +42.6 ps, and the cluster -1.3 ps of hold on a
+# register path where sign-off read +0.9 ps. The slow session extracts the
+# wires and the fast one reads them.
 proc eco_measure { database label } {
   set ::env(ECO_ODB) $database
   set ::env(ECO_LABEL) $label
