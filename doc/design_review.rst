@@ -178,3 +178,118 @@ recorded run.
      - serious
      - The walker's distances have ten integer bits (unsigned 10.8).
      - Case ``rays`` in bench run ``cases``, and the marcher unit test
+
+Range-noise revision
+--------------------
+
+A later review, which read only the requirements and the plan, covered the
+range-noise revision after its second patch and found rows S6 to S14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S6
+     - The top's pair counter advances in every cycle, so a cluster's beam
+       port carries pair 5, a beam word and then pair 7. A port check written
+       from "counts up by one a cycle" expects pair 6 and fails after every
+       beam word. Nothing said that a scorer takes a pair without looking at
+       ``beam_valid``.
+     - minor
+     - The pair index advances in every cycle, beam-word cycles included,
+       and a scorer does not look at ``beam_valid``.
+     - Final-revision bench (not yet written), a check of the pair sequence
+       at a cluster's beam port
+   * - S7
+     - A beam word at a cluster's port during score shifts the spare-bit
+       ring in place of a dispatch, so the later beams take a neighbour's
+       factor. No rule excluded it.
+     - minor
+     - Beam words are sent only while the cluster is idle, and one sent
+       during score leaves the factors of that score command undefined.
+     - Final-revision bench (not yet written), an assertion at the cluster's
+       beam port
+   * - S8
+     - A 40-word packet sets ``BUSY`` after word 0 and starts no update.
+       Nothing said when ``BUSY`` clears, so a ``FACTORk``,
+       ``RANGE_CONTROL`` or ``SHORT_MARGIN`` write after its ``tlast`` could
+       be refused or accepted.
+     - minor
+     - As the RTL does, ``BUSY`` clears in the cycle after such a packet's
+       ``tlast``. A write in the ``tlast`` cycle is refused and one in the
+       next cycle is accepted. A one-word packet never sets ``BUSY``.
+     - Bench run ``errors`` for writes refused while receiving. The write in
+       the cycle after ``tlast`` needs the final-revision bench (not yet
+       written).
+   * - S9
+     - The revision's first order rule applied a write "in the cycle that
+       starts an update", and the plan starts an update once the packet is
+       complete. A ``FACTORk`` write in the ``tlast`` cycle is in fact
+       refused, since ``BUSY`` has been 1 from the cycle after word 0.
+     - minor
+     - The rule uses the base wording: a write carried out in the cycle in
+       which the command or the packet's first word is accepted applies to
+       it.
+     - Final-revision bench (not yet written). As for S4, no run yet checks
+       a write in the cycle of the start.
+   * - S10
+     - After an update with ``ENABLE`` at 1 and ``RANGE_CONTROL`` then
+       cleared, an exchange read at a cluster port returns non-zero counts
+       until the next Init, motion or Shift, against "the reserved byte
+       stays zero". The top's ports do not show it.
+     - minor
+     - Init, motion and Shift write the byte as zero, and scoring does not
+       write it.
+     - Final-revision bench (not yet written), with the cluster unit
+       testbench
+   * - S11
+     - The count writes were set against "the 136 cycles left", a bench
+       result at four marchers alone. At 10 cycles a beam the margins are
+       21.3, 20.0, 14.4 and 10.6 cycles a particle at 3 to 6 marchers, so
+       three cycles fit, but "at most about three cycles a particle" could
+       not be checked.
+     - minor
+     - The plan gives the margin at each count. The interface leaves the
+       scoring time with ``ENABLE`` at 1 unspecified.
+     - Final-revision bench (not yet written), ``workload`` and the cluster
+       unit testbench at 3, 4 and 6 marchers with ``ENABLE`` set
+   * - S12
+     - Two cell figures for the revision, about 30,900 cells in the sizes
+       table and about 6% in the revision section.
+     - minor
+     - One figure, from the second placement: 31,433 cells, 6,351
+       flip-flops and 4,718.4 um\ :sup:`2`.
+     - Utilization check at placement of the final cluster
+   * - S13
+     - The floorplan table derived 54% and 50% from a 131 x 101 um core,
+       but the die is 142.236 x 109.89 um, so the plan no longer showed that
+       the revision places at 54%.
+     - minor
+     - The free area is recomputed for the present outline, 8,656.8
+       um\ :sup:`2` of rows, with 51.5% for the base and 54.5% for the
+       revision at placement.
+     - Utilization check at placement of both revisions
+   * - S14
+     - "Base cases unchanged on the final RTL" fails for a case that reads
+       ``CAPS`` (0x404 in the base, 0x414 in the final revision) or expects
+       ``pslverr`` at offset 0x080.
+     - minor
+     - These cases read the revision from ``CAPS``, and every other base
+       case runs unchanged. The top unit testbench does not yet, and its two
+       checks of revision 0 fail on the final RTL. That test change has not
+       been made.
+     - Bench run ``registers``. The top unit testbench is still to be
+       changed.
+
+The review did not check the timing of the new paths from a cluster's beam
+pin register to its scorers, nor the power of the beam bus, which now
+toggles in every cycle on about 35 nets into the four clusters' pin
+registers. It did not count either as a fault. The second placement met
+setup with an ideal clock, but the final cluster has not been routed or
+timed with its clock tree, and the power of the beam bus has not been
+estimated.

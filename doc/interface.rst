@@ -347,6 +347,12 @@ command or update uses the new value. Two operations never overlap: a
 the cycle in which the core carries out a ``COMMAND`` write, so a command and
 a packet never start in the same cycle.
 
+A packet that starts no update (section "Beam stream slave") clears
+``STATUS.BUSY`` in the cycle after the engine accepts its ``tlast``. A write
+that the core carries out in the ``tlast`` cycle is therefore refused, and
+one in the next cycle is accepted. A packet of one word never sets
+``STATUS.BUSY``.
+
 The direction table and every cluster setting are copied to the four clusters
 when written, so a write reaches the clusters only while the engine is idle.
 
@@ -845,9 +851,10 @@ particle word, and the top reports the sum and the maximum of the counts of
 every update.
 
 You switch the revision on with ``RANGE_CONTROL.ENABLE``. While it is 0, its
-reset value, the final revision behaves exactly as the base revision, to the
-bit and to the cycle: the spare bits are ignored, ``INV_VAR`` scales every
-beam, no reading is clamped or counted, the reserved byte stays zero, and
+reset value, the final revision behaves at the top's ports exactly as the
+base revision, to the bit and to the cycle: the spare bits are ignored,
+``INV_VAR`` scales every beam, no reading is clamped or counted, Init, motion
+and Shift write the reserved byte as zero and scoring does not write it, and
 ``SHORT_SUM`` and ``SHORT_MAX`` read 0 after each update. Only ``CAPS`` and
 the registers below tell the two revisions apart.
 
@@ -962,26 +969,34 @@ to 0x3F stay ignored.
      - 0xFFFF
 
 The top sends the factors on the beam port in every cycle in which it sends
-no beam word, two at a time and with ``beam_valid`` at 0. ``beam_index``
-[2:0] counts up by one a cycle, [5:3] are 0, and for ``beam_index`` = j the
-port carries factor 2j + 1 in ``beam_data`` [31:16] and factor 2j in [15:0].
-A scorer takes the factor of its beam from these pairs while it squares the
-error, which takes 12 cycles against the 8 of a round, so the clusters keep
-no copy of the factors.
+no beam word, two at a time and with ``beam_valid`` at 0. In such a cycle
+``beam_index`` [5:3] are 0 and [2:0] hold the pair index j, and the port
+carries factor 2j + 1 in ``beam_data`` [31:16] and factor 2j in [15:0]. The
+pair index advances by one, modulo 8, in every cycle, including the cycles
+that carry a beam word, so pair 5 in cycle c and a beam word in c + 1 are
+followed by pair 7 in c + 2. A scorer takes the factor of its beam from
+these pairs while it squares the error, which takes 12 cycles against the 8
+of a round, so the clusters keep no copy of the factors. The scorer matches a
+pair by ``beam_index`` [2:0] alone and does not look at ``beam_valid``.
 
 A cluster keeps the spare bits of the beam words in the order in which the
 words arrive, and takes them in the same order as it dispatches the beams.
 The top must therefore write the 64 beam words of a packet in index order,
 as it does. A packet cut short leaves the order right, because the next
-complete packet writes all 64 again.
+complete packet writes all 64 again. As in the base revision, the top sends
+beam words only while the cluster is idle. A beam word that reaches a cluster
+during score would shift the ring in place of a dispatch and could be taken
+by a scorer as a pair, so the factors of that score command's beams are
+undefined.
 
 While ``ENABLE`` is 1, a cluster writes each count back in the three cycles
 after the slot's log-weight has left the weight collector. It reads the slot
 from the current bank and writes the word back with the new byte. The
 next slot's log-weight waits for that write, so ``lw_valid`` pulses are at
 least four cycles apart, and ``ctl_done`` of the score command follows the
-write of the last active slot. The count writes lengthen scoring by at most
-about three cycles a particle and never change a result.
+write of the last active slot. The count writes can lengthen scoring but
+never change a result. The time of scoring while ``ENABLE`` is 1 is not
+specified.
 
 Order of accesses in the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -989,9 +1004,10 @@ Order of accesses in the revision
 Where two requests can meet, the outcome is as follows.
 
 * A write to ``FACTORk``, ``RANGE_CONTROL`` or ``SHORT_MARGIN`` while
-  ``STATUS.BUSY`` is 1 is refused, and a write carried out in the cycle that
-  starts a command or an update applies to it, as section "Busy and the
-  order of accesses" gives for every setting.
+  ``STATUS.BUSY`` is 1 is refused. A write that the core carries out in the
+  cycle in which a command or a packet's first word is accepted applies to
+  that command or update, as section "Busy and the order of accesses" gives
+  for every setting.
 * A read of ``SHORT_SUM`` or ``SHORT_MAX`` that the core carries out in the
   cycle in which an update ends already returns the new figure, as a read of
   ``UPDATE_COUNT`` does.

@@ -230,10 +230,12 @@ The walk feeds one destination at a time, so the copy takes at least N cycles
 for N active particles, and about N + N/4 cycles when all the weight sits on
 the last particle.
 
-While an update or a command runs, register writes that would change a
-setting in use are refused, so each phase sees the settings that were in
-force at its start. A packet of the wrong length, or one that arrives before
-Init, is consumed, flagged and discarded without starting an update. The
+From the cycle after a command or a packet's first word is accepted until the
+command or the update ends, register writes that would change a setting in
+use are refused, so each phase sees the settings that were in force when the
+command or the packet began. A packet of the wrong length, or one that
+arrives before Init, is consumed, flagged and discarded without starting an
+update, and writes are accepted again from the cycle after its ``tlast``. The
 Tarboro-PFE interface gives the exact rules in its sections "Busy and the
 order of accesses" and "Beam stream slave".
 
@@ -325,32 +327,39 @@ boundaries, the busiest of N marchers carries ceil(1,024 / N) of them.
      - Cycles for 16 particles
      - Cycles a beam
      - Beyond 120 steps
+     - Margin a particle at 130 cycles a beam
    * - 3
      - 342
      - 44,800
      - 131.0
      - 11.0
+     - 21.3
    * - 4
      - 256
      - 33,600
      - 131.3
      - 11.3
+     - 20.0
    * - 5
      - 205
      - 26,880
      - 131.1
      - 11.1
+     - 14.4
    * - 6
      - 171
      - 22,400
      - 131.0
      - 11.0
+     - 10.6
 
 About 11 cycles a beam remain beyond its steps at each accepted count, and
 the plan budgets 10. The beam setup, the first tile fetch of each beam and the
-change to the next particle must therefore overlap the previous march. The
-testbench measures the figure at the chosen count (``SCORE_CYCLES`` and the
-cluster counters give the cycles).
+change to the next particle must therefore overlap the previous march. With
+that budget the busiest marcher stays under the limit by the last column's
+cycles for each particle, and the range-noise revision's count writes must
+fit in that margin. The testbench measures the figure at the
+chosen count (``SCORE_CYCLES`` and the cluster counters give the cycles).
 
 Clocks and modes
 ----------------
@@ -490,8 +499,9 @@ Cluster floorplan
 -----------------
 
 Utilization is the standard-cell area divided by the core area less the
-macros and their keep-outs. The outline is sized so that the range-noise
-revision places at 54%, which puts the base near 50%.
+macros and their keep-outs. The outline serves both revisions. It is sized
+so that the range-noise revision places at about 54% and the base near 50%,
+and the table below gives both as placed.
 
 The macros have all their pins on the west edge on M4, so they are placed in
 facing pairs (one of them mirrored) that share a pin channel of 7.5 um. Along
@@ -513,38 +523,37 @@ side.
    :header-rows: 1
 
    * - Item
-     - Estimate
+     - Size
      - Derivation
-   * - Cells, range-noise revision
-     - 28,100
-     - 26,000 plus about 8%
-   * - Cell area
-     - 3,500 um\ :sup:`2`
-     - 28,100 x 0.125 um\ :sup:`2`
-   * - Free area needed
-     - 6,500 um\ :sup:`2`
-     - 3,500 / 0.54
    * - Core
-     - 131 x 101 um, 13,230 um\ :sup:`2`
-     - 1.3 : 1 (width : height)
+     - 140.076 x 107.73 um, 15,090 um\ :sup:`2`
+     - Die of 142.236 x 109.89 um less 1.08 um at each edge
    * - Macro strip
-     - 131 x 42 um, 5,500 um\ :sup:`2`
-     - Six 256x64 macros, blocked in full
-   * - Bank B column
-     - about 23 x 44 um, 1,010 um\ :sup:`2`
-     - Macro, pin channel and halo
+     - 124.7 x 44 um, 5,490 um\ :sup:`2`
+     - Three pairs of 40.9 um and the 2 um row halo, rows in the 15.4 um
+       east of it
+   * - Bank B
+     - about 19 x 42 um, 790 um\ :sup:`2`
+     - Macro and halo above the strip
    * - Beam buffer
-     - about 19 x 10 um, 190 um\ :sup:`2`
-     - Macro and halo
-   * - Free area left
-     - 6,530 um\ :sup:`2`
-     - 54% with the revision, 50% in the base
+     - about 19 x 6 um, 120 um\ :sup:`2`
+     - Macro and halo above the strip
+   * - Rows
+     - 8,656.8 um\ :sup:`2`
+     - Measured at placement, against about 8,690 um\ :sup:`2` from the
+       sizes above
+   * - Base revision
+     - 4,460.6 um\ :sup:`2` of cells, 51.5%
+     - Measured at placement
+   * - Range-noise revision
+     - 4,718.4 um\ :sup:`2` of cells, 54.5%
+     - Measured at placement of the second patch
 
-The sizes in this table rest on the fakeram abstracts and a mean cell area,
-and are estimates. Motion and the exchange ports are placed at the west end
-beside the particle banks. The marchers and scorers are placed directly north
-of the map banks, and the beam setup with the beam buffer at the east end
-beside the direction table.
+The macro sizes in this table come from the fakeram abstracts, and the cell
+areas and the rows from the placed cluster. Motion and the exchange ports are
+placed at the west end beside the particle banks. The marchers and scorers
+are placed directly north of the map banks, and the beam setup with the beam
+buffer at the east end beside the direction table.
 
 Pins
 ~~~~
@@ -652,34 +661,40 @@ The final revision makes the beam noise depend on range. The four spare bits
 of each beam word select one of 16 programmable inverse-variance factors in
 each scorer. A reading shorter than the expected range by more than a
 programmable margin is clamped, and such readings are counted per particle.
-The count travels in the reserved byte of the particle word. Scoring writes
-it into the current bank once the particle's 64 costs are summed, so it
-reaches the top on the normalization pass that forms the pose sums, and the
-top reports its sum and maximum over APB in the register offsets kept for the
+The count travels in the reserved byte of the particle word. Scoring writes it
+into the current bank once the particle's 64 costs are summed, so it reaches
+the top on the normalization pass that forms the pose sums, and the top
+reports its sum and maximum over APB in the register offsets kept for the
 revision. ``CAPS`` reads revision 1. An enable bit, clear at reset, leaves
-every result and every cycle as in the base revision, so the testbench runs
-its base cases unchanged on the final RTL. The Tarboro-PFE interface gives the
+every result and every cycle as in the base revision. The base cases that read
+``CAPS`` (0x404 in the base, 0x414 in the final revision) or expect
+``pslverr`` at offset 0x080 read the revision from ``CAPS`` and check
+accordingly, as bench run ``registers`` does. The top unit testbench does not
+yet, and its two checks of revision 0 fail on the final RTL. Every other base
+case runs unchanged on the final RTL. The Tarboro-PFE interface gives the
 registers and the arithmetic in its section "Range-noise revision".
 
 Each count is written back by a read and a write of the particle's word in
 the current bank. The particle banks have one port and no write mask, and
 only the beam setup reads the current bank during scoring, so the beam setup
 waits for the three cycles of each count write. It waits only when it would
-have read in those cycles, so scoring takes at most about three cycles a
-particle longer, against the 136 cycles left in the throughput budget.
+have read in those cycles, so each particle's count write delays the beam
+stream by at most three cycles. That fits the margin of the throughput table
+at every accepted count, the smallest being that at six marchers. Scoring
+with the enable set is still to be measured.
 
-The factors stay in the top's register block, which sends them to the
-clusters on the beam port, two in every cycle that carries no beam word. A
-scorer takes its beam's factor from these pairs while it squares the error,
-so a cluster keeps no copy of the table. The cluster adds a 64 x 4 register
-ring for the spare bits beside the beam buffer, a queue of two selects for
-each marcher, the margin compare and the short flag in each scorer, the
-counts in the weight collector and the count write in the particle store.
-That is about 6% of the base cluster's cell area, most of it in the 359
-added flip-flops, and the top gains a small register block. The revision
-adds no port, no pin and no SRAM, and both levels keep the base outlines and
-pin positions. In the base revision the spare bits are unread and the
-reserved byte is written as zero.
+The factors stay in the top's register block, which sends them to the clusters
+on the beam port, two in every cycle that carries no beam word. A scorer takes
+its beam's factor from these pairs while it squares the error, so a cluster
+keeps no copy of the table. The cluster adds a 64 x 4 register ring for the
+spare bits beside the beam buffer, a queue of two selects for each marcher,
+the margin compare and the short flag in each scorer, the counts in the weight
+collector and the count write in the particle store. Most of the added cell
+area is in the 359 added flip-flops, and the floorplan table and section
+"Sizes from the first synthesis" give the placed cluster. The top gains a
+small register block. The revision adds no port, no pin and no SRAM, and both
+levels keep the base outlines and pin positions. In the base revision the
+spare bits are unread and the reserved byte is written as zero.
 
 The base RTL and scripts stay as frozen. The revision is a patch in ``eco/``
 that make applies to a copy of the frozen base (``make final-rtl`` writes
@@ -692,8 +707,9 @@ hand-off.
 Sizes from the first synthesis
 ------------------------------
 
-The cell counts, the mean cell area and the outlines above were first
-estimates, and the first synthesis replaced them. Where they differ, the
+Apart from the floorplan table, which gives the placed cluster, the cell
+counts and the outlines above were first estimates, and the first synthesis
+replaced them. Where they differ, the
 figures below are the plan.
 
 .. list-table::
@@ -707,7 +723,7 @@ figures below are the plan.
      - 28,600 at four marchers (23,400 at three)
    * - Cluster cells, range-noise revision
      - 28,100
-     - about 30,900
+     - 31,433 placed, 6,351 of them flip-flops (second patch)
    * - Top cells of its own
      - 16,000
      - 17,900
