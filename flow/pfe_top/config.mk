@@ -75,6 +75,8 @@ export POST_PDN_TCL        = $(TOP_FLOW)/pdn_trim.tcl
 export PLACE_DENSITY        = 0.45
 export GPL_TIMING_DRIVEN    = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+export PFE_CLUSTER_OUTPUT_REACH  = 80
+export PFE_CLUSTER_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_R
 
 # Scan chains
 # The APB domain's 86 flip-flops get a chain of their own, so that no chain
@@ -127,6 +129,8 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PFE_CLOCK_MIN_LAYER   = M4
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_pre.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl

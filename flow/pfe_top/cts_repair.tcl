@@ -39,7 +39,13 @@ foreach inst [$block getInsts] {
 }
 puts "cts_repair: [dict size $leaves] leaf nets on the register tree"
 
-# Hang each SRAM on the nearest leaf
+# Hang each SRAM on a leaf driver of its own
+# An SRAM's clock pin loads 25 fF, forty flip-flops' worth. Hung on the
+# nearest leaf, it made that leaf 97 ps late at global route and took the
+# AXI address registers on the same leaf out of the port-skew window. The
+# SRAM gets a copy of the nearest leaf's driver on the same parent net,
+# placed at its pin, so it is clocked at about the leaf's time and the leaf
+# keeps its own load.
 foreach entry $::sram_clock_pins {
   lassign $entry name old_net
   set inst [$block findInst $name]
@@ -58,9 +64,48 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     error "cts_repair: no register tree leaf for $name"
   }
-  $iterm connect [$block findNet $best]
-  puts [format "cts_repair: %s on %s, %.1f um from its driver" $name $best \
-    [ord::dbu_to_microns $best_distance]]
+  set leaf_driver [[[$block findNet $best] getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set buffer_name clkbuf_[string map {. _} $name]_clk
+  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $buffer_name]
+  set sram_net [odb::dbNet_create $block clknet_[string map {. _} $name]]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts_repair: %s on %s beside it, a copy of %s on %s, %.1f um away" $name $buffer_name \
+    [$leaf_driver getName] [$parent getName] [ord::dbu_to_microns $best_distance]]
+}
+
+# Drive each cluster's clock pin from a buffer beside it
+# The tree builder hangs the clusters on leaves up to 100 um away, one leaf
+# for two of them. On the third top the clock then reached a cluster's first
+# buffer with 130 ps of slew at FF, where the cluster was timed with a BUFx4
+# at its pin, and its own tree skewed so that flat timing read hold 6.4 ps
+# worse inside the cluster than the cluster's run did (-5.5 ps at the
+# direction table's write data). The buffer keeps the leaf's load on the
+# leaf net and gives the cluster a sharp edge.
+set cluster_clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pfe_cluster"} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  set name [$inst getName]
+  set buffer [odb::dbInst_create $block $cluster_clock_buffer clkbuf_${name}_pin]
+  set pin_net [odb::dbNet_create $block clknet_${name}_pin]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $pin_net
+  $iterm disconnect
+  $iterm connect $pin_net
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x [expr {$y + 1000}]
+  $buffer setPlacementStatus PLACED
+  puts "cts_repair: $name clock pin driven by [$buffer getName] from [$net getName]"
 }
 
 # Split the leaves that reach far sinks
@@ -85,7 +130,12 @@ estimate_parasitics -placement
 source $::env(PFE_TOP_FLOW)/port_skew.tcl
 
 # Repair setup and hold at both corners
-repair_timing_helper
+# Most hold buffers go on the write data of the SRAMs and on the AXI read
+# data. With the signed-off cluster's views and the cluster outputs buffered
+# at placement, repair stopped at its default cap of 20% of the instances
+# (RSZ-0060, 5,250 buffers, -17.4 ps left), where the third top had needed
+# 4,396. The cap is raised to 30%.
+repair_timing_helper -max_buffer_percent 30
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

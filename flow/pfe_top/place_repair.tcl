@@ -39,6 +39,60 @@ global_connect
 detailed_placement
 
 
+# Buffer the clusters' long outputs
+# Each cluster output leaves its partition through a small buffer (331 ps of
+# rise transition into 46 fF at SS in its Liberty view). The routed third top
+# read 0.27 fF/um on such nets, where the placement estimate takes 0.17, so
+# 17 exchange read nets of about 150 um came out over the 320 ps slew limit
+# although repair had seen none. An output whose loads reach more than
+# PFE_CLUSTER_OUTPUT_REACH from its pin gets a buffer at the pin.
+set reach [ord::microns_to_dbu $::env(PFE_CLUSTER_OUTPUT_REACH)]
+set buffer_master [[ord::get_db] findMaster $::env(PFE_CLUSTER_OUTPUT_BUFFER)]
+set buffered 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "pfe_cluster" } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set far 0
+    foreach load [$net getITerms] {
+      if { [$load isOutputSignal] } {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    foreach load [$net getBTerms] {
+      lassign [$load getFirstPinLocation] found x y
+      set far [expr {max($far, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if { $far <= $reach } {
+      continue
+    }
+
+    # Drive the net from a buffer just north of the pin
+    set name [string map {[ _ ] {} . _ \\ {}} [$inst getName]_[[$iterm getMTerm] getName]]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_out_buffer]
+    set inner [odb::dbNet_create $block ${name}_out]
+    $iterm disconnect
+    $iterm connect $inner
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $pin_x [expr {$pin_y + 1000}]
+    $buffer setPlacementStatus PLACED
+    incr buffered
+  }
+}
+global_connect
+puts "place repair: $buffered cluster outputs buffered at their pins"
+detailed_placement
+
+
 # Repair setup on the placed netlist
 # Paths from the stream and AXI inputs reach deep into the register file and
 # miss by up to 0.17 ns once placed, because placement only repairs slew and
