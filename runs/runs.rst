@@ -355,6 +355,61 @@ Top
      - 0 router violations
      - \-
      - top_clock.rst, top_route.rst
+   * - Third top, whole sign-off run with ``--record`` on the fifth
+       cluster's views and GDS
+     - 4219e93
+     - SIGNOFF OPEN on record: 27 passed, open on clocks and electrical
+     - +15.1 (sign-off)
+     - 0
+     - +4.4 (FF, sign-off)
+     - \-
+     - 0 (sign-off DRC)
+     - 3,693.3
+     - signoff.rst
+   * - Fourth top: cluster outputs over 80 um buffered, clock routed on M4
+       to M7, from the floorplan on the fifth cluster's views
+     - 6c13822 with the placement and routing-layer changes of d8c68b1
+     - stopped in the clock tree step: hold repair reached its cap of 20%
+       of the instances (RSZ-0060, 5,250 buffers, -17.4 ps left)
+     - \-
+     - \-
+     - -17.4 at the cap
+     - \-
+     - \-
+     - \-
+     - top_route.rst
+   * - Same, hold repair cap at 30%
+     - same
+     - global route stopped by hand: hold repair stalled at -63.7 ps on a
+       scan input of ``u_normalizer.term[0]``
+     - \-
+     - \-
+     - -63.7 (GRT, stalled)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
+   * - Same, with a driver beside each cluster's clock pin
+     - same, with the cluster pin drivers of d8c68b1
+     - global route; 6,420 hold buffers after the tree
+     - +1.9 (flow, both corners), -22.9 (slow corner alone)
+     - 0
+     - -3.1 (flow)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
+   * - Same, with a leaf driver of its own for each SRAM clock pin
+     - d8c68b1
+     - global route; 4,317 hold buffers after the tree; detailed route
+       started
+     - +3.1 (flow, both corners), -12.7 (slow corner alone)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
 
 Function checks
 ---------------
@@ -404,6 +459,18 @@ Function checks
    * - ``.ci/run`` from a fresh clone, empty HOME, four cores
      - 3890d57
      - PASS: 6 of 6 steps in 50 minutes, mutants included
+   * - ECO timing one corner a session, on the fifth cluster and the third
+       top (measure only)
+     - 6c13822
+     - cluster +101.8 setup, +0.9 hold at FF; top +15.1 setup, +7.3 hold at
+       FF, 17 slew misses; sign-off reads the same but +4.4 ps top hold
+   * - ``make flat-timing``, third top with the fifth cluster
+     - 6c13822
+     - FAIL: hold -5.5 ps at FF func inside ``u_cluster3``; setup +14.4 ps
+       at SS func; FF shift hold +3.2 ps
+   * - ``tests/scan/run.sh pfe_top``, third top with the fifth cluster
+     - 6c13822
+     - PASS: 20 chains in 1,341 s
    * - ``detailed_route`` again on the fifth cluster's clean route, nothing
        changed
      - fe89ae0

@@ -241,3 +241,71 @@ output pin drives across about 160 um (worst ``_27224_/A2``): global
 routing's estimate saw no miss there, so these nets need buffers from
 placement on. A whole sign-off run of this top, with ``--record``, is
 still to be made.
+
+Causes of the third top's misses
+--------------------------------
+
+The third top's layout was read again in sessions of its own: the sign-off
+run's netlist and SS parasitics in OpenROAD for the clock paths, and the
+routed database for the wire on each layer.
+
+ECO timing. The ECO's session loaded the slow and the fast corner together,
+and read hold differently from sign-off on output ports (the pose data) and
+on register paths as well (the cluster's worst, a scan input at
+``xrd_valid_q``). The cause inside the timer was not traced. Timed one
+corner a session (6c13822), as sign-off times, the same layouts read as
+sign-off does:
+
+================================ ============= ============= =========
+Figure                           ECO, both     ECO, one      Sign-off
+                                 corners       corner each
+================================ ============= ============= =========
+Top setup, SS                    +4.2 ps       +15.1 ps      +15.1 ps
+Top hold, FF                     -19.6 ps      +7.3 ps       +4.4 ps
+Top slew misses, SS              17            17            17
+Cluster setup, SS                +101.8 ps     +101.8 ps     +101.8 ps
+Cluster hold, FF                 -1.3 ps       +0.9 ps       +0.9 ps
+================================ ============= ============= =========
+
+Port skew and clock-pin slew. The late pose register
+(``u_pose_out.angle_state[0]``, 74 ps after the mean) hangs on a leaf whose
+driver sits at the far end of a branch net of 256 um with nine loads. The
+wire alone delays that leaf by 85 ps at SS::
+
+   47.7349   40.9115   30.3008  547.5143 ^ clkbuf_3_6_0_clk_regs/Y (BUFx12_ASAP7_75t_L)
+            256.5162   85.4986  633.0128 ^ clkbuf_leaf_46_clk_regs/A (BUFx12_ASAP7_75t_L)
+
+The tree was built for wires on M5 (``set_wire_rc -clock -layer M5``), but
+the router was free to use any layer, and 46% of the clock wire went on M2
+and M3, at about twice the resistance of M5:
+
+========== ======== ======== ======== ======== ======== ========
+Clock wire M2       M3       M4       M5       M6       M7
+========== ======== ======== ======== ======== ======== ========
+All 787    3,264 um 2,920 um 4,499 um 1,804 um 714 um   85 um
+nets
+Branch     1 um     70 um    58 um    59 um    25 um    44 um
+3_6_0
+========== ======== ======== ======== ======== ======== ========
+
+The worst clock-pin slew (72.7 ps at TT, ``u_normalizer.u_sums.high_add``)
+is on another leaf with 27 um of its 112 um on M2 and M3, whose far sink
+lies 29 um from the driver.
+
+Signal slew. Each cluster output leaves the partition through a small
+buffer, whose Liberty view gives 168 ps of rise transition into 23 fF and
+331 ps into 46 fF at SS. The worst net, ``u_exchange.xrd_data[30]``, runs
+149 um on M6 from ``u_cluster0`` to a single AO22 and extracts to 42.1 fF,
+0.27 fF/um with its coupling, where the placement and global-route
+estimate takes 0.17 fF/um. Repair therefore saw about 28 fF and no miss.
+Of the top's 508 nets driven by a cluster output, 24 extract above 30 fF.
+
+Fixes for the fourth top:
+
+* The clock is routed on M4 to M7 (``flow/pfe_top/grt_pre.tcl``,
+  ``set_routing_layers -clock``), the layers that the tree was built for.
+* A cluster output whose loads lie more than 80 um from its pin gets a
+  BUFx6f just north of the pin (``flow/pfe_top/place_repair.tcl``). The
+  cluster's driver reaches the 256 ps that repair aims at (320 ps less its
+  20% margin) at about 35 fF, or about 125 um at 0.27 fF/um, and the limit
+  leaves room for the far end's wire slew. 32 outputs were buffered.

@@ -14,52 +14,53 @@ holds 34 SRAMs: eight in each cluster and two in the top.
 
 The design is **not signed off** as a whole. The cluster partition is signed
 off, since its fifth routed try gives SIGNOFF PASS in a whole `signoff run`
-with its figures recorded (`runs/signoff.rst`, third pass). The top is not. Its last
-whole run, on the second routed top, misses on the signal slew of 19 pins,
-the clock slew of 5 pins and port-register skew (98 ps against 62.5 ps), and
-was made on a cluster that had not yet passed. A third top, with a new
-clock tree for those misses (`runs/top_clock.rst`), is routed clean and
-moved onto the signed-off cluster. A sign-off run of its slack, clocks and
-electrical checks alone passes slack (+15.1 ps setup, +4.4 ps hold at FF)
-and still misses port-register skew (73.9 ps on 9 of 351 registers, from
-98.2 ps on 64), clock-pin slew (72.7 ps on 6 pins) and signal slew (17
-pins); it has no whole sign-off run yet. The RTL (frozen at cae5a94, with one
-assertion change since, see the plan's section "RTL freeze"), the reference
-model and the testbench are complete and pass. The range-noise revision is
-specified, modelled and written as a patch (`eco/range_noise.patch`,
-`make final-rtl`), and its cluster placed at 59.2% of the rows in the base
-outline against 54%, so the patch must shrink before the revision is built
-further. The bench does not test it yet.
+with its figures recorded (`runs/signoff.rst`, third pass). The top is not.
+The third routed top, on the signed-off cluster, has a whole recorded run
+(`runs/signoff.rst`, fourth pass) in which 27 checks pass, slack among them
+(+15.1 ps setup, +4.4 ps hold at FF), and two stay open: clocks
+(port-register skew 73.9 ps against 62.5 ps on 9 of 351 registers, clock-pin
+slew 72.7 ps against 60 ps on 6 pins) and electrical (signal slew over
+0.32 ns on 17 pins). Flat timing of that pair misses hold at FF by 5.5 ps
+inside the clusters. The causes are traced (`runs/top_route.rst`, "Causes of
+the third top's misses") and the top's flow now carries the fixes; a fourth
+top built with them reads no port-skew, slew or timing miss at global route
+and is being routed. The RTL (frozen at cae5a94, with one assertion change
+since, see the plan's section "RTL freeze"), the reference model and the
+testbench are complete and pass. The range-noise revision is specified,
+modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`),
+and its second version places the cluster at 54.5% of the rows in the base
+outline; it has not been routed, and its bench checks are still to be
+written.
 
 ## Targets and measured results
 
 Figures name the run that gave them. "Sign-off" is a whole `signoff run` of
 that level, recorded in `runs/signoff.rst` (`runs/signoff.csv` holds the
-cluster's figures from this pass and the top's from the first pass). Every
+figures of each level's last recorded run). Every
 timing and power figure rests on the fakeram abstracts and their typical
 views, so all are estimates.
 
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +101.8 ps; top +26.2 ps; flat SS func +26.2 ps | cluster: sign-off run at 18d7a47 of the layout of 2eee8ba; top: sign-off run at ddd2bfa of the layout of 040c117 (finished at 93889e5), on the previous cluster; flat: `make flat-timing` on the previous pair | met |
-| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +3.2 ps at FF; flat FF func +0.9 ps, FF shift +7.1 ps | same runs | met; flat timing not yet run on the new cluster |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +101.8 ps; top +15.1 ps; flat SS func +14.4 ps | cluster: sign-off run at 18d7a47 of the layout of 2eee8ba; top: recorded sign-off run at 4219e93 of the third top (route of 298aa8d, on the fifth cluster's views); flat: `make flat-timing` on that pair at 60c0726 | met |
+| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +4.4 ps at FF; flat FF func -5.5 ps (inside the clusters, at the direction table's write data), FF shift +3.2 ps, SS +25.5 ps | same runs | open: flat hold at FF, see `runs/signoff.rst`, fourth pass |
 | APB clock 100 MHz, asynchronous | crossings pass; bounded by `set_max_delay` with a hold false path | sign-off crossings and constrained, both levels | met |
 | Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
-| Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the second top's (20 chains) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
+| Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the third top's with it (20 chains, 1,341 s) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
-| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 72.7 ps on 6 of 3,504 pins (third top; second top 79.6 ps on 5) | sign-off clocks; for the third top a run of slack, clocks and electrical only (`runs/top_route.rst`) | cluster met; top open |
-| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 73.9 ps against 62.5 ps on 9 of 351 registers at SS on the third top (98.2 ps on 64 on the second); cluster 30.5 ps, 0 of 435 over | sign-off sdc and clocks | open at the top: port skew |
+| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 72.7 ps on 6 of 3,504 pins (third top) | sign-off clocks, the cluster's and the top's recorded runs | cluster met; top open |
+| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 73.9 ps against 62.5 ps on 9 of 351 registers at SS on the third top; cluster 30.5 ps, 0 of 435 over | sign-off sdc and clocks | open at the top: port skew |
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
-| Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top about 0.95% on VSS, an estimate from the grid trial with 42.6 mW in each cluster (the second top's run gave the clusters no power and read 0.35%) | sign-off ir of the cluster; runs/top_grid.rst | cluster met; top to be measured |
+| Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top 1.17% on VDD (8.18 mV) and 0.95% on VSS with each cluster drawing 42.55 mW; 2.03% for the two levels together | sign-off ir of both levels' recorded runs | met |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
 | Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | `scripts/m6_band.tcl` on the final layout | met |
-| Cluster utilization 54% final, near 50% base | base 51.5% at placement (2eee8ba), 59.0% of the rows on the final layout with the clock tree and repair; final revision 59.2% at placement (3890d57) | `scripts/utilization.tcl`, runs/final_revision.rst | base met; final missed: the patch adds 14.8% of cell area against the 8% planned |
+| Cluster utilization 54% final, near 50% base | base 51.5% at placement (2eee8ba), 59.0% of the rows on the final layout with the clock tree and repair; final revision 54.5% at placement with the second patch (fcb0258) | `scripts/utilization.tcl`, runs/final_revision.rst | base met; final met at placement, not yet routed |
 | Top: clusters in a row on the south edge, channels at most 10 um | 6.372 um channels, die 601.3 x 205.2 um | `scripts/channel_width.tcl` on the final layout | met |
 | Top pins AXI4/APB north, beam west, pose east; signals M1 to M7, M8 and M9 power | 410 pins on their sides, no signal above M7, straps up to M9 | `scripts/top_floorplan_check.tcl` on the final layout | met |
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 32,128 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
 | Both revisions in the same outlines and pins | base only | | open: the range-noise revision is not built |
-| `signoff run` PASS at every level | cluster SIGNOFF PASS, recorded; top FAIL on record, open on clocks, electrical and levels (second top, on the previous cluster) | runs/signoff.rst | cluster closed; top open |
+| `signoff run` PASS at every level | cluster SIGNOFF PASS, recorded; top SIGNOFF OPEN on record, 27 checks passed, open on clocks and electrical (third top) | runs/signoff.rst | cluster closed; top open |
 
 ## What is closed and what is open
 
@@ -68,16 +69,16 @@ review table (`doc/design_review.rst`), the bit-accurate reference model and
 its cases (`model/`, `tests/cases/`), the full RTL of both levels (frozen at
 cae5a94, see the plan's section "RTL freeze"), the self-checking testbench
 (`tb/pfe_tb.sv`, ten runs) and the four-state check (`tests/xcheck/run.sh`).
-Coverage is 99.6% of lines and 99.0% of branches in the cluster and 99.1%
-and 97.8% in the top. Both levels are floorplanned from the data flow,
+Coverage is 99.6% of lines and 99.0% of branches in the cluster and 99.2%
+and 98.8% in the top. Both levels are floorplanned from the data flow,
 scan-stitched, given their clock trees and routed to GDS. The cluster
 partition is signed off: every check of its whole sign-off run passes,
 with its figures in `runs/signoff.csv`, and the project's floorplan, macro,
 supply, chain, Vt and M6-band checks and its scan shift simulation pass on
-its final layout and netlist. At the top, slack, equivalence, LVS, DRC,
-routing and gate-level simulation passed on the second routed top, and
-flat timing of that top with the previous cluster met setup and hold at SS
-and FF in both modes.
+its final layout and netlist. At the top, 27 of the 29 applicable checks
+pass in the third top's recorded run, slack, equivalence, LVS, DRC, IR drop,
+routing and gate-level simulation among them, and the scan shift simulation
+passes on the third top's netlist with the cluster's.
 
 Mutants that survive within the bars, each reviewed: at the cluster, a tile
 walker that does not stop at the north edge of the window (its extra tiles
@@ -99,39 +100,36 @@ that bench, except as the CI run below.
 
 Open, in the order they will be taken:
 
-1. The third top (`runs/top_clock.rst`): its clock tree splits far leaves,
-   buffers the long nets that the split makes, and balances the port
-   registers' clock arrivals. It is routed clean (`runs/top_route.rst`). It
-   then takes the fifth cluster's views, and gets a whole sign-off run with
-   `--record`, which also gives the top its levels check and the four
-   clusters' power in its IR drop.
-2. The third top's remaining misses (`runs/top_route.rst`): port-register
-   skew of 73.9 ps on 9 registers, led by a late pose register, clock-pin
-   slew of 72.7 ps on 6 pins under one leaf, and 17 slew misses on the
-   exchange read data that a cluster's output pin drives across about
-   160 um, which global routing's estimate did not see and which need
-   buffers from placement on. The port balance can also run in the ECO
-   stage (`flow/pfe_top/port_skew.tcl` works on a routed database), where a
-   route costs hours, see the next item.
-3. The ECO route. It now survives DRT-1231, but the router reworks a routed
-   block even when nothing changed (817 markers in the first pass over the
-   clean cluster), so a repair with a few buffers runs for hours
-   (`runs/cluster_route.rst`, fifth try). Small misses are to be repaired by
-   swapping cells between Vt flavors, which keeps every pin in place and
-   needs no route.
-4. Flat timing and the scan shift simulation on the third top with the fifth
-   cluster. The cluster's worst hold at FF is +0.9 ps.
-5. `make signoff` run whole from a clean checkout. At the present route times
-   (two hours a level on seven or eight cores) it needs more than one
-   session; the build folder keeps every finished stage, so a second
-   `make signoff` goes on from the stage that was cut.
-6. The range-noise revision: a run of both levels with VARIANT=final
-   (`make final-rtl`, then the flow with `VARIANT=final`), bench checks of its
-   registers and counts, written from the Tarboro-PFE interface by someone
-   other than the patch's author, its own sign-off configuration with a
-   `[frozen]` table against the base layout, and the pin comparison. First
-   the patch must shrink: the cluster placed at 59.2% of the rows in the
-   base outline, against the 54% it was sized for (`runs/final_revision.rst`).
+1. The fourth top (`runs/top_route.rst`, "Causes of the third top's
+   misses"): clock routed on M4 to M7, long cluster outputs and every
+   cluster and SRAM clock pin given a driver beside the pin. At global route
+   it reads no overflow, no slew miss and no port register outside the
+   window. Its detailed route started at d8c68b1 on the fifth cluster's
+   views; it then needs its finish, a whole sign-off run with `--record`,
+   flat timing and the scan shift simulation.
+2. Port timing in the flow's own sessions. Every stage times the slow and
+   the fast corner in one session, and there the port budgets read
+   differently from sign-off, which times one corner a session: the fourth
+   top read +3.1 ps of setup at global route with both corners and -12.7 ps
+   with the slow corner alone, on an input path from the beam stream. The
+   ECO stage now times one corner a session (6c13822), and reads the
+   cluster and the third top as sign-off does.
+3. `make signoff` whole from a clean checkout. A clean clone at 4219e93,
+   brought to 6c13822 before its finish stage (whose ECO timing that commit
+   changed), rebuilt the cluster to GDS on eight cores in about three
+   hours; its
+   route differs from the fifth try's in detail (11,866 against 11,934
+   markers after the first pass) and ends clean, and its ECO stage found
+   nothing to repair (setup +99.6 ps, hold +1.9 ps at FF). Its sign-off run
+   and the top are still to come, so this item spans another session.
+4. Small repairs by swapping cells between Vt flavors, since a routed ECO
+   costs hours. The platform's flavors in use are LVT and RVT, so a hold
+   repair can slow an LVT cell by one step only.
+5. The range-noise revision: route both levels with VARIANT=final, write its
+   bench checks from the Tarboro-PFE interface (by someone other than the
+   patch's author), give the top unit bench the revision's CAPS, give it its
+   own sign-off configuration with a `[frozen]` table against the base
+   layout, and compare the pins.
 
 ## Using the repository
 
@@ -160,11 +158,11 @@ from each level's sign-off run),
 `make signoff`, which builds every level to GDS with its ECO stage, writes
 the cluster's views, runs `signoff` on each level and the project's scripts,
 and prints each level's verdict. `make signoff` takes hours and has not yet
-been run whole. Its stages were run one by one in this pass, as the run
-records say, except that the top was routed on the previous cluster's final
-views and moved onto this pass's cluster with
-`make -f flow/Makefile.flow LEVEL=pfe_top refresh-cluster`, and its fill
-stage's database had the grid trim run again on it. `make -f flow/Makefile.flow
+been run whole: a clean clone has rebuilt the cluster to GDS, and the rest
+is open (see the list above). The recorded sign-off runs so far were made
+stage by stage, as the run records say, and the third top was routed on an
+earlier cluster's views and moved onto the signed-off cluster with
+`make -f flow/Makefile.flow LEVEL=pfe_top refresh-cluster`. `make -f flow/Makefile.flow
 LEVEL=... orfs-<target>` runs one step of the stock flow, such as
 `orfs-do-5_2_route`. `build/` holds every result and is not committed.
 
