@@ -309,3 +309,47 @@ Fixes for the fourth top:
   cluster's driver reaches the 256 ps that repair aims at (320 ps less its
   20% margin) at about 35 fF, or about 125 um at 0.27 fF/um, and the limit
   leaves room for the far end's wire slew. 32 outputs were buffered.
+* Each cluster's clock pin gets a driver of its own beside the pin
+  (``flow/pfe_top/cts_repair.tcl``). The tree builder had hung the clusters
+  on leaves 60 to 100 um away, one leaf for two of them, and flat timing of
+  the pair read hold 6.4 ps worse inside the cluster than its own run did
+  (``runs/signoff.rst``, fourth pass).
+* Each SRAM's clock pin, 25 fF, gets a copy of its nearest leaf's driver on
+  the same parent net, placed at the pin, where it had been hung on the
+  leaf itself. On the first fourth-top trial that load made the AXI address
+  registers' leaf 97 ps late at global route.
+
+Fourth top to global route
+--------------------------
+
+The fourth top was built from the floorplan on the fifth cluster's views,
+on four to six cores, in four trials, each taking the next fix:
+
+=================================== ============= ============= ============= =============
+Trial                               Outputs,      Hold cap 30%  Cluster clock SRAM clock
+                                    clock layers                pin drivers   drivers
+=================================== ============= ============= ============= =============
+Hold buffers after the tree         5,250 (cap,   6,430         6,420         4,317
+                                    RSZ-0060)
+Global route overflow               \-            0             0             0
+Setup at global route, flow         \-            stopped       +1.9 ps       +3.1 ps
+Setup, slow corner alone            \-            \-            -22.9 ps      -12.7 ps
+Hold at global route, flow          \-            -63.7 ps,     -3.1 ps       +20.0 ps
+                                                  stalled
+Port registers over 62.5 ps, SS     \-            \-            8 of 348      0 of 348
+Slew at cluster clock pins, SS      \-            \-            24 ps         24 ps
+Worst register clock-pin slew, SS   \-            \-            96.8 ps       76.9 ps
+Signal slew misses                  \-            \-            0             0
+=================================== ============= ============= ============= =============
+
+"Slow corner alone" is a session of the global-route database with only
+the slow corner's libraries, as sign-off times. The flow's session loads
+both corners, and there its port budgets read differently: the worst path
+with the slow corner alone runs from the beam stream's ``tvalid`` input to
+a clock gate's enable, 12.7 ps short. Detailed routing gave the third top
+about 14 ps of setup over its global route, so this path may close, but it
+is the first to read in the routed fourth top. The worst register clock-pin
+slew at SS, 76.9 ps, is not the TT figure that sign-off bounds at 60 ps, and
+was not read at TT.
+
+The detailed route of the last trial started at d8c68b1 on six cores.
