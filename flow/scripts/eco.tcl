@@ -3,7 +3,8 @@
 # Repair runs when setup or hold is under its margin at either corner, or,
 # unless ECO_ELECTRICAL is 0, when a pin is over its slew, load or fanout
 # limit. With both margins at -1e9 and ECO_ELECTRICAL at 0 the ECO only
-# measures.
+# measures. Timing misses alone are first taken by Vt swaps, which need no
+# route.
 source $::env(PFE_FLOW_SCRIPTS)/eco_lib.tcl
 source $::env(PFE_FLOW_SCRIPTS)/hold_pad.tcl
 
@@ -60,6 +61,33 @@ if { !$repair && [dict size $marked_nets] == 0 } {
   puts "eco: nothing to repair, the fill stage's copy of the route stands"
   file delete $results/5_4_eco_before.spef
   return
+}
+
+# Swap Vt flavours for timing misses alone
+# A swap keeps every pin where it was, so the route stands. The routed
+# repair below runs only if the swaps leave a miss, and then starts from the
+# database as it was.
+if { $timing_repair && !$electrical_repair && [dict size $marked_nets] == 0 } {
+  file copy -force $results/6_1_fill.odb $results/5_4_eco_swapped.odb
+  set ::env(ECO_SPEF) $results/5_4_eco_before.spef
+  set swaps 0
+  if { $hold < $hold_margin } {
+    incr swaps [eco_swap 5_4_eco_swapped.odb hold $hold_margin $setup_margin]
+  }
+  if { $setup < $setup_margin } {
+    incr swaps [eco_swap 5_4_eco_swapped.odb setup $setup_margin $hold_margin]
+  }
+  lassign [eco_measure 5_4_eco_swapped.odb swapped] swapped_setup swapped_hold slew cap fanout
+  file delete $results/5_4_eco_swapped.spef
+  if { $swapped_setup >= $setup_margin && $swapped_hold >= $hold_margin && $slew + $cap + $fanout == 0 } {
+    file rename -force $results/5_4_eco_swapped.odb $results/6_1_fill.odb
+    file delete $results/5_4_eco_before.spef
+    puts "eco: $swaps Vt swaps took every timing miss, the route stands"
+    return
+  }
+  puts [format "eco: %d Vt swaps left setup %.1f ps and hold %.1f ps, the routed repair follows" \
+    $swaps $swapped_setup $swapped_hold]
+  file delete $results/5_4_eco_swapped.odb
 }
 
 # Repair on the extracted wires

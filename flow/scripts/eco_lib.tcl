@@ -301,3 +301,64 @@ proc eco_route { out fill } {
     puts "eco: $taken nets more to route again"
   }
 }
+
+# Swap Vt flavours on the paths under a margin
+# Each round lists the failing paths in a session at the check's own corner
+# and swaps one cell a path in a session at the other corner, where the
+# other check must keep ECO_SWAP_GUARD ps over its margin at the cell.
+# Returns the number of cells swapped in database, which is rewritten.
+proc eco_swap { database check margin other_margin } {
+  set results $::env(RESULTS_DIR)
+  set reports $::env(REPORTS_DIR)
+  set rounds [expr {[info exists ::env(ECO_SWAP_ROUNDS)] ? $::env(ECO_SWAP_ROUNDS) : 4}]
+  set guard [expr {[info exists ::env(ECO_SWAP_GUARD)] ? $::env(ECO_SWAP_GUARD) : 25}]
+  set flow_corners $::env(CORNERS)
+  set ::env(ECO_SWAP_IN) $database
+  set ::env(ECO_SWAP_OUT) $database
+  set ::env(ECO_SWAP_CHECK) $check
+  set ::env(ECO_SWAP_MARGIN) $margin
+  set ::env(ECO_SWAP_GUARD) [expr {$other_margin + $guard}]
+  set ::env(ECO_SWAP_LIST) $results/5_4_eco_swap_paths.txt
+  set ::env(ECO_SWAP_RESULT) $results/5_4_eco_swap_count.txt
+  set corners [expr {$check eq "hold" ? {fast slow} : {slow fast}}]
+  set total 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    foreach step {find apply} corner $corners {
+      set ::env(ECO_SWAP_STEP) $step
+      set ::env(CORNERS) $corner
+      set log $reports/5_4_eco_swap_${check}_${round}_$step.log
+      file delete $::env(ECO_SWAP_RESULT)
+      set failed [catch {
+        exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(PFE_FLOW_SCRIPTS)/eco_swap.tcl \
+          > $log 2>@1
+      } message]
+      set ::env(CORNERS) $flow_corners
+      if { $failed } {
+        error "eco: $check swap round $round ($step at $corner) failed, see $log: $message"
+      }
+      foreach line [split [exec grep {^eco swap: } $log] \n] {
+        puts $line
+      }
+      if { $step eq "find" } {
+        set channel [open $::env(ECO_SWAP_LIST)]
+        set paths [string trim [read $channel]]
+        close $channel
+        if { $paths eq "" } {
+          return $total
+        }
+      }
+    }
+    set channel [open $::env(ECO_SWAP_RESULT)]
+    set count [string trim [read $channel]]
+    close $channel
+    if { ![string is integer -strict $count] } {
+      error "eco: $::env(ECO_SWAP_RESULT) holds $count, which is not a count"
+    }
+    if { $count == 0 } {
+      puts "eco: $check swap round $round found no cell to swap"
+      return $total
+    }
+    incr total $count
+  }
+  return $total
+}
