@@ -464,6 +464,11 @@ Function checks
      - 6c13822
      - cluster +101.8 setup, +0.9 hold at FF; top +15.1 setup, +7.3 hold at
        FF, 17 slew misses; sign-off reads the same but +4.4 ps top hold
+   * - ECO Vt swaps on a copy of the fifth cluster, hold margin 6 ps
+     - 28581c8
+     - 5 flip-flops LVT to RVT in one round, no route; hold at FF +0.9 to
+       +1.5 ps (the last endpoint, a scan input, has no LVT cell), setup
+       +101.8 ps unchanged
    * - ``make flat-timing``, third top with the fifth cluster
      - 6c13822
      - FAIL: hold -5.5 ps at FF func inside ``u_cluster3``; setup +14.4 ps

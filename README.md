@@ -122,9 +122,12 @@ Open, in the order they will be taken:
    markers after the first pass) and ends clean, and its ECO stage found
    nothing to repair (setup +99.6 ps, hold +1.9 ps at FF). Its sign-off run
    and the top are still to come, so this item spans another session.
-4. Small repairs by swapping cells between Vt flavors, since a routed ECO
-   costs hours. The platform's flavors in use are LVT and RVT, so a hold
-   repair can slow an LVT cell by one step only.
+4. Small repairs by swapping cells between Vt flavors. The ECO stage now
+   tries them before any routed repair (28581c8): on a copy of the signed-off
+   cluster with a 6 ps hold margin it raised five of six endpoints above the
+   margin with five flip-flop swaps and no route. The platform's flavors in
+   use are LVT and RVT, so a hold repair can slow an LVT cell by one step
+   only, and a path without an LVT cell still needs a routed repair.
 5. The range-noise revision: route both levels with VARIANT=final, write its
    bench checks from the Tarboro-PFE interface (by someone other than the
    patch's author), give the top unit bench the revision's CAPS, give it its
