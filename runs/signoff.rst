@@ -371,3 +371,51 @@ than in its own run. The fix is in the top (``runs/top_route.rst``).
 The scan shift simulation passed on this pair's final netlists: the top's
 20 chains in 1,341 s (``tests/scan/run.sh pfe_top`` with the cluster's
 netlist).
+
+Fifth pass: the cluster rebuilt from a clean checkout
+-----------------------------------------------------
+
+A fresh clone of the repository at 4219e93, with an empty build folder,
+was taken through the first half of ``make signoff``: the cluster's flow to
+GDS on eight cores, its views, and its sign-off run. The clone was brought
+to 6c13822 before its finish stage, since that commit changed the ECO
+stage's timing and nothing before it::
+
+   taskset -c 0-7 make -f flow/Makefile.flow LEVEL=pfe_cluster VARIANT=base NUM_CORES=8 route
+   git pull
+   taskset -c 0-7 make -f flow/Makefile.flow LEVEL=pfe_cluster VARIANT=base NUM_CORES=8 finish
+   taskset -c 0-5 make views VIEWS=$R CLUSTER_ODB=$R/6_final.odb
+   taskset -c 0-5 make signoff-cluster JOBS=6
+
+The flow took about three hours with other runs on the machine. The route
+is not the fifth try's bit for bit (11,866 markers after the router's first
+pass against 11,934), but it ended clean in the same number of passes, and
+the ECO stage, timing one corner a session, found nothing to repair. The
+sign-off run ended::
+
+   SIGNOFF PASS pfe_cluster-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the run with the fifth try's recorded figures in
+``runs/signoff.csv`` and passed. The lock check is not applicable there,
+since the clone has no copy of the locked limits beside it.
+
+=============================== ================ ================
+Cluster figure                  Fifth try        Clean rebuild
+=============================== ================ ================
+Setup slack, func, SS           +101.8 ps        +99.6 ps
+Hold slack, func, FF            +0.9 ps          +1.9 ps
+Port-register skew, SS          30.5 ps          30.6 ps
+Clock-pin slew, worst at TT     38.3 ps          36.6 ps
+Signal slew, worst at SS        0.265 ns         0.267 ns
+Static IR drop                  0.86%            0.86% (6.03 mV)
+Power, sustained scoring        42.6 mW          42.6 mW
+Cells, placed                   32,128           32,128
+Standard-cell area              \-               5,067.5 um2
+Router markers                  0                0
+DRC violations, judged rules    0                0
+Mutants caught                  90%              90%
+Coverage, lines and branches    99.6%, 99.0%     99.6%, 99.0%
+=============================== ================ ================
+
+The top half of ``make signoff`` (the top's flow on these views, its
+sign-off run and the project's scripts) was not run in this pass.

@@ -114,14 +114,12 @@ Open, in the order they will be taken:
    with the slow corner alone, on an input path from the beam stream. The
    ECO stage now times one corner a session (6c13822), and reads the
    cluster and the third top as sign-off does.
-3. `make signoff` whole from a clean checkout. A clean clone at 4219e93,
+3. `make signoff` whole from a clean checkout. A fresh clone at 4219e93,
    brought to 6c13822 before its finish stage (whose ECO timing that commit
-   changed), rebuilt the cluster to GDS on eight cores in about three
-   hours; its
-   route differs from the fifth try's in detail (11,866 against 11,934
-   markers after the first pass) and ends clean, and its ECO stage found
-   nothing to repair (setup +99.6 ps, hold +1.9 ps at FF). Its sign-off run
-   and the top are still to come, so this item spans another session.
+   changed), rebuilt the cluster to GDS in about three hours and its
+   sign-off run gives SIGNOFF PASS (`runs/signoff.rst`, fifth pass: setup
+   +99.6 ps, hold +1.9 ps at FF). The top's half, about six hours more, is
+   still to run, so this item spans another session.
 4. Small repairs by swapping cells between Vt flavors. The ECO stage now
    tries them before any routed repair (28581c8): on a copy of the signed-off
    cluster with a 6 ps hold margin it raised five of six endpoints above the
