@@ -239,6 +239,17 @@ Cluster
      - \-
      - 4,718.4 (31,433 cells), 54.5% of the rows against 52 to 56%
      - final_revision.rst
+   * - Clean checkout: the whole cluster flow from an empty build folder,
+       then its views and sign-off run
+     - 4219e93 to route, 6c13822 from the finish stage
+     - GDS, SIGNOFF PASS
+     - +99.6 (sign-off)
+     - 0
+     - +1.9 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 5,067.5 (32,128 cells)
+     - signoff.rst
 
 Top
 ---
