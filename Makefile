@@ -15,7 +15,7 @@ VIEWS      = build/flow/pfe_top/views
 .PHONY: all ci test function mutants early cluster top views cases model-test \
         unit xcheck sim signoff clean \
         signoff-runs signoff-cluster signoff-top signoff-scripts scan flat-timing final-checks \
-        final-rtl
+        final-rtl final-cases final-bench
 
 all: cluster top
 
@@ -69,6 +69,9 @@ cases:
 model-test:
 	python3 model/test_model.py
 
+final-cases:
+	python3 model/gen_cases.py --revision 1
+
 # Final revision's RTL from the frozen base and the range-noise patch
 # The patch must apply exactly to a fresh copy, so that a hunk that no longer
 # fits the frozen base stops the target rather than landing with fuzz.
@@ -82,6 +85,11 @@ final-rtl:
 	  < eco/range_noise.patch || { echo "final-rtl: FAIL, eco/range_noise.patch does not apply to rtl/" >&2; exit 1; }
 	mv $(FINAL_RTL).work/rtl $(FINAL_RTL)
 	rm -rf $(FINAL_RTL).work
+
+# Final revision's testbench runs and top unit bench on the patched RTL
+final-bench: final-rtl
+	@echo "final-bench: testbench runs with +revision=1 and the top unit bench on $(FINAL_RTL)"
+	RTL_DIR=$(FINAL_RTL) REVISION=1 BENCH_BUILD=build/final_bench bash tests/revision/run.sh
 
 # Unit benches and the four-state check
 unit:
@@ -101,7 +109,7 @@ FINAL_VIEWS = $(RESULTS)
 SIGNOFF_OUT = build/signoff
 signoff:
 	$(FLOW) LEVEL=pfe_cluster finish
-	$(MAKE) --no-print-directory views VIEWS=$(FINAL_VIEWS) CLUSTER_ODB=$(abspath $(RESULTS))/6_final.odb
+	$(MAKE) --no-print-directory $(FINAL_VIEWS)/pfe_cluster_slow.lib
 	$(FLOW) LEVEL=pfe_top CLUSTER_VIEWS=$(abspath $(FINAL_VIEWS)) finish
 	$(MAKE) --no-print-directory -k signoff-runs signoff-scripts; \
 	  status=$$?; \
@@ -110,6 +118,11 @@ signoff:
 	    tail -n 1 $(SIGNOFF_OUT)/$$level-$(VARIANT).log 2>/dev/null || echo "no verdict"; \
 	  done; \
 	  exit $$status
+
+# The views are written again only for a newer cluster layout, so that a
+# second make signoff goes on with the top's finished stages.
+$(FINAL_VIEWS)/pfe_cluster_slow.lib: $(RESULTS)/6_final.odb
+	$(MAKE) --no-print-directory views VIEWS=$(FINAL_VIEWS) CLUSTER_ODB=$(abspath $(RESULTS))/6_final.odb
 
 signoff-runs: signoff-cluster signoff-top
 
