@@ -470,6 +470,9 @@ Function checks
    * - ``.ci/run`` from a fresh clone, empty HOME, four cores
      - 3890d57
      - PASS: 6 of 6 steps in 50 minutes, mutants included
+   * - ``.ci/run`` from a fresh clone, empty HOME, three cores
+     - d8c68b1
+     - PASS: 6 of 6 steps in 55 minutes, mutants included
    * - ECO timing one corner a session, on the fifth cluster and the third
        top (measure only)
      - 6c13822
