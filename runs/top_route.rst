@@ -352,4 +352,11 @@ is the first to read in the routed fourth top. The worst register clock-pin
 slew at SS, 76.9 ps, is not the TT figure that sign-off bounds at 60 ps, and
 was not read at TT.
 
-The detailed route of the last trial started at d8c68b1 on six cores.
+The detailed route of the last trial started at d8c68b1 on six cores and
+was stopped after its first pass (11,631 markers in 51 minutes), since the
+clean-checkout run of ``make signoff`` (``runs/signoff.rst``, fifth pass)
+reached the top's route with the same scripts, and two top routes of about
+20 GB each would not fit the machine's 47 GB beside the other runs. That
+run's top, on the clean cluster's views, took 6,106 hold buffers after the
+tree and kept the port registers between 638 and 700 ps at a mean of
+668 ps in the tree's estimate.

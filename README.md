@@ -104,9 +104,9 @@ Open, in the order they will be taken:
    misses"): clock routed on M4 to M7, long cluster outputs and every
    cluster and SRAM clock pin given a driver beside the pin. At global route
    it reads no overflow, no slew miss and no port register outside the
-   window. Its detailed route started at d8c68b1 on the fifth cluster's
-   views; it then needs its finish, a whole sign-off run with `--record`,
-   flat timing and the scan shift simulation.
+   window. It is being built by the clean-checkout `make signoff` (item 3),
+   which reached its detailed route at a7e57ac; it then needs its finish,
+   sign-off runs, flat timing and the scan shift simulation.
 2. Port timing in the flow's own sessions. Every stage times the slow and
    the fast corner in one session, and there the port budgets read
    differently from sign-off, which times one corner a session: the fourth
