@@ -203,8 +203,7 @@ range-noise revision after its second patch and found rows S6 to S14.
      - minor
      - The pair index advances in every cycle, beam-word cycles included,
        and a scorer does not look at ``beam_valid``.
-     - Final-revision bench (not yet written), a check of the pair sequence
-       at a cluster's beam port
+     - Top unit testbench, pair check at the beam ports of clusters 0 and 3
    * - S7
      - A beam word at a cluster's port during score shifts the spare-bit
        ring in place of a dispatch, so the later beams take a neighbour's
@@ -212,8 +211,8 @@ range-noise revision after its second patch and found rows S6 to S14.
      - minor
      - Beam words are sent only while the cluster is idle, and one sent
        during score leaves the factors of that score command undefined.
-     - Final-revision bench (not yet written), an assertion at the cluster's
-       beam port
+     - Top unit testbench, no beam word at the beam ports of clusters 0
+       and 3 between a score command and its ``ctl_done``
    * - S8
      - A 40-word packet sets ``BUSY`` after word 0 and starts no update.
        Nothing said when ``BUSY`` clears, so a ``FACTORk``,
@@ -223,9 +222,8 @@ range-noise revision after its second patch and found rows S6 to S14.
      - As the RTL does, ``BUSY`` clears in the cycle after such a packet's
        ``tlast``. A write in the ``tlast`` cycle is refused and one in the
        next cycle is accepted. A one-word packet never sets ``BUSY``.
-     - Bench run ``errors`` for writes refused while receiving. The write in
-       the cycle after ``tlast`` needs the final-revision bench (not yet
-       written).
+     - Bench runs ``errors`` and ``range_noise`` for writes refused while
+       receiving. No run yet checks the write in the cycle after ``tlast``.
    * - S9
      - The revision's first order rule applied a write "in the cycle that
        starts an update", and the plan starts an update once the packet is
@@ -235,8 +233,8 @@ range-noise revision after its second patch and found rows S6 to S14.
      - The rule uses the base wording: a write carried out in the cycle in
        which the command or the packet's first word is accepted applies to
        it.
-     - Final-revision bench (not yet written). As for S4, no run yet checks
-       a write in the cycle of the start.
+     - Not covered. As for S4, no run yet checks a write in the cycle of the
+       start.
    * - S10
      - After an update with ``ENABLE`` at 1 and ``RANGE_CONTROL`` then
        cleared, an exchange read at a cluster port returns non-zero counts
@@ -245,8 +243,8 @@ range-noise revision after its second patch and found rows S6 to S14.
      - minor
      - Init, motion and Shift write the byte as zero, and scoring does not
        write it.
-     - Final-revision bench (not yet written), with the cluster unit
-       testbench
+     - Not covered. The cluster unit testbench is still to be given the
+       revision.
    * - S11
      - The count writes were set against "the 136 cycles left", a bench
        result at four marchers alone. At 10 cycles a beam the margins are
@@ -256,8 +254,9 @@ range-noise revision after its second patch and found rows S6 to S14.
      - minor
      - The plan gives the margin at each count. The interface leaves the
        scoring time with ``ENABLE`` at 1 unspecified.
-     - Final-revision bench (not yet written), ``workload`` and the cluster
-       unit testbench at 3, 4 and 6 marchers with ``ENABLE`` set
+     - Not covered. Bench run ``range_noise`` scores with ``ENABLE`` set but
+       does not time it, and the cluster unit testbench at 3, 4 and 6
+       marchers with ``ENABLE`` set is still to come.
    * - S12
      - Two cell figures for the revision, about 30,900 cells in the sizes
        table and about 6% in the revision section.
@@ -280,11 +279,9 @@ range-noise revision after its second patch and found rows S6 to S14.
        ``pslverr`` at offset 0x080.
      - minor
      - These cases read the revision from ``CAPS``, and every other base
-       case runs unchanged. The top unit testbench does not yet, and its two
-       checks of revision 0 fail on the final RTL. That test change has not
-       been made.
-     - Bench run ``registers``. The top unit testbench is still to be
-       changed.
+       case runs unchanged. The top unit testbench reads the revision from
+       ``CAPS`` as well and checks the revision's registers in revision 1.
+     - Bench run ``registers`` and the top unit testbench
 
 The review did not check the timing of the new paths from a cluster's beam
 pin register to its scorers, nor the power of the beam bus, which now

@@ -31,7 +31,9 @@ The final revision's range noise is in the model behind ``Engine(revision=1)``:
 the 16 factors, the margin of a short reading and its clamp, the count in the
 particle word's reserved byte, and ``SHORT_SUM`` and ``SHORT_MAX``. The
 default, ``revision=0``, is the base revision, and every case under
-``tests/cases/`` is generated with it.
+``tests/cases/`` is generated with it except the two whose names begin with
+``final_``, which the generator writes with ``--revision 1``. They are
+described in *Tarboro-PFE testbench*, section Range-noise revision.
 
 Timing is not modelled. ``SCORE_CYCLES``, the cluster counters behind
 ``STAT_DATA``, the busy rules, resets and the error paths of the AXI4 reader
@@ -65,10 +67,12 @@ Run these from the repository root:
 
    python3 model/gen_cases.py              # write every case
    python3 model/gen_cases.py rays smoke   # write only the named cases
+   python3 model/gen_cases.py --revision 1 # write the final revision's cases
    python3 -m unittest discover -s model   # self-checks of the model
 
 The generator is deterministic, since every seed is fixed in the script, and
-it finishes in under twenty seconds. It prints the weight spread, the mean ray
+it finishes in under twenty seconds, or about three minutes with
+``--revision 1``, most of it in ``final_range_n256``. It prints the weight spread, the mean ray
 length and the pose of each update as it goes, and it stops with an assertion
 when a case no longer tests what it is meant to (for example when a weight
 other than the last one survives in ``last_weight``). Commit the regenerated folders

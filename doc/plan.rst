@@ -669,9 +669,8 @@ revision. ``CAPS`` reads revision 1. An enable bit, clear at reset, leaves
 every result and every cycle as in the base revision. The base cases that read
 ``CAPS`` (0x404 in the base, 0x414 in the final revision) or expect
 ``pslverr`` at offset 0x080 read the revision from ``CAPS`` and check
-accordingly, as bench run ``registers`` does. The top unit testbench does not
-yet, and its two checks of revision 0 fail on the final RTL. Every other base
-case runs unchanged on the final RTL. The Tarboro-PFE interface gives the
+accordingly, as bench run ``registers`` and the top unit testbench do. Every
+other base case runs unchanged on the final RTL. The Tarboro-PFE interface gives the
 registers and the arithmetic in its section "Range-noise revision".
 
 Each count is written back by a read and a write of the particle's word in

@@ -102,6 +102,15 @@ Runs
        two-state simulator and is left out of the sign-off list
      - 6 us
      - 5 s (Icarus)
+   * - ``+test=range_noise +revision=1``
+     - Final revision only (see below). Cases ``final_range_n2`` under
+       back-pressure and ``final_range_n256`` without, writes of the
+       revision's settings refused while a packet is received and while an
+       enabled update waits on the pose stream, and ``SHORT_SUM`` and
+       ``SHORT_MAX`` kept through a discarded packet, writes, a Shift and an
+       APB reset and cleared by a core reset
+     - 1.7 ms
+     - 20 s
 
 The wall times are for one thread on the development machine, alone and
 with four runs in parallel. Together the ten sign-off runs take about 30
@@ -222,6 +231,95 @@ The build takes about a minute. These plusargs are read as well:
      - Watchdog on simulated time
    * - ``+apb_trace``
      - Prints every APB access with its outcome
+   * - ``+revision=N``
+     - Revision that ``CAPS`` must read, checked right after the power-on
+       reset. With 1 the registers of the range-noise revision join the
+       register map of every run. Without it the testbench takes the
+       revision from ``CAPS`` where a run reads it and checks only the base
+       map, and makes no extra access
+
+Range-noise revision
+--------------------
+
+``make final-bench`` applies the range-noise patch (``make final-rtl``),
+builds the testbench on the patched RTL in ``build/final_bench`` and runs
+every run of the table above but ``xcheck`` with ``+revision=1``, and then
+the top unit testbench on the same RTL. It prints PASS or FAIL for each run
+with the first failure, keeps each log beside the build, and fails if any run
+failed. The runs are made by ``tests/revision/run.sh``, which you can also
+point at another copy of the RTL:
+
+.. code-block:: sh
+
+   RTL_DIR=rtl REVISION= BENCH_BUILD=build/base_bench bash tests/revision/run.sh
+   RTL_DIR=build/rtl_final RUNS="registers range_noise" UNIT_TOP=0 bash tests/revision/run.sh
+
+With ``+revision=1`` the register checks of every run extend to the revision's
+registers, as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Added checks
+   * - ``registers``
+     - Reset values of ``FACTOR0`` to ``FACTOR15``, ``RANGE_CONTROL``,
+       ``SHORT_MARGIN``, ``SHORT_SUM`` and ``SHORT_MAX``, their reserved bits,
+       write patterns, refused writes to ``SHORT_SUM`` and ``SHORT_MAX``,
+       offsets 0x070, 0x0D0, 0x0D4, 0x0E8 and 0x0FC and misaligned offsets
+       refused, and the settings kept through an APB reset and cleared by a
+       core reset
+   * - ``errors``
+     - Every revision setting refused while an update waits on the pose
+       stream
+   * - ``random``, ``apb_resets``, ``core_resets``
+     - Random accesses over offsets 0x000 to 0x0CC, every revision setting
+       read back after an APB reset, and ``SHORT_SUM`` and ``SHORT_MAX`` read
+       0 after every core reset
+   * - Every run
+     - ``CAPS`` reads revision 1. The base cases run with the revision off,
+       so their poses must match the base model
+
+The two cases come from the model with ``Engine(revision=1)``
+(``make final-cases``). Each sets 16 different factors and runs five
+updates. The first has the revision on with a margin of one cell. A Shift
+follows, then an update with the revision off while the packet still carries
+its selects and short readings, an update with the factors in reverse order
+and a margin of 0, one with the margin at its reset value 0xFFFF, and one in
+which every reading is 0 with a margin of 0, so that every particle counts 64
+and ``SHORT_SUM`` reaches 64 N (65,536 in ``final_range_n256``). ``SHORT_SUM``
+and ``SHORT_MAX`` are read after every update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - ``LOG2_N``
+     - ``SHORT_SUM`` and ``SHORT_MAX`` after each update
+   * - ``final_range_n2``
+     - 1
+     - 157 and 25, 0 and 0, 191 and 25, 0 and 0, 512 and 64
+   * - ``final_range_n256``
+     - 8
+     - 17,139 and 25, 0 and 0, 40,387 and 52, 0 and 0, 65,536 and 64
+
+The generator places each range against the ray of one particle so that the
+others fall on both sides of the margin, pins readings exactly at the margin,
+one unit past it and at 0, and keeps the sums of the costs close. In every
+update with the revision on and a margin below 0xFFFF it checks from the kept
+rays that the pose moves when any factor is swapped with its partner in the
+pair, when any select bit is flipped, when the margin is raised to 0xFFFF and
+when the revision is switched off, and that some short readings come from
+rays without a hit. In the update with the revision off it checks that
+switching it on would move the pose.
+
+The top unit testbench reads the revision from ``CAPS``. In revision 1 it
+checks the revision's registers over APB, that cluster 1 receives
+``RANGE_CONTROL`` and ``SHORT_MARGIN`` at ``cfg_addr`` 0x30 and 0x31, and, at
+the beam ports of clusters 0 and 3, that the pair index runs on by one in
+every cycle and that every cycle without a beam word carries the two factors
+that the testbench wrote. In both revisions it checks that no beam word
+reaches a cluster between a score command and its ``ctl_done``.
 
 Four-state check
 ----------------
@@ -258,8 +356,8 @@ Where the specification leaves room, the testbench takes the reading below.
      - Judged on the field ``[3:0]``, so 0xFFFF_FFF5 is accepted as 5.
        ``COMMAND`` is judged on all 32 bits
    * - ``CAPS`` revision
-     - 0 or 1 is accepted. Offsets 0x080 to 0x0FC are checked as unmapped
-       only in revision 0
+     - 0 or 1 is accepted unless ``+revision`` names one. Offsets 0x080 to
+       0x0FC are checked as unmapped only in revision 0
    * - Cluster counter 0
      - Must be non-zero and at most ``SCORE_CYCLES`` + 4
    * - Cluster counters 1 and 2

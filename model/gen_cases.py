@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
 # Tarboro-PFE test-case generator
 
+import argparse
 import copy
 import os
-import sys
 import time
 
 from pfe_model import (
-    COMMAND, COST_CLAMP, CONTROL, DIR_HI, DIR_INDEX, DIR_LO, DIRECTION_TABLE,
+    CAPS, COMMAND, COST_CLAMP, CONTROL, FACTORS, RANGE_CONTROL, RANGE_RESET_VALUES,
+    SHORT_MARGIN, SHORT_MAX, SHORT_SUM, DIR_HI, DIR_INDEX, DIR_LO, DIRECTION_TABLE,
     DIRECTION_WORDS, Engine, Generator, ID, INIT_H, INIT_SIGMA_H,
     INIT_SIGMA_XY, INIT_X, INIT_Y, INV_VAR, IRQ_STATUS, LOG2_N, MAP_BASE,
     MASK16, MASK32, MAX_ENTERED, OccupancyMap, SEED, SHIFT_X, SHIFT_Y, SIGMA_H,
     SIGMA_XY, STATUS, UPDATE_COUNT, XY_MAX, Ray, beam_cost, clamp, cordic_atan2,
-    linear_weight, march, pack_direction, ray_entry, unpack_direction, unpack_particle,
+    linear_weight, march, pack_direction, range_noise_cost, ray_entry, unpack_direction,
+    unpack_particle,
 )
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -43,16 +45,17 @@ class Stream:
 # Test case writer
 
 class Case:
-    def __init__(self, name, grid, map_base):
+    def __init__(self, name, grid, map_base, revision=0):
         self.name = name
         self.grid = grid
         self.map_base = map_base
         beats = grid.beats()
         self.beats = beats
-        self.engine = Engine(memory=lambda address: beats[(address - map_base) >> 4])
+        self.engine = Engine(memory=lambda address: beats[(address - map_base) >> 4], revision=revision)
         self.engine.keep_rays = True
-        self.lines = [f"# {ORIGIN}. So is map.hex beside it, one AXI4 beat a line."]
-        self.trace = [f"# {ORIGIN}. The testbench does not read this file."]
+        origin = f"{ORIGIN} --revision {revision}" if revision else ORIGIN
+        self.lines = [f"# {origin}. So is map.hex beside it, one AXI4 beat a line."]
+        self.trace = [f"# {origin}. The testbench does not read this file."]
         self.records = []
 
     def note(self, text):
@@ -133,9 +136,10 @@ class Case:
         dx, dy, dh = record.odometry
         self.trace.append(f"update {record.count} odometry {dx} {dy} {dh}")
         for g, word in enumerate(record.particles):
+            shorts = f" short {record.short_counts[g]}" if self.engine.revision else ""
             self.trace.append(
                 f"  particle {g} {word:016x} {describe(word)} sum {record.cost_sums[g]} "
-                f"lw {record.log_weights[g]} w {record.weights[g]}"
+                f"lw {record.log_weights[g]} w {record.weights[g]}{shorts}"
             )
         sum_x, sum_y, sum_cos, sum_sin = record.sums
         x, y, heading = record.pose
@@ -163,7 +167,8 @@ def packet_words(odometry, beams):
     dx, dy, dh = odometry[:3]
     head = (dh & MASK16) | (odometry[3] << 16 if len(odometry) > 3 else 0)
     words = [(dx & MASK16) | (dy & MASK16) << 16, head]
-    return words + [(r & MASK16) | (b & 0xFFF) << 16 for r, b in beams]
+    return words + [(beam[0] & MASK16) | (beam[1] & 0xFFF) << 16 | (beam[2] & 0xF if len(beam) > 2 else 0) << 28
+                    for beam in beams]
 
 
 def describe(word):
@@ -1197,10 +1202,266 @@ GENERATORS = (smoke, update_n1, update_n16, update_n256, workload, shift_edge,
               rays, seeds, equal_weights, last_weight, sensitive, table, long_rays)
 
 
+# Range-noise revision
+
+# Distinct factors, each about twice or more its partner in the pair
+FACTOR_VALUES = (0x0030, 0x0071, 0x0043, 0x00A7, 0x0058, 0x0111, 0x0090, 0x01D4,
+                 0x00C5, 0x0240, 0x00E9, 0x0377, 0x0140, 0x0C35, 0x0183, 0x1C00)
+
+
+def range_setup(case, settings, note):
+    case.note("revision 1 in CAPS, and the revision's registers at their reset values")
+    case.read(CAPS)
+    for address in (*FACTORS, RANGE_CONTROL, SHORT_MARGIN, SHORT_SUM, SHORT_MAX):
+        case.read(address)
+    case.setup(settings, note)
+
+
+def write_factors(case, values, note):
+    case.note(note)
+    for address, value in zip(FACTORS, values):
+        case.write(address, value)
+    for address in FACTORS:
+        case.read(address)
+
+
+def read_figures(case):
+    return case.read(SHORT_SUM), case.read(SHORT_MAX)
+
+
+# Place each range against the ray of one particle, so that the other particles
+# fall on both sides of the margin, and keep the sums of the costs close
+def range_beams(engine, odometry, bearings, margin, stream):
+    rays = coming_rays(engine, odometry, bearings)
+    reference = rays[stream.below(len(rays))]
+    selects = [k for k in range(16) for _ in range(4)]
+    for index in range(len(selects) - 1, 0, -1):
+        other = stream.below(index + 1)
+        selects[index], selects[other] = selects[other], selects[index]
+    factors = [engine.registers[address] for address in FACTORS]
+    cost_clamp = engine.registers[COST_CLAMP]
+
+    def column(b, beam_range, select=None):
+        factor = factors[selects[b] if select is None else select]
+        return [range_noise_cost(particle_rays[b], beam_range, factor, margin, cost_clamp) for particle_rays in rays]
+
+    # a beam tests its factor when a swap with the partner changes the costs unevenly
+    def uneven(b, beam_range, trial):
+        partner = column(b, beam_range, selects[b] ^ 1)
+        return len({cost - other for cost, other in zip(trial, partner)}) > 1
+
+    # pin the readings at the margin, one past it and at zero
+    forced = {0: -margin, 1: -margin - 1, 2: None}
+    offsets = (-margin - 1, -margin, -(margin // 2), -64, -32, 0, 32, 64, 128, 256, 512, 1024, 1536)
+    ranges = []
+    for b in range(len(bearings)):
+        kind = forced.get(b % 16, "free")
+        if kind is None:
+            ranges.append(0)
+        elif kind != "free":
+            ranges.append(clamp(reference[b].distance + kind, 0, MASK16))
+        else:
+            ranges.append(clamp(reference[b].distance, 0, MASK16))
+    costs = [column(b, ranges[b]) for b in range(len(bearings))]
+
+    # move each free range to the candidate that keeps the totals closest
+    totals = [sum(row) for row in zip(*costs)]
+    for _ in range(2):
+        for b in range(len(bearings)):
+            if b % 16 in forced:
+                continue
+            candidates = {clamp(reference[b].distance + offset, 0, MASK16) for offset in offsets}
+            if not reference[b].hit:
+                candidates |= {0, MASK16}
+            totals = [total - cost for total, cost in zip(totals, costs[b])]
+            best = None
+            for candidate in sorted(candidates):
+                trial = column(b, candidate)
+                sums = [total + cost for total, cost in zip(totals, trial)]
+                low = min(sums)
+                score = (not uneven(b, candidate, trial), sum((total - low) ** 2 for total in sums))
+                if best is None or score < best[0]:
+                    best = (score, candidate, trial)
+            _, ranges[b], costs[b] = best
+            totals = [total + cost for total, cost in zip(totals, costs[b])]
+    return [(beam_range, bearing, select) for beam_range, bearing, select in zip(ranges, bearings, selects)]
+
+
+# Log-weights from the kept rays, with the revision's settings replaced
+def range_log_weights(record, beams, factors, margin, enabled, inv_var, cost_clamp):
+    log_weights = []
+    for rays in record.rays:
+        total = 0
+        for ray, (beam_range, _, select) in zip(rays, beams):
+            if enabled:
+                total += range_noise_cost(ray, beam_range, factors[select], margin, cost_clamp)
+            else:
+                total += beam_cost(ray, beam_range, inv_var, cost_clamp)
+        log_weights.append(MASK16 - min(total, MASK16))
+    return log_weights
+
+
+# Check that every factor, every select bit, the margin and the enable move the pose
+def range_miss(record, beams, registers):
+    factors = [registers[address] for address in FACTORS]
+    margin = registers[SHORT_MARGIN]
+    enabled = registers[RANGE_CONTROL] == 1
+    inv_var = registers[INV_VAR]
+    cost_clamp = registers[COST_CLAMP]
+
+    def pose(factors=factors, margin=margin, enabled=enabled, beams=beams):
+        weights = range_log_weights(record, beams, factors, margin, enabled, inv_var, cost_clamp)
+        return pose_from(record.particles, weights)
+
+    if pose() != record.pose:
+        return "the kept rays do not give the pose"
+    if pose(enabled=not enabled) == record.pose:
+        return "the enable leaves the pose"
+    if not enabled:
+        return None
+
+    # swap each factor with its partner in the pair, and flip each select bit
+    for k in range(16):
+        trial = list(factors)
+        trial[k] = factors[k ^ 1]
+        if pose(factors=trial) == record.pose:
+            return f"factor {k} leaves the pose"
+    for bit in range(4):
+        flipped = [(r, b, select ^ 1 << bit) for r, b, select in beams]
+        if pose(beams=flipped) == record.pose:
+            return f"select bit {bit} leaves the pose"
+
+    # the clamp, the count and the readings at the margin
+    pairs = [pair for rays in record.rays for pair in zip(rays, beams)]
+    counts = record.short_counts
+    if margin == MASK16:
+        return f"{sum(counts)} readings counted" if any(counts) else None
+    if not 0 < max(counts) < 64 or len(set(counts)) == 1:
+        return f"counts from {min(counts)} to {max(counts)}"
+    if not any(not ray.hit and ray.distance - beam[0] > margin for ray, beam in pairs):
+        return "no short reading without a hit"
+    if margin < MASK16 and pose(margin=MASK16) == record.pose:
+        return "the margin leaves the pose"
+    if margin and not all(any(ray.distance - beam[0] == margin + step for ray, beam in pairs) for step in (0, 1)):
+        return "no reading at the margin or one past it"
+    return None
+
+
+def describe_range_update(record, beams, registers):
+    margin = registers[SHORT_MARGIN]
+    pairs = [pair for rays in record.rays for pair in zip(rays, beams)]
+    shorts = sum(1 for ray, beam in pairs if ray.distance - beam[0] > margin)
+    if registers[RANGE_CONTROL] != 1:
+        return f"revision off, {shorts} readings short of margin {margin:04x}, the pose moves with the revision on"
+    if margin == MASK16:
+        return "revision on, margin ffff, nothing counted; every factor, select bit and the enable move the pose"
+    at_margin = sum(1 for ray, beam in pairs if ray.distance - beam[0] == margin)
+    past_margin = sum(1 for ray, beam in pairs if ray.distance - beam[0] == margin + 1)
+    unhit = sum(1 for ray, beam in pairs if not ray.hit and ray.distance - beam[0] > margin)
+    return (f"revision on, margin {margin:04x}, SHORT_SUM {sum(record.short_counts)}, "
+            f"SHORT_MAX {max(record.short_counts)}, {at_margin} readings at the margin, "
+            f"{past_margin} one past it, {unhit} short without a hit; "
+            f"every factor, select bit, the margin and the enable move the pose")
+
+
+# A room with a passage west to the edge of the window, so that some rays end without a hit
+def open_room_map(seed):
+    grid = room_map(seed)
+    grid.fill(0, 117, 78, 125, 0)
+    grid.fill(79, 117, 99, 125, 0)
+    return grid
+
+
+def range_case(name, log2_n, map_base, seed, steady=3):
+    grid = open_room_map(seed)
+    case = Case(name, grid, map_base, revision=1)
+    pose = (cells(100.5), cells(120.25), 0x2080)
+    range_setup(case, {
+        LOG2_N: log2_n, SEED: 0x0A0E0000 | seed,
+        SIGMA_XY: 0x0400, SIGMA_H: 0x0100,
+        INIT_X: pose[0], INIT_Y: pose[1], INIT_H: pose[2],
+        INIT_SIGMA_XY: 0x0800, INIT_SIGMA_H: 0x0200,
+        INV_VAR: 0x0100, COST_CLAMP: 0x0FFF,
+    }, f"Init {4 << log2_n} particles in a room")
+    stream = Stream(seed + 1)
+    figures = []
+
+    # try bearings and reference particles until the update tests every setting
+    def update(odometry, note, margin):
+        for attempt in range(12):
+            bearings = steady_bearings(case.engine, odometry, steady * 256)
+            bearings = bearings[attempt:] + bearings[:attempt]
+            beams = range_beams(case.engine, odometry, bearings, margin, stream)
+            trial = copy.deepcopy(case.engine)
+            trial.keep_rays = True
+            miss = range_miss(trial.update(packet_words(odometry, beams)), beams, trial.registers)
+            if miss is None:
+                break
+            print(f"    attempt {attempt + 1}: {miss}", flush=True)
+        else:
+            raise RuntimeError(f"{case.name}: {note}: {miss}")
+        record = case.packet(odometry, beams, note)
+        print(f"    update {record.count}: {describe_range_update(record, beams, case.engine.registers)}", flush=True)
+        figures.append(read_figures(case))
+
+    write_factors(case, FACTOR_VALUES, "16 different factors")
+    case.write(SHORT_MARGIN, 0x0100)
+    case.read(SHORT_MARGIN)
+    case.write(RANGE_CONTROL, 1)
+    case.read(RANGE_CONTROL)
+    update((384, 0, 0x0200), "update 1: revision on, margin one cell", 0x0100)
+
+    case.note("Shift by zero cells, which leaves SHORT_SUM and SHORT_MAX")
+    case.write(SHIFT_X, 0)
+    case.write(SHIFT_Y, 0)
+    case.command(3)
+    assert read_figures(case) == figures[-1]
+
+    case.note("revision off: the base costs, and no reading counted")
+    case.write(RANGE_CONTROL, 0)
+    update((256, 64, -0x0100), "update 2: revision off, spare bits and short readings still sent", 0x0100)
+    assert figures[-1] == (0, 0)
+
+    write_factors(case, FACTOR_VALUES[::-1], "the factors in reverse order")
+    case.write(SHORT_MARGIN, 0)
+    case.write(RANGE_CONTROL, 1)
+    update((320, -32, 0x0100), "update 3: revision on, margin 0, so every reading short of its ray counts", 0)
+
+    case.note("margin at its reset value, which counts nothing")
+    case.write(SHORT_MARGIN, 0xFFFF)
+    update((128, 0, -0x0080), "update 4: revision on, only the factors change the costs", 0xFFFF)
+    assert figures[-1] == (0, 0)
+
+    # every reading 0 with margin 0, so that every particle counts 64 and SHORT_SUM reaches 64 N
+    case.write(SHORT_MARGIN, 0)
+    beams = [(0, bearing, k % 16) for k, bearing in enumerate(fan())]
+    case.packet((64, 0, 0), beams, "update 5: every reading 0 and margin 0, so every beam is short")
+    figures.append(read_figures(case))
+    assert figures[-1] == (64 * len(case.records[-1].particles), 64), f"{case.name}: figures {figures[-1]}"
+    case.figures = figures
+    return case
+
+
+def final_range_n2():
+    return range_case("final_range_n2", 1, 0x80100000, 151)
+
+
+def final_range_n256():
+    return range_case("final_range_n256", 8, 0x80110000, 161, steady=8)
+
+
+FINAL_GENERATORS = (final_range_n2, final_range_n256)
+
+
 def main():
-    names = sys.argv[1:]
+    parser = argparse.ArgumentParser(description="Write the test cases of one revision")
+    parser.add_argument("--revision", type=int, choices=(0, 1), default=0)
+    parser.add_argument("names", nargs="*")
+    arguments = parser.parse_args()
+    names = arguments.names
+    generators = FINAL_GENERATORS if arguments.revision else GENERATORS
     started = time.time()
-    for generate in GENERATORS:
+    for generate in generators:
         if names and generate.__name__ not in names:
             continue
         print(f"{generate.__name__}: generating", flush=True)
@@ -1211,6 +1472,8 @@ def main():
             extra = "ray outcomes " + ", ".join(f"{k} {v}" for k, v in case.outcomes.items())
         if hasattr(case, "exposed"):
             extra = f"a stuck bit of the resampling start changes a pose in {case.exposed} of 64 cases"
+        if hasattr(case, "figures"):
+            extra = "SHORT_SUM and SHORT_MAX after each update " + ", ".join(f"{s} {m}" for s, m in case.figures)
         report(case, extra)
     print(f"done in {time.time() - started:.1f} s, cases in {CASES}")
 

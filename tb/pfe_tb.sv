@@ -35,6 +35,15 @@ module pfe_tb;
   localparam logic [11:0] REG_STAT_DATA     = 12'h06C;
   localparam int          REGISTER_COUNT    = 28;
 
+  // Range-noise revision
+  localparam logic [11:0] REG_FACTOR0       = 12'h080;
+  localparam logic [11:0] REG_RANGE_CONTROL = 12'h0C0;
+  localparam logic [11:0] REG_SHORT_MARGIN  = 12'h0C4;
+  localparam logic [11:0] REG_SHORT_SUM     = 12'h0C8;
+  localparam logic [11:0] REG_SHORT_MAX     = 12'h0CC;
+  localparam int          REVISION_COUNT    = 52;
+  localparam int          REGISTER_SLOTS    = 64;
+
   // Status and interrupt bits
   localparam logic [31:0] STATUS_BUSY        = 32'h01;
   localparam logic [31:0] STATUS_INITIALIZED = 32'h02;
@@ -82,6 +91,8 @@ module pfe_tb;
   string bench_phase = "reset";
   string reset_case = "smoke";
   string case_root = "tests/cases";
+  int    revision = -1;
+  int    register_span = REGISTER_COUNT;
 
   // Clocks and resets
   logic clk = 1'b0;
@@ -233,20 +244,35 @@ module pfe_tb;
   end
 
   // Register map
-  int          register_kinds [0:REGISTER_COUNT-1];
-  logic [31:0] register_masks [0:REGISTER_COUNT-1];
-  logic [31:0] register_resets [0:REGISTER_COUNT-1];
-  string       register_names [0:REGISTER_COUNT-1];
+  int          register_kinds [0:REGISTER_SLOTS-1];
+  logic [31:0] register_masks [0:REGISTER_SLOTS-1];
+  logic [31:0] register_resets [0:REGISTER_SLOTS-1];
+  string       register_names [0:REGISTER_SLOTS-1];
 
   task automatic describe_register(input logic [11:0] address, input string name, input int kind,
                                    input logic [31:0] mask, input logic [31:0] reset_value);
-    register_names[address[6:2]] = name;
-    register_kinds[address[6:2]] = kind;
-    register_masks[address[6:2]] = mask;
-    register_resets[address[6:2]] = reset_value;
+    register_names[address[7:2]] = name;
+    register_kinds[address[7:2]] = kind;
+    register_masks[address[7:2]] = mask;
+    register_resets[address[7:2]] = reset_value;
+  endtask
+
+  // Add the registers of the range-noise revision to the map
+  task automatic describe_revision_registers();
+    int k;
+    for (k = 0; k < 16; k++)
+      describe_register(REG_FACTOR0 + 12'(4 * k), $sformatf("FACTOR%0d", k), KIND_RW, 32'h0000_FFFF, 32'h0100);
+    describe_register(REG_RANGE_CONTROL, "RANGE_CONTROL", KIND_RW, 32'h0000_0001, 32'h0);
+    describe_register(REG_SHORT_MARGIN,  "SHORT_MARGIN",  KIND_RW, 32'h0000_FFFF, 32'hFFFF);
+    describe_register(REG_SHORT_SUM,     "SHORT_SUM",     KIND_RO, 32'h0000_0000, 32'h0);
+    describe_register(REG_SHORT_MAX,     "SHORT_MAX",     KIND_RO, 32'h0000_0000, 32'h0);
+    register_span = REVISION_COUNT;
+    shadow_reset();
   endtask
 
   initial begin
+    for (int index = 0; index < REGISTER_SLOTS; index++)
+      register_kinds[index] = KIND_NONE;
     describe_register(REG_ID,            "ID",            KIND_RO,  32'h0000_0000, ID_VALUE);
     describe_register(REG_CAPS,          "CAPS",          KIND_RO,  32'h0000_0000, 32'h0);
     describe_register(REG_CONTROL,       "CONTROL",       KIND_RW,  32'h0000_0001, 32'h0);
@@ -279,11 +305,11 @@ module pfe_tb;
   end
 
   function automatic bit register_mapped(input logic [11:0] address);
-    return address[1:0] == 2'b00 && address < 12'(REGISTER_COUNT * 4);
+    return address[1:0] == 2'b00 && address < 12'(register_span * 4) && register_kinds[address[7:2]] != KIND_NONE;
   endfunction
 
   function automatic int register_kind(input logic [11:0] address);
-    return register_mapped(address) ? register_kinds[address[6:2]] : KIND_NONE;
+    return register_mapped(address) ? register_kinds[address[7:2]] : KIND_NONE;
   endfunction
 
   function automatic bit register_refused_when_busy(input logic [11:0] address);
@@ -303,18 +329,18 @@ module pfe_tb;
 
   function automatic string register_name(input logic [11:0] address);
     if (register_mapped(address))
-      return register_names[address[6:2]];
+      return register_names[address[7:2]];
     return $sformatf("offset 0x%03h", address);
   endfunction
 
   // Expected settings
   // A setting whose write was cut by an APB reset is marked unknown until it is read back.
-  logic [31:0] shadow_value [0:REGISTER_COUNT-1];
-  bit          shadow_unknown [0:REGISTER_COUNT-1];
+  logic [31:0] shadow_value [0:REGISTER_SLOTS-1];
+  bit          shadow_unknown [0:REGISTER_SLOTS-1];
 
   task automatic shadow_reset();
     int index;
-    for (index = 0; index < REGISTER_COUNT; index++) begin
+    for (index = 0; index < REGISTER_SLOTS; index++) begin
       shadow_value[index] = register_resets[index];
       shadow_unknown[index] = 1'b0;
     end
@@ -324,7 +350,7 @@ module pfe_tb;
     int index;
     if (register_kind(address) != KIND_RW)
       return;
-    index = int'(address[6:2]);
+    index = int'(address[7:2]);
     shadow_value[index] = data & register_masks[index];
     if (address == REG_DIR_HI)
       shadow_value[REG_DIR_INDEX >> 2] = (shadow_value[REG_DIR_INDEX >> 2] + 32'd1) & 32'hFF;
@@ -333,7 +359,7 @@ module pfe_tb;
   task automatic shadow_lose(input logic [11:0] address);
     if (register_kind(address) != KIND_RW)
       return;
-    shadow_unknown[address[6:2]] = 1'b1;
+    shadow_unknown[address[7:2]] = 1'b1;
     if (address == REG_DIR_HI)
       shadow_unknown[REG_DIR_INDEX >> 2] = 1'b1;
   endtask
@@ -859,7 +885,7 @@ module pfe_tb;
     logic [31:0] data;
     logic [11:0] address;
     int index;
-    for (index = 0; index < REGISTER_COUNT; index++) begin
+    for (index = 0; index < register_span; index++) begin
       address = 12'(index * 4);
       if (register_kind(address) != KIND_RW)
         continue;
@@ -1024,6 +1050,10 @@ module pfe_tb;
     apb_expect(REG_STATUS, 32'h0, "after a core reset");
     apb_expect(REG_IRQ_STATUS, 32'h0, "after a core reset");
     apb_expect(REG_UPDATE_COUNT, 32'h0, "after a core reset");
+    if (revision == 1) begin
+      apb_expect(REG_SHORT_SUM, 32'h0, "after a core reset");
+      apb_expect(REG_SHORT_MAX, 32'h0, "after a core reset");
+    end
     if (beam_taken != taken_before)
       fail("a beam word was taken after the core reset while CONTROL.ENABLE was 0");
 
@@ -1389,6 +1419,12 @@ module pfe_tb;
     apb_read(REG_CAPS, caps);
     if (caps[31:12] != 20'h0 || caps[11:8] != 4'd4 || caps[7:4] > 4'd1 || caps[3:0] < 4'd3 || caps[3:0] > 4'd6)
       fail($sformatf("CAPS reads %08h: expected 4 clusters, revision 0 or 1 and 3 to 6 marchers", caps));
+    if (revision >= 0 && caps[7:4] != 4'(revision))
+      fail($sformatf("CAPS reads %08h: expected revision %0d", caps, revision));
+    if (revision == 1) begin
+      apb_expect(REG_SHORT_SUM, 32'h0, where);
+      apb_expect(REG_SHORT_MAX, 32'h0, where);
+    end
     apb_expect(REG_STATUS, 32'h0, where);
     apb_expect(REG_IRQ_STATUS, 32'h0, where);
     apb_expect(REG_UPDATE_COUNT, 32'h0, where);
@@ -1417,12 +1453,12 @@ module pfe_tb;
       data = random_next();
       if (choice < 6) begin
         write = 1'b0;
-        address = 12'(random_below(REGISTER_COUNT) * 4);
+        address = 12'(random_below(register_span) * 4);
       end else if (choice == 6) begin
         write = 1'b0;
         address = 12'(random_next());
       end else if (choice < 11) begin
-        address = 12'(random_below(REGISTER_COUNT) * 4);
+        address = 12'(random_below(register_span) * 4);
         if (register_kind(address) != KIND_RW)
           address = REG_SEED;
         if (address == REG_LOG2_N)
@@ -1589,6 +1625,7 @@ module pfe_tb;
   // Run: register map, reset values and accesses during a long core reset
   task automatic test_registers();
     logic [11:0] refused [0:14];
+    logic [11:0] revision_refused [0:7] = '{12'h0D0, 12'h0D4, 12'h0E8, 12'h0FC, 12'h070, 12'h081, 12'h0C2, 12'h0CB};
     logic [11:0] read_only [0:5];
     logic [11:0] address;
     logic [31:0] data;
@@ -1627,6 +1664,11 @@ module pfe_tb;
       apb_read_refused(refused[index], "not in the register map");
       apb_write_refused(refused[index], 32'hFFFF_FFFF, "not in the register map");
     end
+    if (revision == 1)
+      foreach (revision_refused[index]) begin
+        apb_read_refused(revision_refused[index], "not in the revision's register map");
+        apb_write_refused(revision_refused[index], 32'hFFFF_FFFF, "not in the revision's register map");
+      end
     check_settings("after refused accesses");
 
     // Refuse writes to read-only registers
@@ -1639,6 +1681,12 @@ module pfe_tb;
     read_only[5] = REG_STAT_DATA;
     for (index = 0; index < 6; index++)
       apb_write_refused(read_only[index], 32'hFFFF_FFFF, "read-only register");
+    if (revision == 1) begin
+      apb_write_refused(REG_SHORT_SUM, 32'hFFFF_FFFF, "read-only register");
+      apb_write_refused(REG_SHORT_MAX, 32'hFFFF_FFFF, "read-only register");
+      apb_expect(REG_SHORT_SUM, 32'h0, "after a write to a read-only register");
+      apb_expect(REG_SHORT_MAX, 32'h0, "after a write to a read-only register");
+    end
     apb_expect(REG_ID, ID_VALUE, "after a write to a read-only register");
     apb_expect(REG_CAPS, caps, "after a write to a read-only register");
     apb_expect(REG_STATUS, 32'h0, "after a write to a read-only register");
@@ -1660,7 +1708,7 @@ module pfe_tb;
 
     // Keep only the defined bits
     progress("reserved bits");
-    for (index = 0; index < REGISTER_COUNT; index++) begin
+    for (index = 0; index < register_span; index++) begin
       address = 12'(index * 4);
       if (register_kind(address) == KIND_RW && address != REG_LOG2_N)
         apb_write(address, IRQ_ALL);
@@ -1676,7 +1724,7 @@ module pfe_tb;
 
     // Write a pattern to every setting
     progress("setting patterns");
-    for (index = 0; index < REGISTER_COUNT; index++) begin
+    for (index = 0; index < register_span; index++) begin
       address = 12'(index * 4);
       data = random_next();
       if (address == REG_LOG2_N)
@@ -1730,7 +1778,7 @@ module pfe_tb;
     // Refuse accesses during a long core reset
     // R7 reads and writes during a long core reset
     progress("accesses during a long core reset");
-    for (index = 0; index < REGISTER_COUNT; index++) begin
+    for (index = 0; index < register_span; index++) begin
       address = 12'(index * 4);
       if (register_kind(address) == KIND_RW && address != REG_LOG2_N)
         apb_write(address, random_next());
@@ -2190,7 +2238,7 @@ module pfe_tb;
     end
     apb_write_refused(REG_COMMAND, 32'h3, "engine busy");
     apb_write_refused(REG_COMMAND, 32'h1, "engine busy");
-    for (index = 0; index < REGISTER_COUNT; index++) begin
+    for (index = 0; index < register_span; index++) begin
       address = 12'(index * 4);
       if (register_kind(address) == KIND_RW && register_refused_when_busy(address)) begin
         data = ~shadow_value[index];
@@ -2302,6 +2350,110 @@ module pfe_tb;
     repeat (2000) @(posedge clk);
   endtask
 
+  // Run: range-noise cases against the model, writes refused during an enabled update, and the short figures
+  task automatic expect_short_figures(input logic [31:0] short_sum, input logic [31:0] short_max, input string where);
+    apb_expect(REG_SHORT_SUM, short_sum, where);
+    apb_expect(REG_SHORT_MAX, short_max, where);
+  endtask
+
+  task automatic test_range_noise();
+    logic [31:0] short_sum;
+    logic [31:0] short_max;
+    logic [11:0] address;
+    int packet_index;
+    int taken_before;
+    int index;
+    longint start;
+    if (revision != 1)
+      fail("the range_noise run needs +revision=1");
+
+    // Compare the cases with the model, the small one under back-pressure
+    statistics_each_update = 1'b1;
+    beam_gap_percent = 30;
+    pose_ready_percent = 40;
+    axi_gap_percent = 25;
+    axi_arready_percent = 50;
+    fresh_start();
+    run_case("final_range_n2");
+    beam_gap_percent = 0;
+    axi_gap_percent = 0;
+    axi_arready_percent = 100;
+    fresh_start();
+    run_case("final_range_n256");
+    statistics_each_update = 1'b0;
+
+    // Refuse the revision's settings while the first packet is received
+    progress("writes of the revision's settings while a packet is received");
+    load_case("final_range_n2");
+    packet_index = find_op(OP_PACKET, 0);
+    fresh_start();
+    run_ops(0, packet_index);
+    for (index = 0; index < PACKET_WORDS; index++)
+      beam_words[index] = packet_memory[index];
+    beam_length = PACKET_WORDS;
+    beam_last_index = PACKET_WORDS - 1;
+    beam_good = 1'b1;
+    beam_pause_at = 10;
+    taken_before = beam_taken;
+    beam_start();
+    wait (beam_taken == taken_before + 10);
+    repeat (4) @(posedge clk);
+    apb_write_refused(REG_RANGE_CONTROL, 32'h0, "engine busy receiving");
+    apb_write_refused(REG_SHORT_MARGIN, 32'hFFFF, "engine busy receiving");
+    apb_write_refused(REG_FACTOR0 + 12'(4 * random_below(16)), 32'h0, "engine busy receiving");
+    pose_ready_percent = 0;
+    beam_pause_at = -1;
+    beam_wait_idle(100000);
+
+    // Refuse every setting of the revision while the pose waits
+    // FACTOR0 to FACTOR15, RANGE_CONTROL and SHORT_MARGIN lie at consecutive offsets.
+    progress("writes of the revision's settings while the update waits on the pose stream");
+    start = clk_cycle;
+    while (m_axis_pose_tvalid !== 1'b1) begin
+      @(posedge clk);
+      if (clk_cycle - start > pose_limit)
+        fail("no pose beat for the first packet");
+    end
+    for (index = 0; index < 18; index++) begin
+      address = REG_FACTOR0 + 12'(4 * index);
+      apb_write_refused(address, ~shadow_value[address >> 2], "engine busy");
+    end
+    expect_short_figures(32'h0, 32'h0, "before the first update ends");
+    check_settings("after the revision's writes refused during an update");
+
+    // Release the pose and finish the case against the model
+    pose_ready_percent = 100;
+    run_ops(packet_index + 1, op_count);
+    finish_case();
+
+    // Keep the figures through packets without an update, writes, a command and an APB reset
+    progress("SHORT_SUM and SHORT_MAX until the next update");
+    apb_read(REG_SHORT_SUM, short_sum);
+    apb_read(REG_SHORT_MAX, short_max);
+    if (short_sum == 32'h0 || short_max == 32'h0)
+      fail("the case ends with SHORT_SUM or SHORT_MAX at 0, so it cannot show them kept");
+    send_bad_packet(40, "tlast on word 39");
+    expect_short_figures(short_sum, short_max, "after a packet that starts no update");
+    apb_write(REG_RANGE_CONTROL, 32'h0);
+    apb_write(REG_SHORT_MARGIN, 32'h1234);
+    apb_write(REG_FACTOR0 + 12'h01C, 32'h5678);
+    expect_short_figures(short_sum, short_max, "after writes of the revision's settings");
+    run_command(2'd3, "Shift after the case");
+    expect_short_figures(short_sum, short_max, "after a Shift");
+    @(negedge pclk);
+    apb_reset(APB_RESET_CYCLES);
+    apb_expect(REG_ID, ID_VALUE, "first access after the APB reset");
+    expect_short_figures(short_sum, short_max, "after an APB reset");
+    check_settings("after an APB reset");
+
+    // Clear them with a core reset
+    progress("core reset clears SHORT_SUM and SHORT_MAX");
+    @(negedge clk);
+    core_reset(CORE_RESET_CYCLES);
+    wait_core_ready();
+    check_reset_values("after a core reset");
+  endtask
+
   // Main sequence
   initial begin
     int found;
@@ -2311,6 +2463,7 @@ module pfe_tb;
     found = $value$plusargs("seed=%d", seed);
     found = $value$plusargs("case=%s", reset_case);
     found = $value$plusargs("case_root=%s", case_root);
+    found = $value$plusargs("revision=%d", revision);
     apb_trace = $test$plusargs("apb_trace");
     random_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (random_state == 32'h0)
@@ -2325,12 +2478,16 @@ module pfe_tb;
       watchdog_ns = 5.0e5;
     else if (test_name == "apb_sweep")
       watchdog_ns = 2.5e5;
+    else if (test_name == "range_noise")
+      watchdog_ns = 3.0e6;
     else
       watchdog_ns = 2.0e5;
     if ($value$plusargs("watchdog_us=%f", watchdog_us))
       watchdog_ns = watchdog_us * 1000.0;
     $display("pfe_tb: test %s, seed %0d, clk %0.3f ns, pclk %0.3f ns", test_name, seed, clk_period_ns,
              pclk_period_ns);
+    if (revision >= 0)
+      $display("pfe_tb: revision %0d expected in CAPS", revision);
 
     // Hold both resets past their minimum length
     progress("power-on reset");
@@ -2355,6 +2512,17 @@ module pfe_tb;
     join
     wait_core_ready();
 
+    // Check the revision and add its registers
+    // Without +revision the bench makes no access here, so the base runs keep their timing.
+    if (revision >= 0) begin
+      logic [31:0] caps;
+      apb_read(REG_CAPS, caps);
+      if (caps[7:4] != 4'(revision))
+        fail($sformatf("CAPS reads %08h, revision %0d, expected revision %0d", caps, caps[7:4], revision));
+      if (revision == 1)
+        describe_revision_registers();
+    end
+
     if (test_name == "updates")
       test_updates();
     else if (test_name == "cases")
@@ -2375,6 +2543,8 @@ module pfe_tb;
       test_random();
     else if (test_name == "xcheck")
       test_xcheck();
+    else if (test_name == "range_noise")
+      test_range_noise();
     else
       fail({"unknown test ", test_name});
 

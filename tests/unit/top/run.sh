@@ -4,8 +4,10 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build="$root/build/unit_top"
-mkdir -p "$build"
+source_dir=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
+build=$(mkdir -p "${UNIT_BUILD:-$root/build/unit_top}" && cd "${UNIT_BUILD:-$root/build/unit_top}" && pwd)
+jobs=${VERILATOR_JOBS:-4}
+echo "== RTL from $source_dir, build in $build"
 
 # Correct the kit's SRAM models: a write replaces the word, and no specify block
 echo "== preparing SRAM models"
@@ -16,26 +18,26 @@ for ram in fakeram_256x64 fakeram_256x128; do
 done
 
 rtl=(
-  "$root/rtl/pfe_tables_pkg.sv"
-  "$root/rtl/pfe_sync.sv"
-  "$root/rtl/pfe_sram_256x64.sv"
-  "$root/rtl/pfe_sram_256x128.sv"
-  "$root/rtl/pfe_reset.sv"
-  "$root/rtl/pfe_apb_regs.sv"
-  "$root/rtl/pfe_registers.sv"
-  "$root/rtl/pfe_map_reader.sv"
-  "$root/rtl/pfe_beam_in.sv"
-  "$root/rtl/pfe_sequencer.sv"
-  "$root/rtl/pfe_bank_accumulator.sv"
-  "$root/rtl/pfe_normalizer.sv"
-  "$root/rtl/pfe_resampler.sv"
-  "$root/rtl/pfe_exchange.sv"
-  "$root/rtl/pfe_pose_out.sv"
-  "$root/rtl/pfe_top.sv"
+  "$source_dir/pfe_tables_pkg.sv"
+  "$source_dir/pfe_sync.sv"
+  "$source_dir/pfe_sram_256x64.sv"
+  "$source_dir/pfe_sram_256x128.sv"
+  "$source_dir/pfe_reset.sv"
+  "$source_dir/pfe_apb_regs.sv"
+  "$source_dir/pfe_registers.sv"
+  "$source_dir/pfe_map_reader.sv"
+  "$source_dir/pfe_beam_in.sv"
+  "$source_dir/pfe_sequencer.sv"
+  "$source_dir/pfe_bank_accumulator.sv"
+  "$source_dir/pfe_normalizer.sv"
+  "$source_dir/pfe_resampler.sv"
+  "$source_dir/pfe_exchange.sv"
+  "$source_dir/pfe_pose_out.sv"
+  "$source_dir/pfe_top.sv"
 )
 
 echo "== building testbench"
-verilator --binary --timing --timescale 1ps/1ps -j 4 --top-module tb_top +define+STAND_IN -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ps/1ps -j "$jobs" --top-module tb_top +define+STAND_IN -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -Wno-COMBDLY -Wno-INITIALDLY \
   --Mdir "$build/obj" -o tb_top \
   "$build/fakeram_256x64.v" "$build/fakeram_256x128.v" \
@@ -47,13 +49,13 @@ if [ "${1:-}" = integration ]; then
   echo "== building testbench with the cluster RTL"
   mine=" ${rtl[*]} "
   cluster=()
-  for file in "$root"/rtl/pfe_*.sv; do
+  for file in "$source_dir"/pfe_*.sv; do
     case "$mine" in
       *" $file "*) ;;
       *) [ "$(basename "$file")" = pfe_clock_gate.sv ] || cluster+=("$file") ;;
     esac
   done
-  verilator --binary --timing --timescale 1ps/1ps -j 4 --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
+  verilator --binary --timing --timescale 1ps/1ps -j "$jobs" --top-module tb_top -Wno-fatal -Wno-lint -Wno-style \
     -Wno-MULTIDRIVEN -Wno-COMBDLY -Wno-INITIALDLY \
     --Mdir "$build/obj_integration" -o tb_top \
     "$build/fakeram_256x64.v" "$build/fakeram_256x128.v" "$root/macros/fakeram7_64x28.v" \

@@ -2,9 +2,15 @@
 
 task automatic test_registers();
   logic [31:0] value;
+  logic [3:0]  revision;
   $display("registers: map, defaults and refusals");
   apb_expect(ID, 32'h5046_0001);
-  apb_expect(CAPS, 32'h0000_0404);
+  apb_read(CAPS, value);
+  revision = value[7:4];
+  caps_revision = int'(revision);
+  $display("registers: CAPS 0x%08h, revision %0d", value, revision);
+  check(revision <= 4'd1, $sformatf("CAPS revision %0d", revision));
+  apb_expect(CAPS, {20'h0_0004, revision, 4'h4});
   apb_expect(LOG2_N, 32'd8);
   apb_expect(SEED, 32'd1);
   apb_expect(INV_VAR, 32'h100);
@@ -12,9 +18,10 @@ task automatic test_registers();
   apb_expect(STATUS, 32'd0);
   apb_read(12'h002, value, 1'b1);
   apb_read(12'h070, value, 1'b1);
-  apb_read(12'h080, value, 1'b1);
+  apb_read(12'h080, value, revision == 4'd0);
   apb_read(12'hFFC, value, 1'b1);
   check(value == 32'd0, "refused read returns zero");
+  if (revision == 4'd1) test_revision_registers();
   apb_write(ID, 32'h1234, 1'b1);
   apb_write(STATUS, 32'h1, 1'b1);
   apb_write(UPDATE_COUNT, 32'h1, 1'b1);
@@ -44,6 +51,39 @@ task automatic test_registers();
   apb_write(STAT_SELECT, 32'h0);
   apb_expect(STAT_DATA, 32'h0000_1234);
 `endif
+endtask
+
+// Registers of the range-noise revision
+task automatic test_revision_registers();
+  logic [31:0] value;
+  $display("registers: range-noise revision");
+  for (int k = 0; k < 16; k++) apb_expect(FACTOR0 + 12'(4 * k), 32'h100);
+  apb_expect(RANGE_CONTROL, 32'd0);
+  apb_expect(SHORT_MARGIN, 32'hFFFF);
+  apb_expect(SHORT_SUM, 32'd0);
+  apb_expect(SHORT_MAX, 32'd0);
+  for (int k = 0; k < 16; k++) apb_write(FACTOR0 + 12'(4 * k), 32'hA5A5_0000 | 32'(k * 4099));
+  for (int k = 0; k < 16; k++) apb_expect(FACTOR0 + 12'(4 * k), {16'h0, 16'(k * 4099)});
+  apb_write(RANGE_CONTROL, 32'hFFFF_FFFF);
+  apb_expect(RANGE_CONTROL, 32'd1);
+`ifdef STAND_IN
+  check(range_forwarded == 32'd1, "RANGE_CONTROL forwarded at cfg_addr 0x30");
+`endif
+  apb_write(RANGE_CONTROL, 32'hFFFF_FFFE);
+  apb_expect(RANGE_CONTROL, 32'd0);
+  apb_write(SHORT_MARGIN, 32'h1234_5678);
+  apb_expect(SHORT_MARGIN, 32'h5678);
+  apb_write(SHORT_SUM, 32'h1, 1'b1);
+  apb_write(SHORT_MAX, 32'h1, 1'b1);
+  apb_read(12'h0D0, value, 1'b1);
+  apb_read(12'h0FC, value, 1'b1);
+  apb_write(12'h0D0, 32'h1, 1'b1);
+  apb_read(12'h0C2, value, 1'b1);
+`ifdef STAND_IN
+  check(range_forwarded == 32'd0 && margin_forwarded == 32'h5678, "RANGE_CONTROL and SHORT_MARGIN forwarded");
+`endif
+  for (int k = 0; k < 16; k++) apb_write(FACTOR0 + 12'(4 * k), 32'h100);
+  apb_write(SHORT_MARGIN, 32'hFFFF);
 endtask
 
 task automatic load_map(input logic [31:0] base, input int error_burst, input int error_kind, input int error_beat);
@@ -142,6 +182,8 @@ task automatic test_main();
   apb_write(SIGMA_XY, 32'd300);
   apb_write(SIGMA_H, 32'd500);
   apb_write(INV_VAR, 32'(spread));
+  if (caps_revision == 1)
+    for (int k = 0; k < 16; k++) apb_write(FACTOR0 + 12'(4 * k), 32'h0100 + 32'(k * 32'h0111));
   apb_write(COMMAND, 32'd2);
   expect_irq(5'b10000);
   apb_expect(STATUS, 32'h6, 32'h7);

@@ -95,8 +95,12 @@ module tb_top;
   localparam logic [11:0] DIR_INDEX = 12'h054, DIR_LO = 12'h058, DIR_HI = 12'h05C;
   localparam logic [11:0] UPDATE_COUNT = 12'h060, SCORE_CYCLES = 12'h064;
   localparam logic [11:0] STAT_SELECT = 12'h068, STAT_DATA = 12'h06C;
+  localparam logic [11:0] FACTOR0 = 12'h080, RANGE_CONTROL = 12'h0C0, SHORT_MARGIN = 12'h0C4;
+  localparam logic [11:0] SHORT_SUM = 12'h0C8, SHORT_MAX = 12'h0CC;
 
   int  failures = 0;
+  int  caps_revision = -1;
+  logic [15:0] factor_expected [16];
   int  checks = 0;
   int  trace;
   int  pclk_offset = 3300;
@@ -156,6 +160,9 @@ module tb_top;
     logic [31:0] unused;
     bit error;
     apb_access(1'b1, address, data, unused, error);
+`ifdef STAND_IN
+    if (!error && address >= FACTOR0 && address < RANGE_CONTROL) factor_expected[address[5:2]] = data[15:0];
+`endif
     check(error == expect_error, $sformatf("write 0x%03h = 0x%08h: pslverr %0d, expected %0d",
                                            address, data, error, expect_error));
     check(unused == 32'd0, $sformatf("write 0x%03h returned prdata 0x%08h", address, unused));
@@ -294,6 +301,60 @@ module tb_top;
       lw_word[2][s] = u_top.u_cluster2.lw_of[s];
       lw_word[3][s] = u_top.u_cluster3.lw_of[s];
     end
+  end
+
+  // Check the beam ports of clusters 0 and 3
+  // In revision 1 the pair index runs on by one in every cycle, beam words included, and every
+  // cycle without a beam word carries the factor pair. While an APB access is in flight the
+  // expected factors may lag the top's registers, so the data is not compared then.
+  bit          pair_known [2];
+  logic [2:0]  pair_next [2];
+  bit          scoring [2];
+
+  task automatic check_beam_port(input int side, input logic valid, input logic [5:0] index,
+                                 input logic [31:0] data, input logic start, input logic [2:0] command,
+                                 input logic done);
+    if (valid && scoring[side])
+      check(0, $sformatf("beam word %0d sent to cluster %0d during score", index, 3 * side));
+    if (start && command == 3'd4)
+      scoring[side] = 1'b1;
+    if (done)
+      scoring[side] = 1'b0;
+    if (caps_revision != 1)
+      return;
+    if (!valid) begin
+      if (index[5:3] != 3'd0 || (pair_known[side] && index[2:0] != pair_next[side]))
+        check(0, $sformatf("cluster %0d beam port: pair index %0d, expected %0d", 3 * side, index,
+                           pair_next[side]));
+      if (!psel && data != {factor_expected[{index[2:0], 1'b1}], factor_expected[{index[2:0], 1'b0}]})
+        check(0, $sformatf("cluster %0d beam port: pair %0d carries 0x%08h", 3 * side, index[2:0], data));
+      pair_known[side] = 1'b1;
+      pair_next[side] = index[2:0] + 3'd1;
+    end else begin
+      pair_next[side] = pair_next[side] + 3'd1;
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 16; k++) factor_expected[k] = 16'h0100;
+      pair_known = '{1'b0, 1'b0};
+      scoring = '{1'b0, 1'b0};
+    end else begin
+      check_beam_port(0, u_top.u_cluster0.beam_valid, u_top.u_cluster0.beam_index, u_top.u_cluster0.beam_data,
+                      u_top.u_cluster0.ctl_start, u_top.u_cluster0.ctl_command, u_top.u_cluster0.ctl_done);
+      check_beam_port(1, u_top.u_cluster3.beam_valid, u_top.u_cluster3.beam_index, u_top.u_cluster3.beam_data,
+                      u_top.u_cluster3.ctl_start, u_top.u_cluster3.ctl_command, u_top.u_cluster3.ctl_done);
+    end
+  end
+
+  // Keep the revision's settings as cluster 1 receives them
+  logic [31:0] range_forwarded = 32'hX;
+  logic [31:0] margin_forwarded = 32'hX;
+
+  always @(posedge clk) begin
+    if (u_top.u_cluster1.cfg_valid && u_top.u_cluster1.cfg_addr == 8'h30) range_forwarded <= u_top.u_cluster1.cfg_data;
+    if (u_top.u_cluster1.cfg_valid && u_top.u_cluster1.cfg_addr == 8'h31) margin_forwarded <= u_top.u_cluster1.cfg_data;
   end
 
   int copy_cycles;
