@@ -140,3 +140,58 @@ unchanged), and any run of the top. The top's extra logic (a three-bit
 count and an 8-way multiplexer of 32 bits beside its factor registers) has
 not been synthesized, and the power of the beam port, whose data now
 changes in every cycle of scoring, has not been estimated.
+
+Final revision: bench checks
+============================
+
+The revision's bench checks were written from the Tarboro-PFE interface,
+section "Range-noise revision", without reference to the patch, and run at
+4977d82 on two cores::
+
+   make final-bench
+
+The target applies the patch, builds the testbench on ``build/rtl_final``,
+runs the ten base runs and ``range_noise`` with ``+revision=1`` and then the
+top unit testbench, and took about two minutes. Every run passes on the
+final RTL, so no miss was found. The same testbench without ``+revision``
+passes the ten base runs on ``rtl/``, and each log matches that of the
+previous testbench line for line apart from the wall time. The top unit
+testbench passes on both RTLs, reading revision 0 and revision 1 from
+``CAPS``.
+
+=========================== ========== ==========
+Run                         Base RTL   Final RTL
+=========================== ========== ==========
+Ten base testbench runs     10 PASS    10 PASS
+``range_noise``             \-         PASS
+Top unit testbench          PASS       PASS
+=========================== ========== ==========
+
+Each new check was seen to fail once on a bad input. The RTL inputs are
+copies of ``build/rtl_final`` with the one line named changed, and none of
+them is committed.
+
+============================================ ============================================== ====================================================
+Check                                        Bad input                                      First failure
+============================================ ============================================== ====================================================
+``CAPS`` against ``+revision``               base RTL with ``+revision=1``                  ``registers``: CAPS reads 00000404, expected revision 1
+Revision settings refused while busy         ``RANGE_CONTROL`` accepted while busy          ``errors`` and ``range_noise``: write ended without pslverr
+Reset values                                 ``SHORT_MARGIN`` reset 0xFFFE                  ``registers`` and top unit testbench
+Offsets 0x0D0 to 0x0FC refused               offset 0x0D0 decoded as mapped                 ``registers`` and top unit testbench
+``SHORT_SUM`` and ``SHORT_MAX`` read-only    both writable                                  ``registers`` and top unit testbench
+Poses of the final cases, pair check         factor pair halves swapped                     ``range_noise`` pose 1, top unit testbench pair 0
+Forwarding of ``SHORT_MARGIN``               sent to ``cfg_addr`` 0x32                      ``range_noise`` pose 1, top unit testbench
+Update with the revision off                 clusters' enable forced on by any write        ``range_noise`` pose 2 of ``final_range_n2``
+Figures cleared by a core reset              ``SHORT_SUM`` kept through reset               ``range_noise``: SHORT_SUM reads 00000200, expected 0
+``SHORT_SUM`` and ``SHORT_MAX`` of the cases expected value of update 1 off by one          ``range_noise``: case line 668, or 669
+No beam word during score                    a beam word every eighth cycle                 top unit testbench: beam word 5 during score
+============================================ ============================================== ====================================================
+
+Not run: the four-state check and the top unit testbench's integration
+build on the final RTL, the cluster unit testbench with the revision,
+sign-off's bench, coverage and mutant runs with the final RTL, and any
+gate-level run. Review rows S8 to S11 stay uncovered: a write in the cycle
+after a discarded packet's ``tlast`` or in the cycle of a start, the
+reserved byte at a cluster's exchange port after the revision is switched
+off, and the scoring time with ``ENABLE`` set. The beam-port checks are
+made only in the top unit testbench, on the cluster stand-in.

@@ -494,3 +494,9 @@ Function checks
        changed
      - fe89ae0
      - stopped at 80% of the first pass with 817 markers after 41 minutes
+   * - ``make final-bench``: ten testbench runs and ``range_noise`` with
+       ``+revision=1``, and the top unit testbench, on the final RTL
+     - 4977d82
+     - PASS: 12 of 12; the ten base runs and the top unit testbench pass on
+       the base RTL as well, and each new check fails on a hand-mutated
+       copy of the final RTL or a corrupted expected value
