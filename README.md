@@ -29,8 +29,8 @@ since, see the plan's section "RTL freeze"), the reference model and the
 testbench are complete and pass. The range-noise revision is specified,
 modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`),
 and its second version places the cluster at 54.5% of the rows in the base
-outline; it has not been routed, and its bench checks are still to be
-written.
+outline. Its bench checks (`make final-bench`) pass on the patched RTL, and
+each new check fails on a bad input; it has not been routed.
 
 ## Targets and measured results
 
@@ -126,11 +126,13 @@ Open, in the order they will be taken:
    margin with five flip-flop swaps and no route. The platform's flavors in
    use are LVT and RVT, so a hold repair can slow an LVT cell by one step
    only, and a path without an LVT cell still needs a routed repair.
-5. The range-noise revision: route both levels with VARIANT=final, write its
-   bench checks from the Tarboro-PFE interface (by someone other than the
-   patch's author), give the top unit bench the revision's CAPS, give it its
-   own sign-off configuration with a `[frozen]` table against the base
-   layout, and compare the pins.
+5. The range-noise revision: route both levels with VARIANT=final, run
+   the sign-off bench, coverage and mutants on its RTL, give it its own
+   sign-off configuration with a `[frozen]` table against the base layout,
+   and compare the pins. Its bench (`make final-bench`, written from the
+   Tarboro-PFE interface by someone other than the patch's author) passes;
+   review rows S8 to S11 of the design review are not yet covered by a
+   test.
 
 ## Using the repository
 
@@ -156,7 +158,8 @@ Other targets: `make cluster` and `make top` (through placement),
 (scan shift simulation of both final netlists), `make flat-timing` (the top
 with each cluster copy's netlist and parasitics, SS and FF, both modes, read
 from each level's sign-off run),
-`make final-checks` (the project's checks on both final layouts), and
+`make final-checks` (the project's checks on both final layouts),
+`make final-bench` (the range-noise revision's bench runs), and
 `make signoff`, which builds every level to GDS with its ECO stage, writes
 the cluster's views, runs `signoff` on each level and the project's scripts,
 and prints each level's verdict. `make signoff` takes hours and has not yet
