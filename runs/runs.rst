@@ -473,6 +473,10 @@ Function checks
    * - ``.ci/run`` from a fresh clone, empty HOME, three cores
      - d8c68b1
      - PASS: 6 of 6 steps in 55 minutes, mutants included
+   * - ``.ci/run`` from a fresh clone, empty HOME, six cores, with the
+       range-noise bench
+     - 028a28c
+     - PASS: 6 of 6 steps in 40 minutes, mutants included
    * - ECO timing one corner a session, on the fifth cluster and the third
        top (measure only)
      - 6c13822

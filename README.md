@@ -146,11 +146,10 @@ which runs `make` step by step: `function` (sign-off lock, design, bench and
 coverage at both levels), `mutants`, `cluster-ci` (the cluster through placement with
 its floorplan, scan and supply checks), `views`, `top-synth` and `early`, and
 ends with a count of passed and failed steps. From a fresh clone at commit
-d8c68b1, with an empty HOME and three cores while other runs held the rest,
-it passed all six steps in 55 minutes, most of it in the mutants (30
+028a28c, with an empty HOME and six cores while other runs held the rest,
+it passed all six steps in 40 minutes, most of it in the mutants (19
 minutes) and the cluster's flow through placement and its checks (16
-minutes). The later commits change the ECO stage, `make signoff`'s views
-rule, records and documents, none of which CI runs.
+minutes). The later commits change only the README and the run records.
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
