@@ -22,9 +22,10 @@ The third routed top, on the signed-off cluster, has a whole recorded run
 slew 72.7 ps against 60 ps on 6 pins) and electrical (signal slew over
 0.32 ns on 17 pins). Flat timing of that pair misses hold at FF by 5.5 ps
 inside the clusters. The causes are traced (`runs/top_route.rst`, "Causes of
-the third top's misses") and the top's flow now carries the fixes; a fourth
-top built with them reads no port-skew, slew or timing miss at global route
-and is being routed. The RTL (frozen at cae5a94, with one assertion change
+the third top's misses") and the top's flow now carries the fixes. A fourth
+top built with them reads no port-skew or slew miss at global route (setup
++3.1 ps in the flow's session, -12.7 ps with the slow corner alone), and the
+clean-checkout run of `make signoff` is routing it. The RTL (frozen at cae5a94, with one assertion change
 since, see the plan's section "RTL freeze"), the reference model and the
 testbench are complete and pass. The range-noise revision is specified,
 modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`),
@@ -118,8 +119,10 @@ Open, in the order they will be taken:
    brought to 6c13822 before its finish stage (whose ECO timing that commit
    changed), rebuilt the cluster to GDS in about three hours and its
    sign-off run gives SIGNOFF PASS (`runs/signoff.rst`, fifth pass: setup
-   +99.6 ps, hold +1.9 ps at FF). The top's half, about six hours more, is
-   still to run, so this item spans another session.
+   +99.6 ps, hold +1.9 ps at FF). The same clone, brought to a7e57ac, then
+   ran `make signoff`, which found the cluster's stages and views up to date
+   and is in the top's detailed route. The top's finish, both sign-off runs
+   and the scripts remain, so this item spans another session.
 4. Small repairs by swapping cells between Vt flavors. The ECO stage now
    tries them before any routed repair (28581c8): on a copy of the signed-off
    cluster with a 6 ps hold margin it raised five of six endpoints above the
