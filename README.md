@@ -120,8 +120,9 @@ Open, in the order they will be taken:
    changed), rebuilt the cluster to GDS in about three hours and its
    sign-off run gives SIGNOFF PASS (`runs/signoff.rst`, fifth pass: setup
    +99.6 ps, hold +1.9 ps at FF). The same clone, brought to a7e57ac, then
-   ran `make signoff`, which found the cluster's stages and views up to date
-   and is in the top's detailed route. The top's finish, both sign-off runs
+   ran `make signoff`, which merged the cluster's GDS again (one minute; the
+   cause was not traced), found its other stages and views up to date, and
+   is in the top's detailed route. The top's finish, both sign-off runs
    and the scripts remain, so this item spans another session.
 4. Small repairs by swapping cells between Vt flavors. The ECO stage now
    tries them before any routed repair (28581c8): on a copy of the signed-off
