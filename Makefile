@@ -75,15 +75,18 @@ final-cases:
 # Final revision's RTL from the frozen base and the range-noise patch
 # The patch must apply exactly to a fresh copy, so that a hunk that no longer
 # fits the frozen base stops the target rather than landing with fuzz.
+# Only the files whose text changed are replaced, because the flow synthesizes
+# again whenever an RTL file is newer than its netlist.
 FINAL_RTL = build/rtl_final
 final-rtl:
 	@echo "final-rtl: rtl/ with eco/range_noise.patch into $(FINAL_RTL)"
-	rm -rf $(FINAL_RTL) $(FINAL_RTL).work
+	rm -rf $(FINAL_RTL).work
 	mkdir -p $(FINAL_RTL).work
 	cp -r rtl $(FINAL_RTL).work/rtl
 	patch -p1 -d $(FINAL_RTL).work --batch --forward --fuzz=0 --no-backup-if-mismatch -r - \
-	  < eco/range_noise.patch || { echo "final-rtl: FAIL, eco/range_noise.patch does not apply to rtl/" >&2; exit 1; }
-	mv $(FINAL_RTL).work/rtl $(FINAL_RTL)
+	  < eco/range_noise.patch || { rm -rf $(FINAL_RTL); echo "final-rtl: FAIL, eco/range_noise.patch does not apply to rtl/" >&2; exit 1; }
+	mkdir -p $(FINAL_RTL)
+	rsync -rc --delete $(FINAL_RTL).work/rtl/ $(FINAL_RTL)/
 	rm -rf $(FINAL_RTL).work
 
 # Final revision's testbench runs and top unit bench on the patched RTL
@@ -107,6 +110,16 @@ xcheck:
 # before the verdicts print, and the target fails unless every one passed.
 FINAL_VIEWS = $(RESULTS)
 SIGNOFF_OUT = build/signoff
+CLUSTER_SIGNOFF = signoff/pfe_cluster.toml -D variant=$(VARIANT)
+TOP_SIGNOFF     = signoff/pfe_top.toml -D variant=$(VARIANT)
+
+# The final revision is judged on its patched RTL by configurations of its own
+ifeq ($(VARIANT),final)
+CLUSTER_SIGNOFF = signoff/pfe_cluster_final.toml
+TOP_SIGNOFF     = signoff/pfe_top_final.toml
+signoff signoff-cluster signoff-top: final-rtl
+endif
+
 signoff:
 	$(FLOW) LEVEL=pfe_cluster finish
 	$(MAKE) --no-print-directory $(FINAL_VIEWS)/pfe_cluster_slow.lib
@@ -128,13 +141,13 @@ signoff-runs: signoff-cluster signoff-top
 
 signoff-cluster:
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/pfe_cluster.toml -D variant=$(VARIANT) -j $(JOBS) \
+	$(SIGNOFF) run $(CLUSTER_SIGNOFF) -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/pfe_cluster-$(VARIANT) 2>&1 | tee $(SIGNOFF_OUT)/pfe_cluster-$(VARIANT).log; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/pfe_cluster-$(VARIANT).log
 
 signoff-top:
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run signoff/pfe_top.toml -D variant=$(VARIANT) -j $(JOBS) \
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(JOBS) \
 	  --out $(SIGNOFF_OUT)/pfe_top-$(VARIANT) 2>&1 | tee $(SIGNOFF_OUT)/pfe_top-$(VARIANT).log; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/pfe_top-$(VARIANT).log
 
