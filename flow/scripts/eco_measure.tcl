@@ -6,11 +6,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_ODB) 5_route.sdc
 
-# Read the constraints with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(PFE_SDC_FILE)
-set_propagated_clock [all_clocks]
-
 # Extract the wires, or read those of the first session
 if { ![file exists $::env(ECO_SPEF)] } {
   define_process_corner -ext_model_index 0 X
@@ -19,6 +14,13 @@ if { ![file exists $::env(ECO_SPEF)] } {
 }
 set corner $::env(CORNERS)
 read_spef -corner $corner $::env(ECO_SPEF)
+
+# Read the constraints with the tree built and the wires in
+# The port budgets count from a register that the SDC picks by its clock
+# arrival, so the SDC is read after the parasitics, as sign-off reads it.
+set ::clock_tree_built 1
+read_sdc $::env(PFE_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 # Report the corner in ps
 set worst_setup [sta::worst_slack -max -corner $corner]

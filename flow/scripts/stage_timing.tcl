@@ -18,10 +18,13 @@ puts "stage timing: $database in mode $::env(SIGNOFF_MODE)"
 if { $stage >= 4 } {
   set ::clock_tree_built 1
 }
-read_sdc $::env(TIMING_SDC)
-if { $stage >= 4 } {
-  set_propagated_clock [all_clocks]
+proc read_stage_constraints { stage } {
+  read_sdc $::env(TIMING_SDC)
+  if { $stage >= 4 } {
+    set_propagated_clock [all_clocks]
+  }
 }
+read_stage_constraints $stage
 
 # Estimate the wires from the global routes once they exist
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -30,11 +33,21 @@ if { [info exists ::env(PFE_CLOCK_LAYER)] } {
 }
 # The routes come from the database. Read from route.guide as well, they
 # broke into pieces (GRT-0008), and the wires of many loads went missing.
-if { $stage >= 5 } {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
+proc estimate_stage_wires { stage } {
+  if { $stage >= 5 } {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
 }
+estimate_stage_wires $stage
+
+# Read the constraints again with the wires in
+# The port budgets count from a register that the SDC picks by its clock
+# arrival, and sign-off picks it with the wires extracted. The second
+# estimate takes in the port loads that the SDC sets.
+read_stage_constraints $stage
+estimate_stage_wires $stage
 
 # Report each corner in ps
 foreach corner {slow fast} {
