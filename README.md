@@ -24,7 +24,8 @@ slew 72.7 ps against 60 ps on 6 pins) and electrical (signal slew over
 inside the clusters. The causes are traced (`runs/top_route.rst`, "Causes of
 the third top's misses") and the top's flow now carries the fixes. A fourth
 top built with them reads no port-skew or slew miss at global route (setup
-+3.1 ps in the flow's session, -12.7 ps with the slow corner alone), and the
++3.1 ps in the flow's session, +1.7 ps with the SDC read after the wires, as
+sign-off reads it), and the
 clean-checkout run of `make signoff` is routing it. The RTL (frozen at cae5a94, with one assertion change
 since, see the plan's section "RTL freeze"), the reference model and the
 testbench are complete and pass. The range-noise revision is specified,
@@ -108,13 +109,16 @@ Open, in the order they will be taken:
    window. It is being built by the clean-checkout `make signoff` (item 3),
    which reached its detailed route at a7e57ac; it then needs its finish,
    sign-off runs, flat timing and the scan shift simulation.
-2. Port timing in the flow's own sessions. Every stage times the slow and
-   the fast corner in one session, and there the port budgets read
-   differently from sign-off, which times one corner a session: the fourth
-   top read +3.1 ps of setup at global route with both corners and -12.7 ps
-   with the slow corner alone, on an input path from the beam stream. The
-   ECO stage now times one corner a session (6c13822), and reads the
-   cluster and the third top as sign-off does.
+2. Port timing in the flow's own sessions. The port budgets count from one
+   register's clock pin, which the SDC picks by its clock arrival when it is
+   read. The flow's global-route repair keeps the pick that the tree stage
+   made on placement estimates, 7 ps earlier than the register that sign-off's
+   order picks on the fourth top, so it repairs inputs 7 ps too loosely and
+   outputs 7 ps too tightly (`runs/port_budget_sessions.rst`). The ECO's
+   routed timing and the `timing` target now read the SDC after the wires,
+   as sign-off does (98504ba), and read +1.7 ps on that global route where
+   the earlier order read -12.7 ps. Re-reading the SDC ahead of the
+   global-route repair is not yet done.
 3. `make signoff` whole from a clean checkout. A fresh clone at 4219e93,
    brought to 6c13822 before its finish stage (whose ECO timing that commit
    changed), rebuilt the cluster to GDS in about three hours and its
