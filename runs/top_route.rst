@@ -348,7 +348,13 @@ both corners, and there its port budgets read differently: the worst path
 with the slow corner alone runs from the beam stream's ``tvalid`` input to
 a clock gate's enable, 12.7 ps short. Detailed routing gave the third top
 about 14 ps of setup over its global route, so this path may close, but it
-is the first to read in the routed fourth top. The worst register clock-pin
+is the first to read in the routed fourth top. A later trace
+(``runs/port_budget_sessions.rst``) found that the corners have no part in
+the gap and that the worst path in that session runs from
+``m_axis_pose_tready``, not from ``tvalid``. The session had read the SDC
+before the wires, which moves the port budgets' reference register. Read
+after the wires, as sign-off reads it, the same database gives +1.7 ps.
+The worst register clock-pin
 slew at SS, 76.9 ps, is not the TT figure that sign-off bounds at 60 ps, and
 was not read at TT.
 
