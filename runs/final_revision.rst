@@ -195,3 +195,124 @@ after a discarded packet's ``tlast`` or in the cycle of a start, the
 reserved byte at a cluster's exchange port after the revision is switched
 off, and the scoring time with ``ENABLE`` set. The beam-port checks are
 made only in the top unit testbench, on the cluster stand-in.
+
+Final revision: sign-off configuration and function checks
+==========================================================
+
+The final revision is judged at each level by a configuration of its own,
+``signoff/pfe_cluster_final.toml`` and ``signoff/pfe_top_final.toml``. Each
+includes the locked limits of its level and keeps the base's levels, clocks,
+modes and port names. Its design description (``designs/pfe_cluster_final.json``
+and ``designs/pfe_top_final.json``) names the patched copy in
+``build/rtl_final`` in place of ``rtl/``, and its bench runs are the base runs
+with ``+revision=1`` and ``range_noise`` added, 4 at the cluster and 11 at the
+top. The layout files are those of the ``final`` variant. A ``[frozen]`` table
+holds the pins, their order and the outline to the base layout of the same
+level, and that check is the pin comparison of the hand-off.
+
+The base cluster's allowance for ``beam_data[31:28]`` unread is not carried
+over. In the final cluster's synthesized netlist each of the four bits drives
+the D input of its input register (``beam_data_q[28]`` to ``beam_data_q[31]``),
+so the revision reads them. The allowance for ``test_mode`` stays.
+
+You run the whole sign-off of the revision with::
+
+   make signoff VARIANT=final
+
+It writes ``build/rtl_final`` first and then runs the same stages as the base,
+with the final configurations (d1360d2). Only the RTL files whose text changed are
+replaced, because the flow synthesizes again whenever an RTL file is newer
+than its netlist. Note that the four-state check in that target still reads
+``rtl/``, so it judges the base RTL.
+
+Function checks on the final RTL
+--------------------------------
+
+The configurations were committed at 60d93aa and run on three cores, each
+group with its own output folder::
+
+   signoff run signoff/pfe_cluster_final.toml --only lock,design,bench -j 3 --out build/signoff_final_function_pfe_cluster
+   signoff run signoff/pfe_top_final.toml --only lock,design,bench -j 3 --out build/signoff_final_function_pfe_top
+   signoff run signoff/<level>_final.toml --only coverage -j 3 --out build/signoff_final_coverage_<level>
+   signoff run signoff/<level>_final.toml --only mutants -j 3 --out build/signoff_final_mutants_<level>
+
+Every check that ran passes::
+
+   PASS  bench        7 of 7 items passed, 120 s
+           note: the runs took 71 s in all; over 40 s makes gatesim and mutants slow
+   SIGNOFF PARTIAL pfe_cluster-final (not signed off): 3 passed; not run: ...
+   PASS  bench        15 of 15 items passed, 111 s
+           note: the runs took 85 s in all; over 40 s makes gatesim and mutants slow
+   SIGNOFF PARTIAL pfe_top-final (not signed off): 3 passed; not run: ...
+
+The bench runs take 71 s at the cluster and 85 s at the top, against the 40 s
+that the command advises, because ``range_noise`` alone takes about 26 s.
+Gate-level and mutant runs of the revision take longer for that reason.
+
+The base figures come from the CI run of a fresh clone at 3890d57, on the
+same base RTL.
+
+============================ ============ ============= ========== ==========
+Check                        Cluster base Cluster final Top base   Top final
+============================ ============ ============= ========== ==========
+lock, design, bench          PASS         PASS          PASS       PASS
+Bench runs                   3            4             10         11
+Scoring cycles a particle    1,964        1,964         1,964      1,964
+Lines covered                99.61%       99.63%        99.25%     99.28%
+Branches covered             99.04%       99.10%        98.81%     98.77%
+Mutants caught, all          27 of 30     27 of 30      28 of 30   27 of 30
+Mutants caught, control      19 of 20     20 of 20      18 of 20   18 of 20
+============================ ============ ============= ========== ==========
+
+The lines and branches left uncovered are those of the base (unreachable
+case defaults and the weight collector's saturation), so every line and
+branch that the patch adds is reached. The cluster's three
+surviving mutants are the ones already reviewed on the base: the tile
+walker's north edge, the window of particles in flight in the beam setup and
+the weight collector's valid bit during reset. Five of the cluster's catches
+came from ``range_noise``, among them the spare bits of the beam word, the
+scorers' short flag and the weight collector's counts.
+
+The top's five survivors include four reviewed on the base: the exchange's
+write valid during reset, a map bank's read enable, the decode of the
+odometry heading register and one bit of the normalizer's slot count. The
+fifth is new to the draw, though its RTL is unchanged by the patch. It holds
+the first stage of the APB reset synchronizer at 1, so the APB side leaves
+reset one ``pclk`` cycle earlier, still within the six cycles after release
+that the Tarboro-PFE interface allows in its section "Clocks and resets". At
+the top ``range_noise`` caught one mutant, in the register block's factor
+pair index. The mutant runs took 23 minutes at the cluster and 24 at the
+top.
+
+The scoring figure comes from the ``workload`` run, in which the revision's
+enable is clear. Scoring with the enable set is still to be measured.
+
+What the sign-off command cannot check
+--------------------------------------
+
+The lock binds a configuration to a locked limits file by the
+configuration's file name. For ``pfe_cluster_final.toml`` and
+``pfe_top_final.toml`` it finds no locked limits file of that name and checks
+only that the locked files are unchanged (1 of 1 items). A scratch copy of
+the final cluster configuration without the include passed the lock with a
+note that its limits are its own. The final configurations therefore include
+the locked limits by review, and the lock would not notice if one stopped.
+
+The command freezes RTL only through the lock, which compares committed
+files with their locked copies. This project's lock holds the two limits
+files alone, and a copy written under ``build/`` cannot be locked, so no
+check of the command shows that ``build/rtl_final`` is the frozen base with
+the range-noise patch applied. That rests on ``make final-rtl``, which
+applies the patch to a fresh copy of ``rtl/`` with no fuzz and stops if a
+hunk does not fit.
+
+Not run
+-------
+
+The layout groups were not run, because the final layouts are still being
+built. That leaves out gatesim, size, equiv, rtl, structure, crossings,
+frozen, every timing, layout and deck check, levels, goals, faults and
+record. The first whole run of each level must add its figures to
+``runs/signoff.csv`` with ``--record``, since the file holds no rows for
+``pfe_cluster-final`` or ``pfe_top-final``. The four-state check on the final
+RTL and ``make signoff VARIANT=final`` itself were not run either.

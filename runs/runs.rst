@@ -504,3 +504,11 @@ Function checks
      - PASS: 12 of 12; the ten base runs and the top unit testbench pass on
        the base RTL as well, and each new check fails on a hand-mutated
        copy of the final RTL or a corrupted expected value
+   * - ``signoff --only lock,design,bench``, then ``coverage`` and
+       ``mutants``, both levels, with the final-revision configurations on
+       the final RTL
+     - 60d93aa
+     - PASS: bench 4 runs at the cluster and 11 at the top; lines 99.63%
+       and 99.28%, branches 99.10% and 98.77%; mutants 27 of 30 and 20 of
+       20 at the cluster, 27 of 30 and 18 of 20 at the top, one survivor
+       new to the draw (APB reset synchronizer); layout checks not run
