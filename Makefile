@@ -103,6 +103,14 @@ unit:
 xcheck:
 	bash tests/xcheck/run.sh
 
+# The final revision's four-state check runs on its patched RTL
+ifeq ($(VARIANT),final)
+xcheck: final-rtl
+xcheck: export RTL_DIR = $(FINAL_RTL)
+xcheck: export REVISION = 1
+xcheck: export XCHECK_BUILD = $(abspath build/xcheck_final)
+endif
+
 # Whole sign-off of both levels
 # Each level is built to GDS with its routed-database ECO, the cluster's
 # views are written from its final layout one corner a session, and the top

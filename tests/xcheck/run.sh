@@ -4,7 +4,12 @@
 set -euo pipefail
 
 root="$(cd "$(dirname "$0")/../.." && pwd)"
-build="$root/build/xcheck"
+build="${XCHECK_BUILD:-$root/build/xcheck}"
+rtl_dir="${RTL_DIR:-rtl}"
+revision_args=()
+if [ -n "${REVISION:-}" ]; then
+  revision_args=("+revision=$REVISION")
+fi
 cd "$root"
 
 if [ -z "${FLOW_HOME:-}" ]; then
@@ -28,9 +33,13 @@ for size in 256x64 256x128; do
 done
 
 # Compile the bench and the RTL, packages first
-packages=$(ls rtl/*_pkg.sv 2>/dev/null || true)
-modules=$(ls rtl/*.sv | grep -v '_pkg\.sv$')
-echo "xcheck: compiling with $(iverilog -V 2>&1 | head -1)"
+if [ ! -d "$rtl_dir" ]; then
+  echo "xcheck: FAIL, no RTL in $rtl_dir" >&2
+  exit 1
+fi
+packages=$(ls "$rtl_dir"/*_pkg.sv 2>/dev/null || true)
+modules=$(ls "$rtl_dir"/*.sv | grep -v '_pkg\.sv$')
+echo "xcheck: compiling $rtl_dir with $(iverilog -V 2>&1 | head -1)"
 rm -f "$build/pfe_tb.vvp"
 status=0
 iverilog -g2012 -gsupported-assertions -s pfe_tb -o "$build/pfe_tb.vvp" \
@@ -43,9 +52,9 @@ if [ "$status" -ne 0 ] || [ ! -s "$build/pfe_tb.vvp" ]; then
 fi
 
 # Run the check
-echo "xcheck: running +test=xcheck"
+echo "xcheck: running +test=xcheck ${revision_args[*]:-}"
 status=0
-vvp -n "$build/pfe_tb.vvp" +test=xcheck +period_ns=1.25 > "$build/run.log" 2>&1 || status=$?
+vvp -n "$build/pfe_tb.vvp" +test=xcheck +period_ns=1.25 "${revision_args[@]}" > "$build/run.log" 2>&1 || status=$?
 cat "$build/run.log"
 if [ "$status" -ne 0 ] || grep -q 'BENCH FAIL' "$build/run.log" || ! grep -q '^BENCH PASS' "$build/run.log"; then
   echo "xcheck: FAIL" >&2
