@@ -314,5 +314,9 @@ built. That leaves out gatesim, size, equiv, rtl, structure, crossings,
 frozen, every timing, layout and deck check, levels, goals, faults and
 record. The first whole run of each level must add its figures to
 ``runs/signoff.csv`` with ``--record``, since the file holds no rows for
-``pfe_cluster-final`` or ``pfe_top-final``. The four-state check on the final
-RTL and ``make signoff VARIANT=final`` itself were not run either.
+``pfe_cluster-final`` or ``pfe_top-final``. ``make signoff VARIANT=final``
+itself was not run.
+
+The four-state check now runs on the final RTL (``make xcheck VARIANT=final``,
+which applies the patch and passes ``+revision=1``) and passes, as it does on
+the base RTL. Pointed at a missing RTL folder it fails.
