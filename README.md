@@ -166,10 +166,15 @@ Other targets: `make cluster` and `make top` (through placement),
 with each cluster copy's netlist and parasitics, SS and FF, both modes, read
 from each level's sign-off run),
 `make final-checks` (the project's checks on both final layouts),
-`make final-bench` (the range-noise revision's bench runs), and
+`make final-bench` (the range-noise revision's bench runs), `make xcheck
+VARIANT=final` (the four-state check on the patched RTL), and
 `make signoff`, which builds every level to GDS with its ECO stage, writes
 the cluster's views, runs `signoff` on each level and the project's scripts,
-and prints each level's verdict. `make signoff` takes hours and has not yet
+and prints each level's verdict. With `VARIANT=final` it writes the
+patched RTL first and judges each level by the final revision's own
+configuration (`signoff/pfe_cluster_final.toml`, `signoff/pfe_top_final.toml`),
+whose `[frozen]` table holds the pins, their order and the outline to the
+base layout. `make signoff` takes hours and has not yet
 been run whole: a clean clone has rebuilt the cluster to GDS, and the rest
 is open (see the list above). The recorded sign-off runs so far were made
 stage by stage, as the run records say, and the third top was routed on an
