@@ -131,6 +131,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PFE_CLOCK_MIN_LAYER   = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
