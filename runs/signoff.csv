@@ -16,6 +16,23 @@ pfe_cluster-base,setup_slack_ns,0.101765
 pfe_cluster-base,synth_cells,28552
 pfe_cluster-base,timed_endpoints,25630
 pfe_cluster-base,wire_length_um,216942
+pfe_cluster-final,bench_marchers,4
+pfe_cluster-final,bench_particle_cycles,1964
+pfe_cluster-final,bench_workload_end_ns,74016
+pfe_cluster-final,bench_workload_start_ns,33713
+pfe_cluster-final,cell_area_um2,5387.78
+pfe_cluster-final,core_area_um2,15090.4
+pfe_cluster-final,die_area_um2,15630.3
+pfe_cluster-final,excepted_endpoints,0
+pfe_cluster-final,exceptions,4
+pfe_cluster-final,hold_slack_ns,0.003188
+pfe_cluster-final,period_ns,1.25
+pfe_cluster-final,power_mw,42.824
+pfe_cluster-final,scoring_cycles_per_particle,1964
+pfe_cluster-final,setup_slack_ns,0.076316
+pfe_cluster-final,synth_cells,30353
+pfe_cluster-final,timed_endpoints,27086
+pfe_cluster-final,wire_length_um,231083
 pfe_top-base,bench_marchers,4
 pfe_top-base,bench_particle_cycles,1964
 pfe_top-base,bench_workload_end_ns,73956

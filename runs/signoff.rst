@@ -419,3 +419,53 @@ Coverage, lines and branches    99.6%, 99.0%     99.6%, 99.0%
 
 The top half of ``make signoff`` (the top's flow on these views, its
 sign-off run and the project's scripts) was not run in this pass.
+
+Sixth pass: the final revision's cluster
+----------------------------------------
+
+The range-noise revision's cluster was built at d990a09 from the patched RTL
+(``make final-rtl``) by the base scripts in the base outline, on eight
+threads while other runs held the rest of the machine, and judged by its own
+configuration, whose ``[frozen]`` table holds the pins, their order and the
+outline to the base layout::
+
+   make final-rtl
+   taskset -c 8-14 make -f flow/Makefile.flow VARIANT=final LEVEL=pfe_cluster NUM_CORES=8 finish
+   make views VIEWS=$R CLUSTER_ODB=$R/6_final.odb
+   taskset -c 12-14 signoff run signoff/pfe_cluster_final.toml -j 3 --record --out build/signoff/pfe_cluster-final
+
+The flow took three hours, two and a half of them in detailed routing, which
+ended with no marker. The ECO stage found nothing to repair (setup +76.3 ps at
+SS, hold +3.2 ps at FF, no slew miss). The sign-off run took 107 minutes
+and ended::
+
+   PASS  frozen       3 of 3 items passed, 216 s
+   SIGNOFF PASS pfe_cluster-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen check found no change to the pins, their order or the outline
+against the base layout of the fifth try, so this is the cluster's pin
+comparison. Its figures are the first for ``pfe_cluster-final`` and were
+written to ``runs/signoff.csv``.
+
+=============================== ================ ================
+Cluster figure                  Base, fifth try  Final revision
+=============================== ================ ================
+Setup slack, func, SS           +101.8 ps        +76.3 ps
+Hold slack, func, FF            +0.9 ps          +3.2 ps
+Port-register skew, SS          30.5 ps          22.2 ps
+Clock-pin slew, worst at TT     38.3 ps          57.8 ps
+Signal slew, worst at SS        0.265 ns         0.264 ns
+Static IR drop                  0.86%            0.86% (6.03 mV)
+Power, sustained scoring        42.6 mW          42.8 mW
+Cells at synthesis              28,552           30,353
+Standard-cell area              5,067.5 um2      5,387.8 um2
+Wire length                     216,930 um       231,080 um
+Mutants caught, all and control 90%, 95%         90%, 100%
+Coverage, lines and branches    99.6%, 99.0%     99.6%, 99.1%
+=============================== ================ ================
+
+The worst setup path runs from the weight collector's window base to a clock
+gate's enable, and the worst clock-pin slew, 57.8 ps against 60 ps at TT, is
+at a beam setup register. The power figure is that of the base workload run
+with the revision's enable clear, so the factor table and the scorers' new
+logic switch little in it. Scoring with the enable set is not measured.
