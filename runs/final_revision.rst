@@ -320,3 +320,57 @@ itself was not run.
 The four-state check now runs on the final RTL (``make xcheck VARIANT=final``,
 which applies the patch and passes ``+revision=1``) and passes, as it does on
 the base RTL. Pointed at a missing RTL folder it fails.
+
+Final revision: cluster to GDS, top to global route
+===================================================
+
+The patched cluster was built to GDS at d990a09 with the base scripts and
+outline. It routed with no marker, the ECO stage found nothing to repair,
+and its own sign-off configuration gives SIGNOFF PASS in 29 checks, the
+frozen pins, pin order and outline among them (*Whole sign-off runs*,
+section *Sixth pass*). The layout checks pass on it as on the base::
+
+   utilization: 62.7% against 52.0 to 56.0% for final
+   utilization: 929 clock-tree buffers, so this is a later stage, reported and not judged
+   vt_share: SLVT share 0.0% against at most 35.0%
+   m6 band: 584 free tracks in the band, 1717 M6 tracks over the die
+   floorplan: 0 failed
+
+Its views were written one corner a session, and the top was built on them
+with the base scripts to global route, with no overflow. There the flow read
++2.7 ps of setup, but the stage timing in sign-off's order (the SDC read
+after the wires) read -27.9 ps at SS::
+
+   _35942_/ENA (ICGx1_ASAP7_75t_R)      1615.62 1643.52  -27.90 (VIOLATED)
+   u_sequencer.engine_active$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1738.48 1758.73  -20.24 (VIOLATED)
+
+The path runs from ``m_axis_pose_tready`` on the east edge through four wire
+buffers (about 300 ps) to the sequencer's clock gate, whose clock arrives
+170 ps before the register that the port budgets count from. The stock
+repair at global route had worked against the register that the tree stage
+picked (*Port budgets in the flow's and sign-off's sessions*). The top's flow
+now repairs again after global routing with the constraints read on the
+global routes (``flow/pfe_top/grt_repair.tcl``, db1dc13). On this top it
+took 65 seconds::
+
+   grt_repair: picked again, setup WNS -27.9 ps, hold WNS 19.5 ps
+   [INFO RSZ-0051] Resized 5 instances: 2 up, 0 up match, 0 down, 3 VT
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   grt_repair: repaired, setup WNS 3.1 ps, hold WNS 20.0 ps
+
+============================== ================== ==================
+Top at global route            Base (clean run)   Final revision
+============================== ================== ==================
+Standard cells                 32,664             36,518
+Standard-cell area             3,962.8 um2        4,372.9 um2
+Hold buffers from the tree     6,106              6,097
+Overflow                       0                  0
+Wire length                    \-                 491,408 um
+Setup at SS, sign-off's order  \-                  +3.1 ps
+============================== ================== ==================
+
+The base top of the clean run was built before that hook, and its routed
+ECO stage read +21.9 ps of setup at SS in sign-off's order. The final top's
+detailed route was started, stopped after 12 minutes because two top routes
+would not fit in memory beside the base top's ECO route, and started again.
+Its route, finish and sign-off runs are not yet done.
