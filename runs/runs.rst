@@ -250,6 +250,17 @@ Cluster
      - 0 router violations, 0 sign-off DRC
      - 5,067.5 (32,128 cells)
      - signoff.rst
+   * - Final revision, second patch, routed in the base outline and judged
+       by its own configuration
+     - d990a09
+     - GDS, SIGNOFF PASS, frozen pins and outline
+     - +76.3 (sign-off)
+     - 0
+     - +3.2 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 5,387.8 (30,353 cells at synthesis), 62.7% of the rows
+     - signoff.rst
 
 Top
 ---
@@ -421,6 +432,38 @@ Top
      - \-
      - \-
      - top_route.rst
+   * - Clean checkout: the fourth top on the clean cluster's views,
+       routed, with a routed ECO for two slew pins
+     - d990a09, 98504ba from the finish stage
+     - detailed route (0 markers); ECO route stopped once on a pin without
+       access point (DRT-1231) and run again
+     - +21.9 (ECO, SS alone, SDC after the wires)
+     - 0
+     - +7.9 (FF, ECO)
+     - 0
+     - 0 router violations
+     - 3,962.8 at global route (32,664 cells)
+     - signoff.rst
+   * - Final revision's top on the final cluster's views, to global route
+     - d990a09
+     - global route
+     - +2.7 (flow), -27.9 (sign-off order)
+     - -66.6 (sign-off order)
+     - +19.5 (FF)
+     - 0
+     - \-
+     - 4,372.9 (36,518 cells)
+     - final_revision.rst
+   * - Same, global route again with the repair after it (grt_repair.tcl)
+     - db1dc13
+     - global route; detailed route started
+     - +3.1 (sign-off order)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - \-
+     - \-
+     - final_revision.rst
 
 Function checks
 ---------------
