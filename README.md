@@ -25,14 +25,17 @@ inside the clusters. The causes are traced (`runs/top_route.rst`, "Causes of
 the third top's misses") and the top's flow now carries the fixes. A fourth
 top built with them reads no port-skew or slew miss at global route (setup
 +3.1 ps in the flow's session, +1.7 ps with the SDC read after the wires, as
-sign-off reads it), and the
-clean-checkout run of `make signoff` is routing it. The RTL (frozen at cae5a94, with one assertion change
+sign-off reads it). The clean-checkout run of `make signoff` has routed it
+with no marker, and its ECO stage, timing one corner a session, reads +21.9 ps
+of setup at SS and +7.9 ps of hold at FF; it is repairing two slew pins on
+the routed database. The RTL (frozen at cae5a94, with one assertion change
 since, see the plan's section "RTL freeze"), the reference model and the
 testbench are complete and pass. The range-noise revision is specified,
-modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`),
-and its second version places the cluster at 54.5% of the rows in the base
-outline. Its bench checks (`make final-bench`) pass on the patched RTL, and
-each new check fails on a bad input; it has not been routed.
+modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`).
+Its cluster is routed in the base outline and signs off with its own
+configuration (SIGNOFF PASS in 29 checks, `runs/signoff.rst`, sixth pass),
+whose frozen check finds the pins, their order and the outline unchanged
+from the base layout. Its top is at detailed route.
 
 ## Targets and measured results
 
@@ -56,13 +59,13 @@ views, so all are estimates.
 | Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top 1.17% on VDD (8.18 mV) and 0.95% on VSS with each cluster drawing 42.55 mW; 2.03% for the two levels together | sign-off ir of both levels' recorded runs | met |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
 | Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | `scripts/m6_band.tcl` on the final layout | met |
-| Cluster utilization 54% final, near 50% base | base 51.5% at placement (2eee8ba), 59.0% of the rows on the final layout with the clock tree and repair; final revision 54.5% at placement with the second patch (fcb0258) | `scripts/utilization.tcl`, runs/final_revision.rst | base met; final met at placement, not yet routed |
+| Cluster utilization 54% final, near 50% base | base 51.5% at placement (2eee8ba), 59.0% of the rows on the final layout with the clock tree and repair; final revision 54.5% at placement with the second patch (fcb0258), 62.7% of the rows on its routed layout (d990a09) | `scripts/utilization.tcl`, runs/final_revision.rst | met at placement, where the target is judged |
 | Top: clusters in a row on the south edge, channels at most 10 um | 6.372 um channels, die 601.3 x 205.2 um | `scripts/channel_width.tcl` on the final layout | met |
 | Top pins AXI4/APB north, beam west, pose east; signals M1 to M7, M8 and M9 power | 410 pins on their sides, no signal above M7, straps up to M9 | `scripts/top_floorplan_check.tcl` on the final layout | met |
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 32,128 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
-| Both revisions in the same outlines and pins | base only | | open: the range-noise revision is not built |
-| `signoff run` PASS at every level | cluster SIGNOFF PASS, recorded; top SIGNOFF OPEN on record, 27 checks passed, open on clocks and electrical (third top) | runs/signoff.rst | cluster closed; top open |
+| Both revisions in the same outlines and pins | cluster: the final revision's layout has the base's pins, pin order and outline (0 changes in each); top: not yet routed | sign-off frozen check of `signoff/pfe_cluster_final.toml` at d990a09 | cluster met; top open |
+| `signoff run` PASS at every level | base cluster SIGNOFF PASS, recorded; final cluster SIGNOFF PASS in 29 checks, recorded; top SIGNOFF OPEN on record, 27 checks passed, open on clocks and electrical (third top) | runs/signoff.rst, third, fourth and sixth passes | both clusters closed; top open at both revisions |
 
 ## What is closed and what is open
 
@@ -104,43 +107,56 @@ Open, in the order they will be taken:
 
 1. The fourth top (`runs/top_route.rst`, "Causes of the third top's
    misses"): clock routed on M4 to M7, long cluster outputs and every
-   cluster and SRAM clock pin given a driver beside the pin. At global route
-   it reads no overflow, no slew miss and no port register outside the
-   window. It is being built by the clean-checkout `make signoff` (item 3),
-   which reached its detailed route at a7e57ac; it then needs its finish,
-   sign-off runs, flat timing and the scan shift simulation.
+   cluster and SRAM clock pin given a driver beside the pin. The
+   clean-checkout `make signoff` (item 3) routed it with no marker. Its ECO
+   stage reads +21.9 ps of setup at SS and +7.9 ps of hold at FF with no
+   timing miss, and repairs the two pins over the slew limit at SS
+   (357.7 ps at an input buffer against 320 ps). The first ECO route stopped
+   after 77 minutes on a pin without access point (DRT-1231), and the second,
+   with the wires around that pin taken off too, is running. The top then
+   needs its sign-off run, flat timing and the scan shift simulation. Before
+   that run the pending rows for clocks and electrical must be checked
+   against it, since a row that no longer fails makes the run fail, and its
+   figures recorded, since they moved from the third top's.
 2. Port timing in the flow's own sessions. The port budgets count from one
    register's clock pin, which the SDC picks by its clock arrival when it is
-   read. The flow's global-route repair keeps the pick that the tree stage
-   made on placement estimates, 7 ps earlier than the register that sign-off's
-   order picks on the fourth top, so it repairs inputs 7 ps too loosely and
-   outputs 7 ps too tightly (`runs/port_budget_sessions.rst`). The ECO's
-   routed timing and the `timing` target now read the SDC after the wires,
-   as sign-off does (98504ba), and read +1.7 ps on that global route where
-   the earlier order read -12.7 ps. Re-reading the SDC ahead of the
-   global-route repair is not yet done.
+   read (`runs/port_budget_sessions.rst`). The ECO's routed timing and the
+   `timing` target now read the SDC after the wires, as sign-off does
+   (98504ba), and the top repairs again after global routing with the SDC
+   read on the global routes (db1dc13), which took the final revision's top
+   from -27.9 ps to +3.1 ps there. The base top of the clean run was built
+   before that hook.
 3. `make signoff` whole from a clean checkout. A fresh clone at 4219e93,
    brought to 6c13822 before its finish stage (whose ECO timing that commit
    changed), rebuilt the cluster to GDS in about three hours and its
    sign-off run gives SIGNOFF PASS (`runs/signoff.rst`, fifth pass: setup
-   +99.6 ps, hold +1.9 ps at FF). The same clone, brought to a7e57ac, then
-   ran `make signoff`, which merged the cluster's GDS again (one minute; the
-   cause was not traced), found its other stages and views up to date, and
-   is in the top's detailed route. The top's finish, both sign-off runs
-   and the scripts remain, so this item spans another session.
+   +99.6 ps, hold +1.9 ps at FF). The same clone, at d990a09 and brought to
+   98504ba before the top's finish stage, ran `make signoff`, which routed
+   the top in 2 hours 39 minutes on eight cores and is in its ECO stage
+   (item 1). Both sign-off runs and the scripts remain, about three and a
+   half hours.
 4. Small repairs by swapping cells between Vt flavors. The ECO stage now
    tries them before any routed repair (28581c8): on a copy of the signed-off
    cluster with a 6 ps hold margin it raised five of six endpoints above the
    margin with five flip-flop swaps and no route. The platform's flavors in
    use are LVT and RVT, so a hold repair can slow an LVT cell by one step
-   only, and a path without an LVT cell still needs a routed repair.
-5. The range-noise revision: route both levels with VARIANT=final, run
-   the sign-off bench, coverage and mutants on its RTL, give it its own
-   sign-off configuration with a `[frozen]` table against the base layout,
-   and compare the pins. Its bench (`make final-bench`, written from the
-   Tarboro-PFE interface by someone other than the patch's author) passes;
-   review rows S8 to S11 of the design review are not yet covered by a
-   test.
+   only, and a path without an LVT cell still needs a routed repair. A
+   routed ECO at the top runs the detailed router over the whole top (about
+   20 GB and an hour a round), so the slew repairs that the top's ECO needs
+   cost as much as a route.
+5. The range-noise revision. Its sign-off configurations
+   (`signoff/pfe_cluster_final.toml`, `signoff/pfe_top_final.toml`) pass
+   lock, design, bench, coverage and mutants at both levels on the patched
+   RTL, and the four-state check passes on it. The cluster is routed and
+   signed off with its pins, pin order and outline frozen to the base. The
+   top's detailed route is running, and then needs its finish and sign-off
+   run, which is the top's pin comparison. The lock ties a configuration to
+   its locked limits only by file name, so the final configurations include
+   the locked limits by review, and no check of the command shows that
+   `build/rtl_final` is the frozen RTL with the patch applied; `make
+   final-rtl` applies it with no fuzz. Review rows S8 to S11 of the design
+   review are not yet covered by a test, and scoring with the revision's
+   enable set is not measured.
 
 ## Using the repository
 
