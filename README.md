@@ -173,7 +173,11 @@ ends with a count of passed and failed steps. From a fresh clone at commit
 028a28c, with an empty HOME and six cores while other runs held the rest,
 it passed all six steps in 40 minutes, most of it in the mutants (19
 minutes) and the cluster's flow through placement and its checks (16
-minutes). The later commits change only the README and the run records.
+minutes). It has not been run again since. The later commits add the
+final revision's configurations and targets, the top's repair after global
+routing and the ECO's reading order, none of which the CI steps run, and
+`make -n` expands every CI step and `signoff validate` reads every
+configuration at the last commit.
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
