@@ -15,7 +15,7 @@ VIEWS      = build/flow/pfe_top/views
 .PHONY: all ci test function mutants early cluster top views cases model-test \
         unit xcheck sim signoff clean \
         signoff-runs signoff-cluster signoff-top signoff-scripts scan flat-timing final-checks \
-        final-rtl final-cases final-bench
+        final-rtl final-cases final-bench handoff handoff-cluster handoff-top
 
 all: cluster top
 
@@ -178,5 +178,78 @@ final-checks:
 	$(FLOW) LEVEL=pfe_cluster final-checks
 	$(FLOW) LEVEL=pfe_top CLUSTER_VIEWS=$(abspath $(FINAL_VIEWS)) final-checks
 
+# Hand-off views of both levels
+# The cluster's LEF and Liberty are the views that make signoff writes for the
+# top, so the hand-off and the top's own build share them.
+HANDOFF         = build/handoff
+HANDOFF_THREADS ?= 4
+CLUSTER_HANDOFF = $(HANDOFF)/pfe_cluster-$(VARIANT)
+TOP_HANDOFF     = $(HANDOFF)/pfe_top-$(VARIANT)
+HANDOFF_LOGS    = $(HANDOFF)/logs
+HANDOFF_SESSION = openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/handoff_views.tcl
+
+# Stop at the first routed result that is missing
+define handoff_inputs
+for file in $(addprefix $(1)/6_final.,odb gds v spef); do \
+  test -s $$file || { echo "handoff: FAIL, $$file is missing; take $(2) $(VARIANT) through finish first" >&2; exit 1; }; \
+done
+endef
+
+# Copy the layout, netlist and parasitics
+# ASAP7 has one set of extraction rules, so the flow's SPEF serves every
+# corner.
+define handoff_copy
+echo "handoff: $(2) $(VARIANT): GDS, netlist and SPEF from $(1)"; \
+rm -rf $(3) && mkdir -p $(3) $(HANDOFF_LOGS) && \
+cp $(1)/6_final.gds $(3)/$(2).gds && \
+cp $(1)/6_final.v $(3)/$(2).v && \
+cp $(1)/6_final.spef $(3)/$(2).spef
+endef
+
+# Write one SDC for each mode
+define handoff_sdc
+for mode in func shift; do \
+  echo "handoff: $(2) $(VARIANT): $$mode SDC"; \
+  HANDOFF_LEVEL=$(2) HANDOFF_ODB=$(abspath $(1))/6_final.odb HANDOFF_OUT=$(abspath $(3)) \
+  HANDOFF_CORNER=slow HANDOFF_MODE=$$mode HANDOFF_CLUSTER_VIEWS=$(abspath $(CLUSTER_HANDOFF)) \
+    $(HANDOFF_SESSION) > $(HANDOFF_LOGS)/$(2)-$(VARIANT)-$$mode.log 2>&1 && test -s $(3)/$(2)_$$mode.sdc || \
+    { echo "handoff: FAIL, no $$mode SDC for $(2), see $(HANDOFF_LOGS)/$(2)-$(VARIANT)-$$mode.log" >&2; exit 1; }; \
+done
+endef
+
+handoff: handoff-cluster handoff-top
+	@echo "handoff: pfe_cluster and pfe_top $(VARIANT) are in $(HANDOFF)"
+
+handoff-cluster:
+	@$(call handoff_inputs,$(RESULTS),pfe_cluster)
+	@$(MAKE) --no-print-directory $(FINAL_VIEWS)/pfe_cluster_slow.lib
+	@$(call handoff_copy,$(RESULTS),pfe_cluster,$(CLUSTER_HANDOFF))
+	@echo "handoff: pfe_cluster $(VARIANT): LEF and Liberty from $(FINAL_VIEWS)"
+	@for view in pfe_cluster.lef pfe_cluster_slow.lib pfe_cluster_typical.lib pfe_cluster_fast.lib; do \
+	  cp $(FINAL_VIEWS)/$$view $(CLUSTER_HANDOFF)/ || \
+	    { echo "handoff: FAIL, no $$view in $(FINAL_VIEWS); run make views there" >&2; exit 1; }; \
+	done
+	@$(call handoff_sdc,$(RESULTS),pfe_cluster,$(CLUSTER_HANDOFF))
+	@cd $(CLUSTER_HANDOFF) && sha256sum *.gds *.v *.spef *.sdc *.lef *.lib > SHA256SUMS
+	@echo "handoff: pfe_cluster $(VARIANT) done in $(CLUSTER_HANDOFF)"
+
+# The top's views are written on the cluster's hand-off views, one corner a
+# session, because several corners in one session give every view the slow
+# corner's clock-to-output.
+handoff-top: handoff-cluster
+	@$(call handoff_inputs,$(TOP_RESULTS),pfe_top)
+	@$(call handoff_copy,$(TOP_RESULTS),pfe_top,$(TOP_HANDOFF))
+	@for corner in slow typical fast; do \
+	  echo "handoff: pfe_top $(VARIANT): $$corner Liberty$$(test $$corner = slow && echo ' and LEF')"; \
+	  HANDOFF_LEVEL=pfe_top HANDOFF_ODB=$(abspath $(TOP_RESULTS))/6_final.odb HANDOFF_OUT=$(abspath $(TOP_HANDOFF)) \
+	  HANDOFF_CORNER=$$corner HANDOFF_CLUSTER_VIEWS=$(abspath $(CLUSTER_HANDOFF)) \
+	    $(HANDOFF_SESSION) > $(HANDOFF_LOGS)/pfe_top-$(VARIANT)-$$corner.log 2>&1 && test -s $(TOP_HANDOFF)/pfe_top_$$corner.lib || \
+	    { echo "handoff: FAIL, no $$corner Liberty for pfe_top, see $(HANDOFF_LOGS)/pfe_top-$(VARIANT)-$$corner.log" >&2; exit 1; }; \
+	done
+	@test -s $(TOP_HANDOFF)/pfe_top.lef || { echo "handoff: FAIL, no LEF for pfe_top, see $(HANDOFF_LOGS)/pfe_top-$(VARIANT)-slow.log" >&2; exit 1; }
+	@$(call handoff_sdc,$(TOP_RESULTS),pfe_top,$(TOP_HANDOFF))
+	@cd $(TOP_HANDOFF) && sha256sum *.gds *.v *.spef *.sdc *.lef *.lib > SHA256SUMS
+	@echo "handoff: pfe_top $(VARIANT) done in $(TOP_HANDOFF)"
+
 clean:
-	rm -rf build/flow build/signoff* build/xcheck
+	rm -rf build/flow build/signoff* build/xcheck build/handoff
