@@ -186,6 +186,7 @@ Other targets: `make cluster` and `make top` (through placement),
 with each cluster copy's netlist and parasitics, SS and FF, both modes, read
 from each level's sign-off run),
 `make final-checks` (the project's checks on both final layouts),
+`make handoff` (both levels' hand-off views in `build/handoff/`, see the integration notes),
 `make final-bench` (the range-noise revision's bench runs), `make xcheck
 VARIANT=final` (the four-state check on the patched RTL), and
 `make signoff`, which builds every level to GDS with its ECO stage, writes
@@ -212,5 +213,5 @@ LEVEL=... orfs-<target>` runs one step of the stock flow, such as
 | `flow/` | flow settings and Tcl hooks by stage |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `doc/` | plan, interface, design review, model and testbench guides |
+| `doc/` | plan, interface, design review, model and testbench guides, integration notes |
 | `runs/` | run records and layout pictures |
