@@ -469,3 +469,45 @@ gate's enable, and the worst clock-pin slew, 57.8 ps against 60 ps at TT, is
 at a beam setup register. The power figure is that of the base workload run
 with the revision's enable clear, so the factor table and the scorers' new
 logic switch little in it. Scoring with the enable set is not measured.
+
+Seventh pass: the top half of the clean-checkout run
+----------------------------------------------------
+
+The clone of the fifth pass, pulled to d990a09, ran ``make signoff`` on
+twelve cores. The cluster's stages and views were up to date, so the run
+went on with the top's detailed route from the saved global route. The clone
+was brought to 98504ba during that route, so that the ECO stage times its
+corners with the SDC read after the wires. Nothing that the route or the
+earlier stages read changed in that pull::
+
+   taskset -c 0-11 make signoff JOBS=12
+   git pull
+
+The detailed route took 2 hours 39 minutes on eight threads (22.2 GB) and
+ended with no marker. The ECO stage timed each corner in a session of its
+own::
+
+   eco: before slow setup WNS 21.9 TNS 0.0, hold WNS 39.3 TNS 0.0
+   eco: before slow electrical 2 slew, 0 cap, 0 fanout violations, worst slew slack -37.6 ps
+   eco: before fast setup WNS 348.6 TNS 0.0, hold WNS 7.9 TNS 0.0
+   eco: before fast electrical 0 slew, 0 cap, 0 fanout violations, worst slew slack 20.9 ps
+
+Timing needs nothing. Two pins are over the 320 ps slew limit at SS: an input
+buffer's input (``input284/A``, 357.7 ps) and ``_17078_/Y`` (342.1 ps). With
+the flow's 20% slew margin, ``repair_design`` took 18 pins on 16 nets with 14
+buffers and two resized cells, and the ECO routed the 34 changed nets again.
+That route runs the detailed router over the whole top. Its first pass over
+the kept wires found 1,344 markers, nearly all metal spacing on M1 and M2
+between clock nets and the VDD and VSS rails, and the first round stopped
+after 77 minutes in its third pass on a pin without access point::
+
+   [ERROR DRT-1231] Pin u_normalizer.high_product\[4\]$_SDFF_PN0_/SE does not have access point
+   eco: route round 1 stopped after 77 min on 1 pins without access point: u_normalizer.high_product\[4\]$_SDFF_PN0_/SE
+   eco: 106 nets more to route again
+
+The second round, with the wires of 106 nets around that pin taken off too,
+read 1,484, 829 and 824 markers after its first three passes. So the routed
+ECO costs as much as the top's route for two slew pins, and its markers fall
+slowly. The cause of the spacing markers on wires that the main route left
+clean was not traced. The cluster's and the top's sign-off runs and the
+project's scripts had not started when this was written.
