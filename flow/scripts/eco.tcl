@@ -106,6 +106,15 @@ if { $repair } {
   set cells_before [eco_cells]
   set pins_before [eco_net_pins]
 
+  # Keep repair off the cells that the flow bars
+  # The fill stage that runs this hook sets no dont-use list. Without it,
+  # repair_design on the base top split the 130 to 170 um wires from six APB
+  # pins to their input buffers with HB1xp67 delay cells, and the slew rose
+  # from 358 to 595 ps.
+  if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+
   # Repair slew, load and fanout, then setup, then hold
   # The slew and load limits are held with the flow's margins.
   global_route -start_incremental
@@ -150,6 +159,20 @@ puts "eco: [dict size $marked_nets] nets to route again, $taken of them with wir
 set markers [eco_route 5_4_eco_routed.odb $repair]
 file rename -force $results/5_4_eco_routed.odb $results/6_1_fill.odb
 
-# Time the result
-eco_measure 6_1_fill.odb after
+# Time the result, and keep the routed database if the ECO made it worse
+lassign [eco_measure 6_1_fill.odb after] after_setup after_hold after_slew after_cap after_fanout
 file delete $results/5_4_eco_before.spef $results/5_4_eco_after.spef
+set worse {}
+if { $after_slew + $after_cap + $after_fanout > $slew + $cap + $fanout } {
+  lappend worse "electrical"
+}
+if { $after_setup < min($setup, $setup_margin) } {
+  lappend worse "setup"
+}
+if { $after_hold < min($hold, $hold_margin) } {
+  lappend worse "hold"
+}
+if { [llength $worse] } {
+  file copy -force $results/5_route.odb $results/6_1_fill.odb
+  puts "eco: the repair left [join $worse {, }] worse than the route, so the routed database stands"
+}
