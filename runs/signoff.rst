@@ -506,8 +506,32 @@ after 77 minutes in its third pass on a pin without access point::
    eco: 106 nets more to route again
 
 The second round, with the wires of 106 nets around that pin taken off too,
-read 1,484, 829 and 824 markers after its first three passes. So the routed
-ECO costs as much as the top's route for two slew pins, and its markers fall
-slowly. The cause of the spacing markers on wires that the main route left
-clean was not traced. The cluster's and the top's sign-off runs and the
-project's scripts had not started when this was written.
+read 1,484, 829 and 824 markers after its first three passes, then 2 and 0,
+and ended clean after 1 hour 40 minutes. The cause of the spacing markers on
+wires that the main route left clean was not traced. The repaired database
+was worse than the routed one::
+
+   eco: after slow setup WNS 22.0 TNS 0.0, hold WNS 39.1 TNS 0.0
+   eco: after slow electrical 18 slew, 1 cap, 0 fanout violations, worst slew slack -275.1 ps
+
+   input284/A                            320.00  595.08 -275.08 (VIOLATED)
+   wire8511/Y                            320.00  589.23 -269.23 (VIOLATED)
+
+The two pins over the limit before the ECO were the input of ``input284``
+and ``_17078_/Y``. ``input284`` is the input buffer of ``s_apb_paddr[4]``,
+placed 167 um from its pin on the north edge (five more APB inputs lie 130 to
+170 um from theirs), so the specification's ``BUFx4`` driver sees the whole
+wire. The ECO session, which runs inside the fill stage, had no dont-use list,
+and ``repair_design`` split those wires with ``HB1xp67`` delay cells, the
+platform's weakest buffers, which the flow bars everywhere else. The ECO
+then kept its result without comparing it with the routed database.
+
+The ECO now sets the flow's dont-use list before it repairs, and keeps the
+routed database when the repair leaves setup, hold or the electrical count
+worse (44d3331). Neither change has been exercised on a routed database
+yet. The clean run went on with the worse top: its GDS was written and the
+cluster's sign-off run started. Its top can't sign off, since the
+electrical check fails on 18 pins, which the pending row for electrical
+names from the third top. The lasting fix is to place each input buffer of a
+long port net at its pin, as the top's placement already does for the
+clusters' outputs.
