@@ -26,9 +26,10 @@ the third top's misses") and the top's flow now carries the fixes. A fourth
 top built with them reads no port-skew or slew miss at global route (setup
 +3.1 ps in the flow's session, +1.7 ps with the SDC read after the wires, as
 sign-off reads it). The clean-checkout run of `make signoff` has routed it
-with no marker, and its ECO stage, timing one corner a session, reads +21.9 ps
-of setup at SS and +7.9 ps of hold at FF; it is repairing two slew pins on
-the routed database. The RTL (frozen at cae5a94, with one assertion change
+with no marker, and its ECO stage, timing one corner a session, read +21.9 ps
+of setup at SS and +7.9 ps of hold at FF, with two slew pins over the limit.
+The ECO's repair of those pins made them worse, so this top is not the one
+to sign off (see the open list). The RTL (frozen at cae5a94, with one assertion change
 since, see the plan's section "RTL freeze"), the reference model and the
 testbench are complete and pass. The range-noise revision is specified,
 modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`).
@@ -108,16 +109,22 @@ Open, in the order they will be taken:
 1. The fourth top (`runs/top_route.rst`, "Causes of the third top's
    misses"): clock routed on M4 to M7, long cluster outputs and every
    cluster and SRAM clock pin given a driver beside the pin. The
-   clean-checkout `make signoff` (item 3) routed it with no marker. Its ECO
-   stage reads +21.9 ps of setup at SS and +7.9 ps of hold at FF with no
-   timing miss, and repairs the two pins over the slew limit at SS
-   (357.7 ps at an input buffer against 320 ps). The first ECO route stopped
-   after 77 minutes on a pin without access point (DRT-1231), and the second,
-   with the wires around that pin taken off too, is running. The top then
-   needs its sign-off run, flat timing and the scan shift simulation. Before
-   that run the pending rows for clocks and electrical must be checked
-   against it, since a row that no longer fails makes the run fail, and its
-   figures recorded, since they moved from the third top's.
+   clean-checkout `make signoff` (item 3) routed it with no marker, and its
+   ECO stage read +21.9 ps of setup at SS and +7.9 ps of hold at FF, with
+   two pins over the slew limit at SS. The larger is an APB input buffer
+   placed 167 um from its pin (five more lie 130 to 170 um from theirs). The
+   ECO's repair made it worse (18 slew pins, up to 595 ps), because its
+   session had no dont-use list and used delay cells as buffers, and its
+   route of 34 nets took two rounds and 3 hours over the whole top
+   (`runs/signoff.rst`, seventh pass). The ECO now keeps the flow's
+   dont-use list and falls back to the routed database when its repair
+   leaves anything worse (44d3331, not yet exercised). Next: place each input
+   buffer of a long port net at its pin, as the clusters' outputs already
+   are, rebuild the top from placement, and run its sign-off, flat timing
+   and scan shift. Before that run the pending rows for clocks and
+   electrical must be checked against it, since a row that no longer fails
+   makes the run fail, and its figures recorded, since they moved from the
+   third top's.
 2. Port timing in the flow's own sessions. The port budgets count from one
    register's clock pin, which the SDC picks by its clock arrival when it is
    read (`runs/port_budget_sessions.rst`). The ECO's routed timing and the
@@ -132,9 +139,10 @@ Open, in the order they will be taken:
    sign-off run gives SIGNOFF PASS (`runs/signoff.rst`, fifth pass: setup
    +99.6 ps, hold +1.9 ps at FF). The same clone, at d990a09 and brought to
    98504ba before the top's finish stage, ran `make signoff`, which routed
-   the top in 2 hours 39 minutes on eight cores and is in its ECO stage
-   (item 1). Both sign-off runs and the scripts remain, about three and a
-   half hours.
+   the top in 2 hours 39 minutes on eight cores and wrote its GDS after the
+   ECO of item 1. Its sign-off runs and scripts were not completed in the
+   session, and its top would not pass, so the run must be repeated once
+   item 1 is fixed.
 4. Small repairs by swapping cells between Vt flavors. The ECO stage now
    tries them before any routed repair (28581c8): on a copy of the signed-off
    cluster with a 6 ps hold margin it raised five of six endpoints above the
