@@ -77,6 +77,7 @@ export GPL_TIMING_DRIVEN    = 0
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export PFE_CLUSTER_OUTPUT_REACH  = 80
 export PFE_CLUSTER_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_R
+export PFE_INPUT_BUFFER_REACH    = 40
 
 # Scan chains
 # The APB domain's 86 flip-flops get a chain of their own, so that no chain

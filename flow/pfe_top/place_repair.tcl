@@ -93,6 +93,40 @@ puts "place repair: $buffered cluster outputs buffered at their pins"
 detailed_placement
 
 
+# Move the input buffers to their pins
+# buffer_ports gives each input a buffer, which placement puts beside its
+# loads. Six APB input buffers of the routed fourth top lay 130 to 170 um
+# from their pins on the north edge, so the specification's BUFx4 driver
+# saw the whole wire (358 ps of slew at SS against 320), where no repair
+# can reach it. A buffer further than PFE_INPUT_BUFFER_REACH from its pin is
+# moved to the pin, and repair then sees the wire on its output.
+set reach [ord::microns_to_dbu $::env(PFE_INPUT_BUFFER_REACH)]
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set load [lindex [$net getITerms] 0]
+  set inst [$load getInst]
+  if { ![string match input* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  lassign [$load getAvgXY] found x y
+  if { abs($x - $pin_x) + abs($y - $pin_y) <= $reach } {
+    continue
+  }
+  set x [expr {max([$core xMin] + 1000, min($pin_x, [$core xMax] - 1000))}]
+  set y [expr {max([$core yMin] + 1000, min($pin_y, [$core yMax] - 1000))}]
+  $inst setLocation $x $y
+  incr moved
+}
+puts "place repair: $moved input buffers moved to their pins"
+detailed_placement
+
+
 # Repair setup on the placed netlist
 # Paths from the stream and AXI inputs reach deep into the register file and
 # miss by up to 0.17 ns once placed, because placement only repairs slew and
