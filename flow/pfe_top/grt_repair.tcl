@@ -15,14 +15,20 @@ estimate_parasitics -global_routing
 puts [format "grt_repair: picked again, setup WNS %.1f ps, hold WNS %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Repair setup and hold against the new pick
+# Repair setup and hold against the new pick, then slew and load
+# Timing repair can take out a buffer of a long wire, and the stage repairs
+# no slew after it. On the fifth base top the stock timing repair left a
+# 160 um net from a BUFx12f at 385 ps of slew at SS, so the slew and load
+# limits are repaired once more at the end.
 global_route -start_incremental
 repair_timing_helper
+repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
 estimate_parasitics -global_routing
-puts [format "grt_repair: repaired, setup WNS %.1f ps, hold WNS %.1f ps" \
-  [sta::worst_slack -max] [sta::worst_slack -min]]
+puts [format "grt_repair: repaired, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d load violations" \
+  [sta::worst_slack -max] [sta::worst_slack -min] \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 
 # Write the guides again
 write_guides $::env(RESULTS_DIR)/route.guide
