@@ -366,3 +366,45 @@ reached the top's route with the same scripts, and two top routes of about
 run's top, on the clean cluster's views, took 6,106 hold buffers after the
 tree and kept the port registers between 638 and 700 ps at a mean of
 668 ps in the tree's estimate.
+
+Fifth top to global route
+-------------------------
+
+The fourth top's ECO found two pins over the slew limit at SS on the routed
+database, the worse at an APB input buffer 167 um from its pin
+(*Whole sign-off runs*, section *Seventh pass*). A fifth base top was built
+from synthesis to global route at 34afc6f on the fifth cluster's views, in
+a work folder of its own, with two changes to the top's flow: each input
+buffer further than 40 um from its pin is moved to the pin after detailed
+placement (78 were, 40 of them AXI read data and 37 APB), and the repair
+after global routing reads the SDC again on the global routes
+(*Final revision: cluster to GDS, top to global route* in the final
+revision's record)::
+
+   place repair: 78 input buffers moved to their pins
+   grt_repair: picked again, setup WNS -5.1 ps, hold WNS 19.9 ps
+   grt_repair: repaired, setup WNS 4.0 ps, hold WNS 20.0 ps
+
+A session of that global route read four pins over the slew limit, all on
+one 160 um net from a ``BUFx12f`` that the stock repair had inserted and its
+timing pass had then unbuffered::
+
+   _30651_/B                             320.00  385.44  -65.44 (VIOLATED)
+
+The repair after global routing now repairs slew and load once more after
+timing (f2d5d0f), and the stage was run again from the tree's database.
+
+=================================== ============= =============
+Fifth top, global route             First run     Slew repair last
+=================================== ============= =============
+Setup at SS, sign-off's order       +4.0 ps       +4.0 ps
+Hold at FF, flow                    +20.0 ps      +20.0 ps
+Signal slew misses at SS            4 (385 ps)    0 (35.7 ps in hand)
+Slew at the APB input buffers       \-            16.7 ps at most
+Overflow                            0             0
+Hold buffers from the tree          4,316         4,316
+Standard cells                      32,932        \-
+=================================== ============= =============
+
+Its detailed route was not started in this session, since it takes about
+three hours and the final revision's top was routing on the other cores.
