@@ -464,6 +464,27 @@ Top
      - \-
      - \-
      - final_revision.rst
+   * - Fifth base top: input buffers moved to their pins, repair after
+       global routing, on the fifth cluster's views
+     - 34afc6f
+     - global route; 4 slew misses on one unbuffered net
+     - +4.0 (sign-off order)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - \-
+     - 3,990.5 (32,932 cells)
+     - top_route.rst
+   * - Same, global route again with slew repaired after timing
+     - f2d5d0f
+     - global route, no slew miss
+     - +4.0 (sign-off order)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
 
 Function checks
 ---------------

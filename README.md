@@ -118,10 +118,13 @@ Open, in the order they will be taken:
    route of 34 nets took two rounds and 3 hours over the whole top
    (`runs/signoff.rst`, seventh pass). The ECO now keeps the flow's
    dont-use list and falls back to the routed database when its repair
-   leaves anything worse (44d3331, not yet exercised). Next: place each input
-   buffer of a long port net at its pin, as the clusters' outputs already
-   are, rebuild the top from placement, and run its sign-off, flat timing
-   and scan shift. Before that run the pending rows for clocks and
+   leaves anything worse (44d3331, not yet exercised). A fifth base top
+   with each far input buffer moved to its pin (78 of them) and slew
+   repaired after the timing repair at global route reads +4.0 ps of setup
+   at SS in sign-off's order, +20.0 ps of hold and no slew miss at global
+   route (`runs/top_route.rst`, "Fifth top to global route"). It needs its
+   detailed route (about three hours), then its sign-off, flat timing and
+   scan shift. Before that run the pending rows for clocks and
    electrical must be checked against it, since a row that no longer fails
    makes the run fail, and its figures recorded, since they moved from the
    third top's.
