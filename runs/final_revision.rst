@@ -371,6 +371,18 @@ Setup at SS, sign-off's order  \-                  +3.1 ps
 
 The base top of the clean run was built before that hook, and its routed
 ECO stage read +21.9 ps of setup at SS in sign-off's order. The final top's
-detailed route was started, stopped after 12 minutes because two top routes
-would not fit in memory beside the base top's ECO route, and started again.
-Its route, finish and sign-off runs are not yet done.
+detailed route was started twice and stopped both times: first after 12
+minutes, because two top routes would not fit in memory, and then after its
+third pass, because the base top's ECO had shown that its placement left
+APB input buffers far from their pins. The final top was placed again at
+1538bd4 with the input buffers moved to their pins and the slew repaired after
+the timing repair at global route (*Top detailed route, first try*, section
+*Fifth top to global route*)::
+
+   place repair: 48 cluster outputs buffered at their pins
+   place repair: 87 input buffers moved to their pins
+   grt_repair: picked again, setup WNS -17.6 ps, hold WNS 19.6 ps
+   grt_repair: repaired, setup WNS 1.7 ps, hold WNS 20.0 ps, 0 slew and 0 load violations
+
+Its global route has no overflow. Its detailed route, finish and sign-off
+runs are not yet done.

@@ -464,6 +464,17 @@ Top
      - \-
      - \-
      - final_revision.rst
+   * - Final revision's top placed again with input buffers at their pins
+       and slew repaired after timing at global route
+     - 1538bd4
+     - global route, no slew miss; detailed route not started
+     - +1.7 (sign-off order)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - \-
+     - \-
+     - final_revision.rst
    * - Fifth base top: input buffers moved to their pins, repair after
        global routing, on the fifth cluster's views
      - 34afc6f

@@ -36,7 +36,7 @@ modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`).
 Its cluster is routed in the base outline and signs off with its own
 configuration (SIGNOFF PASS in 29 checks, `runs/signoff.rst`, sixth pass),
 whose frozen check finds the pins, their order and the outline unchanged
-from the base layout. Its top is at detailed route.
+from the base layout. Its top is at global route.
 
 ## Targets and measured results
 
@@ -160,8 +160,10 @@ Open, in the order they will be taken:
    lock, design, bench, coverage and mutants at both levels on the patched
    RTL, and the four-state check passes on it. The cluster is routed and
    signed off with its pins, pin order and outline frozen to the base. The
-   top's detailed route is running, and then needs its finish and sign-off
-   run, which is the top's pin comparison. The lock ties a configuration to
+   top, placed again with the fixes of item 1, reads +1.7 ps of setup at SS
+   in sign-off's order, +20.0 ps of hold and no slew miss at global route.
+   It needs its detailed route, finish and sign-off run, which is the top's
+   pin comparison. The lock ties a configuration to
    its locked limits only by file name, so the final configurations include
    the locked limits by review, and no check of the command shows that
    `build/rtl_final` is the frozen RTL with the patch applied; `make
