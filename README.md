@@ -183,14 +183,10 @@ which runs `make` step by step: `function` (sign-off lock, design, bench and
 coverage at both levels), `mutants`, `cluster-ci` (the cluster through placement with
 its floorplan, scan and supply checks), `views`, `top-synth` and `early`, and
 ends with a count of passed and failed steps. From a fresh clone at commit
-028a28c, with an empty HOME and six cores while other runs held the rest,
-it passed all six steps in 40 minutes, most of it in the mutants (19
-minutes) and the cluster's flow through placement and its checks (16
-minutes). It has not been run again since. The later commits add the
-final revision's configurations and targets, the top's repair after global
-routing and the ECO's reading order, none of which the CI steps run, and
-`make -n` expands every CI step and `signoff validate` reads every
-configuration at the last commit.
+1538bd4, with an empty HOME and seven cores while another run held the
+rest, it passed all six steps in 40 minutes, most of it in the mutants (18
+minutes) and the cluster's flow through placement and its checks. The later
+commits change only the run records and the README.
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
