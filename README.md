@@ -29,7 +29,9 @@ sign-off reads it). The clean-checkout run of `make signoff` has routed it
 with no marker, and its ECO stage, timing one corner a session, read +21.9 ps
 of setup at SS and +7.9 ps of hold at FF, with two slew pins over the limit.
 The ECO's repair of those pins made them worse, so this top is not the one
-to sign off (see the open list). The RTL (frozen at cae5a94, with one assertion change
+to sign off (see the open list). A fifth top, with its input buffers moved
+to their pins, reads +4.0 ps of setup and no slew miss at global route and
+awaits its detailed route. The RTL (frozen at cae5a94, with one assertion change
 since, see the plan's section "RTL freeze"), the reference model and the
 testbench are complete and pass. The range-noise revision is specified,
 modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`).
