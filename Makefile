@@ -89,9 +89,9 @@ final-rtl:
 	rsync -rc --delete $(FINAL_RTL).work/rtl/ $(FINAL_RTL)/
 	rm -rf $(FINAL_RTL).work
 
-# Final revision's testbench runs and top unit bench on the patched RTL
+# Final revision's testbench runs and unit benches on the patched RTL
 final-bench: final-rtl
-	@echo "final-bench: testbench runs with +revision=1 and the top unit bench on $(FINAL_RTL)"
+	@echo "final-bench: testbench runs with +revision=1 and the top and cluster unit benches on $(FINAL_RTL)"
 	RTL_DIR=$(FINAL_RTL) REVISION=1 BENCH_BUILD=build/final_bench bash tests/revision/run.sh
 
 # Unit benches and the four-state check

@@ -170,8 +170,16 @@ recorded run.
      - Writes to the settings are refused with ``pslverr`` while the engine
        is busy. A write in the same cycle as the start is applied first, and
        the beam stream is not ready in the cycle of a ``COMMAND`` write.
-     - Bench run ``errors`` (writes refused while receiving and during an
-       update). No run yet checks a write in the cycle of the start.
+     - Bench run ``errors`` in both revisions. It refuses writes while
+       receiving and during an update. ``SIGMA_XY`` and ``INV_VAR``
+       written in the cycle of a packet's first word are accepted and the
+       update matches one run with the new value, and one cycle later they
+       are refused. A Shift written with the first word offered from three
+       cycles before to two cycles after finds the stream not ready in the
+       write's cycle. The bench sees that cycle only as the fall of
+       ``s_axis_beam_tready`` in a ``COMMAND`` write and takes the same
+       latency for every register. Other settings, Init and load map are not
+       timed.
    * - S5
      - On rays close to an axis the tile walker's crossing distances reach
        772 cells, overflow 8.8, and the walker fetches the wrong tiles.
@@ -222,8 +230,13 @@ range-noise revision after its second patch and found rows S6 to S14.
      - As the RTL does, ``BUSY`` clears in the cycle after such a packet's
        ``tlast``. A write in the ``tlast`` cycle is refused and one in the
        next cycle is accepted. A one-word packet never sets ``BUSY``.
-     - Bench runs ``errors`` and ``range_noise`` for writes refused while
-       receiving. No run yet checks the write in the cycle after ``tlast``.
+     - Bench run ``range_noise``. ``FACTOR10``, ``RANGE_CONTROL`` and
+       ``SHORT_MARGIN`` are refused in the ``tlast`` cycle of a 40-word
+       packet and accepted in the next, and accepted in the cycle of a
+       one-word packet and in the cycle after it. Bench run ``errors`` does
+       the same with ``SEED`` from two cycles before to one cycle after, in
+       both revisions. ``BUSY`` itself is seen only through these outcomes,
+       since a ``STATUS`` read cannot be placed on one cycle.
    * - S9
      - The revision's first order rule applied a write "in the cycle that
        starts an update", and the plan starts an update once the packet is
@@ -233,8 +246,13 @@ range-noise revision after its second patch and found rows S6 to S14.
      - The rule uses the base wording: a write carried out in the cycle in
        which the command or the packet's first word is accepted applies to
        it.
-     - Not covered. As for S4, no run yet checks a write in the cycle of the
-       start.
+     - Bench run ``range_noise``. ``FACTOR10`` (the factor of beam 0),
+       ``RANGE_CONTROL`` and ``SHORT_MARGIN`` written in the cycle of the
+       packet's first word are accepted, and the pose, ``SHORT_SUM`` and
+       ``SHORT_MAX`` match an update run with the new value. One cycle later
+       they are refused and the update keeps the old value. No write can
+       share a cycle with a ``COMMAND`` write, since both come through the
+       one APB port, so the command half needs no run.
    * - S10
      - After an update with ``ENABLE`` at 1 and ``RANGE_CONTROL`` then
        cleared, an exchange read at a cluster port returns non-zero counts
@@ -243,8 +261,12 @@ range-noise revision after its second patch and found rows S6 to S14.
      - minor
      - Init, motion and Shift write the byte as zero, and scoring does not
        write it.
-     - Not covered. The cluster unit testbench is still to be given the
-       revision.
+     - Cluster unit testbench with the revision on the final RTL
+       (``tests/unit/cluster/run.sh --revision 1``, run by
+       ``make final-bench``), case ``counts`` at four marchers. The counts of
+       an enabled score stay through a score with ``RANGE_CONTROL`` cleared,
+       and after Init, motion and Shift the exchange port reads the byte as
+       zero. Not run at three or six marchers.
    * - S11
      - The count writes were set against "the 136 cycles left", a bench
        result at four marchers alone. At 10 cycles a beam the margins are
@@ -254,9 +276,11 @@ range-noise revision after its second patch and found rows S6 to S14.
      - minor
      - The plan gives the margin at each count. The interface leaves the
        scoring time with ``ENABLE`` at 1 unspecified.
-     - Not covered. Bench run ``range_noise`` scores with ``ENABLE`` set but
-       does not time it, and the cluster unit testbench at 3, 4 and 6
-       marchers with ``ENABLE`` set is still to come.
+     - The same testbench, case ``throughput`` on an empty map. With
+       ``ENABLE`` set a particle takes 2,616.9, 1,962.2 and 1,312.8 cycles
+       at 3, 4 and 6 marchers, 0.1 cycles more than with it clear, against
+       margins of 21.3, 20.0 and 10.6 and within 2,800, 2,100 and 1,400.
+       Five marchers and maps with hits are not timed.
    * - S12
      - Two cell figures for the revision, about 30,900 cells in the sizes
        table and about 6% in the revision section.

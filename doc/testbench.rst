@@ -88,9 +88,10 @@ Runs
      - Map loads ended by ``rresp`` SLVERR, an early ``rlast`` and a late
        ``rlast``, a clean load afterwards, ``irq`` against ``IRQ_ENABLE``,
        packets before Init and with ``tlast`` early or late, writes refused
-       while receiving and during an update, a packet held during an update
-     - 44 us
-     - 0.6 s
+       while receiving and during an update, a packet held during an update,
+       and then writes timed to the cycle against packets (see below)
+     - 84 us, 92 us in revision 1
+     - 0.7 to 1.2 s
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - Random APB, beam and AXI4 traffic, then a reset of minimum length at a
        random time: ``rst_n`` alone, ``presetn`` alone and both together, each
@@ -108,9 +109,10 @@ Runs
        revision's settings refused while a packet is received and while an
        enabled update waits on the pose stream, and ``SHORT_SUM`` and
        ``SHORT_MAX`` kept through a discarded packet, writes, a Shift and an
-       APB reset and cleared by a core reset
-     - 1.7 ms
-     - 20 s
+       APB reset and cleared by a core reset, and then the revision's
+       settings written to the cycle against packets (see below)
+     - 1.8 ms
+     - 24 to 26 s
 
 The wall times are for one thread on the development machine, alone and
 with four runs in parallel. Together the ten sign-off runs take about 30
@@ -133,6 +135,57 @@ Init in ``errors`` and by ``xcheck``, R2 by ``shift_edge``, R3 by
 by ``core_resets`` (R8 also by ``errors``), R6 and R10 by ``rays`` and the
 model's headings, R7 by ``apb_sweep`` and ``registers``, R11 by
 ``apb_resets`` and R13 by ``last_weight``.
+
+Writes timed to the cycle
+-------------------------
+
+Runs ``errors`` and ``range_noise`` end by placing APB writes against single
+cycles of the beam stream, after the rules of the interface's section "Busy
+and the order of accesses". Only a ``COMMAND`` write shows at a port the
+cycle in which the core carries it out, because ``s_axis_beam_tready`` is 0
+in that cycle. Each run therefore first writes a Shift while the engine is
+idle and takes the cycles from the rise of ``psel`` to the fall of
+``tready`` as the latency of every write. It then holds one word of a
+packet back and offers it a set number of cycles before or after the cycle
+in which the write is carried out. Every update below starts from Init and
+uses the case's first packet, and its pose (without the count byte) is
+compared with updates run beforehand with the old and with the new value.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Write
+     - Word offered
+     - Expected
+     - Run
+   * - Shift
+     - First word, 3 cycles before to 2 cycles after
+     - Before: the word is taken, the write is refused and the update is
+       the one without the Shift. Otherwise ``tready`` falls in the write's
+       cycle, the word waits for the Shift, and the update is the one after
+       it
+     - ``errors``
+   * - ``SIGMA_XY``, ``INV_VAR``
+     - First word, 1 cycle before to 1 cycle after
+     - Refused when the word comes first, accepted in the same cycle and
+       after. An accepted write gives the update with the new value and a
+       refused one the update with the old
+     - ``errors``
+   * - ``FACTORk`` of beam 0, ``RANGE_CONTROL``, ``SHORT_MARGIN``
+     - First word, 1 cycle before to 1 cycle after
+     - As above, with ``SHORT_SUM`` and ``SHORT_MAX`` compared as well
+     - ``range_noise``
+   * - ``SEED``
+     - ``tlast`` of a 40-word packet and the only word of a one-word
+       packet, 2 cycles before to 1 cycle after
+     - For the 40-word packet refused in the ``tlast`` cycle and before,
+       accepted from the cycle after. Always accepted for the one-word
+       packet. Read back either way
+     - ``errors``
+   * - ``FACTORk`` of beam 0, ``RANGE_CONTROL``, ``SHORT_MARGIN``
+     - The same two packets, in the write's cycle and 1 cycle before it
+     - As for ``SEED``
+     - ``range_noise``
 
 Checks on every run
 -------------------
@@ -244,7 +297,7 @@ Range-noise revision
 ``make final-bench`` applies the range-noise patch (``make final-rtl``),
 builds the testbench on the patched RTL in ``build/final_bench`` and runs
 every run of the table above but ``xcheck`` with ``+revision=1``, and then
-the top unit testbench on the same RTL. It prints PASS or FAIL for each run
+the top and cluster unit testbenches on the same RTL. It prints PASS or FAIL for each run
 with the first failure, keeps each log beside the build, and fails if any run
 failed. The runs are made by ``tests/revision/run.sh``, which you can also
 point at another copy of the RTL:
@@ -252,7 +305,7 @@ point at another copy of the RTL:
 .. code-block:: sh
 
    RTL_DIR=rtl REVISION= BENCH_BUILD=build/base_bench bash tests/revision/run.sh
-   RTL_DIR=build/rtl_final RUNS="registers range_noise" UNIT_TOP=0 bash tests/revision/run.sh
+   RTL_DIR=build/rtl_final RUNS="registers range_noise" UNIT_TOP=0 UNIT_CLUSTER=0 bash tests/revision/run.sh
 
 With ``+revision=1`` the register checks of every run extend to the revision's
 registers, as follows.
@@ -321,6 +374,37 @@ every cycle and that every cycle without a beam word carries the two factors
 that the testbench wrote. In both revisions it checks that no beam word
 reaches a cluster between a score command and its ``ctl_done``.
 
+The cluster unit testbench (``tests/unit/cluster/run.sh``) takes the RTL from
+``RTL_DIR`` and the revision from ``--revision 1``. In both revisions it
+sends the factors on the beam port in every cycle without a beam word, two
+at a time with the pair index running on, as the top does, and a base
+cluster ignores those cycles. With the revision its model scores with the
+factors and the margin while ``ENABLE`` is 1 and writes each count into the
+particle word, and two cases are added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Marchers
+     - What it checks
+   * - ``counts``
+     - 4
+     - 16 slots read over the exchange after every step: an enabled score;
+       a score with ``RANGE_CONTROL`` and the margin cleared, which must
+       leave the counts; motion, Shift and Init, each after an enabled
+       score with the revision off and again with it on, which must write
+       the byte as zero; and words with counts written over the exchange
+       and made current by a swap, which keep them through a score with the
+       revision off. Every log-weight and word against the model
+   * - ``throughput``
+     - 3, 4 and 6
+     - The 16 particles scored with ``ENABLE`` clear and then set, both
+       against the model. Both times must stay within 2,100 x 4 / N cycles
+       a particle. The run prints the increase with ``ENABLE`` set against
+       the margin of the throughput table in the Tarboro-PFE plan, and does
+       not judge it
+
 Four-state check
 ----------------
 
@@ -366,3 +450,8 @@ Where the specification leaves room, the testbench takes the reading below.
    * - Runs that start with Init
      - Every run that sends a packet runs Init first, except where a packet
        before Init is the test
+   * - The cycle in which the core carries out a write
+     - The fall of ``s_axis_beam_tready`` in a ``COMMAND`` write, taken as
+       the same number of ``clk`` cycles after ``psel`` rises for every
+       register. It holds because each access crosses the same handshake
+       and ``pclk`` is a whole number of ``clk`` periods

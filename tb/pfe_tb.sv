@@ -388,6 +388,11 @@ module pfe_tb;
   int          poses_taken = 0;
   int          beam_taken = 0;
   bit          beam_packet_good = 1'b0;
+  int          beam_word_position = 0;
+  longint      beam_first_word_cycle = 0;
+  longint      beam_last_word_cycle = 0;
+  longint      ready_fall_cycle = 0;
+  logic        ready_before = 1'b0;
   int          irq_hold_cycles = 0;
 
   // AXI4 slave memory
@@ -470,6 +475,7 @@ module pfe_tb;
       poses_expected = 0;
       pose_read_index = pose_write_index;
       beam_packet_good = 1'b0;
+      beam_word_position = 0;
     end
 
     // Check the beam stream against a running update
@@ -491,6 +497,21 @@ module pfe_tb;
         poses_expected = poses_expected + 1;
       end
     end
+
+    // Time the first and last words of each packet and the fall of tready
+    // A run arms the fall by setting ready_fall_cycle to -1.
+    if (beam_take) begin
+      if (beam_word_position == 0)
+        beam_first_word_cycle = clk_cycle;
+      beam_word_position = beam_word_position + 1;
+      if (s_axis_beam_tlast === 1'b1) begin
+        beam_last_word_cycle = clk_cycle;
+        beam_word_position = 0;
+      end
+    end
+    if (ready_fall_cycle < 0 && ready_before === 1'b1 && s_axis_beam_tready !== 1'b1)
+      ready_fall_cycle = clk_cycle;
+    ready_before = s_axis_beam_tready;
 
     // Check the pose stream
     if (pose_pending && rst_n && core_low_run == 0) begin
@@ -658,10 +679,11 @@ module pfe_tb;
   end
 
   // APB master
-  int  apb_wait_limit = 64;
-  int  apb_last_edges = 0;
-  real apb_last_start_ns = 0.0;
-  real apb_last_end_ns = 0.0;
+  int     apb_wait_limit = 64;
+  int     apb_last_edges = 0;
+  longint apb_start_cycle = 0;
+  real    apb_last_start_ns = 0.0;
+  real    apb_last_end_ns = 0.0;
 
   // Requests to the APB master
   // Every access, and its check, is made by the one master process, because Verilator copies a task
@@ -738,6 +760,7 @@ module pfe_tb;
     @(negedge pclk);
     if (!presetn)
       return;
+    apb_start_cycle = clk_cycle;
     s_apb_psel = 1'b1;
     s_apb_penable = 1'b0;
     s_apb_pwrite = write;
@@ -910,6 +933,8 @@ module pfe_tb;
   bit          beam_abandon = 1'b0;
   int          beam_gap_percent = 0;
   int          beam_pause_at = -1;
+  int          beam_offer_index = -1;
+  longint      beam_offer_cycle = 0;
   longint      beam_wait_limit = 8000000;
 
   task automatic beam_send();
@@ -921,7 +946,8 @@ module pfe_tb;
 
       // Insert gaps and pauses
       @(negedge clk);
-      while (beam_pause_at == index || (beam_gap_percent > 0 && random_below(100) < beam_gap_percent)) begin
+      while (beam_pause_at == index || (beam_offer_index == index && clk_cycle + 1 < beam_offer_cycle) ||
+             (beam_gap_percent > 0 && random_below(100) < beam_gap_percent)) begin
         s_axis_beam_tvalid = 1'b0;
         s_axis_beam_tlast = 1'b0;
         @(negedge clk);
@@ -2144,6 +2170,7 @@ module pfe_tb;
     int second_packet;
     int taken_before;
     int index;
+    int offset;
     longint start;
 
     load_case(reset_case);
@@ -2292,6 +2319,329 @@ module pfe_tb;
       run_ops(pose_index + 1, op_count);
     end
     finish_case();
+
+    // Order a command and settings against the first word of a packet, to the cycle
+    measure_write_latency();
+    command_against_first_word();
+    setting_against_first_word(REG_SIGMA_XY, 32'h0000_0600);
+    setting_against_first_word(REG_INV_VAR, 32'h0000_0400);
+
+    // Order a setting against the tlast of packets that start no update
+    progress("SEED written against the tlast of a 40-word packet");
+    for (offset = -2; offset <= 1; offset++)
+      setting_against_last_word(REG_SEED, ~shadow_value[REG_SEED >> 2], 40, offset);
+    progress("SEED written against a one-word packet");
+    for (offset = -2; offset <= 1; offset++)
+      setting_against_last_word(REG_SEED, ~shadow_value[REG_SEED >> 2], 1, offset);
+    check_settings("after timed writes against packets");
+  endtask
+
+  // Writes timed against single cycles of the beam stream
+  // Only a COMMAND write shows at a port the cycle in which the core carries it out, as the fall of
+  // s_axis_beam_tready. Every access crosses the same handshake, so the bench takes that latency for
+  // every register. It holds only while pclk stays a whole number of clk periods.
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  int write_latency = 0;
+
+  task automatic measure_write_latency();
+    logic [31:0] status;
+    real ratio;
+    progress("latency of a COMMAND write, from the fall of s_axis_beam_tready");
+    ratio = pclk_period_ns / clk_period_ns;
+    if (ratio != $floor(ratio))
+      fail("timed writes need pclk at a whole number of clk periods");
+    repeat (20) @(posedge clk);
+    if (s_axis_beam_tready !== 1'b1)
+      fail("s_axis_beam_tready is 0 while the engine is idle with CONTROL.ENABLE set");
+    ready_fall_cycle = -1;
+    apb_write(REG_COMMAND, 32'h3);
+    if (ready_fall_cycle < 0)
+      fail("s_axis_beam_tready stayed 1 through a COMMAND write");
+    write_latency = int'(ready_fall_cycle - apb_start_cycle);
+    wait_irq(IRQ_COMMAND_DONE, command_limit, status);
+    apb_write(REG_IRQ_STATUS, IRQ_ALL);
+    $display("%12.1f ns  the core carries out a write %0d clk cycles after psel rises", $realtime, write_latency);
+  endtask
+
+  // Write while the beam master holds back word beam_offer_index
+  // The word is offered first offset cycles after the cycle in which the core carries out the write.
+  task automatic write_against_word(input logic [11:0] address, input logic [31:0] data, input int offset,
+                                    output bit slverr, output longint write_cycle);
+    logic [31:0] rdata;
+    bit completed;
+    if (write_latency + offset < 2)
+      fail($sformatf("a word cannot be offered %0d cycles from a write that takes %0d", offset, write_latency));
+    fork
+      apb_access(1'b1, address, data, rdata, slverr, completed);
+      begin
+        wait (s_apb_psel === 1'b1);
+        beam_offer_cycle = apb_start_cycle + longint'(write_latency + offset);
+      end
+    join
+    if (!completed)
+      fail($sformatf("the timed write of %s was cut", register_name(address)));
+    write_cycle = apb_start_cycle + longint'(write_latency);
+  endtask
+
+  function automatic string outcome_text(input bit slverr);
+    if (slverr)
+      return "refused";
+    return "accepted";
+  endfunction
+
+  function automatic string when_text(input longint cycles_after, input string event_text);
+    string cycles;
+    if (cycles_after == 0)
+      return {"in the cycle in which ", event_text};
+    cycles = "cycles";
+    if (cycles_after == 1 || cycles_after == -1)
+      cycles = "cycle";
+    if (cycles_after > 0)
+      return $sformatf("%0d %s after %s", cycles_after, cycles, event_text);
+    return $sformatf("%0d %s before %s", -cycles_after, cycles, event_text);
+  endfunction
+
+  task automatic load_case_packet(input int packet, input int length);
+    int index;
+    for (index = 0; index < length; index++)
+      beam_words[index] = packet_memory[packet * PACKET_WORDS + index % PACKET_WORDS];
+    beam_length = length;
+    beam_last_index = length - 1;
+    beam_good = (length == PACKET_WORDS);
+  endtask
+
+  task automatic take_pose(output logic [63:0] pose, input string where);
+    logic [31:0] status;
+    longint start;
+    start = clk_cycle;
+    while (pose_read_index == pose_write_index) begin
+      @(posedge clk);
+      if (clk_cycle - start > pose_limit)
+        fail($sformatf("no pose beat within %0d cycles (%s)", pose_limit, where));
+    end
+    pose = pose_queue[pose_read_index % 64];
+    pose_read_index = pose_read_index + 1;
+    wait_irq(IRQ_UPDATE_DONE | irq_fail_bits, command_limit, status);
+    if ((status & irq_fail_bits) != 32'h0)
+      fail($sformatf("IRQ_STATUS is %02h after an update (%s)", status, where));
+    apb_write(REG_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  // Result of an update without the count byte of the pose beat
+  // In revision 1 it carries SHORT_SUM and SHORT_MAX as well.
+  function automatic string result_text(input logic [119:0] result);
+    if (revision == 1)
+      return $sformatf("pose %014h, SHORT_SUM %0d, SHORT_MAX %0d", result[55:0], result[119:88], result[87:56]);
+    return $sformatf("pose %014h", result[55:0]);
+  endfunction
+
+  task automatic take_result(output logic [119:0] result, input string where);
+    logic [63:0] pose;
+    logic [31:0] short_sum;
+    logic [31:0] short_max;
+    take_pose(pose, where);
+    short_sum = 32'h0;
+    short_max = 32'h0;
+    if (revision == 1) begin
+      apb_read(REG_SHORT_SUM, short_sum);
+      apb_read(REG_SHORT_MAX, short_max);
+    end
+    result = {short_sum, short_max, pose[55:0]};
+  endtask
+
+  task automatic update_after_init(input bit shift_first, output logic [119:0] result, input string where);
+    run_command(2'd2, {where, ", Init"});
+    if (shift_first)
+      run_command(2'd3, {where, ", Shift"});
+    load_case_packet(0, PACKET_WORDS);
+    beam_send();
+    take_result(result, where);
+  endtask
+
+  // Shift written against the first word of a packet
+  // Either the packet starts first and the write is refused, or the Shift runs first and the packet
+  // waits for it. The stream is not ready in the cycle in which the core carries out the write.
+  task automatic command_against_first_word();
+    logic [119:0] plain;
+    logic [119:0] shifted;
+    logic [119:0] result;
+    logic [31:0] shift_x;
+    logic [31:0] shift_y;
+    longint write_cycle;
+    longint taken;
+    bit slverr;
+    int offset;
+
+    progress("Shift against a packet's first word: updates without and with the Shift");
+    shift_x = shadow_value[REG_SHIFT_X >> 2];
+    shift_y = shadow_value[REG_SHIFT_Y >> 2];
+    apb_write(REG_SHIFT_X, 32'h3);
+    apb_write(REG_SHIFT_Y, 32'hFFFE);
+    update_after_init(1'b0, plain, "update without the Shift");
+    update_after_init(1'b1, shifted, "update after the Shift");
+    if (plain == shifted)
+      fail("a Shift of (3, -2) cells leaves the update unchanged, so it cannot show which started first");
+
+    for (offset = -3; offset <= 2; offset++) begin
+      progress($sformatf("Shift written with the first word offered %0d cycles from the write", offset));
+      run_command(2'd2, "Init before a timed Shift");
+      load_case_packet(0, PACKET_WORDS);
+      beam_offer_index = 0;
+      beam_offer_cycle = NEVER;
+      ready_fall_cycle = -1;
+      beam_start();
+      write_against_word(REG_COMMAND, 32'h3, offset, slverr, write_cycle);
+      beam_wait_idle(pose_limit);
+      beam_offer_index = -1;
+      take_result(result, "timed Shift");
+      taken = beam_first_word_cycle - write_cycle;
+      $display("%12.1f ns  first word taken %0d cycles from the write, Shift %s, %s", $realtime, taken,
+               outcome_text(slverr), result_text(result));
+
+      if (offset < 0) begin
+        if (taken != offset)
+          fail({"the first word, offered while idle ", when_text(offset, "the COMMAND write was carried out"),
+                ", was taken ", when_text(taken, "the write was carried out")});
+        if (!slverr)
+          fail({"a COMMAND write, carried out ", when_text(-offset, "a packet's first word was accepted"),
+                ", ended without pslverr"});
+        if (result != plain)
+          fail($sformatf("%s after a refused Shift, expected %s", result_text(result), result_text(plain)));
+      end else begin
+        if (ready_fall_cycle != write_cycle)
+          fail({"s_axis_beam_tready fell ",
+                when_text(ready_fall_cycle - write_cycle, "the core carried out the COMMAND write")});
+        if (taken <= 0)
+          fail({"the first word of a packet was taken ", when_text(taken, "the core carried out a COMMAND write")});
+        if (slverr)
+          fail("the COMMAND write ended with pslverr although no packet had started");
+        if (result != shifted)
+          fail($sformatf("%s after a Shift that started first, expected %s", result_text(result),
+                         result_text(shifted)));
+      end
+    end
+    apb_write(REG_SHIFT_X, shift_x);
+    apb_write(REG_SHIFT_Y, shift_y);
+  endtask
+
+  // Setting written against the first word of a packet
+  // A write that the core carries out in the cycle in which the first word is accepted, or before,
+  // applies to that update, and one in any later cycle is refused.
+  task automatic setting_against_first_word(input logic [11:0] address, input logic [31:0] new_value);
+    logic [119:0] old_result;
+    logic [119:0] new_result;
+    logic [119:0] result;
+    logic [31:0] old_value;
+    longint write_cycle;
+    longint taken;
+    bit slverr;
+    int offset;
+    string name;
+
+    name = register_name(address);
+    old_value = shadow_value[address >> 2];
+    progress($sformatf("%s against a packet's first word: updates with %08h and with %08h", name, old_value,
+                       new_value));
+    update_after_init(1'b0, old_result, {"update with the old ", name});
+    apb_write(address, new_value);
+    update_after_init(1'b0, new_result, {"update with the new ", name});
+    apb_write(address, old_value);
+    if (old_result == new_result)
+      fail($sformatf("%s at %08h and at %08h gives the same update, so it cannot show which one an update used",
+                     name, old_value, new_value));
+
+    for (offset = -1; offset <= 1; offset++) begin
+      progress($sformatf("%s written with the first word offered %0d cycles from the write", name, offset));
+      run_command(2'd2, {"Init before a timed write of ", name});
+      load_case_packet(0, PACKET_WORDS);
+      beam_offer_index = 0;
+      beam_offer_cycle = NEVER;
+      beam_start();
+      write_against_word(address, new_value, offset, slverr, write_cycle);
+      beam_wait_idle(pose_limit);
+      beam_offer_index = -1;
+      take_result(result, {"timed write of ", name});
+      taken = beam_first_word_cycle - write_cycle;
+      $display("%12.1f ns  first word taken %0d cycles from the write, write %s, %s", $realtime, taken,
+               outcome_text(slverr), result_text(result));
+      if (taken != offset)
+        fail({"the first word, offered while idle ", when_text(offset, "the write was carried out"), ", was taken ",
+              when_text(taken, "the write was carried out")});
+
+      // The outcome of the write and the value that the update used must agree
+      if (!slverr && result != new_result)
+        fail($sformatf("the write of %s was accepted, but the update gave %s, expected %s with the new value", name,
+                       result_text(result), result_text(new_result)));
+      if (slverr && result != old_result)
+        fail($sformatf("the write of %s was refused, but the update gave %s, expected %s with the old value", name,
+                       result_text(result), result_text(old_result)));
+
+      if (offset >= 0 && slverr)
+        fail({"a write of ", name, ", carried out ", when_text(-offset, "a packet's first word was accepted"),
+              ", ended with pslverr"});
+      if (offset < 0 && !slverr)
+        fail({"a write of ", name, ", carried out ", when_text(-offset, "a packet's first word was accepted"),
+              ", ended without pslverr"});
+      if (!slverr) begin
+        shadow_write(address, new_value);
+        apb_write(address, old_value);
+      end
+    end
+    check_settings({"after timed writes of ", name});
+  endtask
+
+  // Setting written against the last word of a packet that starts no update
+  // A packet of several words is busy from the cycle after its first word until the cycle after its
+  // tlast. A packet of one word is never busy.
+  task automatic setting_against_last_word(input logic [11:0] address, input logic [31:0] new_value, input int length,
+                                           input int offset);
+    logic [31:0] old_value;
+    logic [31:0] status;
+    longint write_cycle;
+    longint taken;
+    bit slverr;
+    bit refused;
+    int taken_before;
+    string name;
+    string packet;
+
+    name = register_name(address);
+    packet = $sformatf("a %0d-word packet", length);
+    if (length == 1)
+      packet = "a one-word packet";
+    old_value = shadow_value[address >> 2];
+    load_case_packet(0, length);
+    beam_offer_index = length - 1;
+    beam_offer_cycle = NEVER;
+    taken_before = beam_taken;
+    beam_start();
+    wait (beam_taken == taken_before + length - 1);
+    write_against_word(address, new_value, offset, slverr, write_cycle);
+    beam_wait_idle(100000);
+    beam_offer_index = -1;
+    taken = beam_last_word_cycle - write_cycle;
+    $display("%12.1f ns  %s: tlast taken %0d cycles from the write of %s, write %s", $realtime, packet, taken, name,
+             outcome_text(slverr));
+    if (taken != offset)
+      fail({"the tlast of ", packet, ", offered ", when_text(offset, "the write was carried out"), ", was taken ",
+            when_text(taken, "the write was carried out")});
+
+    refused = length > 1 && offset >= 0;
+    if (slverr != refused)
+      fail({"a write of ", name, ", carried out ", when_text(-offset, {"the tlast of ", packet, " was accepted"}),
+            ", was ", outcome_text(slverr)});
+
+    wait_irq(IRQ_PACKET_ERROR | IRQ_UPDATE_DONE, command_limit, status);
+    if (status != IRQ_PACKET_ERROR)
+      fail($sformatf("%s left IRQ_STATUS at %02h, expected the packet error alone", packet, status));
+    apb_write(REG_IRQ_STATUS, IRQ_ALL);
+    if (!slverr) begin
+      shadow_write(address, new_value);
+      apb_expect(address, shadow_value[address >> 2], {"after a write accepted around ", packet});
+      apb_write(address, old_value);
+    end else begin
+      apb_expect(address, old_value, {"after a write refused during ", packet});
+    end
   endtask
 
   // Run: minimum-length resets from a random state
@@ -2360,9 +2710,12 @@ module pfe_tb;
     logic [31:0] short_sum;
     logic [31:0] short_max;
     logic [11:0] address;
+    logic [11:0] settings [0:2];
+    logic [31:0] values [0:2];
     int packet_index;
     int taken_before;
     int index;
+    int offset;
     longint start;
     if (revision != 1)
       fail("the range_noise run needs +revision=1");
@@ -2452,6 +2805,33 @@ module pfe_tb;
     core_reset(CORE_RESET_CYCLES);
     wait_core_ready();
     check_reset_values("after a core reset");
+
+    // Order the revision's settings against the first word of a packet, to the cycle
+    // The factor changed is the one that beam 0 selects.
+    load_case("final_range_n2");
+    packet_index = find_op(OP_PACKET, 0);
+    fresh_start();
+    run_ops(0, packet_index);
+    measure_write_latency();
+    settings[0] = REG_FACTOR0 + 12'(4 * packet_memory[2][31:28]);
+    settings[1] = REG_RANGE_CONTROL;
+    settings[2] = REG_SHORT_MARGIN;
+    values[0] = shadow_value[settings[0] >> 2] + 32'h0300;
+    values[1] = 32'h0;
+    values[2] = 32'hFFFF;
+    for (index = 0; index < 3; index++)
+      setting_against_first_word(settings[index], values[index]);
+
+    // Order them against the tlast of packets that start no update
+    for (index = 0; index < 3; index++) begin
+      progress($sformatf("%s written against the tlast of a 40-word packet and against a one-word packet",
+                         register_name(settings[index])));
+      for (offset = -1; offset <= 0; offset++) begin
+        setting_against_last_word(settings[index], values[index], 40, offset);
+        setting_against_last_word(settings[index], values[index], 1, offset);
+      end
+    end
+    check_settings("after timed writes of the revision's settings");
   endtask
 
   // Main sequence

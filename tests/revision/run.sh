@@ -73,5 +73,18 @@ if [ "${UNIT_TOP:-1}" = 1 ]; then
   fi
 fi
 
+# Run the cluster unit bench on the same RTL
+if [ "${UNIT_CLUSTER:-1}" = 1 ]; then
+  if RTL_DIR="$source_dir" UNIT_BUILD="$build/unit_cluster" VERILATOR_JOBS="$jobs" \
+      bash tests/unit/cluster/run.sh --revision "${revision:-0}" > "$build/unit_cluster.log" 2>&1; then
+    echo "PASS unit_cluster"
+    passed=$((passed + 1))
+  else
+    echo "FAIL unit_cluster: $(grep -m 1 -E 'FAIL|mismatch|ERROR' "$build/unit_cluster.log" || tail -1 "$build/unit_cluster.log")"
+    failed+=("unit_cluster")
+  fi
+  grep "ENABLE set adds" "$build/unit_cluster.log" || true
+fi
+
 echo "== $passed passed, ${#failed[@]} failed${failed:+: ${failed[*]}}"
 [ ${#failed[@]} -eq 0 ]

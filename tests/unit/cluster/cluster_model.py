@@ -8,6 +8,10 @@ import random
 import sys
 
 MASK32 = 0xFFFFFFFF
+COUNT_MASK = 0xFF << 56
+
+# Margin a particle at 130 cycles a beam, by marcher count
+PARTICLE_MARGINS = {3: 21.3, 4: 20.0, 5: 14.4, 6: 10.6}
 
 
 def round_half_away(value):
@@ -40,11 +44,13 @@ def clamp20(value):
 
 
 class Cluster:
-    def __init__(self, table, tiles, beams):
+    def __init__(self, table, tiles, beams, revision=0):
         self.table = table
         self.tiles = tiles
         self.beams = beams
-        self.registers = {0x00: 8, 0x01: 0x6C078965, 0x0D: 0x0100, 0x0E: 0x00FF}
+        self.revision = revision
+        self.registers = {0x00: 8, 0x01: 0x6C078965, 0x0D: 0x0100, 0x0E: 0x00FF, 0x30: 0, 0x31: 0xFFFF}
+        self.factors = [0x0100] * 16
         self.banks = [[None] * 256, [None] * 256]
         self.current = 0
         self.state = 0x6C078965
@@ -127,14 +133,19 @@ class Cluster:
                 return False, min(distance, 65535), entered
             entered += 1
 
+    def enabled(self):
+        return self.revision == 1 and self.register(0x30) & 1 == 1
+
     def score(self):
         inverse_variance = self.register(0x0D) & 0xFFFF
         cost_clamp = self.register(0x0E) & 0xFFFF
+        margin = self.register(0x31) & 0xFFFF
         weights = []
         for slot in range(self.count()):
             word = self.banks[self.current][slot]
             x, y, h = word & 0xFFFFF, (word >> 20) & 0xFFFFF, (word >> 40) & 0xFFFF
             total = 0
+            short = 0
             for beam in self.beams:
                 beam_range, bearing = beam & 0xFFFF, (beam >> 16) & 0xFFF
                 entry = ((h + 16 * bearing) & 0xFFFF) >> 8
@@ -142,9 +153,20 @@ class Cluster:
                 error = beam_range - end
                 if not hit and beam_range >= end:
                     error = 0
-                quantized = min(abs(error), 65535) >> 4
-                total += min((quantized * quantized * inverse_variance) >> 16, cost_clamp)
+                magnitude = min(abs(error), 65535)
+                scale = inverse_variance
+                if self.enabled():
+                    scale = self.factors[beam >> 28]
+                    if end - beam_range > margin:
+                        magnitude = margin
+                        short += 1
+                quantized = magnitude >> 4
+                total += min((quantized * quantized * scale) >> 16, cost_clamp)
             weights.append((slot, 65535 - min(total, 65535)))
+
+            # Count write of the revision
+            if self.enabled():
+                self.banks[self.current][slot] = (word & ~COUNT_MASK) | short << 56
         return weights
 
     def run(self, script):
@@ -152,6 +174,8 @@ class Cluster:
         for operation, first, second in script:
             if operation == "cfg":
                 self.registers[first] = second
+            elif operation == "factor":
+                self.factors[first] = second & 0xFFFF
             elif operation == "command":
                 if first in (1, 2, 3):
                     if first == 1:
@@ -190,7 +214,7 @@ def make_map(kind, rng):
     return tiles
 
 
-def make_case(name, rng):
+def make_case(name, rng, revision):
     table = direction_table()
     script = [("direction", 0, 0), ("map", 0, 0), ("beams", 0, 0)]
     beams = []
@@ -201,12 +225,58 @@ def make_case(name, rng):
     def settings(values):
         script.extend(("cfg", address, value) for address, value in values)
 
+    def factors():
+        values = rng.sample(range(0x0020, 0x1C00), 16)
+        script.extend(("factor", index, value) for index, value in enumerate(values))
+
     if name == "throughput":
         tiles = make_map("empty", rng)
         settings([(0x00, 4), (0x01, 0x12345678), (0x04, 128 << 12), (0x05, 128 << 12),
                   (0x06, 0x1234), (0x07, 0x0400), (0x08, 0x4000)])
         script += [("command", 1, 0), ("command", 4, 0)]
         script += [("stat", counter, 0) for counter in range(5)]
+        if revision == 1:
+            factors()
+            settings([(0x31, 0x0800), (0x30, 1)])
+            script += [("command", 4, 0)]
+            script += [("stat", counter, 0) for counter in range(5)]
+    elif name == "counts":
+        tiles = make_map("random", rng)
+        settings([(0x00, 4), (0x01, 0x5EED0042), (0x04, 70 << 12 | 0x1A0), (0x05, 150 << 12 | 0x8C0),
+                  (0x06, 0x2000), (0x07, 0x4000), (0x08, 0xFFFF), (0x02, 0x0100), (0x03, 0x0400),
+                  (0x0B, (0x0040 << 16) | 0x0180), (0x0C, 0x0200), (0x09, 0x0003), (0x0A, 0xFFFE)])
+        factors()
+
+        # Counts of an enabled score, then kept by a score with the revision off
+        # The margin changes with the enable, so a count written by the second
+        # score would differ from the first.
+        settings([(0x31, 0x0300), (0x30, 1)])
+        script += [("command", 1, 0), ("read", 16, 0), ("command", 4, 0), ("read", 16, 0), ("stat", 3, 0)]
+        settings([(0x31, 0x0000), (0x30, 0)])
+        script += [("command", 4, 0), ("read", 16, 0)]
+
+        # Motion, Shift and Init each clear the counts with the revision off
+        for command in (2, 3, 1):
+            settings([(0x31, 0x0300), (0x30, 1)])
+            script += [("command", 4, 0), ("read", 16, 0)]
+            settings([(0x30, 0)])
+            script += [("command", command, 0), ("read", 16, 0)]
+
+        # And with the revision on
+        settings([(0x30, 1)])
+        for command in (2, 3, 1):
+            script += [("command", 4, 0), ("read", 16, 0), ("command", command, 0), ("read", 16, 0)]
+
+        # Whole words through the exchange keep their counts
+        settings([(0x31, 0x0000)])
+        script += [("command", 4, 0), ("read", 16, 0)]
+        script += [("write", 0, 0x2A_8000_0A0_00_0B000), ("write", 1, 0x40_3456_789_AB_CDEF0),
+                   ("write", 2, 0x01_0123_456_78_9ABCD)]
+        script += [("command", 5, 0), ("read", 4, 0)]
+        settings([(0x30, 0)])
+        script += [("command", 4, 0), ("read", 16, 0)]
+        settings([(0x31, 0xFFFF), (0x30, 1)])
+        script += [("command", 4, 0), ("read", 16, 0)]
     elif name == "full":
         tiles = make_map("random", rng)
         settings([(0x00, 8), (0x01, 0xCAFEF00D), (0x04, 120 << 12), (0x05, 90 << 12),
@@ -238,9 +308,9 @@ def make_case(name, rng):
     return table, tiles, beams, script
 
 
-def write_case(directory, name, seed):
+def write_case(directory, name, seed, revision):
     rng = random.Random(seed)
-    table, tiles, beams, script = make_case(name, rng)
+    table, tiles, beams, script = make_case(name, rng, revision)
     os.makedirs(directory, exist_ok=True)
     with open(os.path.join(directory, "direction.hex"), "w") as handle:
         handle.writelines("%016x\n" % pack_direction(*entry) for entry in table)
@@ -250,7 +320,7 @@ def write_case(directory, name, seed):
         handle.writelines("%08x\n" % beam for beam in beams)
     with open(os.path.join(directory, "script.txt"), "w") as handle:
         handle.writelines("%s %x %x\n" % step for step in script)
-    cluster = Cluster(table, tiles, beams)
+    cluster = Cluster(table, tiles, beams, revision)
     with open(os.path.join(directory, "expected.log"), "w") as handle:
         handle.writelines(line + "\n" for line in cluster.run(script))
 
@@ -267,12 +337,17 @@ def check_case(directory, name, marchers):
         failures += 1
     actual = [line for line in actual if line[0] != "errors"]
     stats = {}
+    stat_sets = []
     if len(actual) != len(expected):
         print("  %d log lines, expected %d" % (len(actual), len(expected)))
         failures += 1
     for got, want in zip(actual, expected):
         if got[0] == "stat" and want[0] == "stat":
             stats[int(got[1])] = int(got[2])
+            if int(got[1]) == 0:
+                stat_sets.append({})
+            if stat_sets:
+                stat_sets[-1][int(got[1])] = int(got[2])
             continue
         if got != want:
             if failures < 10:
@@ -284,14 +359,25 @@ def check_case(directory, name, marchers):
     if 3 in stats:
         print("  beams scored in the last score: %d" % stats[3])
     if name == "throughput":
-        cycles = stats.get(0, 0)
-        per_particle = cycles / 16
         limit = 2100 * 4 / marchers
-        print("  scoring cycles %d, %.1f a particle with %d marchers (limit %.0f)"
-              % (cycles, per_particle, marchers, limit))
-        print("  stall sum %d, conflict sum %d, beams %d" % (stats.get(1, 0), stats.get(2, 0), stats.get(3, 0)))
-        if per_particle > limit or stats.get(3) != 1024:
-            failures += 1
+        base = stat_sets[0] if stat_sets else {}
+        for index, counters in enumerate(stat_sets or [{}]):
+            cycles = counters.get(0, 0)
+            per_particle = cycles / 16
+            setting = "" if index == 0 else ", ENABLE set"
+            print("  scoring cycles %d, %.1f a particle with %d marchers%s (limit %.0f)"
+                  % (cycles, per_particle, marchers, setting, limit))
+            print("  stall sum %d, conflict sum %d, beams %d"
+                  % (counters.get(1, 0), counters.get(2, 0), counters.get(3, 0)))
+            if per_particle > limit or counters.get(3) != 1024:
+                failures += 1
+
+        # Increase from the count writes, reported and not judged
+        if len(stat_sets) > 1:
+            increase = (stat_sets[1].get(0, 0) - base.get(0, 0)) / 16
+            margin = PARTICLE_MARGINS.get(marchers)
+            print("  ENABLE set adds %.1f cycles a particle against a margin of %s at %d marchers"
+                  % (increase, "%.1f" % margin if margin else "none given", marchers))
     return failures
 
 
@@ -302,9 +388,10 @@ def main():
     parser.add_argument("--case", default="functional")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--marchers", type=int, default=4)
+    parser.add_argument("--revision", type=int, default=0)
     arguments = parser.parse_args()
     if arguments.action == "generate":
-        write_case(arguments.directory, arguments.case, arguments.seed)
+        write_case(arguments.directory, arguments.case, arguments.seed, arguments.revision)
         return 0
     failures = check_case(arguments.directory, arguments.case, arguments.marchers)
     print("  %s" % ("PASS" if failures == 0 else "FAIL (%d)" % failures))

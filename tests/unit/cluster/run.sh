@@ -4,10 +4,12 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here="$root/tests/unit/cluster"
-build="$root/build/unit_cluster"
-jobs=4
+source_dir=$(cd "${RTL_DIR:-$root/rtl}" && pwd)
+build="${UNIT_BUILD:-$root/build/unit_cluster}"
+jobs=${VERILATOR_JOBS:-4}
+revision=0
 marchers_source=real
-if [ ! -f "$root/rtl/pfe_marcher.sv" ] || [ ! -f "$root/rtl/pfe_map_store.sv" ]; then
+if [ ! -f "$source_dir/pfe_marcher.sv" ] || [ ! -f "$source_dir/pfe_map_store.sv" ]; then
   marchers_source=stand-in
 fi
 marcher_counts="4 3 6"
@@ -16,12 +18,16 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --stand-in) marchers_source=stand-in ;;
     --marchers) marcher_counts="$2"; shift ;;
-    *) echo "usage: $0 [--stand-in] [--marchers \"4 3 6\"]"; exit 2 ;;
+    --revision) revision="$2"; shift ;;
+    *) echo "usage: $0 [--stand-in] [--marchers \"4 3 6\"] [--revision 0|1]"; exit 2 ;;
   esac
   shift
 done
 
 build="$build/$marchers_source"
+if [ "$revision" = 1 ]; then
+  build="$build-final"
+fi
 mkdir -p "$build"
 
 # Copy the 256x64 model with a plain overwrite, because the kit model ORs a write into the old word
@@ -32,29 +38,31 @@ sed -e 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/'
 grep -q 'mem\[addr_in\] <= wd_in;' "$build/fakeram_256x64.v"
 
 rtl_files=(
-  "$root/rtl/pfe_sram_256x64.sv"
-  "$root/rtl/pfe_sram_64x28.sv"
-  "$root/rtl/pfe_noise.sv"
-  "$root/rtl/pfe_motion.sv"
-  "$root/rtl/pfe_particle_store.sv"
-  "$root/rtl/pfe_beam_setup.sv"
-  "$root/rtl/pfe_scorer.sv"
-  "$root/rtl/pfe_weight_collector.sv"
-  "$root/rtl/pfe_event_counter.sv"
-  "$root/rtl/pfe_cluster_ctrl.sv"
-  "$root/rtl/pfe_cluster.sv"
+  "$source_dir/pfe_sram_256x64.sv"
+  "$source_dir/pfe_sram_64x28.sv"
+  "$source_dir/pfe_noise.sv"
+  "$source_dir/pfe_motion.sv"
+  "$source_dir/pfe_particle_store.sv"
+  "$source_dir/pfe_beam_setup.sv"
+  "$source_dir/pfe_scorer.sv"
+  "$source_dir/pfe_weight_collector.sv"
+  "$source_dir/pfe_event_counter.sv"
+  "$source_dir/pfe_cluster_ctrl.sv"
+  "$source_dir/pfe_cluster.sv"
 )
 if [ "$marchers_source" = real ]; then
-  marcher_files=("$root/rtl/pfe_tile_walker.sv" "$root/rtl/pfe_marcher.sv" "$root/rtl/pfe_map_store.sv")
+  marcher_files=("$source_dir/pfe_tile_walker.sv" "$source_dir/pfe_marcher.sv" "$source_dir/pfe_map_store.sv")
 else
   marcher_files=("$here/stand_in_marcher.sv" "$here/stand_in_map_store.sv")
 fi
 model_files=("$build/fakeram_256x64.v" "$root/macros/fakeram7_64x28.v")
-echo "cluster unit tests with $marchers_source marchers"
+echo "cluster unit tests with $marchers_source marchers, revision $revision, RTL from $source_dir"
 
 # Lint the partition
+# The assertions wait for a first reset through a register with an initial
+# value, which PROCASSINIT flags, so that warning is off.
 echo "== lint"
-verilator --lint-only -Wall -Wno-MULTITOP --top-module pfe_cluster \
+verilator --lint-only -Wall -Wno-MULTITOP -Wno-PROCASSINIT --top-module pfe_cluster \
   "${rtl_files[@]}" "${marcher_files[@]}" "${model_files[@]}" \
   -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNDRIVEN -Wno-PINCONNECTEMPTY 2>&1 | tee "$build/lint.log"
 
@@ -78,7 +86,7 @@ run_case() {
   local seed=$3
   local directory="$build/marchers_$count/$name"
   echo "== case $name, NUM_MARCHERS=$count"
-  python3 "$here/cluster_model.py" generate "$directory" --case "$name" --seed "$seed"
+  python3 "$here/cluster_model.py" generate "$directory" --case "$name" --seed "$seed" --revision "$revision"
   "$build/marchers_$count/obj/Vtb_cluster" +case="$directory" | tee "$directory/bench.out"
   if ! python3 "$here/cluster_model.py" check "$directory" --case "$name" --marchers "$count"; then
     failures=$((failures + 1))
@@ -93,6 +101,9 @@ for count in $marcher_counts; do
     run_case "$count" functional 11
     run_case "$count" functional 23
     run_case "$count" full 5
+    if [ "$revision" = 1 ]; then
+      run_case "$count" counts 13
+    fi
   else
     run_case "$count" functional 31
   fi
@@ -104,7 +115,7 @@ four_state="$build/four_state"
 mkdir -p "$four_state"
 iverilog -g2012 -gno-assertions -o "$four_state/tb.vvp" -s tb_cluster \
   "${model_files[@]}" "${rtl_files[@]}" "${marcher_files[@]}" "$here/tb_cluster.sv"
-python3 "$here/cluster_model.py" generate "$four_state/functional" --case functional --seed 11
+python3 "$here/cluster_model.py" generate "$four_state/functional" --case functional --seed 11 --revision "$revision"
 vvp -n "$four_state/tb.vvp" +case="$four_state/functional" | tee "$four_state/bench.out" | grep -v "^  "
 if ! python3 "$here/cluster_model.py" check "$four_state/functional" --case functional; then
   failures=$((failures + 1))

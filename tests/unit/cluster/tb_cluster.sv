@@ -73,6 +73,7 @@ module tb_cluster;
     .scan_out    (scan_out)
   );
 
+  logic [31:0] beams [64];
   integer log_file;
   integer errors = 0;
   longint cycle = 0;
@@ -168,6 +169,32 @@ module tb_cluster;
     end
   end
 
+  // Drive the beam port
+  // Cycles without a beam word carry factor pairs, as the top sends them, and
+  // the pair index runs on through the beam words. A cluster of the base
+  // revision ignores these cycles.
+  logic [15:0] factors [16];
+  logic [2:0]  pair_index = 3'd0;
+  integer      beam_words_left = 0;
+
+  initial
+    for (int k = 0; k < 16; k++)
+      factors[k] = 16'h0100;
+
+  always @(negedge clk) begin
+    if (beam_words_left > 0) begin
+      beam_valid = 1'b1;
+      beam_index = 6'(64 - beam_words_left);
+      beam_data  = beams[64 - beam_words_left];
+      beam_words_left = beam_words_left - 1;
+    end else begin
+      beam_valid = 1'b0;
+      beam_index = {3'd0, pair_index};
+      beam_data  = {factors[2 * pair_index + 1], factors[2 * pair_index]};
+    end
+    pair_index = pair_index + 3'd1;
+  end
+
   task automatic run_command(input logic [2:0] code);
     longint started;
     integer done_before;
@@ -192,7 +219,6 @@ module tb_cluster;
   integer scanned;
   logic [63:0] direction [256];
   logic [127:0] map_beats [512];
-  logic [31:0] beams [64];
   logic [63:0] argument_a;
   logic [63:0] argument_b;
 
@@ -234,14 +260,12 @@ module tb_cluster;
         map_valid = 1'b0;
       end else if (operation == "beams") begin
         $display("  writing the beam buffer");
-        for (int index = 0; index < 64; index++) begin
-          @(negedge clk);
-          beam_valid = 1'b1;
-          beam_index = 6'(index);
-          beam_data  = beams[index];
-        end
         @(negedge clk);
-        beam_valid = 1'b0;
+        beam_words_left = 64;
+        wait (beam_words_left == 0);
+        @(negedge clk);
+      end else if (operation == "factor") begin
+        factors[argument_a[3:0]] = argument_b[15:0];
       end else if (operation == "command") begin
         $display("  running command %0d", argument_a);
         run_command(argument_a[2:0]);
