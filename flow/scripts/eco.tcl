@@ -93,13 +93,16 @@ if { $timing_repair && !$electrical_repair && [dict size $marked_nets] == 0 } {
 # Repair on the extracted wires
 if { $repair } {
 
-  # Read the extracted wires at each corner
-  set ::clock_tree_built 1
-  read_sdc $::env(PFE_SDC_FILE)
-  set_propagated_clock [all_clocks]
+  # Read the extracted wires at each corner, then the constraints
+  # With the SDC read first, the input budgets of the fifth base top counted
+  # from another register, and this session read hold at FF as +7.2 ps where
+  # sign-off's order gives -2.9 ps, so the repair left the misses in place.
   foreach corner {slow fast} {
     read_spef -corner $corner $results/5_4_eco_before.spef
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(PFE_SDC_FILE)
+  set_propagated_clock [all_clocks]
 
   # Note every cell but the fillers and the pins of every net as they stand
   remove_fillers
@@ -146,6 +149,15 @@ if { $repair } {
     dict set marked_nets $name $net
   }
   global_route -end_incremental
+}
+
+# Keep the fill stage's copy if the repair changed nothing
+# The route below would otherwise run the detailed router over every wire of
+# the block again.
+if { [dict size $marked_nets] == 0 } {
+  puts "eco: the repair changed no cell, the fill stage's copy of the route stands"
+  file delete $results/5_4_eco_before.spef
+  return
 }
 
 # Take the wires off the nets to route again

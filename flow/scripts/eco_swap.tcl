@@ -8,12 +8,14 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_SWAP_IN) 5_route.sdc
 
-# Read the constraints with the tree built and the extracted wires
+# Read the extracted wires, then the constraints with the tree built
+# The port budgets count from a register that the SDC picks by its clock
+# arrival, so the SDC is read after the parasitics, as sign-off reads it.
+set corner $::env(CORNERS)
+read_spef -corner $corner $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PFE_SDC_FILE)
 set_propagated_clock [all_clocks]
-set corner $::env(CORNERS)
-read_spef -corner $corner $::env(ECO_SPEF)
 
 set check $::env(ECO_SWAP_CHECK)
 set margin $::env(ECO_SWAP_MARGIN)
