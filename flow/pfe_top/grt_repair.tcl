@@ -25,15 +25,6 @@ repair_timing_helper
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
-
-# Route every net again, so that the clock keeps to its layers
-# On the fifth base top the incremental routes after the repairs left half
-# of the clock's guides on M2 and M3, outside the clock's layer range, and
-# one branch net with 64 um of M3 gave its leaves 232 ps of slew at TT and
-# made the AXI read data registers' leaf 30 ps late, which cost 2.9 ps of
-# hold at FF on the routed layout.
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
 puts [format "grt_repair: repaired, setup WNS %.1f ps, hold WNS %.1f ps, %d slew and %d load violations" \
   [sta::worst_slack -max] [sta::worst_slack -min] \
