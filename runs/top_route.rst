@@ -408,3 +408,80 @@ Standard cells                      32,932        \-
 
 Its detailed route was not started in this session, since it takes about
 three hours and the final revision's top was routing on the other cores.
+
+Fifth top, routed
+-----------------
+
+The fifth base top's detailed route ended with no marker after 2 h 37 min on
+eight cores. Its ECO, timing one corner a session with the SDC read after
+the wires, read::
+
+   eco: before slow setup WNS 19.8 TNS 0.0, hold WNS 35.7 TNS 0.0
+   eco: before slow electrical 0 slew, 0 cap, 0 fanout violations, worst slew slack 36.1 ps
+   eco: before fast setup WNS 352.2 TNS 0.0, hold WNS -2.9 TNS -32.3
+
+Every hold miss is on the AXI read data, from ``m_axi_rdata`` to
+``u_map_reader.read_data`` (24 endpoints, worst ``read_data[28]``). The Vt
+swap session and the repair session had read the SDC before the wires, so
+they counted the port budgets from another register and read +5.2 ps and
++7.2 ps. Neither changed a cell, and the ECO then began a detailed route of
+every wire of the top with nothing to route. That run was stopped. The swap
+and the repair now read the SDC after the wires, and a repair that changes
+no cell keeps the fill stage's database (f6a47f5). Run again, the swap
+session saw the misses but found no LVT cell on their paths, and the repair
+added five hold buffers on ten nets. Its route was stopped too, for the cause
+below.
+
+The late capture clock. The read data registers hang on
+``clkbuf_leaf_68_clk_regs``, whose input is the far end of the branch net
+``clknet_3_0_0_clk_regs``. At FF that pin sees 100 ps of slew and the wire
+delays the leaf by 33 ps::
+
+   clkbuf_3_0_0_clk_regs/Y (BUFx12_ASAP7_75t_L)   12 loads, 41.73 fF, 22.49 ps slew
+   clkbuf_leaf_68_clk_regs/A                       100.26 ps slew, 33.08 ps of wire
+
+The branch nets are long and resistive. At TT, read on the ECO's
+extraction, 45 buffer inputs on the register tree see more than 45 ps of
+slew, and the three worst 225 to 232 ps, on ``clknet_3_6_0_clk_regs`` (246 um
+with 64 um of M3 and 5.8 kohm). The clock was to be routed on M4 to M7, but
+the routed clock wire lies on the same layers as the third top's:
+
+============================= ======== ======== ======== ======== ======== ========
+Clock wire, routed            M2       M3       M4       M5       M6       M7
+============================= ======== ======== ======== ======== ======== ========
+Third top (787 nets)          3,264 um 2,920 um 4,499 um 1,804 um 714 um   85 um
+Fifth top (799 nets)          3,131 um 2,661 um 4,266 um 1,647 um 856 um   90 um
+============================= ======== ======== ======== ======== ======== ========
+
+The global router keeps the clock's layer range only in part. A route of
+the fifth top's tree database in a scratch session with the database alone
+(no Liberty and no SDC) follows the range, while the stage's own first route,
+before any repair, gives the same guides as the saved stage (the M1 to M3
+guides of about 2,900 um each are the pins' access):
+
+============================= ======== ======== ======== ======== ======== ========
+Clock guides (um)             M2       M3       M4       M5       M6       M7
+============================= ======== ======== ======== ======== ======== ========
+Scratch, clock on M2 to M7    10,749   5,530    1,561    443      682      79
+Scratch, clock on M4 to M7    2,920    2,981    11,889   5,683    1,069    137
+Stage's first route, M4 to M7 7,229    4,247    5,485    2,250    880      88
+Same without pin access       7,246    4,272    5,546    2,434    906      45
+Saved stage                   7,232    4,248    5,486    2,250    880      88
+============================= ======== ======== ======== ======== ======== ========
+
+Two fixes were tried on the final revision's top and the clean checkout's
+base top, and neither is kept:
+
+* A whole global route at the end of the repair after global routing
+  (9be7310) put the clock back on its layers, but the repairs had been made
+  on the earlier routes, and the new routes cost 81.5 ps of setup at SS on
+  the final top (``u_pose_out.pose_x[4]``, behind the reset buffers and six
+  wire buffers in a row) and 32.0 ps of hold on the base top. It was taken
+  out again (9db6b03).
+* Holding the 4,566 cells on the clock tree in place through the stage's
+  repairs, on the guess that moved flip-flops made their nets' incremental
+  routes leave the range, changed no guide.
+
+The cause inside the global router, which keeps the range without timing
+data loaded and not with it, was not traced in this session. The final revision's top and the clean
+checkout's base top were started again from the stage as committed.
