@@ -482,6 +482,29 @@ base top, and neither is kept:
   repairs, on the guess that moved flip-flops made their nets' incremental
   routes leave the range, changed no guide.
 
-The cause inside the global router, which keeps the range without timing
-data loaded and not with it, was not traced in this session. The final revision's top and the clean
-checkout's base top were started again from the stage as committed.
+Split by the loads of each net, the saved stage's clock guides show where
+the range holds. The 334 nets that drive only buffers keep to M4 and above,
+and the 468 leaf nets, which drive flip-flops, SRAMs, clock gates and the
+clusters, lie on the signal layers. The router applies the clock's range
+only to nets without sinks, in effect, and the scratch session, with no timing data,
+could not tell the two apart:
+
+============================= ===== ======== ======== ======== ======== ======== ========
+Clock guides (um), saved      Nets  M2       M3       M4       M5       M6       M7
+stage
+============================= ===== ======== ======== ======== ======== ======== ========
+Nets to buffers only          334   559      626      3,841    1,716    583      83
+Leaf nets                     468   6,670    3,620    1,644    534      297      5
+============================= ===== ======== ======== ======== ======== ======== ========
+
+So the leaf nets on M2 and M3 are the router's design, and they are short.
+The late leaf of the read data registers hangs on a branch net that does
+keep to its layers: ``clknet_3_0_0_clk_regs`` runs 107 um on M4 and 28 um on
+M5 to twelve leaf buffers and extracts to 3.65 kohm and 25 fF, about
+27 ohm/um with its 67 vias. The tree was built for M5's resistance
+(``set_wire_rc -clock -layer M5``), so its branch nets are longer and more
+heavily loaded than their real wires allow. The next top's tree is to be
+built for the wires that its branch nets get.
+
+The final revision's top and the clean checkout's base top were started
+again from the stage as committed.
