@@ -496,6 +496,48 @@ Top
      - \-
      - \-
      - top_route.rst
+   * - Fifth base top, detailed route; ECO stopped twice
+     - f2d5d0f, ECO at f6a47f5
+     - route, 0 markers in 2 h 37 min; ECO added 5 hold buffers, its
+       route stopped
+     - +19.8 (ECO, one corner a session)
+     - 0
+     - -2.9 at FF (ECO), 24 endpoints on the AXI read data
+     - 0
+     - 0
+     - \-
+     - top_route.rst
+   * - Final revision's top, whole global route after the repair
+     - 9be7310
+     - global route; not kept
+     - -81.5 (sign-off order)
+     - -1,344.6
+     - -0.0 at FF (flow)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
+   * - Clean checkout's base top, whole global route after the repair
+     - 9be7310
+     - global route; stopped, not kept
+     - -9.4 (flow)
+     - \-
+     - -32.0 (flow)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
+   * - Fifth base top's tree, global route with the clock tree's cells held
+       in place through the repairs
+     - uncommitted trial
+     - global route; same clock guides, not kept
+     - +4.0 (flow)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
 
 Function checks
 ---------------
