@@ -30,15 +30,17 @@ with no marker, and its ECO stage, timing one corner a session, read +21.9 ps
 of setup at SS and +7.9 ps of hold at FF, with two slew pins over the limit.
 The ECO's repair of those pins made them worse, so this top is not the one
 to sign off (see the open list). A fifth top, with its input buffers moved
-to their pins, reads +4.0 ps of setup and no slew miss at global route and
-awaits its detailed route. The RTL (frozen at cae5a94, with one assertion change
+to their pins, routed with no marker. Its ECO reads +19.8 ps of setup and no
+slew miss at SS, but -2.9 ps of hold at FF on the AXI read data inputs,
+whose registers' clock leaf hangs on a resistive branch net of the tree
+(`runs/top_route.rst`, "Fifth top, routed"). The RTL (frozen at cae5a94, with one assertion change
 since, see the plan's section "RTL freeze"), the reference model and the
 testbench are complete and pass. The range-noise revision is specified,
 modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`).
 Its cluster is routed in the base outline and signs off with its own
 configuration (SIGNOFF PASS in 29 checks, `runs/signoff.rst`, sixth pass),
 whose frozen check finds the pins, their order and the outline unchanged
-from the base layout. Its top is at global route.
+from the base layout. Its top is routing.
 
 ## Targets and measured results
 
@@ -108,28 +110,23 @@ that bench, except as the CI run below.
 
 Open, in the order they will be taken:
 
-1. The fourth top (`runs/top_route.rst`, "Causes of the third top's
-   misses"): clock routed on M4 to M7, long cluster outputs and every
-   cluster and SRAM clock pin given a driver beside the pin. The
-   clean-checkout `make signoff` (item 3) routed it with no marker, and its
-   ECO stage read +21.9 ps of setup at SS and +7.9 ps of hold at FF, with
-   two pins over the slew limit at SS. The larger is an APB input buffer
-   placed 167 um from its pin (five more lie 130 to 170 um from theirs). The
-   ECO's repair made it worse (18 slew pins, up to 595 ps), because its
-   session had no dont-use list and used delay cells as buffers, and its
-   route of 34 nets took two rounds and 3 hours over the whole top
-   (`runs/signoff.rst`, seventh pass). The ECO now keeps the flow's
-   dont-use list and falls back to the routed database when its repair
-   leaves anything worse (44d3331, not yet exercised). A fifth base top
-   with each far input buffer moved to its pin (78 of them) and slew
-   repaired after the timing repair at global route reads +4.0 ps of setup
-   at SS in sign-off's order, +20.0 ps of hold and no slew miss at global
-   route (`runs/top_route.rst`, "Fifth top to global route"). It needs its
-   detailed route (about three hours), then its sign-off, flat timing and
-   scan shift. Before that run the pending rows for clocks and
-   electrical must be checked against it, since a row that no longer fails
-   makes the run fail, and its figures recorded, since they moved from the
-   third top's.
+1. The top's clock tree. The fifth base top, with each far input buffer
+   moved to its pin and slew repaired again at global route, routed with no
+   marker in 2 hours 37 minutes (`runs/top_route.rst`, "Fifth top,
+   routed"). Its ECO reads +19.8 ps of setup and no slew miss at SS, and
+   -2.9 ps of hold at FF on 24 AXI read data inputs. Their registers' leaf
+   hangs on a branch net that runs 107 um on M4 at about 27 ohm/um to twelve
+   leaf buffers, and arrives 30 ps late at FF. The tree was built for M5's
+   resistance, so its branch nets are longer and more heavily loaded than
+   their wires allow, and 45 buffer inputs of the tree see over 45 ps of
+   slew at TT. The next tree is to be built for the wires that the branch
+   nets get. The global router keeps the clock's layer range only on nets
+   that drive buffers, and the leaf nets lie on M2 and M3 by its design. The
+   ECO's swap and repair sessions had read the SDC before the wires, saw no
+   miss, and began a route of every wire with nothing changed. They now read
+   it as sign-off does, and a repair that changes no cell keeps the routed
+   database (f6a47f5). Two fixes of the clock's layers at global route were
+   tried and dropped.
 2. Port timing in the flow's own sessions. The port budgets count from one
    register's clock pin, which the SDC picks by its clock arrival when it is
    read (`runs/port_budget_sessions.rst`). The ECO's routed timing and the
@@ -138,16 +135,14 @@ Open, in the order they will be taken:
    read on the global routes (db1dc13), which took the final revision's top
    from -27.9 ps to +3.1 ps there. The base top of the clean run was built
    before that hook.
-3. `make signoff` whole from a clean checkout. A fresh clone at 4219e93,
-   brought to 6c13822 before its finish stage (whose ECO timing that commit
-   changed), rebuilt the cluster to GDS in about three hours and its
-   sign-off run gives SIGNOFF PASS (`runs/signoff.rst`, fifth pass: setup
-   +99.6 ps, hold +1.9 ps at FF). The same clone, at d990a09 and brought to
-   98504ba before the top's finish stage, ran `make signoff`, which routed
-   the top in 2 hours 39 minutes on eight cores and wrote its GDS after the
-   ECO of item 1. Its sign-off runs and scripts were not completed in the
-   session, and its top would not pass, so the run must be repeated once
-   item 1 is fixed.
+3. `make signoff` whole from a clean checkout. A fresh clone at 28653e1
+   rebuilt the cluster to GDS (its ECO reads +102.9 ps of setup at SS and
+   +2.6 ps of hold at FF) and the top through the clock tree. It was stopped
+   at the top's global route, brought to 9db6b03 (the ECO's session order
+   and the dropped global-route trials), and `make signoff` was started
+   again in the same folder from the top's global route. Its top is the
+   fifth top's flow, so it is expected to need the ECO's hold repair, and it
+   will not finish in this session.
 4. Small repairs by swapping cells between Vt flavors. The ECO stage now
    tries them before any routed repair (28581c8): on a copy of the signed-off
    cluster with a 6 ps hold margin it raised five of six endpoints above the
@@ -164,14 +159,17 @@ Open, in the order they will be taken:
    signed off with its pins, pin order and outline frozen to the base. The
    top, placed again with the fixes of item 1, reads +1.7 ps of setup at SS
    in sign-off's order, +20.0 ps of hold and no slew miss at global route.
-   It needs its detailed route, finish and sign-off run, which is the top's
-   pin comparison. The lock ties a configuration to
+   It was placed and globally routed again at 9db6b03 and is routing. Its
+   finish and sign-off run, which is the top's pin comparison, are still to
+   come. The lock ties a configuration to
    its locked limits only by file name, so the final configurations include
    the locked limits by review, and no check of the command shows that
    `build/rtl_final` is the frozen RTL with the patch applied; `make
-   final-rtl` applies it with no fuzz. Review rows S8 to S11 of the design
-   review are not yet covered by a test, and scoring with the revision's
-   enable set is not measured.
+   final-rtl` applies it with no fuzz. Review rows S4 and S8 to S11 are now
+   covered by bench runs and the cluster unit bench on the patched RTL
+   (`runs/review_tests.rst`). With `ENABLE` set, scoring takes 1,962.2
+   cycles a particle at four marchers on an empty map, 0.1 more than with it
+   clear.
 
 ## Using the repository
 
