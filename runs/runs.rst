@@ -538,6 +538,36 @@ Top
      - \-
      - \-
      - top_route.rst
+   * - Fifth base top's placement, tree built for 31.3 ohm/um clock wires
+     - uncommitted trial
+     - global route; 6,565 hold buffers, not kept
+     - +0.5 (flow)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
+   * - Final revision's top, global route again as committed
+     - 9db6b03
+     - global route, no slew miss; routing
+     - +1.7 (flow)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
+   * - Clean checkout's base top, global route again as committed
+     - 9db6b03
+     - global route, no slew miss; routing
+     - +0.5 (flow)
+     - 0
+     - +20.0 (flow)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
 
 Function checks
 ---------------

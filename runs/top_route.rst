@@ -506,5 +506,30 @@ M5 to twelve leaf buffers and extracts to 3.65 kohm and 25 fF, about
 heavily loaded than their real wires allow. The next top's tree is to be
 built for the wires that its branch nets get.
 
+A first trial of that, on the fifth top's placement in a work folder of its
+own, built the tree for the branch nets' measured 31.3 ohm/um and
+0.137 fF/um (``set_wire_rc -clock -resistance 0.0313 -capacitance 0.137``)
+and took it to global route. It was judged there on the global routes, one
+corner a session, against the fifth top's global route:
+
+======================================= ============= =============
+Global route                            Fifth top     Trial tree
+======================================= ============= =============
+Hold buffers from the tree's repair     4,316         6,565
+Clock-net input pins over 60 ps, TT     51            48
+Worst clock-net input slew, TT          268.7 ps      182.8 ps
+AXI read data hold at FF                +20.3 ps      +25.3 ps
+Setup / hold in the stage's repair      +4.0 / +20.0  +0.5 / +20.0
+======================================= ============= =============
+
+The gain is small against 2,249 more hold buffers, and the fifth top lost
+23 ps of hold on the read data between global and detailed route, so the
+global routes do not show the routed branch nets well enough to judge the
+tree by. The trial is not kept. The tree's branch nets are still to be
+bounded in length and load (for example by buffering long clock wires after
+the tree) and judged on a routed layout.
+
 The final revision's top and the clean checkout's base top were started
-again from the stage as committed.
+again from the stage as committed. At global route they read +1.7 ps and
++0.5 ps of setup with +20.0 ps of hold in the stage's repair and no slew
+miss, and both are routing.
