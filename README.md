@@ -119,8 +119,9 @@ Open, in the order they will be taken:
    leaf buffers, and arrives 30 ps late at FF. The tree was built for M5's
    resistance, so its branch nets are longer and more heavily loaded than
    their wires allow, and 45 buffer inputs of the tree see over 45 ps of
-   slew at TT. The next tree is to be built for the wires that the branch
-   nets get. The global router keeps the clock's layer range only on nets
+   slew at TT. A tree built for the branch nets' measured 31.3 ohm/um
+   gained little at global route for 2,249 more hold buffers, so the branch
+   nets are still to be bounded in length and load and judged routed. The global router keeps the clock's layer range only on nets
    that drive buffers, and the leaf nets lie on M2 and M3 by its design. The
    ECO's swap and repair sessions had read the SDC before the wires, saw no
    miss, and began a route of every wire with nothing changed. They now read
