@@ -33,8 +33,9 @@ to sign off (see the open list). A fifth top, with its input buffers moved
 to their pins, routed with no marker. Its ECO reads +19.8 ps of setup and no
 slew miss at SS, but -2.9 ps of hold at FF on the AXI read data inputs,
 whose registers' clock leaf hangs on a resistive branch net of the tree
-(`runs/top_route.rst`, "Fifth top, routed"). The RTL (frozen at cae5a94, with one assertion change
-since, see the plan's section "RTL freeze"), the reference model and the
+(`runs/top_route.rst`, "Fifth top, routed"). The RTL (frozen at cae5a94,
+with one assertion change since, see the plan's section "RTL freeze"), the
+reference model and the
 testbench are complete and pass. The range-noise revision is specified,
 modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`).
 Its cluster is routed in the base outline and signs off with its own
