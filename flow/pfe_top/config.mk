@@ -121,6 +121,9 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/pfe_cluster_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/pfe_cluster_fast.lib
 export HOLD_SLACK_MARGIN = 20
+# The SDC's 8 ps of hold uncertainty and 20 ps for what detailed routing
+# takes from the hold of input paths (grt_repair.tcl)
+export PFE_PORT_HOLD_UNCERTAINTY = 28
 
 # Routing
 # The repair after global routing keeps a fifth of the slew and load limits
@@ -130,7 +133,7 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN  = 20
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PFE_CLOCK_MIN_LAYER   = M4
+export PFE_CLOCK_MIN_LAYER   = M5
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_repair.tcl
 

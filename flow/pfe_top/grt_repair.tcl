@@ -20,8 +20,36 @@ puts [format "grt_repair: picked again, setup WNS %.1f ps, hold WNS %.1f ps" \
 # no slew after it. On the fifth base top the stock timing repair left a
 # 160 um net from a BUFx12f at 385 ps of slew at SS, so the slew and load
 # limits are repaired once more at the end.
+# Hold the registers that data inputs reach to a wider margin
+# Detailed routing slows some of the tree's branch nets against their global
+# routes. On the fifth base top the AXI read data registers read +20.3 ps of
+# hold at FF here and -2.9 ps on the routed layout: their leaf hangs on a
+# branch net of 136 um to twelve leaves, which came 30 ps later at FF once
+# routed. An input path's launch has no tree to follow its capture clock, so
+# all of that lateness comes off its hold slack. During this repair alone, the
+# registers that data input ports reach carry the hold uncertainty
+# PFE_PORT_HOLD_UNCERTAINTY (the SDC's hold uncertainty and the allowance for
+# routing) in place of the SDC's.
+set port_registers [dict create]
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+  -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [$path pin]
+  if { [$pin is_top_level_port] } {
+    continue
+  }
+  set inst [$pin instance]
+  if { [regexp {^(DFF|SDF)} [get_name [$inst cell]]] } {
+    dict set port_registers [get_full_name $inst]/CLK 1
+  }
+}
+set port_clock_pins [get_pins [dict keys $port_registers]]
+set_clock_uncertainty -hold $::env(PFE_PORT_HOLD_UNCERTAINTY) $port_clock_pins
+puts [format "grt_repair: %d registers that data inputs reach repaired with %s ps of hold uncertainty, hold WNS %.1f ps" \
+  [dict size $port_registers] $::env(PFE_PORT_HOLD_UNCERTAINTY) [sta::worst_slack -min]]
+
 global_route -start_incremental
 repair_timing_helper
+unset_clock_uncertainty -hold $port_clock_pins
 repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_repair.rpt
