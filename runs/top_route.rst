@@ -533,3 +533,56 @@ The final revision's top and the clean checkout's base top were started
 again from the stage as committed. At global route they read +1.7 ps and
 +0.5 ps of setup with +20.0 ps of hold in the stage's repair and no slew
 miss, and both are routing.
+
+Tree options, and the read data registers' margin
+-------------------------------------------------
+
+Four tree trials on the fifth top's placement (work folders ``ctA`` to
+``ctD``, the tree stage alone) each changed one option of the tree builder.
+They were read at TT with the clock wires estimated at the routed branch
+nets' 31.3 ohm/um and 0.137 fF/um:
+
+============================================ ======= ======== ======= ========
+Tree stage                                   Clock   Clock-   Worst   Hold
+                                             buffers net pins clock   buffers
+                                                     > 60 ps  slew
+============================================ ======= ======== ======= ========
+As committed (fifth top)                     701     45       161 ps  4,316
+Two levels of sink clustering (same tree)    701     45       161 ps  4,316
+Clock gates and clusters grouped within      675     56       158 ps  5,781
+60 um (macro clustering)
+Same, with leaf groups of 5 within 25 um     782     66       206 ps  6,013
+============================================ ======= ======== ======= ========
+
+Two levels of sink clustering left the register tree as it was (three
+H-tree levels, up to fifteen leaves a branch). The others added up to
+1,697 hold buffers for no better slew. None was kept.
+
+The read data's miss is a property of input paths. Their launch is the
+port's budget, with no tree to follow the capture clock, so every
+picosecond by which detailed routing delays a port register's leaf comes off
+its hold slack, where a path between registers on the same branch loses
+little. Two fixes went into the stage after global routing (3fe27de):
+
+* The registers that data input ports reach (291 on the base top) carry
+  28 ps of hold uncertainty during the stage's repair in place of the SDC's
+  8 ps, so that the repair leaves them 20 ps more than the margin. The
+  uncertainty is taken off before the stage's constraints are written.
+* The nets that drive clock buffers route on M5 to M7 in place of M4 to M7,
+  so that their horizontal wires go to M6 (11.9 ohm/um in the extraction
+  rules) in place of M4 (18.0 ohm/um).
+
+On the fifth top's tree (work folder ``top7``), at global route, one corner
+a session in sign-off order:
+
+======================================= ============= =============
+Global route                            Fifth top     top7
+======================================= ============= =============
+AXI read data hold at FF                +20.3 ps      +40.4 ps
+Setup at SS                             +4.2 ps       +5.1 ps
+Hold at FF                              +18.7 ps      +19.1 ps
+Instances                               32,941        33,239
+Clock guides on M4 / M6                 5,486 / 880   958 / 5,343
+                                        um            um
+======================================= ============= =============
+
