@@ -83,8 +83,12 @@ Not covered
 * ``counts`` runs only at four marchers.
 * Scoring with ``ENABLE`` set is not timed at five marchers or on maps where
   rays hit walls.
-* The cluster's mutant run has not been repeated on this bench. The top's
-  was, at 6a50f31 (``signoff run signoff/pfe_top.toml --only mutants -j 2``,
-  2,351 s): it passes, 2 of 2 items, with the same four survivors that the
+* The cluster's mutant run was repeated on this bench at ce7f6a6
+  (``signoff run signoff/pfe_cluster.toml --only mutants -j 3``, 850 s): it
+  passes, 2 of 2 items, with the same four survivors that the README lists
+  (the tile walker's north exit, the beam setup window, the weight
+  collector's valid in reset and bit 5 of the motion unit's slot count).
+  The top's was repeated at 6a50f31
+  (``signoff run signoff/pfe_top.toml --only mutants -j 2``, 2,351 s): it passes, 2 of 2 items, with the same four survivors that the
   README lists (the exchange's write valid in reset, a map bank's read
   enable, the odometry heading decode and bit 7 of the normalizer's slot).

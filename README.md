@@ -106,8 +106,10 @@ before every motion) and one bit of the normalizer's slot count (right on
 every cycle that issues reads). Three survivors of the previous list, the
 particle-store bank select, the marcher's next-beam load and the APB settle
 state, are caught by checks added in 2a8facd, each seen to fail on a mutated
-copy of the RTL. The mutant runs of both levels have not been repeated on
-that bench, except as the CI run below.
+copy of the RTL. On the bench with the review checks of S4 and S8 to S11,
+the mutant runs of both levels were repeated (`signoff run ... --only
+mutants`: the top at 6a50f31, the cluster at ce7f6a6 in 850 s) and pass
+with the same survivors.
 
 Open, in the order they will be taken:
 
