@@ -550,10 +550,57 @@ Top
      - top_route.rst
    * - Final revision's top, global route again as committed
      - 9db6b03
-     - global route, no slew miss; routing
+     - global route, no slew miss; route stopped by the session's end
      - +1.7 (flow)
      - 0
      - +20.0 (flow)
+     - 0
+     - \-
+     - \-
+     - top_route.rst
+   * - Fifth base top's placement, tree stage with four sets of tree
+       options (work folders ctA to ctD)
+     - ce7f6a6, uncommitted options
+     - tree; none kept (same tree, or 1,465 to 1,697 more hold buffers for
+       no better clock slew)
+     - +6.8 to +23.1 (flow)
+     - 0
+     - +16.6 to +17.9 (flow)
+     - \-
+     - \-
+     - \-
+     - top_route.rst
+   * - Clean checkout (``make signoff`` at ce7f6a6, the fifth top's flow):
+       base top routed
+     - ce7f6a6
+     - route, 0 markers in 2 h 12 min; ECO found nothing to repair; GDS
+     - +18.9 (ECO, one corner a session)
+     - 0
+     - +7.7 at FF (ECO)
+     - 0
+     - 0
+     - \-
+     - top_route.rst
+   * - Sixth base top (work folder top7): the fifth top's tree, global
+       route with the clock's nets to buffers on M5 to M7 and the registers
+       that data inputs reach repaired with 28 ps of hold uncertainty
+     - 3fe27de
+     - route, 0 markers in 2 h 57 min on shared cores; ECO found nothing to
+       repair; GDS
+     - +9.9 (ECO, one corner a session)
+     - 0
+     - +8.7 at FF (ECO); AXI read data +15.5 (+40.4 at global route)
+     - 0
+     - 0
+     - \-
+     - top_route.rst
+   * - Final revision's top, global route at 3fe27de
+     - 3fe27de
+     - global route, no slew miss; route killed by the kernel's
+       out-of-memory killer beside two other routes
+     - +0.1 (sign-off order)
+     - 0
+     - +17.9 at FF (sign-off order); AXI read data +41.0
      - 0
      - \-
      - \-

@@ -586,3 +586,42 @@ Clock guides on M4 / M6                 5,486 / 880   958 / 5,343
                                         um            um
 ======================================= ============= =============
 
+Both tops routed
+----------------
+
+The clean checkout's ``make signoff`` (ce7f6a6, the fifth top's flow on a
+cluster rebuilt from scratch) routed its base top with no marker in
+2 h 12 min. Its ECO, one corner a session, read +18.9 ps of setup at SS,
++7.7 ps of hold at FF and no slew, load or fanout miss, so it repaired
+nothing and the route stands. This flow lost 23 ps of read data hold
+between global and detailed route on the fifth top and 12 ps here, so the
+fifth top's miss was the worse of two draws.
+
+The sixth base top (work folder ``top7``: the fifth top's placement and
+tree, global route at 3fe27de) routed with no marker in 2 h 57 min on cores
+shared with the clean run. Read with the flow's extraction:
+
+======================================= ============= =============
+Routed, one corner a session            Clean top     Sixth top
+                                        (ce7f6a6)     (3fe27de)
+======================================= ============= =============
+Setup at SS (ECO)                       +18.9 ps      +9.9 ps
+Hold at FF (ECO)                        +7.7 ps       +8.7 ps
+AXI read data hold at FF                \-            +15.5 ps
+Clock pins over 60 ps at TT             3 (sign-off)  0 (none over
+                                                      50 ps)
+Slew, load, fanout misses               0             0
+======================================= ============= =============
+
+The read data registers lost 24.9 ps between global route (+40.4 ps) and
+the routed layout, as much as on the fifth top, and keep +15.5 ps with the
+margin. The worst hold at FF is now between registers
+(``u_registers.seed[29]``, +8.7 ps). The clean top's three slow clock pins
+are the far end of one gated leaf (``clknet_1_1__leaf__17032_``, three
+normalizer flip-flops 28 um from their BUFx12), whose wire detours to
+100 um with 54.5 um on M5; sign-off reads 65.1 ps there at TT against
+60 ps.
+
+The sixth top's layout is the one taken to the base top's sign-off run (it is copied
+into ``build/flow/pfe_top``, with the fifth top's synthesis and placement,
+for the sign-off run). ``runs/top_routed.png`` is its picture.
