@@ -535,3 +535,68 @@ electrical check fails on 18 pins, which the pending row for electrical
 names from the third top. The lasting fix is to place each input buffer of a
 long port net at its pin, as the top's placement already does for the
 clusters' outputs.
+
+Eighth pass: ``make signoff`` whole from a clean checkout
+---------------------------------------------------------
+
+A fresh clone at 28653e1, with an empty build folder, ran ``make signoff``
+on eight cores. The run was stopped once at the top's global route, pulled
+to 9db6b03 (which changed that stage), started again from there, and ended
+by the end of a session during the top's detailed route. It was pulled to
+ce7f6a6 (run records alone since 9db6b03) and started a third time; make
+went on from the saved global route::
+
+   taskset -c 0-7 make signoff
+   git pull --ff-only
+   taskset -c 0-7 make signoff
+
+Every stage of both levels, the cluster's views, both sign-off runs and
+the project's scripts ran from this clone's build folder, so this is the
+first whole run of ``make signoff``. The top routed with no marker in
+2 h 12 min. Its ECO stage, one corner a session, read +18.9 ps of setup
+at SS, +7.7 ps of hold at FF and no slew, load or fanout miss, so it
+repaired nothing. The verdicts it printed::
+
+   pfe_cluster: SIGNOFF PASS pfe_cluster-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   pfe_top: SIGNOFF FAIL pfe_top-base (not signed off): 26 passed; failed: electrical, record; open: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+and make ended with an error, since the top's verdict is not a pass. The
+top's misses:
+
+* electrical: nothing fails under the pending row ``pfe_top:electrical``
+  (the third top's slew misses), so the row is stale. It was taken out at
+  427f1bc.
+* record: cell area 3,824.6 um2 against the third top's 3,693.3, and core
+  area 119,990 um2 against 53,773, more than 2% apart. The third top's
+  figures stand in ``runs/signoff.csv`` until a top is recorded.
+* clocks, open on its pending row: the port-register skew passes (the row's
+  other half), and three clock pins read 65.1 ps at TT against 60 ps, the
+  far end of one gated leaf (``runs/top_route.rst``, "Both tops routed").
+
+The other 26 checks pass, slack among them (hold +7.7 ps at FF, setup
++18.9 ps at SS), with DRC, LVS, IR drop, routing, gate-level simulation and
+the levels check against this clone's cluster. The project's scripts that
+``make signoff`` runs after the sign-off runs all pass:
+
+================================ =======================================
+Script                           Result
+================================ =======================================
+Scan shift simulation, cluster   PASS, 4 chains of 1,498 in 147 s
+Scan shift simulation, top       PASS, 20 chains (4 of the top, 16
+                                 through the clusters) in 702 s
+Flat timing, SS func / shift     PASS, setup +18.86 ps, hold +11.20 ps /
+                                 +16.92 ps
+Flat timing, FF func / shift     PASS, hold +2.62 ps in both modes
+Final checks, cluster            PASS: utilization 59.0% (reported),
+                                 SLVT 0.0%, M6 band 584 free tracks
+                                 against 573, floorplan, scan chains
+Final checks, top                PASS: channels at most 10 um, floorplan,
+                                 pin sides, layers, grid, 20 scan chains
+                                 covering 3,494 flip-flops
+Four-state check                 PASS
+================================ =======================================
+
+Flat timing, with each cluster copy's netlist and parasitics in place of
+its views, now passes hold at FF (+2.62 ps): on the third top it read
+-5.5 ps inside ``u_cluster3``, before each cluster's clock pin got a buffer
+beside it.
