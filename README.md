@@ -14,34 +14,30 @@ holds 34 SRAMs: eight in each cluster and two in the top.
 
 The design is **not signed off** as a whole. The cluster partition is signed
 off, since its fifth routed try gives SIGNOFF PASS in a whole `signoff run`
-with its figures recorded (`runs/signoff.rst`, third pass). The top is not.
-The third routed top, on the signed-off cluster, has a whole recorded run
-(`runs/signoff.rst`, fourth pass) in which 27 checks pass, slack among them
-(+15.1 ps setup, +4.4 ps hold at FF), and two stay open: clocks
-(port-register skew 73.9 ps against 62.5 ps on 9 of 351 registers, clock-pin
-slew 72.7 ps against 60 ps on 6 pins) and electrical (signal slew over
-0.32 ns on 17 pins). Flat timing of that pair misses hold at FF by 5.5 ps
-inside the clusters. The causes are traced (`runs/top_route.rst`, "Causes of
-the third top's misses") and the top's flow now carries the fixes. A fourth
-top built with them reads no port-skew or slew miss at global route (setup
-+3.1 ps in the flow's session, +1.7 ps with the SDC read after the wires, as
-sign-off reads it). The clean-checkout run of `make signoff` has routed it
-with no marker, and its ECO stage, timing one corner a session, read +21.9 ps
-of setup at SS and +7.9 ps of hold at FF, with two slew pins over the limit.
-The ECO's repair of those pins made them worse, so this top is not the one
-to sign off (see the open list). A fifth top, with its input buffers moved
-to their pins, routed with no marker. Its ECO reads +19.8 ps of setup and no
-slew miss at SS, but -2.9 ps of hold at FF on the AXI read data inputs,
-whose registers' clock leaf hangs on a resistive branch net of the tree
-(`runs/top_route.rst`, "Fifth top, routed"). The RTL (frozen at cae5a94,
-with one assertion change since, see the plan's section "RTL freeze"), the
-reference model and the
-testbench are complete and pass. The range-noise revision is specified,
-modelled and written as a patch (`eco/range_noise.patch`, `make final-rtl`).
-Its cluster is routed in the base outline and signs off with its own
-configuration (SIGNOFF PASS in 29 checks, `runs/signoff.rst`, sixth pass),
-whose frozen check finds the pins, their order and the outline unchanged
-from the base layout. Its top is routing.
+with its figures recorded (`runs/signoff.rst`, third pass). The top is not
+yet. `make signoff` has run whole from a clean checkout (ce7f6a6,
+`runs/signoff.rst`, eighth pass): it rebuilt both levels to GDS, the cluster
+signs off again (SIGNOFF PASS), every project script passes (scan shift
+simulation of both netlists, flat timing with hold +2.62 ps at FF, the
+final-layout checks and the four-state check), and the top's run ends
+SIGNOFF FAIL with 26 checks passing, slack among them (+18.9 ps setup,
++7.7 ps hold at FF). Its misses are a stale pending row (electrical, now
+taken out), the third top's recorded areas (record), and three clock pins
+at 65.1 ps against 60 ps at TT at the far end of one gated leaf (clocks).
+A sixth base top, routed with the repair after global routing giving the
+registers that data inputs reach 20 ps more hold margin and the clock's
+nets to buffers on M5 to M7 (3fe27de), has no clock pin over 50 ps, keeps
++15.5 ps of hold on the AXI read data that the fifth top missed by 2.9 ps,
+and needed no ECO (`runs/top_route.rst`, "Both tops routed"). Its whole
+sign-off run, recording its figures, was still running at this commit.
+The RTL (frozen at cae5a94, with one assertion change since, see the
+plan's section "RTL freeze"), the reference model and the testbench are
+complete and pass. The range-noise revision is specified, modelled and
+written as a patch (`eco/range_noise.patch`, `make final-rtl`). Its cluster
+is routed in the base outline and signs off with its own configuration
+(SIGNOFF PASS in 29 checks, `runs/signoff.rst`, sixth pass), whose frozen
+check finds the pins, their order and the outline unchanged from the base
+layout. Its top is globally routed with the sixth top's flow and routing.
 
 ## Targets and measured results
 
@@ -53,14 +49,14 @@ views, so all are estimates.
 
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +101.8 ps; top +15.1 ps; flat SS func +14.4 ps | cluster: sign-off run at 18d7a47 of the layout of 2eee8ba; top: recorded sign-off run at 4219e93 of the third top (route of 298aa8d, on the fifth cluster's views); flat: `make flat-timing` on that pair at 60c0726 | met |
-| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +4.4 ps at FF; flat FF func -5.5 ps (inside the clusters, at the direction table's write data), FF shift +3.2 ps, SS +25.5 ps | same runs | open: flat hold at FF, see `runs/signoff.rst`, fourth pass |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +101.8 ps; top +18.9 ps; flat SS func +18.86 ps | cluster: sign-off run at 18d7a47 of the layout of 2eee8ba; top and flat: `make signoff` from a clean checkout at ce7f6a6 (its own cluster and top), `runs/signoff.rst`, eighth pass | met |
+| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +7.7 ps at FF; flat FF +2.62 ps in both modes, SS +11.20 ps | cluster: as above; top and flat: the clean-checkout run at ce7f6a6 | met |
 | APB clock 100 MHz, asynchronous | crossings pass; bounded by `set_max_delay` with a hold false path | sign-off crossings and constrained, both levels | met |
 | Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
 | Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the third top's with it (20 chains, 1,341 s) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
-| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 72.7 ps on 6 of 3,504 pins (third top) | sign-off clocks, the cluster's and the top's recorded runs | cluster met; top open |
-| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 73.9 ps against 62.5 ps on 9 of 351 registers at SS on the third top; cluster 30.5 ps, 0 of 435 over | sign-off sdc and clocks | open at the top: port skew |
+| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 65.1 ps on 3 of 3,504 pins (clean-checkout top, ce7f6a6); sixth top none over 50 ps in the flow's extraction | sign-off clocks of the cluster's and the clean top's runs; `runs/top_route.rst`, "Both tops routed" | cluster met; top open |
+| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew within 62.5 ps at SS on the clean-checkout top (the third top had 73.9 ps on 9 of 351 registers); cluster 30.5 ps, 0 of 435 over | sign-off sdc and clocks, clean-checkout run at ce7f6a6 | met |
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
 | Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top 1.17% on VDD (8.18 mV) and 0.95% on VSS with each cluster drawing 42.55 mW; 2.03% for the two levels together | sign-off ir of both levels' recorded runs | met |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
@@ -70,8 +66,8 @@ views, so all are estimates.
 | Top pins AXI4/APB north, beam west, pose east; signals M1 to M7, M8 and M9 power | 410 pins on their sides, no signal above M7, straps up to M9 | `scripts/top_floorplan_check.tcl` on the final layout | met |
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 32,128 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
-| Both revisions in the same outlines and pins | cluster: the final revision's layout has the base's pins, pin order and outline (0 changes in each); top: not yet routed | sign-off frozen check of `signoff/pfe_cluster_final.toml` at d990a09 | cluster met; top open |
-| `signoff run` PASS at every level | base cluster SIGNOFF PASS, recorded; final cluster SIGNOFF PASS in 29 checks, recorded; top SIGNOFF OPEN on record, 27 checks passed, open on clocks and electrical (third top) | runs/signoff.rst, third, fourth and sixth passes | both clusters closed; top open at both revisions |
+| Both revisions in the same outlines and pins | cluster: the final revision's layout has the base's pins, pin order and outline (0 changes in each); top: routing | sign-off frozen check of `signoff/pfe_cluster_final.toml` at d990a09 | cluster met; top open |
+| `signoff run` PASS at every level | base cluster SIGNOFF PASS, recorded, and again in the clean-checkout run; final cluster SIGNOFF PASS in 29 checks, recorded; base top SIGNOFF FAIL in the clean-checkout run, 26 checks passed (a stale pending row, the third top's recorded areas, and 3 clock pins open) | runs/signoff.rst, third, sixth and eighth passes | both clusters closed; top open at both revisions |
 
 ## What is closed and what is open
 
@@ -86,10 +82,12 @@ scan-stitched, given their clock trees and routed to GDS. The cluster
 partition is signed off: every check of its whole sign-off run passes,
 with its figures in `runs/signoff.csv`, and the project's floorplan, macro,
 supply, chain, Vt and M6-band checks and its scan shift simulation pass on
-its final layout and netlist. At the top, 27 of the 29 applicable checks
-pass in the third top's recorded run, slack, equivalence, LVS, DRC, IR drop,
-routing and gate-level simulation among them, and the scan shift simulation
-passes on the third top's netlist with the cluster's.
+its final layout and netlist. `make signoff` runs whole from a clean
+checkout and prints each level's verdict. At the top, 26 of the 29
+applicable checks pass in that run, slack, equivalence, LVS, DRC, IR drop,
+routing and gate-level simulation among them, and the scan shift
+simulation, flat timing and the final-layout checks pass on its netlists
+and layouts.
 
 Mutants that survive within the bars, each reviewed: at the cluster, a tile
 walker that does not stop at the north edge of the window (its extra tiles
@@ -113,40 +111,38 @@ with the same survivors.
 
 Open, in the order they will be taken:
 
-1. The top's clock tree. The fifth base top, with each far input buffer
-   moved to its pin and slew repaired again at global route, routed with no
-   marker in 2 hours 37 minutes (`runs/top_route.rst`, "Fifth top,
-   routed"). Its ECO reads +19.8 ps of setup and no slew miss at SS, and
-   -2.9 ps of hold at FF on 24 AXI read data inputs. Their registers' leaf
-   hangs on a branch net that runs 107 um on M4 at about 27 ohm/um to twelve
-   leaf buffers, and arrives 30 ps late at FF. The tree was built for M5's
-   resistance, so its branch nets are longer and more heavily loaded than
-   their wires allow, and 45 buffer inputs of the tree see over 45 ps of
-   slew at TT. A tree built for the branch nets' measured 31.3 ohm/um
-   gained little at global route for 2,249 more hold buffers, so the branch
-   nets are still to be bounded in length and load and judged routed. The global router keeps the clock's layer range only on nets
-   that drive buffers, and the leaf nets lie on M2 and M3 by its design. The
-   ECO's swap and repair sessions had read the SDC before the wires, saw no
-   miss, and began a route of every wire with nothing changed. They now read
-   it as sign-off does, and a repair that changes no cell keeps the routed
-   database (f6a47f5). Two fixes of the clock's layers at global route were
-   tried and dropped.
+1. The top's clock tree and the hold of its input paths. The fifth base
+   top routed with -2.9 ps of hold at FF on 24 AXI read data inputs: their
+   registers' leaf hangs on a branch net of 107 um on M4 to twelve leaf
+   buffers, which detailed routing made 30 ps later at FF than global
+   routing estimated (`runs/top_route.rst`, "Fifth top, routed"). An input
+   path's launch has no tree to follow its capture clock, so that lateness
+   comes off its hold in full. Since 3fe27de the repair after global routing
+   gives the registers that data inputs reach 20 ps more hold margin, and the
+   nets that drive clock buffers route on M5 to M7, so that their horizontal
+   wires go to M6. The sixth base top, built so, routed with no marker; the
+   read data registers lost 24.9 ps again between global route and the
+   routed layout and keep +15.5 ps, no clock pin is over 50 ps at TT, and the
+   ECO found nothing to repair (`runs/top_route.rst`, "Both tops routed").
+   Four sets of tree options and a tree built for the measured wire
+   resistance were tried and not kept. The tree's branch nets are still long
+   and heavily loaded (clock-buffer inputs up to 189 ps of slew at SS in the
+   flow's extraction), which sign-off does not judge, since its bar is at
+   the sink pins.
 2. Port timing in the flow's own sessions. The port budgets count from one
    register's clock pin, which the SDC picks by its clock arrival when it is
    read (`runs/port_budget_sessions.rst`). The ECO's routed timing and the
    `timing` target now read the SDC after the wires, as sign-off does
    (98504ba), and the top repairs again after global routing with the SDC
    read on the global routes (db1dc13), which took the final revision's top
-   from -27.9 ps to +3.1 ps there. The base top of the clean run was built
-   before that hook.
-3. `make signoff` whole from a clean checkout. A fresh clone at 28653e1
-   rebuilt the cluster to GDS (its ECO reads +102.9 ps of setup at SS and
-   +2.6 ps of hold at FF) and the top through the clock tree. It was stopped
-   at the top's global route, brought to 9db6b03 (the ECO's session order
-   and the dropped global-route trials), and `make signoff` was started
-   again in the same folder from the top's global route. Its top is the
-   fifth top's flow, so it is expected to need the ECO's hold repair, and it
-   will not finish in this session.
+   from -27.9 ps to +3.1 ps there.
+3. The base top's sign-off. `make signoff` has run whole from a clean
+   checkout at ce7f6a6 (see above); its top misses three clock pins by
+   5.1 ps, and the recorded figures are still the third top's. The sixth top
+   (3fe27de) has its whole sign-off run with `--record` under way. It was
+   built by hand from the fifth top's placement and tree in a work folder,
+   so a clean-checkout `make signoff` at 3fe27de or later, which would build
+   the same flow from scratch, has not been run.
 4. Small repairs by swapping cells between Vt flavors. The ECO stage now
    tries them before any routed repair (28581c8): on a copy of the signed-off
    cluster with a 6 ps hold margin it raised five of six endpoints above the
@@ -163,9 +159,12 @@ Open, in the order they will be taken:
    signed off with its pins, pin order and outline frozen to the base. The
    top, placed again with the fixes of item 1, reads +1.7 ps of setup at SS
    in sign-off's order, +20.0 ps of hold and no slew miss at global route.
-   It was placed and globally routed again at 9db6b03 and is routing. Its
-   finish and sign-off run, which is the top's pin comparison, are still to
-   come. The lock ties a configuration to
+   Its global route was made again at 3fe27de with the sixth top's flow
+   (+0.1 ps of setup at SS in sign-off order, +17.9 ps of hold at FF,
+   +41.0 ps on the AXI read data, no slew miss). Its first route was ended
+   by the kernel's out-of-memory killer beside two other runs and was
+   started again from that global route. Its finish and sign-off run, which
+   is the top's pin comparison, are still to come. The lock ties a configuration to
    its locked limits only by file name, so the final configurations include
    the locked limits by review, and no check of the command shows that
    `build/rtl_final` is the frozen RTL with the patch applied; `make
@@ -208,9 +207,9 @@ and prints each level's verdict. With `VARIANT=final` it writes the
 patched RTL first and judges each level by the final revision's own
 configuration (`signoff/pfe_cluster_final.toml`, `signoff/pfe_top_final.toml`),
 whose `[frozen]` table holds the pins, their order and the outline to the
-base layout. `make signoff` takes hours and has not yet
-been run whole: a clean clone has rebuilt the cluster to GDS, and the rest
-is open (see the list above). The recorded sign-off runs so far were made
+base layout. `make signoff` takes about ten hours on eight cores. It has
+run whole from a clean clone at ce7f6a6 (`runs/signoff.rst`, eighth pass),
+and exits with an error while any level's verdict is short of SIGNOFF PASS. The recorded sign-off runs so far were made
 stage by stage, as the run records say, and the third top was routed on an
 earlier cluster's views and moved onto the signed-off cluster with
 `make -f flow/Makefile.flow LEVEL=pfe_top refresh-cluster`. `make -f flow/Makefile.flow
