@@ -37,17 +37,17 @@ pfe_top-base,bench_marchers,4
 pfe_top-base,bench_particle_cycles,1964
 pfe_top-base,bench_workload_end_ns,73956
 pfe_top-base,bench_workload_start_ns,33653
-pfe_top-base,cell_area_um2,3693.33
-pfe_top-base,core_area_um2,53772.9
+pfe_top-base,cell_area_um2,3855.8
+pfe_top-base,core_area_um2,119992
 pfe_top-base,die_area_um2,123396
 pfe_top-base,excepted_endpoints,542
 pfe_top-base,exceptions,12
-pfe_top-base,hold_slack_ns,0.004424
+pfe_top-base,hold_slack_ns,0.008706
 pfe_top-base,max_delays_ns,11.25
 pfe_top-base,period_ns,1.25
-pfe_top-base,power_mw,184.539
+pfe_top-base,power_mw,184.545
 pfe_top-base,scoring_cycles_per_particle,1964
-pfe_top-base,setup_slack_ns,0.015052
+pfe_top-base,setup_slack_ns,0.009932
 pfe_top-base,synth_cells,17892
 pfe_top-base,timed_endpoints,17394
-pfe_top-base,wire_length_um,428156
+pfe_top-base,wire_length_um,428693

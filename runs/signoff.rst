@@ -600,3 +600,41 @@ Flat timing, with each cluster copy's netlist and parasitics in place of
 its views, now passes hold at FF (+2.62 ps): on the third top it read
 -5.5 ps inside ``u_cluster3``, before each cluster's clock pin got a buffer
 beside it.
+
+Ninth pass: the sixth top signs off
+-----------------------------------
+
+The sixth base top (``runs/top_route.rst``, "Both tops routed"; global
+route and later at 3fe27de, on the fifth top's synthesis, placement and
+tree) was copied into ``build/flow/pfe_top`` with the fifth cluster's views
+and GDS beside it, and run whole at c985748 with the pending list emptied
+of the third top's rows (427f1bc, 872a7cf), on seven cores while other runs
+held the rest::
+
+   taskset -c 8-14 signoff run signoff/pfe_top.toml -D variant=base -j 7 --record --out build/signoff/pfe_top-base
+
+It took 90 minutes (DRC last, at 5,397 s) and ended::
+
+   SIGNOFF PASS pfe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures replace the third top's in ``runs/signoff.csv``. With the
+cluster's third pass, the base revision's two levels are signed off.
+
+=============================== ================ ================
+Top figure                      Third top        Sixth top
+=============================== ================ ================
+Setup slack, func, SS           +15.1 ps         +9.9 ps
+Hold slack, func, FF            +4.4 ps          +8.7 ps
+Port-register skew, clk, SS     73.9 ps (9 over) 46.1 ps (0 of 351)
+Clock-pin slew, worst at TT     72.7 ps (6 over) 40.7 ps (0 of 3,504)
+Signal slew, worst at SS        0.3995 ns        0.3114 ns (of 0.32)
+Static IR drop, VDD / VSS       1.17% / 0.95%    1.17% / 0.95%
+Power, workload at TT           184.5 mW         184.5 mW
+Standard-cell area              3,693.3 um2      3,855.8 um2
+Wire length                     428,156 um       428,693 um
+=============================== ================ ================
+
+The sixth top was built by hand in a work folder, so ``make signoff`` has
+not built this layout; its whole run from a clean checkout (eighth pass)
+was at ce7f6a6, before the change of 3fe27de. Flat timing and the scan shift
+simulation have not been run on this pair yet.
