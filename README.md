@@ -12,24 +12,25 @@ holds 34 SRAMs: eight in each cluster and two in the top.
 
 ![Routed top level: four clusters along the south edge, top logic and both SRAMs in the north band, signal wires shown](runs/top_routed.png)
 
-The design is **not signed off** as a whole. The cluster partition is signed
-off, since its fifth routed try gives SIGNOFF PASS in a whole `signoff run`
-with its figures recorded (`runs/signoff.rst`, third pass). The top is not
-yet. `make signoff` has run whole from a clean checkout (ce7f6a6,
-`runs/signoff.rst`, eighth pass): it rebuilt both levels to GDS, the cluster
-signs off again (SIGNOFF PASS), every project script passes (scan shift
-simulation of both netlists, flat timing with hold +2.62 ps at FF, the
-final-layout checks and the four-state check), and the top's run ends
-SIGNOFF FAIL with 26 checks passing, slack among them (+18.9 ps setup,
-+7.7 ps hold at FF). Its misses are a stale pending row (electrical, now
-taken out), the third top's recorded areas (record), and three clock pins
-at 65.1 ps against 60 ps at TT at the far end of one gated leaf (clocks).
+The **base revision is signed off at both levels**: the cluster partition's
+fifth routed try and the sixth routed top each give SIGNOFF PASS in a whole
+`signoff run` with their figures recorded (`runs/signoff.rst`, third and
+ninth passes). The range-noise revision is not yet: its cluster signs off,
+and its top is routing. `make signoff` has run whole from a clean checkout
+(ce7f6a6, `runs/signoff.rst`, eighth pass): it rebuilt both levels to GDS,
+the cluster signs off again (SIGNOFF PASS), every project script passes
+(scan shift simulation of both netlists, flat timing with hold +2.62 ps at
+FF, the final-layout checks and the four-state check), and that run's top,
+built before 3fe27de, ends SIGNOFF FAIL with 26 checks passing: a stale
+pending row (electrical, now taken out), the third top's recorded areas
+(record), and three clock pins at 65.1 ps against 60 ps at TT (clocks).
 A sixth base top, routed with the repair after global routing giving the
 registers that data inputs reach 20 ps more hold margin and the clock's
 nets to buffers on M5 to M7 (3fe27de), has no clock pin over 50 ps, keeps
 +15.5 ps of hold on the AXI read data that the fifth top missed by 2.9 ps,
-and needed no ECO (`runs/top_route.rst`, "Both tops routed"). Its whole
-sign-off run, recording its figures, was still running at this commit.
+and needed no ECO (`runs/top_route.rst`, "Both tops routed"). It signs off
+with SIGNOFF PASS in 29 checks (setup +9.9 ps at SS, hold +8.7 ps at FF,
+port-register skew 46.1 ps, clock-pin slew 40.7 ps at TT).
 The RTL (frozen at cae5a94, with one assertion change since, see the
 plan's section "RTL freeze"), the reference model and the testbench are
 complete and pass. The range-noise revision is specified, modelled and
@@ -55,8 +56,8 @@ views, so all are estimates.
 | Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
 | Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the third top's with it (20 chains, 1,341 s) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
-| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 65.1 ps on 3 of 3,504 pins (clean-checkout top, ce7f6a6); sixth top none over 50 ps in the flow's extraction | sign-off clocks of the cluster's and the clean top's runs; `runs/top_route.rst`, "Both tops routed" | cluster met; top open |
-| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew within 62.5 ps at SS on the clean-checkout top (the third top had 73.9 ps on 9 of 351 registers); cluster 30.5 ps, 0 of 435 over | sign-off sdc and clocks, clean-checkout run at ce7f6a6 | met |
+| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 40.7 ps, 0 of 3,504 over (sixth top); the clean-checkout top 65.1 ps on 3 pins | sign-off clocks of the recorded runs; eighth pass for the clean top | met |
+| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 46.1 ps against 62.5 ps at SS, 0 of 351 over (sixth top); cluster 30.5 ps, 0 of 435 over | sign-off sdc and clocks, recorded runs | met |
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
 | Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top 1.17% on VDD (8.18 mV) and 0.95% on VSS with each cluster drawing 42.55 mW; 2.03% for the two levels together | sign-off ir of both levels' recorded runs | met |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
@@ -67,7 +68,7 @@ views, so all are estimates.
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 32,128 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
 | Both revisions in the same outlines and pins | cluster: the final revision's layout has the base's pins, pin order and outline (0 changes in each); top: routing | sign-off frozen check of `signoff/pfe_cluster_final.toml` at d990a09 | cluster met; top open |
-| `signoff run` PASS at every level | base cluster SIGNOFF PASS, recorded, and again in the clean-checkout run; final cluster SIGNOFF PASS in 29 checks, recorded; base top SIGNOFF FAIL in the clean-checkout run, 26 checks passed (a stale pending row, the third top's recorded areas, and 3 clock pins open) | runs/signoff.rst, third, sixth and eighth passes | both clusters closed; top open at both revisions |
+| `signoff run` PASS at every level | base cluster SIGNOFF PASS, recorded, and again in the clean-checkout run; base top SIGNOFF PASS in 29 checks, recorded (sixth top); final cluster SIGNOFF PASS in 29 checks, recorded; final top not routed yet; the clean-checkout run's top (ce7f6a6) SIGNOFF FAIL, 26 passed | runs/signoff.rst, third, sixth, eighth and ninth passes | base revision closed; final revision open at the top |
 
 ## What is closed and what is open
 
@@ -136,13 +137,12 @@ Open, in the order they will be taken:
    (98504ba), and the top repairs again after global routing with the SDC
    read on the global routes (db1dc13), which took the final revision's top
    from -27.9 ps to +3.1 ps there.
-3. The base top's sign-off. `make signoff` has run whole from a clean
-   checkout at ce7f6a6 (see above); its top misses three clock pins by
-   5.1 ps, and the recorded figures are still the third top's. The sixth top
-   (3fe27de) has its whole sign-off run with `--record` under way. It was
+3. The base top's rebuild. The sixth top signs off (ninth pass), but it was
    built by hand from the fifth top's placement and tree in a work folder,
-   so a clean-checkout `make signoff` at 3fe27de or later, which would build
-   the same flow from scratch, has not been run.
+   and a clean-checkout `make signoff` at 3fe27de or later, which would build
+   the same flow from scratch, has not been run. The clean-checkout run at
+   ce7f6a6 missed three clock pins by 5.1 ps. Flat timing and the scan
+   shift simulation have not been run on the sixth top's pair.
 4. Small repairs by swapping cells between Vt flavors. The ECO stage now
    tries them before any routed repair (28581c8): on a copy of the signed-off
    cluster with a 6 ps hold margin it raised five of six endpoints above the
