@@ -50,8 +50,8 @@ views, so all are estimates.
 
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
-| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +101.8 ps; top +18.9 ps; flat SS func +18.86 ps | cluster: sign-off run at 18d7a47 of the layout of 2eee8ba; top and flat: `make signoff` from a clean checkout at ce7f6a6 (its own cluster and top), `runs/signoff.rst`, eighth pass | met |
-| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +7.7 ps at FF; flat FF +2.62 ps in both modes, SS +11.20 ps | cluster: as above; top and flat: the clean-checkout run at ce7f6a6 | met |
+| Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +101.8 ps; top +9.9 ps (sixth top), +18.9 ps (clean-checkout top); flat SS func +18.86 ps (clean-checkout pair) | cluster: sign-off run at 18d7a47 of the layout of 2eee8ba; sixth top: recorded sign-off run, ninth pass; clean-checkout top and flat: `make signoff` at ce7f6a6 (its own cluster and top), eighth pass | met |
+| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +8.7 ps at FF (sixth top), +7.7 ps (clean-checkout top); flat FF +2.62 ps in both modes, SS +11.20 ps (clean-checkout pair) | as above | met; flat timing not yet run on the sixth top's pair |
 | APB clock 100 MHz, asynchronous | crossings pass; bounded by `set_max_delay` with a hold false path | sign-off crossings and constrained, both levels | met |
 | Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
 | Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the third top's with it (20 chains, 1,341 s) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
