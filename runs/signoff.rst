@@ -636,5 +636,20 @@ Wire length                     428,156 um       428,693 um
 
 The sixth top was built by hand in a work folder, so ``make signoff`` has
 not built this layout; its whole run from a clean checkout (eighth pass)
-was at ce7f6a6, before the change of 3fe27de. Flat timing and the scan shift
-simulation have not been run on this pair yet.
+was at ce7f6a6, before the change of 3fe27de.
+
+On this pair (the sixth top with the fifth cluster) at ab69cb1, after the
+cluster's parasitics were written again into its sign-off folder
+(``signoff run signoff/pfe_cluster.toml --only parasitics``), the project's
+scripts pass:
+
+================================ =======================================
+Script                           Result
+================================ =======================================
+``make flat-timing``, SS         PASS, setup +9.93 ps, hold +25.46 ps
+                                 (func); shift hold +27.98 ps
+``make flat-timing``, FF         PASS, hold +1.91 ps (func), +3.21 ps
+                                 (shift)
+Scan shift simulation, top       PASS, 20 chains, 27,462 flip-flops,
+                                 596 s
+================================ =======================================

@@ -51,7 +51,7 @@ views, so all are estimates.
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
 | Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +101.8 ps; top +9.9 ps (sixth top), +18.9 ps (clean-checkout top); flat SS func +18.86 ps (clean-checkout pair) | cluster: sign-off run at 18d7a47 of the layout of 2eee8ba; sixth top: recorded sign-off run, ninth pass; clean-checkout top and flat: `make signoff` at ce7f6a6 (its own cluster and top), eighth pass | met |
-| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +8.7 ps at FF (sixth top), +7.7 ps (clean-checkout top); flat FF +2.62 ps in both modes, SS +11.20 ps (clean-checkout pair) | as above | met; flat timing not yet run on the sixth top's pair |
+| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +8.7 ps at FF (sixth top), +7.7 ps (clean-checkout top); flat FF +1.91 ps func, +3.21 ps shift, SS +25.46 ps (sixth top's pair) | as above; flat: `make flat-timing` at ab69cb1, ninth pass | met |
 | APB clock 100 MHz, asynchronous | crossings pass; bounded by `set_max_delay` with a hold false path | sign-off crossings and constrained, both levels | met |
 | Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
 | Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the third top's with it (20 chains, 1,341 s) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
@@ -141,8 +141,8 @@ Open, in the order they will be taken:
    built by hand from the fifth top's placement and tree in a work folder,
    and a clean-checkout `make signoff` at 3fe27de or later, which would build
    the same flow from scratch, has not been run. The clean-checkout run at
-   ce7f6a6 missed three clock pins by 5.1 ps. Flat timing and the scan
-   shift simulation have not been run on the sixth top's pair.
+   ce7f6a6 missed three clock pins by 5.1 ps. On the sixth top's pair,
+   flat timing (hold +1.91 ps at FF) and the scan shift simulation pass.
 4. Small repairs by swapping cells between Vt flavors. The ECO stage now
    tries them before any routed repair (28581c8): on a copy of the signed-off
    cluster with a 6 ps hold margin it raised five of six endpoints above the
