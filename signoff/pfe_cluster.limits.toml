@@ -38,3 +38,8 @@ uncertainty_ns = [0.008, 0.035]
 figure = "scoring_cycles_per_particle"
 value = "bench_particle_cycles * bench_marchers / 4"
 max = 2100
+
+# outline at RTL freeze: 142.236 x 109.89 um (1.29 : 1), which places the range-noise revision at 54% of its free row area
+[[goal]]
+figure = "die_area_um2"
+max = 15650

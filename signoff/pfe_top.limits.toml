@@ -86,3 +86,8 @@ load_ff = 10.0
 figure = "scoring_cycles_per_particle"
 value = "bench_particle_cycles * bench_marchers / 4"
 max = 2100
+
+# outline at RTL freeze: 601.344 x 205.2 um, four cluster outlines in a row with channels of at most 10 um under the north band
+[[goal]]
+figure = "die_area_um2"
+max = 123500
