@@ -5,6 +5,7 @@ export PDK_ROOT  ?= /opt/pdk
 export TMPDIR    ?= /tmp
 
 VARIANT   ?= base
+REVISIONS  = base final
 JOBS      ?= 8
 SIGNOFF   ?= signoff
 FLOW       = $(MAKE) --no-print-directory -f flow/Makefile.flow VARIANT=$(VARIANT)
@@ -14,7 +15,8 @@ VIEWS      = build/flow/pfe_top/views
 
 .PHONY: all ci test function mutants early cluster top views cases model-test \
         unit xcheck sim signoff clean \
-        signoff-runs signoff-cluster signoff-top signoff-scripts scan flat-timing final-checks \
+        signoff-runs signoff-cluster signoff-top signoff-scripts scan flat-timing clock-slew final-checks \
+        signoff-revision $(addprefix signoff-,$(REVISIONS)) \
         final-rtl final-cases final-bench handoff handoff-cluster handoff-top
 
 all: cluster top
@@ -111,11 +113,46 @@ xcheck: export REVISION = 1
 xcheck: export XCHECK_BUILD = $(abspath build/xcheck_final)
 endif
 
-# Whole sign-off of both levels
-# Each level is built to GDS with its routed-database ECO, the cluster's
-# views are written from its final layout one corner a session, and the top
-# is built on them. The sign-off runs and the project's own scripts all run
-# before the verdicts print, and the target fails unless every one passed.
+# Whole sign-off of both revisions
+# The base and range-noise revisions are built and judged side by side, each
+# pinned to a core set of its own. In each, both levels are built to GDS with
+# their routed-database ECO, the cluster's views are written from its final
+# layout one corner a session, and the top is built on them. The sign-off
+# runs and the project's own scripts all run before the verdicts print, and
+# the target fails unless every one passed.
+CORES_base       ?= 0-6
+CORES_final      ?= 7-13
+REVISION_THREADS ?= 7
+REVISION_CORES   ?= 0-14
+
+signoff:
+	@echo "signoff: $(REVISIONS) side by side on cores $(foreach revision,$(REVISIONS),$(CORES_$(revision)))"
+	$(MAKE) --no-print-directory -k -j $(words $(REVISIONS)) $(addprefix signoff-,$(REVISIONS)); \
+	  status=$$?; \
+	  echo "signoff: verdicts"; \
+	  for revision in $(REVISIONS); do \
+	    for level in pfe_cluster pfe_top; do \
+	      printf '%s %s: ' $$level $$revision; \
+	      tail -n 1 $(SIGNOFF_OUT)/$$level-$$revision.log 2>/dev/null || echo "no verdict"; \
+	    done; \
+	    printf 'scripts %s: ' $$revision; \
+	    cat $(SIGNOFF_OUT)/scripts-$$revision.result 2>/dev/null || echo "no result"; \
+	  done; \
+	  exit $$status
+
+$(addprefix signoff-,$(REVISIONS)):
+	taskset -c $(CORES_$(@:signoff-%=%)) $(MAKE) --no-print-directory signoff-revision \
+	  VARIANT=$(@:signoff-%=%) NUM_CORES=$(REVISION_THREADS) JOBS=$(REVISION_THREADS) \
+	  REVISION_CORES=$(CORES_$(@:signoff-%=%)) \
+	  > $(SIGNOFF_OUT)/make-$(@:signoff-%=%).log 2>&1; \
+	  status=$$?; \
+	  echo "signoff: $(@:signoff-%=%) ended with exit code $$status, log $(SIGNOFF_OUT)/make-$(@:signoff-%=%).log"; \
+	  exit $$status
+$(addprefix signoff-,$(REVISIONS)): | $(SIGNOFF_OUT)
+
+$(SIGNOFF_OUT):
+	mkdir -p $@
+
 FINAL_VIEWS = $(RESULTS)
 SIGNOFF_OUT = build/signoff
 CLUSTER_SIGNOFF = signoff/pfe_cluster.toml -D variant=$(VARIANT)
@@ -125,17 +162,18 @@ TOP_SIGNOFF     = signoff/pfe_top.toml -D variant=$(VARIANT)
 ifeq ($(VARIANT),final)
 CLUSTER_SIGNOFF = signoff/pfe_cluster_final.toml
 TOP_SIGNOFF     = signoff/pfe_top_final.toml
-signoff signoff-cluster signoff-top: final-rtl
+signoff-revision signoff-cluster signoff-top: final-rtl
 endif
 
-signoff:
-	$(FLOW) LEVEL=pfe_cluster finish
+# Build and judge one revision
+signoff-revision:
+	$(FLOW) LEVEL=pfe_cluster NUM_CORES=$(NUM_CORES) finish
 	$(MAKE) --no-print-directory $(FINAL_VIEWS)/pfe_cluster_slow.lib
-	$(FLOW) LEVEL=pfe_top CLUSTER_VIEWS=$(abspath $(FINAL_VIEWS)) finish
+	$(FLOW) LEVEL=pfe_top NUM_CORES=$(NUM_CORES) CLUSTER_VIEWS=$(abspath $(FINAL_VIEWS)) finish
 	$(MAKE) --no-print-directory -k signoff-runs signoff-scripts; \
 	  status=$$?; \
 	  for level in pfe_cluster pfe_top; do \
-	    printf '%s: ' $$level; \
+	    printf '%s %s: ' $$level $(VARIANT); \
 	    tail -n 1 $(SIGNOFF_OUT)/$$level-$(VARIANT).log 2>/dev/null || echo "no verdict"; \
 	  done; \
 	  exit $$status
@@ -160,11 +198,27 @@ signoff-top:
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/pfe_top-$(VARIANT).log
 
 # The project's own checks on the final layouts and netlists
-signoff-scripts: scan flat-timing final-checks xcheck
+# Each script's verdict goes into one result line for the revision.
+SCRIPTS = scan flat-timing clock-slew final-checks xcheck
+signoff-scripts:
+	mkdir -p $(SIGNOFF_OUT)
+	@results=""; status=0; \
+	for script in $(SCRIPTS); do \
+	  if $(MAKE) --no-print-directory $$script; then \
+	    results="$$results $$script PASS"; \
+	  else \
+	    results="$$results $$script FAIL"; status=1; \
+	  fi; \
+	done; \
+	echo "$${results# }" > $(SIGNOFF_OUT)/scripts-$(VARIANT).result; \
+	echo "signoff-scripts $(VARIANT):$$results"; \
+	exit $$status
 
 scan:
-	bash tests/scan/run.sh pfe_cluster $(RESULTS)/6_final.v
-	bash tests/scan/run.sh pfe_top $(TOP_RESULTS)/6_final.v $(RESULTS)/6_final.v
+	SCAN_CORES=$(REVISION_CORES) SCAN_BUILD=$(abspath build/scan/$(VARIANT)) \
+	  bash tests/scan/run.sh pfe_cluster $(RESULTS)/6_final.v
+	SCAN_CORES=$(REVISION_CORES) SCAN_BUILD=$(abspath build/scan/$(VARIANT)) \
+	  bash tests/scan/run.sh pfe_top $(TOP_RESULTS)/6_final.v $(RESULTS)/6_final.v
 
 # It reads each level's netlist and parasitics as its sign-off run wrote them.
 flat-timing:
@@ -172,7 +226,11 @@ flat-timing:
 	TOP_SPEF='$(SIGNOFF_OUT)/pfe_top-$(VARIANT)/parasitics/{process}.spef' \
 	CLUSTER_NETLIST=$(SIGNOFF_OUT)/pfe_cluster-$(VARIANT)/layout/final.v \
 	CLUSTER_SPEF='$(SIGNOFF_OUT)/pfe_cluster-$(VARIANT)/parasitics/{process}.spef' \
-	FLAT_OUT=build/flat_timing bash scripts/flat_timing.sh
+	FLAT_CORES=$(REVISION_CORES) FLAT_OUT=$(abspath build/flat_timing/$(VARIANT)) bash scripts/flat_timing.sh
+
+# Clock-path transition at every pin of both levels' trees on the final layouts
+clock-slew:
+	VARIANT=$(VARIANT) SLEW_CORES=$(REVISION_CORES) SLEW_OUT=$(abspath build/clock_slew/$(VARIANT)) bash scripts/clock_slew.sh
 
 final-checks:
 	$(FLOW) LEVEL=pfe_cluster final-checks

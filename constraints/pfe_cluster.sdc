@@ -26,6 +26,10 @@ create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
+# Limit the transition at every pin of the tree, at every corner
+set clock_path_transition 100
+set_max_transition -clock_path $clock_path_transition [get_clocks clk]
+
 # Propagate the clock once the tree is built
 # The port budgets below count from the tree's mean arrival, which an ideal
 # clock would put at zero, so the clock is propagated before they are set.

@@ -27,6 +27,10 @@ create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# Limit the transition at every pin of the trees, at every corner
+set clock_path_transition 100
+set_max_transition -clock_path $clock_path_transition [all_clocks]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -410,19 +410,60 @@ flip-flops with an asynchronous clear, because ASAP7 has no scan flip-flop
 with one, and they stay out of the chains. The other flip-flops have a
 synchronous reset or none.
 
-The clock trees are built for the slow corner from ``BUFx12`` cells in the
-flip-flops' Vt, with their wires estimated on M5, which carries them. The
-SRAM clock pins are taken off the clock before the tree is built and hung on
-the nearest leaf of the register tree afterwards, so that an SRAM is clocked
-with the flip-flops that read it. A leaf whose sinks lie more than 40 um from
-its driver gets a copy of that driver among the far sinks, because such a
-leaf broke the 60 ps clock-pin slew limit at TT. At the top, a net that the
-copies make long is buffered again, and the port registers' clock arrivals
-are then brought within 30 ps of their mean in the tree's estimate, because
-the port budgets count from that mean and the specification's limits allow
-each port register 5% of the period from it. A group that arrives early gets a chain of clock
-buffers of its own, and a late ungated register moves to a nearby leaf that
-is nearer the mean.
+The clock trees are built for the slow corner, the top's from
+``BUFx12_ASAP7_75t_L`` and the cluster's from ``BUFx24_ASAP7_75t_L``, the
+tree builder's own pick. The builder estimates the clock wires at 31.3 ohm
+and 0.137 fF per um, as measured with its vias on a routed branch net of the
+top, since M5's 19 ohm/um gave branch nets too long for their routed wires.
+The SRAM clock pins are taken off the clock before the tree is built and
+hung on a copy of the nearest register leaf's driver afterwards, so that an
+SRAM is clocked with the flip-flops that read it. The tree is then held to
+the clock-path transition limit below. At the top, the port registers' clock
+arrivals are then brought within 30 ps of their mean in the tree's estimate,
+because the port budgets count from that mean and the specification's limits
+allow each port register 5% of the period from it. A group that arrives early
+gets a chain of clock buffers of its own, and a late ungated register moves
+to a nearby leaf that is nearer the mean.
+
+Both SDCs limit the transition at every pin of the clock trees to 100 ps
+(``set_max_transition -clock_path``), at every corner and in both modes.
+The value comes from the period and the cells' tables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Customary bound on a clock transition, 10% of the 1.25 ns period
+     - 125 ps
+   * - ``BUFx12_ASAP7_75t_R`` delay at SS into 23 fF, 40 ps and 160 ps at its input
+     - 54.8 ps and 86.2 ps (0.26 ps per ps)
+   * - ``SDFHx1_ASAP7_75t_R`` clock-to-QN at SS into 2.9 fF, 40 ps and 160 ps at CLK
+     - 103.4 ps and 129.1 ps (0.21 ps per ps)
+   * - Ratio of SS to TT output transition of ``BUFx12`` into 23 fF to 46 fF
+     - 1.42 (L) to 1.53 (R)
+
+At 100 ps, a leaf that reaches its registers at the limit and one that
+reaches them at a sharp 40 ps differ by about 0.26 x 60 = 16 ps in their last
+buffer and 0.21 x 60 = 13 ps in the registers' clock-to-output, 29 ps
+together, which stays inside the 35 ps of setup uncertainty. The 125 ps bound
+would allow 40 ps. On a net that its driver dominates, 100 ps at SS is about
+65 ps at TT, next to sign-off's 60 ps bar for clock pins at TT.
+
+The trees are built to the limit at SS with 20% in hand, because the
+extracted leaf wires read slower than their estimate (detours and vias).
+After the tree and its edits, ``flow/scripts/clock_repair.tcl`` estimates
+the leaf nets on M2 and M3, where the router lays them, and the nets that
+drive buffers at the measured 31.3 ohm and 0.137 fF per um, and holds each
+net's loads to 80 ps. A net over that gets the largest clock buffer of its driver's Vt
+(``BUFx24``). Next, the half of its loads that lies farther away moves onto a
+copy of its driver on the same input net, or, where a clock gate drives that
+input net, behind a buffer of its own among those loads, because a clock
+gate's output must not take more load. This goes on round by round until no
+net is over. ``scripts/clock_slew.sh`` reads the slew
+at every pin of the clock network on the final layouts, the cluster alone
+and the top flat over its four clusters, at SS, TT and FF in both modes, and
+``make signoff`` fails where one is over the SDC's limit.
 
 Resets
 ------

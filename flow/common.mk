@@ -41,10 +41,16 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Clock tree
-# A leaf's sinks beyond this many um from its driver get a driver of their
-# own (clock_split.tcl). It keeps the leaf wires within the clock-pin slew
-# limit at TT.
-export PFE_CLOCK_SPLIT_DISTANCE = 40
+# Every tree net's loads within 80% of the SDC's clock-path transition at SS
+# (clock_repair.tcl). Leaf nets are estimated on M2 and M3, where the router
+# lays them, and nets that drive buffers at the resistance and capacitance
+# per um measured on such a net of the routed top, vias included. The tree
+# builder estimates its wires with the same figures.
+export PFE_CLOCK_SLEW_MARGIN   = 20
+export PFE_CLOCK_REPAIR_BUFFER = BUFx24
+export PFE_CLOCK_REPAIR_ROUNDS = 8
+export PFE_CLOCK_LEAF_RC       = M2 M3
+export PFE_CLOCK_BRANCH_RC     = 0.0313 0.137
 
 # Timing ECO on the routed database
 # The ECO runs as the hook after the fill stage, on wires extracted in a

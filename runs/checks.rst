@@ -74,6 +74,16 @@ and seen to fail, as below. The bad inputs were scratch copies under
        routed top
      - ``FAIL signal_layers: 1086 signal nets above M7`` (the label keeps
        the real layer), exit 1
+   * - ``scripts/clock_slew.tcl``
+     - ``tests/cases/clock_slew``: a buffer driving two registers through
+       1 kohm and 60 fF (``over.spef``); the same SDC without
+       ``clock_path_transition``; a SPEF without the clock net; a missing
+       SPEF
+     - ``FAIL slew_case corner slow mode func worst 499.7 ps at r0/CLK
+       (DFFHQNx1_ASAP7_75t_R), 3 of 4 pins over 100.0 ps``; ``FAIL ... sets
+       no clock_path_transition``; ``FAIL 1 of 1 clock drivers have no
+       parasitics``; ``FAIL input ... is missing``; each with exit 1. The
+       light case (``within.spef``) passes at 26.8 ps
    * - ``flow/pfe_top/refresh_cluster.tcl``, supply guard
      - a copy without the global connection after the DEF pass, on the
        routed top

@@ -71,3 +71,71 @@ there yet.
 
 The first trial's figures count the registers behind the reset ports too (357
 registers), which the balance now leaves out (348).
+
+Clock-path transition limit
+---------------------------
+
+Both SDCs now limit the transition at every pin of the clock trees to
+100 ps (``set_max_transition -clock_path``, derived in the plan's section
+"Clocks and modes"). On the tree of this session's first top trial (views of
+the base cluster's tree database, the tree as committed before the limit),
+read at SS in the flow's estimate, the register clock pins are far inside
+the limit, but the inputs of the tree's own buffers are not::
+
+   clock wires estimated on M5 (the tree builder's figure)
+   buf     n=  946 worst  162.7  >60:  66 >90:  17 >100:  17  clkbuf_split_2/A
+   reg     n= 3504 worst   34.3  >60:   0 >90:   0 >100:   0
+   clock wires estimated on M2 and M3
+   buf     n=  946 worst  301.2  >60:  78 >90:  51 >100:  45  clkbuf_split_2/A
+
+The worst inputs are those of the leaf-split copies (``clkbuf_split_*``),
+the SRAM's leaf copy and the leaf drivers on the nets that the copies
+lengthen. Each copy stands among its far sinks on the leaf's input net, so
+that net runs out to it. The cluster's tree reads the same way on a smaller
+scale (``clkbuf_split_3/A`` at 151 ps with the wires on M2 and M3).
+
+Tree trials, all on the same placed top, one CTS stage each on four cores,
+judged at the end of the stage (setup and hold after its repair, the port
+registers' arrival before the skew balance, and what the new repair,
+``flow/scripts/clock_repair.tcl``, left over its 80 ps target):
+
+===== ================================================ ========== ============== ======= =============
+Trial Tree                                             Left over  Port registers Hold    Setup / hold
+                                                       (worst)    before balance buffers after stage
+===== ================================================ ========== ============== ======= =============
+ref   as committed: wires at M5, leaf split            not run    542 to 645 ps  6,178   +20.5 / +19.1
+1     M5, split, repair by size and copy               0 (80)     536 to 932 ps  7,951   stopped, RSZ-0060
+B     measured 31.3 ohm/um, split, no repair           8 (175)    532 to 625 ps  2,066   +17.4 / +19.0
+C     B, repair by size only                           7 (179)    532 to 619 ps  3,973   +21.7 / +18.9
+A     B, repair by size and copy                       1 (184)    539 to 621 ps  5,381   +0.3 / +16.2
+D     A, target 100 ps                                 1 (184)    538 to 621 ps  3,887   +13.8 / +16.8
+E     B, repair by a buffer among the far loads only   3 (178)    532 to 790 ps  6,670   -2.0 / +17.1
+F     B, size, then a buffer among the far loads       2 (177)    531 to 643 ps  6,739   +4.7 / +17.1
+G     B, size, copy, and a buffer behind a clock gate  1 (167)    539 to 646 ps  5,446   +0.3 / +16.2
+I     measured, no split, no repair                    8 (165)    532 to 615 ps  5,281   +11.9 / +16.6
+J     measured, no split, repair as G                  0 (78)     539 to 627 ps  3,615   +4.8 / +18.4
+===== ================================================ ========== ============== ======= =============
+
+The first trial shows why the copies alone cannot close the tree. Every copy
+lengthens the net above it, and the repair climbed the subtree of the pose
+stream's clock gate (64 registers spread over 254 um) up to the net that the
+gate itself drives, which no repair may load. There the gate, an
+``ICGx1``, drove three ``BUFx24`` inputs across the band, and the pose
+registers came 932 ps after the port, 290 ps after the mean. A repair that
+reaches a net whose input a clock gate drives now puts the far half of the
+net's loads behind a buffer of their own, which adds no load above it.
+
+The tree builder's own tree, built for the wires' measured resistance in
+place of M5's (trial B), leaves the fewest hold buffers, and its only nets
+over the target are those that the leaf split lengthens. Without the split
+and with the repair (trial J), no net is over the target and the tree needs
+about half the hold buffers of the committed flow. The split is taken out,
+because the repair holds the leaf nets to the same target on the leaf
+layers, and trial J's settings are the flow's. The count of hold buffers
+moves by a thousand or more between trials that change little (B against
+I), so it is read as a rough figure only. ``configure_cts_characterization
+-max_slew`` was tried as well and leaves the tree builder's result
+unchanged, at 80 and at 80e-12.
+
+Not yet done: the same trees routed and extracted, where ``scripts/clock_slew.sh``
+reads every clock pin at each corner and mode.

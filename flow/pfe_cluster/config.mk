@@ -84,7 +84,6 @@ export PRE_CTS_TCL            = $(PROJECT_DIR)/flow/pfe_cluster/cts_pre.tcl
 export POST_CTS_TCL           = $(PROJECT_DIR)/flow/pfe_cluster/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PFE_SDC_FILE           = $(SDC_FILE)
-export PFE_CLOCK_LAYER        = M5
 export HOLD_SLACK_MARGIN      = 10
 
 # Routing

@@ -110,9 +110,6 @@ foreach pin $::sram_clock_pins {
   incr index
 }
 
-# Split the leaves that reach far sinks
-source $::env(PFE_FLOW_SCRIPTS)/clock_split.tcl
-
 # Average the clock arrival over a list of pins
 # The late arrival is the slow corner's and the early one the fast corner's.
 proc mean_arrival { pins property } {
@@ -218,6 +215,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
+
+# Hold the tree to the clock-path transition limit
+source $::env(PFE_FLOW_SCRIPTS)/clock_repair.tcl
 
 # Place the new buffers
 detailed_placement

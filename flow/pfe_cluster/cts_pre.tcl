@@ -1,9 +1,9 @@
 # Clock tree preparation
 
-# Estimate clock wires on the clock layer
-# The platform estimates clock nets at 51 ohm/um, more than twice M5's
-# figure, and the tree builder would size the tree for that.
-set_wire_rc -clock -layer $::env(PFE_CLOCK_LAYER)
+# Estimate clock wires as the tree's routed branch nets
+# The figures per um were measured on a routed branch net, vias included.
+lassign $::env(PFE_CLOCK_BRANCH_RC) resistance capacitance
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 
 # Take the SRAM clock pins off the clock net
 # The tree builder would give the eight macros a tree of their own, clocked

@@ -100,7 +100,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # the tree, which first reads the constraints again so that the port budgets
 # count from the built tree. SDC_FILE is unset by then, hence PFE_SDC_FILE.
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
-export PFE_CLOCK_LAYER        = M5
 export PRE_CTS_TCL            = $(TOP_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

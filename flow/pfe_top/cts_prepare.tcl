@@ -1,9 +1,11 @@
 # Top clock tree set-up
 
-# Estimate clock wires on the clock layer
-# The platform's clock wire is 51 ohm/um, where M5 has 19, which would
-# make the tree builder insert far more buffers than the wires need.
-set_wire_rc -clock -layer $::env(PFE_CLOCK_LAYER)
+# Estimate clock wires as the tree's routed branch nets
+# Built for M5's 19 ohm/um, the tree's branch nets came out too long for
+# their routed wires, which measured 31.3 ohm/um with their vias, and
+# fifteen buffer inputs read over 100 ps at SS.
+lassign $::env(PFE_CLOCK_BRANCH_RC) resistance capacitance
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 
 # Take the SRAMs off the clock before the tree is built
 # The tree builder would put them on a macro tree with the clusters, clocked

@@ -108,13 +108,7 @@ foreach inst [$block getInsts] {
   puts "cts_repair: $name clock pin driven by [$buffer getName] from [$net getName]"
 }
 
-# Split the leaves that reach far sinks
-source $::env(PFE_FLOW_SCRIPTS)/clock_split.tcl
-
-# Buffer the clock nets that the split made long
-# A leaf driver's copy among far sinks lengthens the net that feeds the
-# leaf drivers. One such net at the top spanned 180 um and read 550 ps of
-# slew at global route.
+# Buffer the long wire from the clock port to the tree's root
 estimate_parasitics -placement
 repair_clock_nets
 
@@ -125,6 +119,9 @@ repair_clock_nets
 set ::clock_tree_built 1
 read_sdc $::env(PFE_SDC_FILE)
 estimate_parasitics -placement
+
+# Hold the tree to the clock-path transition limit
+source $::env(PFE_FLOW_SCRIPTS)/clock_repair.tcl
 
 # Bring the port registers' clocks within reach of their mean
 source $::env(PFE_TOP_FLOW)/port_skew.tcl

@@ -28,8 +28,9 @@ read_stage_constraints $stage
 
 # Estimate the wires from the global routes once they exist
 source $::env(PLATFORM_DIR)/setRC.tcl
-if { [info exists ::env(PFE_CLOCK_LAYER)] } {
-  set_wire_rc -clock -layer $::env(PFE_CLOCK_LAYER)
+if { [info exists ::env(PFE_CLOCK_BRANCH_RC)] } {
+  lassign $::env(PFE_CLOCK_BRANCH_RC) resistance capacitance
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 }
 # The routes come from the database. Read from route.guide as well, they
 # broke into pieces (GRT-0008), and the wires of many loads went missing.

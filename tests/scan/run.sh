@@ -40,7 +40,7 @@ done
 if [ "$level" = pfe_top ]; then
   [ -s "$cluster" ] || fail "cluster netlist $cluster is missing or empty"
 fi
-work="$root/build/scan/$level"
+work="${SCAN_BUILD:-$root/build/scan}/$level"
 [ "$tie_si" = 1 ] && work="${work}_tied_si"
 mkdir -p "$work"
 start=$(date +%s)

@@ -1,0 +1,264 @@
+# Clock tree transition repair
+
+# Every clock net that a tree buffer drives is held to a target below the
+# SDC's clock-path transition, so that routing and extraction keep the tree
+# within the limit. A net over the target first gets the largest buffer of
+# its driver's Vt. Next, the half of its loads farther from the driver moves
+# onto a copy of the driver on the same input net, or, where no buffer drives
+# that input net, behind a buffer of its own placed among them. Leaf nets and
+# branch nets are estimated as they are routed, one kind at a time, and every
+# round estimates the wires again.
+set ::repair_block [ord::get_db_block]
+set ::repair_target [expr {$::clock_path_transition * (100.0 - $::env(PFE_CLOCK_SLEW_MARGIN)) / 100.0}]
+set ::repair_largest $::env(PFE_CLOCK_REPAIR_BUFFER)
+set repair_rounds $::env(PFE_CLOCK_REPAIR_ROUNDS)
+puts [format "clock repair: target %.1f ps, %s%% under the %.1f ps clock-path limit" \
+  $::repair_target $::env(PFE_CLOCK_SLEW_MARGIN) $::clock_path_transition]
+
+# Set the clock wires' estimate
+# A setting is either the layers that carry the wires or a measured
+# resistance and capacitance per um.
+proc repair_wire_rc { setting } {
+  if { [llength $setting] == 2 && [string is double -strict [lindex $setting 0]] } {
+    set_wire_rc -clock -resistance [lindex $setting 0] -capacitance [lindex $setting 1]
+  } else {
+    set_wire_rc -clock -layers $setting
+  }
+}
+
+# Name the tree's buffers
+proc repair_is_buffer { inst } {
+  return [regexp {^BUF} [[$inst getMaster] getName]]
+}
+
+# Find the tree's nets, each with its driver and its kind
+# A leaf net drives no buffer. The tree builder's dummy loads have open
+# outputs and count as loads. Nets that a clock gate drives are read too,
+# although only buffers are repaired.
+proc repair_tree_nets {} {
+  set nets {}
+  foreach net [$::repair_block getNets] {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set gate [regexp {^ICG} [[[$driver getInst] getMaster] getName]]
+    if { [$net getSigType] ne "CLOCK" && !$gate } {
+      continue
+    }
+    set kind leaf
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [repair_is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL" } {
+        set kind branch
+      }
+    }
+    lappend nets [list $net [$driver getInst] $kind]
+  }
+  return $nets
+}
+
+# Read the worst slew at a net's loads
+proc repair_net_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if { $pin eq {} } {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Find a net's loads over the target, one kind at a time
+proc repair_offenders {} {
+  set offenders {}
+  set worst 0.0
+  foreach {kind setting} [list leaf $::env(PFE_CLOCK_LEAF_RC) branch $::env(PFE_CLOCK_BRANCH_RC)] {
+    repair_wire_rc $setting
+    estimate_parasitics -placement
+    foreach entry [repair_tree_nets] {
+      lassign $entry net driver net_kind
+      if { $net_kind ne $kind } {
+        continue
+      }
+      set slew [repair_net_slew $net]
+      set worst [expr {max($worst, $slew)}]
+      if { $slew > $::repair_target } {
+        lappend offenders [list $net $driver $kind $slew]
+      }
+    }
+  }
+  return [list $worst $offenders]
+}
+
+# Give a buffer the largest size of its Vt
+proc repair_upsize { inst } {
+  set master [[$inst getMaster] getName]
+  if { ![regexp {_ASAP7_75t_(\w+)$} $master -> vt] } {
+    return 0
+  }
+  set largest ${::repair_largest}_ASAP7_75t_$vt
+  if { $master eq $largest } {
+    return 0
+  }
+  set target [[ord::get_db] findMaster $largest]
+  if { $target eq "NULL" } {
+    utl::error FLW 941 "clock repair: no master $largest"
+  }
+  $inst swapMaster $target
+  return 1
+}
+
+# Move the far half of a net's loads onto a copy of its driver
+# The copy loads the driver's input net, so a buffer is copied only where a
+# buffer drives that net and the next round can repair it in turn. A clock
+# gate's output stays as the gate drives it.
+proc repair_split { net driver } {
+  set parent [[$driver findITerm A] getNet]
+  set parent_driver [$parent getFirstOutput]
+  if { $parent_driver eq "NULL" || ![repair_is_buffer [$parent_driver getInst]] } {
+    return 0
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  if { [llength $loads] < 2 } {
+    return 0
+  }
+
+  # Cut the loads across their longer side
+  set xs [lsort -integer [lmap load $loads {lindex $load 1}]]
+  set ys [lsort -integer [lmap load $loads {lindex $load 2}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+  set loads [lsort -integer -index $axis $loads]
+  set half [expr {[llength $loads] / 2}]
+  set first [lrange $loads 0 [expr {$half - 1}]]
+  set second [lrange $loads $half end]
+  set first_distance [tcl::mathfunc::max {*}[lmap load $first {lindex $load 3}]]
+  set second_distance [tcl::mathfunc::max {*}[lmap load $second {lindex $load 3}]]
+  set far [expr {$second_distance >= $first_distance ? $second : $first}]
+
+  # Drive the far half from a copy placed among its loads
+  set index 0
+  while { [$::repair_block findInst clkbuf_repair_$index] != "NULL" } {
+    incr index
+  }
+  set buffer [odb::dbInst_create $::repair_block [$driver getMaster] clkbuf_repair_$index]
+  set split_net [odb::dbNet_create $::repair_block clknet_repair_$index]
+  $split_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $split_net
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $split_net
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+# Drive the far half of a net's loads from a buffer among them
+# The net keeps its driver and its other loads, and the far loads see one
+# buffer input in their place, so no net above this one takes more load.
+proc repair_repeat { net driver } {
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  if { [llength $loads] < 2 } {
+    return 0
+  }
+  set loads [lsort -integer -index 3 $loads]
+  set far [lrange $loads [expr {[llength $loads] / 2}] end]
+
+  set index 0
+  while { [$::repair_block findInst clkbuf_repeat_$index] != "NULL" } {
+    incr index
+  }
+  set buffer [odb::dbInst_create $::repair_block [$driver getMaster] clkbuf_repeat_$index]
+  set far_net [odb::dbNet_create $::repair_block clknet_repeat_$index]
+  $far_net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $far_net
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
+# Repair round by round
+set repair_upsized 0
+set repair_splits 0
+set repair_repeats 0
+for { set round 1 } { $round <= $repair_rounds } { incr round } {
+  lassign [repair_offenders] worst offenders
+  puts [format "clock repair: round %d, %d nets over the target, worst %.1f ps" $round [llength $offenders] $worst]
+  if { [llength $offenders] == 0 } {
+    break
+  }
+  foreach offender $offenders {
+    lassign $offender net driver kind slew
+    if { ![repair_is_buffer $driver] } {
+      puts [format "clock repair: %s net %s at %.1f ps is driven by %s, not a buffer" $kind [$net getName] $slew \
+        [[$driver getMaster] getName]]
+    } elseif { [repair_upsize $driver] } {
+      incr repair_upsized
+      puts [format "clock repair: %s net %s at %.1f ps, %s made %s" $kind [$net getName] $slew \
+        [$driver getName] [[$driver getMaster] getName]]
+    } elseif { [repair_split $net $driver] } {
+      incr repair_splits
+      puts [format "clock repair: %s net %s at %.1f ps, split from %s" $kind [$net getName] $slew [$driver getName]]
+    } elseif { [repair_repeat $net $driver] } {
+      incr repair_repeats
+      puts [format "clock repair: %s net %s at %.1f ps, far half behind a buffer" $kind [$net getName] $slew]
+    } else {
+      puts [format "clock repair: %s net %s at %.1f ps has one load and the largest driver" $kind [$net getName] $slew]
+    }
+  }
+}
+lassign [repair_offenders] worst offenders
+puts [format "clock repair: %d buffers upsized, %d nets split, %d far halves buffered, %d nets over the target, worst %.1f ps" \
+  $repair_upsized $repair_splits $repair_repeats [llength $offenders] $worst]
+foreach offender $offenders {
+  lassign $offender net driver kind slew
+  puts [format "clock repair: left over, %s net %s at %.1f ps from %s" $kind [$net getName] $slew [$driver getName]]
+}
+
+# Estimate the clock wires as the branch nets for the stage's repair
+repair_wire_rc $::env(PFE_CLOCK_BRANCH_RC)
+estimate_parasitics -placement
