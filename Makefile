@@ -141,6 +141,7 @@ signoff:
 	  exit $$status
 
 $(addprefix signoff-,$(REVISIONS)):
+	mkdir -p $(SIGNOFF_OUT)
 	taskset -c $(CORES_$(@:signoff-%=%)) $(MAKE) --no-print-directory signoff-revision \
 	  VARIANT=$(@:signoff-%=%) NUM_CORES=$(REVISION_THREADS) JOBS=$(REVISION_THREADS) \
 	  REVISION_CORES=$(CORES_$(@:signoff-%=%)) \
@@ -148,11 +149,6 @@ $(addprefix signoff-,$(REVISIONS)):
 	  status=$$?; \
 	  echo "signoff: $(@:signoff-%=%) ended with exit code $$status, log $(SIGNOFF_OUT)/make-$(@:signoff-%=%).log"; \
 	  exit $$status
-$(addprefix signoff-,$(REVISIONS)): | $(SIGNOFF_OUT)
-
-$(SIGNOFF_OUT):
-	mkdir -p $@
-
 FINAL_VIEWS = $(RESULTS)
 SIGNOFF_OUT = build/signoff
 CLUSTER_SIGNOFF = signoff/pfe_cluster.toml -D variant=$(VARIANT)
