@@ -115,7 +115,9 @@ endif
 
 # Whole sign-off of both revisions
 # The base and range-noise revisions are built and judged side by side, each
-# pinned to a core set of its own. In each, both levels are built to GDS with
+# pinned to a core set of its own. Each revision's make runs one job at a
+# time and stops at its first error, because the stock flow's rules are not
+# safe to run in parallel. In each, both levels are built to GDS with
 # their routed-database ECO, the cluster's views are written from its final
 # layout one corner a session, and the top is built on them. The sign-off
 # runs and the project's own scripts all run before the verdicts print, and
@@ -142,7 +144,7 @@ signoff:
 
 $(addprefix signoff-,$(REVISIONS)):
 	mkdir -p $(SIGNOFF_OUT)
-	taskset -c $(CORES_$(@:signoff-%=%)) $(MAKE) --no-print-directory signoff-revision \
+	taskset -c $(CORES_$(@:signoff-%=%)) $(MAKE) --no-print-directory -j 1 -S signoff-revision \
 	  VARIANT=$(@:signoff-%=%) NUM_CORES=$(REVISION_THREADS) JOBS=$(REVISION_THREADS) \
 	  REVISION_CORES=$(CORES_$(@:signoff-%=%)) \
 	  > $(SIGNOFF_OUT)/make-$(@:signoff-%=%).log 2>&1; \
