@@ -16,7 +16,8 @@ VIEWS      = build/flow/pfe_top/views
 .PHONY: all ci test function mutants early cluster top views cases model-test \
         unit xcheck sim signoff clean \
         signoff-runs signoff-cluster signoff-top signoff-scripts scan flat-timing clock-slew final-checks \
-        signoff-revision $(addprefix signoff-,$(REVISIONS)) \
+        signoff-revision signoff-layouts signoff-checks \
+        $(addprefix signoff-build-,$(REVISIONS)) $(addprefix signoff-judge-,$(REVISIONS)) \
         final-rtl final-cases final-bench handoff handoff-cluster handoff-top
 
 all: cluster top
@@ -114,14 +115,15 @@ xcheck: export XCHECK_BUILD = $(abspath build/xcheck_final)
 endif
 
 # Whole sign-off of both revisions
-# The base and range-noise revisions are built and judged side by side, each
-# pinned to a core set of its own. Each revision's make runs one job at a
-# time and stops at its first error, because the stock flow's rules are not
-# safe to run in parallel. In each, both levels are built to GDS with
-# their routed-database ECO, the cluster's views are written from its final
-# layout one corner a session, and the top is built on them. The sign-off
-# runs and the project's own scripts all run before the verdicts print, and
-# the target fails unless every one passed.
+# The base and range-noise revisions are built side by side, each pinned to
+# a core set of its own, and then judged side by side once both are built,
+# since the range-noise revision's frozen checks read the base layouts. Each
+# revision's make runs one job at a time and stops at its first error,
+# because the stock flow's rules are not safe to run in parallel. Both
+# levels are built to GDS with their routed-database ECO, the cluster's
+# views are written from its final layout one corner a session, and the top
+# is built on them. The sign-off runs and the project's own scripts all run
+# before the verdicts print, and the target fails unless every one passed.
 CORES_base       ?= 0-6
 CORES_final      ?= 7-13
 REVISION_THREADS ?= 7
@@ -129,8 +131,10 @@ REVISION_CORES   ?= 0-14
 
 signoff:
 	@echo "signoff: $(REVISIONS) side by side on cores $(foreach revision,$(REVISIONS),$(CORES_$(revision)))"
-	$(MAKE) --no-print-directory -k -j $(words $(REVISIONS)) $(addprefix signoff-,$(REVISIONS)); \
-	  status=$$?; \
+	$(MAKE) --no-print-directory -k -j $(words $(REVISIONS)) $(addprefix signoff-build-,$(REVISIONS)); \
+	  built=$$?; \
+	  $(MAKE) --no-print-directory -k -j $(words $(REVISIONS)) $(addprefix signoff-judge-,$(REVISIONS)); \
+	  judged=$$?; \
 	  echo "signoff: verdicts"; \
 	  for revision in $(REVISIONS); do \
 	    for level in pfe_cluster pfe_top; do \
@@ -140,17 +144,24 @@ signoff:
 	    printf 'scripts %s: ' $$revision; \
 	    cat $(SIGNOFF_OUT)/scripts-$$revision.result 2>/dev/null || echo "no result"; \
 	  done; \
-	  exit $$status
+	  test $$built -eq 0 -a $$judged -eq 0
 
-$(addprefix signoff-,$(REVISIONS)):
-	mkdir -p $(SIGNOFF_OUT)
-	taskset -c $(CORES_$(@:signoff-%=%)) $(MAKE) --no-print-directory -j 1 -S signoff-revision \
-	  VARIANT=$(@:signoff-%=%) NUM_CORES=$(REVISION_THREADS) JOBS=$(REVISION_THREADS) \
-	  REVISION_CORES=$(CORES_$(@:signoff-%=%)) \
-	  > $(SIGNOFF_OUT)/make-$(@:signoff-%=%).log 2>&1; \
-	  status=$$?; \
-	  echo "signoff: $(@:signoff-%=%) ended with exit code $$status, log $(SIGNOFF_OUT)/make-$(@:signoff-%=%).log"; \
-	  exit $$status
+# Run one phase of one revision on its cores
+# $(1) is the phase (build or judge), $(2) the target that it runs.
+define revision_phase
+$(addprefix signoff-$(1)-,$(REVISIONS)):
+	mkdir -p $$(SIGNOFF_OUT)
+	taskset -c $$(CORES_$$(@:signoff-$(1)-%=%)) $$(MAKE) --no-print-directory -j 1 $(3) $(2) \
+	  VARIANT=$$(@:signoff-$(1)-%=%) NUM_CORES=$$(REVISION_THREADS) JOBS=$$(REVISION_THREADS) \
+	  REVISION_CORES=$$(CORES_$$(@:signoff-$(1)-%=%)) \
+	  > $$(SIGNOFF_OUT)/make-$(1)-$$(@:signoff-$(1)-%=%).log 2>&1; \
+	  status=$$$$?; \
+	  echo "signoff: $(1) of $$(@:signoff-$(1)-%=%) ended with exit code $$$$status, log $$(SIGNOFF_OUT)/make-$(1)-$$(@:signoff-$(1)-%=%).log"; \
+	  exit $$$$status
+endef
+$(eval $(call revision_phase,build,signoff-layouts,-S))
+$(eval $(call revision_phase,judge,signoff-checks,-k))
+
 FINAL_VIEWS = $(RESULTS)
 SIGNOFF_OUT = build/signoff
 CLUSTER_SIGNOFF = signoff/pfe_cluster.toml -D variant=$(VARIANT)
@@ -160,15 +171,21 @@ TOP_SIGNOFF     = signoff/pfe_top.toml -D variant=$(VARIANT)
 ifeq ($(VARIANT),final)
 CLUSTER_SIGNOFF = signoff/pfe_cluster_final.toml
 TOP_SIGNOFF     = signoff/pfe_top_final.toml
-signoff-revision signoff-cluster signoff-top: final-rtl
+signoff-revision signoff-layouts signoff-cluster signoff-top: final-rtl
 endif
 
-# Build and judge one revision
-signoff-revision:
+# Build one revision's layouts, then judge them
+signoff-layouts:
 	$(FLOW) LEVEL=pfe_cluster NUM_CORES=$(NUM_CORES) finish
 	$(MAKE) --no-print-directory $(FINAL_VIEWS)/pfe_cluster_slow.lib
 	$(FLOW) LEVEL=pfe_top NUM_CORES=$(NUM_CORES) CLUSTER_VIEWS=$(abspath $(FINAL_VIEWS)) finish
-	$(MAKE) --no-print-directory -k signoff-runs signoff-scripts; \
+
+signoff-checks: signoff-runs signoff-scripts
+
+# Build and judge one revision alone
+signoff-revision:
+	$(MAKE) --no-print-directory -S signoff-layouts
+	$(MAKE) --no-print-directory -k signoff-checks; \
 	  status=$$?; \
 	  for level in pfe_cluster pfe_top; do \
 	    printf '%s %s: ' $$level $(VARIANT); \

@@ -625,3 +625,69 @@ normalizer flip-flops 28 um from their BUFx12), whose wire detours to
 The sixth top's layout is the one taken to the base top's sign-off run (it is copied
 into ``build/flow/pfe_top``, with the fifth top's synthesis and placement,
 for the sign-off run). ``runs/top_routed.png`` is its picture.
+
+Routing time on this machine, and where the markers lie
+-------------------------------------------------------
+
+This machine was new to the project in this session, so every level was
+built again from an empty folder. The base cluster of c3da70c (before the
+clock limit), on seven cores in a work folder of its own, ran its whole flow
+in 62 min and its detailed route in 48 min, and its ECO found nothing to
+repair (setup +100.6 ps at SS, hold +2.0 ps at FF):
+
+=========  ==========  ==========
+Iteration  Cluster     Top (trial)
+=========  ==========  ==========
+0          11,736      11,622
+1          1,415       2,012
+2          1,012       \-
+3          27          \-
+4          0           \-
+Elapsed    48 min      16.5 min for iteration 0, 18.8 min for 1
+Peak       12.8 GB     21.5 GB
+=========  ==========  ==========
+
+The top column is a probe of the trial top of the clock-limit record
+(``runs/top_clock.rst``, trial J) on seven cores, stopped after its second
+iteration (``-droute_end_iter 1``). Its first iteration's markers by layer
+and type::
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   Metal Spacing       27    194      0   1350      0    106      0    183      0   1446
+   Short                0    830     36    317      7    133     13     69      7    257
+   eolKeepOut           0   2046      0    385      0    599      0    100      0    156
+   Recheck              8   1167      0    736      0    279      0     37      0     51
+
+The M6 markers of the first iteration (about 1,900, over the clusters' band)
+are gone after the second, which leaves 30 on M6. The 2,012 markers after the
+second iteration lie almost all in the north band, 1,999 of them above
+y = 110.6 um and 13 at the clusters' pin edge, and most in the band's middle
+third, between x = 200 and 340 um:
+
+================================ ======= ================= =====================
+20 um bin (x, y)                 Markers Cell area density Pins
+================================ ======= ================= =====================
+(300, 160)                       219     0.30              4,754
+(220, 140)                       164     0.53              7,416
+(280, 100) to (280, 120)         204     0.26 to 0.48      3,307 to 7,198
+(300, 140)                       95      0.46              7,488
+================================ ======= ================= =====================
+
+That third holds the normalizer and resampler between the two SRAMs, where
+the exchange and broadcast nets fan out, and the hold buffers of the SRAM
+write data and the AXI read data. At 0.45 to 0.53 of the area with cells,
+its bins carry 17 to 19 pins per um2, and most markers there are M2 and M3
+spacing and end-of-line rules at the cells' pins. The pin access report has
+no pin without an access point at either level (``#stdCellPinNoAp = 0``,
+``#macroNoAp = 0``; 1,735 planar access points on the clusters' and SRAMs'
+pins at the top), so the cost lies in the cells' own density, not in the
+abstract. A trial of an abstract with a window in the M5 obstruction around
+each cluster pin found no access point for ``u_cluster0/beam_data[0]``
+(DRT-0073) and was dropped, since the pin edge holds 13 of the markers.
+
+The global route reads 8.6% of the top's resources on average, which hides
+this: the band's middle third is as dense as the cluster, and the rest of
+the die is nearly empty. The fix under trial spreads the cells of the north
+band (global placement density 0.35 in place of 0.45, and one site of
+padding in detailed placement); it is judged at global route and at the
+router's first iteration.
