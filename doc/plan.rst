@@ -454,8 +454,10 @@ The trees are built to the limit at SS with 20% in hand, because the
 extracted leaf wires read slower than their estimate (detours and vias).
 After the tree and its edits, ``flow/scripts/clock_repair.tcl`` estimates
 the leaf nets on M2 and M3, where the router lays them, and the nets that
-drive buffers at the measured 31.3 ohm and 0.137 fF per um, and holds each
-net's loads to 80 ps. A net over that gets the largest clock buffer of its driver's Vt
+drive buffers at the measured 31.3 ohm and 0.137 fF per um. It holds the
+inputs of tree cells to 80 ps and the clock pins of registers and macros to
+48 ps, 80% of sign-off's 60 ps bar at TT, because a leaf's slew is mostly
+its wire's and reads about the same at SS and at TT. A net over that gets the largest clock buffer of its driver's Vt
 (``BUFx24``). Next, the half of its loads that lies farther away moves onto a
 copy of its driver on the same input net, or, where a clock gate drives that
 input net, behind a buffer of its own among those loads, because a clock

@@ -2,7 +2,7 @@
 
 # Every clock net that a tree buffer drives is held to a target below the
 # SDC's clock-path transition, so that routing and extraction keep the tree
-# within the limit. A net over the target first gets the largest buffer of
+# within the limit, and its register and macro clock pins to a tighter one. A net over the target first gets the largest buffer of
 # its driver's Vt. Next, the half of its loads farther from the driver moves
 # onto a copy of the driver on the same input net, or, where no buffer drives
 # that input net, behind a buffer of its own placed among them. Leaf nets and
@@ -10,10 +10,11 @@
 # round estimates the wires again.
 set ::repair_block [ord::get_db_block]
 set ::repair_target [expr {$::clock_path_transition * (100.0 - $::env(PFE_CLOCK_SLEW_MARGIN)) / 100.0}]
+set ::repair_sink_target $::env(PFE_CLOCK_SINK_SLEW)
 set ::repair_largest $::env(PFE_CLOCK_REPAIR_BUFFER)
 set repair_rounds $::env(PFE_CLOCK_REPAIR_ROUNDS)
-puts [format "clock repair: target %.1f ps, %s%% under the %.1f ps clock-path limit" \
-  $::repair_target $::env(PFE_CLOCK_SLEW_MARGIN) $::clock_path_transition]
+puts [format "clock repair: target %.1f ps, %s%% under the %.1f ps clock-path limit, %.1f ps at clock pins" \
+  $::repair_target $::env(PFE_CLOCK_SLEW_MARGIN) $::clock_path_transition $::repair_sink_target]
 
 # Set the clock wires' estimate
 # A setting is either the layers that carry the wires or a measured
@@ -61,23 +62,33 @@ proc repair_tree_nets {} {
   return $nets
 }
 
-# Read the worst slew at a net's loads
+# Read how far a net's loads are over their targets
+# The inputs of tree cells are held to the tree's target, and the clock pins
+# of registers and macros to the sinks' target. The result is the largest
+# ratio of slew to target, with the slew that gave it.
 proc repair_net_slew { net } {
-  set worst 0.0
+  set worst_ratio 0.0
+  set worst_slew 0.0
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       continue
     }
-    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set inst [$iterm getInst]
+    set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
     if { $pin eq {} } {
       continue
     }
     set slew [get_property $pin slew_max]
-    if { $slew > $worst } {
-      set worst $slew
+    set target $::repair_sink_target
+    if { [regexp {^(BUF|INV|ICG)} [[$inst getMaster] getName]] } {
+      set target $::repair_target
+    }
+    if { $slew / $target > $worst_ratio } {
+      set worst_ratio [expr {$slew / $target}]
+      set worst_slew $slew
     }
   }
-  return $worst
+  return [list $worst_ratio $worst_slew]
 }
 
 # Find a net's loads over the target, one kind at a time
@@ -92,9 +103,9 @@ proc repair_offenders {} {
       if { $net_kind ne $kind } {
         continue
       }
-      set slew [repair_net_slew $net]
+      lassign [repair_net_slew $net] ratio slew
       set worst [expr {max($worst, $slew)}]
-      if { $slew > $::repair_target } {
+      if { $ratio > 1.0 } {
         lappend offenders [list $net $driver $kind $slew]
       }
     }
