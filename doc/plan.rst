@@ -455,9 +455,11 @@ extracted leaf wires read slower than their estimate (detours and vias).
 After the tree and its edits, ``flow/scripts/clock_repair.tcl`` estimates
 the leaf nets on M2 and M3, where the router lays them, and the nets that
 drive buffers at the measured 31.3 ohm and 0.137 fF per um. It holds the
-inputs of tree cells to 80 ps and the clock pins of registers and macros to
-48 ps, 80% of sign-off's 60 ps bar at TT, because a leaf's slew is mostly
-its wire's and reads about the same at SS and at TT. A net over that gets the largest clock buffer of its driver's Vt
+inputs of tree cells to 80 ps. In the cluster it holds the clock pins of
+registers and macros to 48 ps, 80% of sign-off's 60 ps bar at TT, because a
+leaf's slew is mostly its wire's and reads about the same at SS and at TT.
+The top's leaves keep the tree's 80 ps, since the tighter target moved its
+port registers far from their mean. A net over that gets the largest clock buffer of its driver's Vt
 (``BUFx24``). Next, the half of its loads that lies farther away moves onto a
 copy of its driver on the same input net, or, where a clock gate drives that
 input net, behind a buffer of its own among those loads, because a clock

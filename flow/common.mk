@@ -47,12 +47,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # per um measured on such a net of the routed top, vias included. The tree
 # builder estimates its wires with the same figures.
 export PFE_CLOCK_SLEW_MARGIN   = 20
-# Clock pins are held to 48 ps at SS, 80% of sign-off's 60 ps bar at TT. A
-# leaf's slew is mostly its wire's and reads about the same at both corners;
-# one register 90 um from the rest of its leaf read 64 ps at TT.
-export PFE_CLOCK_SINK_SLEW     = 48
 export PFE_CLOCK_REPAIR_BUFFER = BUFx24
-export PFE_CLOCK_REPAIR_ROUNDS = 8
+export PFE_CLOCK_REPAIR_ROUNDS = 12
 export PFE_CLOCK_LEAF_RC       = M2 M3
 export PFE_CLOCK_BRANCH_RC     = 0.0313 0.137
 

@@ -86,6 +86,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PFE_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 
+# Hold the clock pins to 48 ps at SS, 80% of sign-off's 60 ps bar at TT
+# A leaf's slew is mostly its wire's and reads about the same at both
+# corners. One register 90 um from the rest of its leaf read 64 ps at TT.
+export PFE_CLOCK_SINK_SLEW    = 48
+
 # Routing
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M6

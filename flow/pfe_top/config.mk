@@ -115,6 +115,12 @@ export PFE_PORT_SKEW_ROUNDS   = 4
 export PFE_PORT_SKEW_BUFFER   = BUFx12_ASAP7_75t_L
 export PFE_PORT_SKEW_STAGE    = 22
 
+# Hold the clock pins to the tree's own 80 ps target
+# At 54 ps the repair climbed the pose stream's gated subtree, the port
+# registers spread to 804 ps against a mean of 640 ps, and hold repair
+# stopped at -86 ps. The sixth top's clock pins read at most 40.7 ps at TT.
+export PFE_CLOCK_SINK_SLEW    = 80
+
 # Timing corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/pfe_cluster_slow.lib
