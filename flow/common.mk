@@ -48,7 +48,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # builder estimates its wires with the same figures.
 export PFE_CLOCK_SLEW_MARGIN   = 20
 export PFE_CLOCK_REPAIR_BUFFER = BUFx24
-export PFE_CLOCK_REPAIR_ROUNDS = 12
+export PFE_CLOCK_REPAIR_ROUNDS = 8
 export PFE_CLOCK_LEAF_RC       = M2 M3
 export PFE_CLOCK_BRANCH_RC     = 0.0313 0.137
 

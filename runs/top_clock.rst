@@ -137,5 +137,32 @@ I), so it is read as a rough figure only. ``configure_cts_characterization
 -max_slew`` was tried as well and leaves the tree builder's result
 unchanged, at 80 and at 80e-12.
 
-Not yet done: the same trees routed and extracted, where ``scripts/clock_slew.sh``
-reads every clock pin at each corner and mode.
+Routed clusters
+~~~~~~~~~~~~~~~
+
+The clean-checkout run of 62c2de5 built both clusters with these trees (on
+seven cores each, side by side; both routed with no marker and needed no
+ECO). ``scripts/clock_slew.sh`` on their final layouts, the cluster read
+alone with its own constraints::
+
+   PASS pfe_cluster corner slow mode func worst 91.0 ps at clkbuf_sram_3/A (BUFx24_ASAP7_75t_L), 0 of 8942 pins over 100.0 ps
+   PASS pfe_cluster corner typical mode func worst 88.0 ps at clkbuf_sram_3/A (BUFx24_ASAP7_75t_L), 0 of 8942 pins over 100.0 ps
+   PASS pfe_cluster corner fast mode func worst 90.6 ps at clkbuf_sram_3/A (BUFx24_ASAP7_75t_L), 0 of 8942 pins over 100.0 ps
+   final revision:
+   PASS pfe_cluster corner slow mode func worst 65.1 ps at clkbuf_leaf_47_clk_regs/A (BUFx24_ASAP7_75t_L), 0 of 9475 pins over 100.0 ps
+
+The shift mode reads the same at every corner. The cluster of c3da70c, with
+the tree as it was before the limit, read 93.2 ps at SS at a leaf-split
+copy's input on its routed layout, so the flow's estimate of 151 ps there
+on M2 and M3 was pessimistic and the one on M5 (84.8 ps) was optimistic.
+
+The base cluster's worst register clock pin, however, reads 64.0 ps at TT
+(``u_map_store.bank_output[2][0]``), over sign-off's 60 ps bar, while the
+next one reads 48.0 ps. That register lies 89.6 um from the other five loads
+of its leaf (``clknet_3_2__leaf__26581_``). A leaf's slew is mostly its
+wire's, so it reads almost the same at SS as at TT, and the tree's 80 ps
+target left it alone. The repair now holds clock pins of registers and
+macros to 48 ps at SS, 80% of the TT bar (2683dea). On the clean run's
+placed base cluster the tree stage then splits 17 nets in place of 8,
+among them that leaf (60.6 ps in the estimate), and ends with 1,813 hold
+buffers and +99.0 / +4.6 ps against 1,841 and +98.3 / +5.4 ps.

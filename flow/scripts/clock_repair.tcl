@@ -192,8 +192,7 @@ proc repair_split { net driver } {
 
 # Drive the far half of a net's loads from a buffer among them
 # The net keeps its driver and its other loads, and the far loads see one
-# buffer input in their place, so no net above this one takes more load. A
-# net with one load gets the buffer halfway along its wire instead.
+# buffer input in their place, so no net above this one takes more load.
 proc repair_repeat { net driver } {
   lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
   set loads {}
@@ -204,7 +203,7 @@ proc repair_repeat { net driver } {
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
   }
-  if { [llength $loads] == 0 } {
+  if { [llength $loads] < 2 } {
     return 0
   }
   set loads [lsort -integer -index 3 $loads]
@@ -228,13 +227,7 @@ proc repair_repeat { net driver } {
   }
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $far_net
-  set x [expr {$sum_x / [llength $far]}]
-  set y [expr {$sum_y / [llength $far]}]
-  if { [llength $loads] == 1 } {
-    set x [expr {($x + $driver_x) / 2}]
-    set y [expr {($y + $driver_y) / 2}]
-  }
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $buffer setPlacementStatus PLACED
   return 1
 }
@@ -265,7 +258,7 @@ for { set round 1 } { $round <= $repair_rounds } { incr round } {
       incr repair_repeats
       puts [format "clock repair: %s net %s at %.1f ps, far half behind a buffer" $kind [$net getName] $slew]
     } else {
-      puts [format "clock repair: %s net %s at %.1f ps has no load to move" $kind [$net getName] $slew]
+      puts [format "clock repair: %s net %s at %.1f ps has one load and the largest driver" $kind [$net getName] $slew]
     }
   }
 }
