@@ -261,6 +261,27 @@ Cluster
      - 0 router violations, 0 sign-off DRC
      - 5,387.8 (30,353 cells at synthesis), 62.7% of the rows
      - signoff.rst
+   * - Clean checkout of both revisions side by side, base cluster, clock
+       trees held to the clock-path limit (tenth pass)
+     - 748c578
+     - GDS, ECO nothing to repair
+     - +90.8 (ECO)
+     - 0
+     - +3.2 (FF, ECO)
+     - 0
+     - 0 router violations
+     - 33,068 cells
+     - signoff.rst
+   * - The same run, range-noise cluster
+     - 748c578
+     - GDS, ECO nothing to repair
+     - +91.1 (ECO)
+     - 0
+     - +2.0 (FF, ECO)
+     - 0
+     - 0 router violations
+     - 34,888 cells
+     - signoff.rst
 
 Top
 ---

@@ -653,3 +653,54 @@ Script                           Result
 Scan shift simulation, top       PASS, 20 chains, 27,462 flip-flops,
                                  596 s
 ================================ =======================================
+
+Tenth pass: ``make signoff`` of both revisions from a clean checkout
+--------------------------------------------------------------------
+
+This session's machine was new, with an empty build folder. A fresh clone
+at 748c578 (the clock-path limit and its tree repair of 2fde0e9, and two
+fixes to the new target) ran ``make signoff``, which builds the base
+revision on cores 0-6 and the range-noise revision on cores 7-13, seven
+threads each. Two first starts stopped at once: at 2fde0e9 the sign-off
+folder was not made before each revision's log was opened (62c2de5), and at
+62c2de5 the outer ``-j 2 -k`` reached the stock flow's rules, which stopped
+the clusters' floorplan after two minutes (``No rule to make target
+... 2_1_floorplan.sdc``), so each revision's make now runs one job at a time
+(748c578).
+
+Stage times from ``build/flow/stages.log``::
+
+   stage: pfe_cluster base place ended ... after 0:03:38, peak 1.0 GB, exit code 0
+   stage: pfe_cluster base cts ended ... after 0:01:54, peak 1.0 GB, exit code 0
+   stage: pfe_cluster base grt ended ... after 0:03:24, peak 1.3 GB, exit code 0
+   stage: pfe_cluster base route ended ... after 0:46:09, peak 12.2 GB, exit code 0
+   stage: pfe_cluster final route ended ... after 0:49:12, peak 12.6 GB, exit code 0
+   stage: pfe_top base grt ended ... after 0:06:43, peak 2.2 GB, exit code 0
+   stage: pfe_top final grt ended ... after 0:08:42, peak 2.3 GB, exit code 0
+
+Both clusters routed with no marker (base in eight iterations, 12,038 to 0;
+range-noise in seven, 12,546 to 0), and the ECO found nothing to repair:
+
+======================== ==================== ====================
+ECO's timing             Base cluster         Range-noise cluster
+======================== ==================== ====================
+Setup at SS              +90.8 ps             +91.1 ps
+Hold at FF               +3.2 ps              +2.0 ps
+Slew, load, fanout       0                    0
+Cells                    33,068               34,888
+======================== ==================== ====================
+
+``scripts/clock_slew.sh`` on the two clusters' final layouts passes at every
+corner and mode (worst 91.0 ps and 65.1 ps at SS against 100 ps), but the
+base cluster's worst register clock pin reads 64.0 ps at TT, over the 60 ps
+of sign-off's clocks check (``runs/top_clock.rst``, "Routed clusters"). The
+tree stage holds clock pins to 48 ps at SS since 2683dea, which this run
+does not have, so its base cluster is expected to miss sign-off's clocks
+check by 4 ps.
+
+At global route the tops read, in sign-off's order after the repair, setup
++3.4 ps (base) and +1.2 ps (range-noise) with hold +20.0 ps and no slew or
+load miss. Their detailed routes began at 17:46 and 17:53 and were running
+at this landing (base: 12,097 markers after the first iteration), so the
+tops' results, the four sign-off runs and the scripts are not recorded
+here.

@@ -140,7 +140,7 @@ unchanged, at 80 and at 80e-12.
 Routed clusters
 ~~~~~~~~~~~~~~~
 
-The clean-checkout run of 62c2de5 built both clusters with these trees (on
+The clean-checkout run of 748c578 built both clusters with these trees (on
 seven cores each, side by side; both routed with no marker and needed no
 ECO). ``scripts/clock_slew.sh`` on their final layouts, the cluster read
 alone with its own constraints::
@@ -166,3 +166,26 @@ macros to 48 ps at SS, 80% of the TT bar (2683dea). On the clean run's
 placed base cluster the tree stage then splits 17 nets in place of 8,
 among them that leaf (60.6 ps in the estimate), and ends with 1,813 hold
 buffers and +99.0 / +4.6 ps against 1,841 and +98.3 / +5.4 ps.
+
+Clock-pin target at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same clock-pin target was tried at the top, in the tree stage of the
+clean run's range-noise top placement (one core, a work folder of its own):
+
+=============================== ============== ========= ===============
+Tree stage                      Port registers Hold      Setup / hold
+                                before balance buffers   after stage
+=============================== ============== ========= ===============
+clean run (pins at 80 ps)       572 to 714 ps  498       +0.6 / +15.5
+pins at 54 ps, 12 rounds        572 to 804 ps  80        -0.1 / -86.0
+halfway repeater, 12 rounds     572 to 721 ps  82        +0.5 / -38.7
+=============================== ============== ========= ===============
+
+The clean run's tree left one net over the target, a one-load net behind a
+repeater (``clknet_repeat_0``, 101.9 ps in the estimate). The third trial
+puts a one-load net's repeater halfway along its wire. The changes that
+cleared it, and the tighter pin target, each left hold repair stopped far
+short (RSZ-0064) with setup at zero, so none is kept, and the top keeps the
+clean run's tree. The top's hold repair at the tree stage works against a
+setup slack of about +0.5 ps, which is the next thing to read there.

@@ -689,5 +689,20 @@ The global route reads 8.6% of the top's resources on average, which hides
 this: the band's middle third is as dense as the cluster, and the rest of
 the die is nearly empty. The fix under trial spreads the cells of the north
 band (global placement density 0.35 in place of 0.45, and one site of
-padding in detailed placement); it is judged at global route and at the
-router's first iteration.
+padding in detailed placement). At global route, against trial J on the
+same views:
+
+================================ ================ ================
+Global route                     Trial J          Cells spread
+================================ ================ ================
+Densest 20 um bin                0.53             0.43
+Pins in the densest bins         7,416 to 7,661   6,505 to 6,809
+M2 / M3 usage                    14.2% / 8.2%     15.3% / 8.8%
+Wire                             469,202 um       489,738 um
+Hold buffers in the tree stage   3,615            6,430
+Setup / hold after the tree      +4.8 / +18.4     +2.7 / +18.4
+================================ ================ ================
+
+Its first iteration was started on one core and stopped after 13 minutes at
+20%, since its 15 GB beside the clean run's four routes left too little
+memory. It is not in the flow until that iteration has been read.

@@ -12,25 +12,27 @@ holds 34 SRAMs: eight in each cluster and two in the top.
 
 ![Routed top level: four clusters along the south edge, top logic and both SRAMs in the north band, signal wires shown](runs/top_routed.png)
 
-The **base revision is signed off at both levels**: the cluster partition's
-fifth routed try and the sixth routed top each give SIGNOFF PASS in a whole
-`signoff run` with their figures recorded (`runs/signoff.rst`, third and
-ninth passes). The range-noise revision is not yet: its cluster signs off,
-and its top is routing. `make signoff` has run whole from a clean checkout
-(ce7f6a6, `runs/signoff.rst`, eighth pass): it rebuilt both levels to GDS,
-the cluster signs off again (SIGNOFF PASS), every project script passes
-(scan shift simulation of both netlists, flat timing with hold +2.62 ps at
-FF, the final-layout checks and the four-state check), and that run's top,
-built before 3fe27de, ends SIGNOFF FAIL with 26 checks passing: a stale
-pending row (electrical, now taken out), the third top's recorded areas
-(record), and three clock pins at 65.1 ps against 60 ps at TT (clocks).
-A sixth base top, routed with the repair after global routing giving the
-registers that data inputs reach 20 ps more hold margin and the clock's
-nets to buffers on M5 to M7 (3fe27de), has no clock pin over 50 ps, keeps
-+15.5 ps of hold on the AXI read data that the fifth top missed by 2.9 ps,
-and needed no ECO (`runs/top_route.rst`, "Both tops routed"). It signs off
-with SIGNOFF PASS in 29 checks (setup +9.9 ps at SS, hold +8.7 ps at FF,
-port-register skew 46.1 ps, clock-pin slew 40.7 ps at TT).
+The **base revision was signed off at both levels** on layouts built before
+the clock-path transition limit: the cluster partition's fifth routed try
+and the sixth routed top each gave SIGNOFF PASS in a whole `signoff run`
+with their figures recorded (`runs/signoff.rst`, third and ninth passes).
+That top was built partly by hand, and the flow has changed since. Both
+SDCs now limit the transition at every pin of the clock trees to 100 ps,
+derived in the plan's section "Clocks and modes", and the flow builds both
+trees to it: the tree builder estimates the clock wires at their measured
+routed resistance, and `flow/scripts/clock_repair.tcl` holds every tree net
+to 80 ps at SS (2fde0e9 to 1f104d3). `scripts/clock_slew.sh` reads the slew
+at every clock pin of both levels on the final layouts at SS, TT and FF in
+both modes, and `make signoff` fails where one is over. **The current flow
+has not signed off yet.** Its first clean-checkout `make signoff`, of both
+revisions side by side at 748c578 on this session's new machine
+(`runs/signoff.rst`, tenth pass), routed both clusters with no marker in
+46 and 49 minutes, with nothing for the ECO to repair, and their trees stay
+within the limit (at most 91.0 ps at SS). The base cluster's worst register
+clock pin reads 64.0 ps at TT, over sign-off's 60 ps, which the tree stage
+repairs since 2683dea but that run does not have. Its tops were routing at
+this landing. The range-noise top has not signed off in any run.
+
 The RTL (frozen at cae5a94, with one assertion change since, see the
 plan's section "RTL freeze"), the reference model and the testbench are
 complete and pass. The range-noise revision is specified, modelled and
@@ -38,7 +40,7 @@ written as a patch (`eco/range_noise.patch`, `make final-rtl`). Its cluster
 is routed in the base outline and signs off with its own configuration
 (SIGNOFF PASS in 29 checks, `runs/signoff.rst`, sixth pass), whose frozen
 check finds the pins, their order and the outline unchanged from the base
-layout. Its top is globally routed with the sixth top's flow and routing.
+layout. Its top is routing in the clean run.
 
 ## Targets and measured results
 
@@ -56,7 +58,8 @@ views, so all are estimates.
 | Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
 | Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the third top's with it (20 chains, 1,341 s) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
-| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 40.7 ps, 0 of 3,504 over (sixth top); the clean-checkout top 65.1 ps on 3 pins | sign-off clocks of the recorded runs; eighth pass for the clean top | met |
+| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 40.7 ps, 0 of 3,504 over (sixth top); the clean-checkout top 65.1 ps on 3 pins | sign-off clocks of the recorded runs; eighth pass for the clean top; the tenth pass's base cluster reads 64.0 ps at TT on one register (`scripts/clock_slew.sh`), repaired in the tree stage since 2683dea and not yet rebuilt | met on the recorded layouts; open in the current flow |
+| Clock-path transition at most 100 ps at every pin of the trees (both SDCs, derived in the plan) | cluster 91.0 ps at SS (base), 65.1 ps (range-noise), 0 pins over at SS, TT and FF in both modes; tops not read yet | `scripts/clock_slew.sh` on the clean run's final layouts (748c578, tenth pass) | cluster met; top open |
 | I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 46.1 ps against 62.5 ps at SS, 0 of 351 over (sixth top); cluster 30.5 ps, 0 of 435 over | sign-off sdc and clocks, recorded runs | met |
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
 | Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top 1.17% on VDD (8.18 mV) and 0.95% on VSS with each cluster drawing 42.55 mW; 2.03% for the two levels together | sign-off ir of both levels' recorded runs | met |
@@ -68,7 +71,7 @@ views, so all are estimates.
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 32,128 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
 | Both revisions in the same outlines and pins | cluster: the final revision's layout has the base's pins, pin order and outline (0 changes in each); top: routing | sign-off frozen check of `signoff/pfe_cluster_final.toml` at d990a09 | cluster met; top open |
-| `signoff run` PASS at every level | base cluster SIGNOFF PASS, recorded, and again in the clean-checkout run; base top SIGNOFF PASS in 29 checks, recorded (sixth top); final cluster SIGNOFF PASS in 29 checks, recorded; final top not routed yet; the clean-checkout run's top (ce7f6a6) SIGNOFF FAIL, 26 passed | runs/signoff.rst, third, sixth, eighth and ninth passes | base revision closed; final revision open at the top |
+| `signoff run` PASS at every level | on the flow before the clock-path limit: base cluster SIGNOFF PASS, recorded; base top SIGNOFF PASS in 29 checks, recorded (sixth top, built partly by hand); final cluster SIGNOFF PASS in 29 checks, recorded; final top never signed off. On the current flow: the clean run of both revisions (748c578) is under way | runs/signoff.rst, third, sixth, ninth and tenth passes | base revision closed on its recorded layouts; open in the current flow and for the final revision |
 
 ## What is closed and what is open
 
@@ -112,37 +115,30 @@ with the same survivors.
 
 Open, in the order they will be taken:
 
-1. The top's clock tree and the hold of its input paths. The fifth base
-   top routed with -2.9 ps of hold at FF on 24 AXI read data inputs: their
-   registers' leaf hangs on a branch net of 107 um on M4 to twelve leaf
-   buffers, which detailed routing made 30 ps later at FF than global
-   routing estimated (`runs/top_route.rst`, "Fifth top, routed"). An input
-   path's launch has no tree to follow its capture clock, so that lateness
-   comes off its hold in full. Since 3fe27de the repair after global routing
-   gives the registers that data inputs reach 20 ps more hold margin, and the
-   nets that drive clock buffers route on M5 to M7, so that their horizontal
-   wires go to M6. The sixth base top, built so, routed with no marker; the
-   read data registers lost 24.9 ps again between global route and the
-   routed layout and keep +15.5 ps, no clock pin is over 50 ps at TT, and the
-   ECO found nothing to repair (`runs/top_route.rst`, "Both tops routed").
-   Four sets of tree options and a tree built for the measured wire
-   resistance were tried and not kept. The tree's branch nets are still long
-   and heavily loaded (clock-buffer inputs up to 189 ps of slew at SS in the
-   flow's extraction), which sign-off does not judge, since its bar is at
-   the sink pins.
-2. Port timing in the flow's own sessions. The port budgets count from one
+1. One clean run of the current flow that signs off both revisions. The
+   tenth pass (748c578) is that run's first try; its base cluster has one
+   register clock pin at 64.0 ps at TT, which the tree stage repairs since
+   2683dea, so the next clean run starts from the current commit. Each
+   stage now prints its start, end and peak memory (`build/flow/stages.log`):
+   a cluster's whole flow takes about an hour on seven cores, 46 to 49
+   minutes of it in detailed routing, and the two revisions run side by
+   side. The range-noise top's frozen check (the pin comparison) has not
+   run on a routed top yet.
+2. The top's clock tree and its hold. Its branch nets are now held to 80 ps
+   at SS in the tree's estimate, and no net is left over on the base top
+   of the tenth pass; the range-noise top kept one net behind a repeater at
+   101.9 ps in the estimate (`runs/top_clock.rst`). The top's hold repair in
+   the tree stage works against about +0.5 ps of setup, and two changes
+   that cleared that net stopped it at -38.7 and -86.0 ps, so the stage is
+   fragile. The routed tops' clock pins are still to be read by
+   `scripts/clock_slew.sh`.
+3. Port timing in the flow's own sessions. The port budgets count from one
    register's clock pin, which the SDC picks by its clock arrival when it is
    read (`runs/port_budget_sessions.rst`). The ECO's routed timing and the
    `timing` target now read the SDC after the wires, as sign-off does
    (98504ba), and the top repairs again after global routing with the SDC
    read on the global routes (db1dc13), which took the final revision's top
    from -27.9 ps to +3.1 ps there.
-3. The base top's rebuild. The sixth top signs off (ninth pass), but it was
-   built by hand from the fifth top's placement and tree in a work folder,
-   and a clean-checkout `make signoff` at 3fe27de or later, which would build
-   the same flow from scratch, has not been run. The clean-checkout run at
-   ce7f6a6 missed three clock pins by 5.1 ps. On the sixth top's pair,
-   flat timing (hold +1.91 ps at FF) and the scan shift simulation pass.
 4. Small repairs by swapping cells between Vt flavors. The ECO stage now
    tries them before any routed repair (28581c8): on a copy of the signed-off
    cluster with a 6 ps hold margin it raised five of six endpoints above the
@@ -152,27 +148,16 @@ Open, in the order they will be taken:
    routed ECO at the top runs the detailed router over the whole top (about
    20 GB and an hour a round), so the slew repairs that the top's ECO needs
    cost as much as a route.
-5. The range-noise revision. Its sign-off configurations
-   (`signoff/pfe_cluster_final.toml`, `signoff/pfe_top_final.toml`) pass
-   lock, design, bench, coverage and mutants at both levels on the patched
-   RTL, and the four-state check passes on it. The cluster is routed and
-   signed off with its pins, pin order and outline frozen to the base. The
-   top, placed again with the fixes of item 1, reads +1.7 ps of setup at SS
-   in sign-off's order, +20.0 ps of hold and no slew miss at global route.
-   Its global route was made again at 3fe27de with the sixth top's flow
-   (+0.1 ps of setup at SS in sign-off order, +17.9 ps of hold at FF,
-   +41.0 ps on the AXI read data, no slew miss). Its first route was ended
-   by the kernel's out-of-memory killer beside two other runs and was
-   started again from that global route. Its finish and sign-off run, which
-   is the top's pin comparison, are still to come. The lock ties a configuration to
-   its locked limits only by file name, so the final configurations include
-   the locked limits by review, and no check of the command shows that
-   `build/rtl_final` is the frozen RTL with the patch applied; `make
-   final-rtl` applies it with no fuzz. Review rows S4 and S8 to S11 are now
-   covered by bench runs and the cluster unit bench on the patched RTL
-   (`runs/review_tests.rst`). With `ENABLE` set, scoring takes 1,962.2
-   cycles a particle at four marchers on an empty map, 0.1 more than with it
-   clear.
+5. Routing time. Detailed routing of the top on this machine takes about
+   17 minutes for its first iteration and 19 for its second on seven cores
+   (11,622 and 2,012 markers), and its markers lie in the north band's
+   middle third, where the cells fill about half of each 20 um bin with 17
+   to 19 pins per um2; the clusters' pin edge and the abstract hold almost
+   none (`runs/top_route.rst`, "Routing time on this machine"). A trial with
+   the band's cells spread (placement density 0.35 and one site of padding
+   in detailed placement) brings the densest bin from 0.53 to 0.43 at
+   global route, but its first iteration has not been read, so it is not in
+   the flow.
 
 ## Using the repository
 
@@ -197,22 +182,28 @@ Other targets: `make cluster` and `make top` (through placement),
 (scan shift simulation of both final netlists), `make flat-timing` (the top
 with each cluster copy's netlist and parasitics, SS and FF, both modes, read
 from each level's sign-off run),
+`make clock-slew` (the slew at every clock pin of both final layouts, the
+cluster alone and the top flat, at SS, TT and FF in both modes, against the
+SDC's clock-path limit),
 `make final-checks` (the project's checks on both final layouts),
 `make handoff` (both levels' hand-off views in `build/handoff/`, see the integration notes),
 `make final-bench` (the range-noise revision's bench runs), `make xcheck
 VARIANT=final` (the four-state check on the patched RTL), and
-`make signoff`, which builds every level to GDS with its ECO stage, writes
-the cluster's views, runs `signoff` on each level and the project's scripts,
-and prints each level's verdict. With `VARIANT=final` it writes the
-patched RTL first and judges each level by the final revision's own
-configuration (`signoff/pfe_cluster_final.toml`, `signoff/pfe_top_final.toml`),
-whose `[frozen]` table holds the pins, their order and the outline to the
-base layout. `make signoff` takes about ten hours on eight cores. It has
-run whole from a clean clone at ce7f6a6 (`runs/signoff.rst`, eighth pass),
-and exits with an error while any level's verdict is short of SIGNOFF PASS. The recorded sign-off runs so far were made
-stage by stage, as the run records say, and the third top was routed on an
-earlier cluster's views and moved onto the signed-off cluster with
-`make -f flow/Makefile.flow LEVEL=pfe_top refresh-cluster`. `make -f flow/Makefile.flow
+`make signoff`, which builds both revisions side by side (cores 0-6 and
+7-13, seven threads each), every level to GDS with its ECO stage and the
+cluster's views in between, then runs `signoff` on the four layouts and the
+project's scripts on each revision (scan shift simulation, flat timing, the
+clock-tree slew, the final-layout checks and the four-state check), prints
+the four verdicts and each script's result, and exits with an error unless
+all pass. The range-noise revision is judged on its patched RTL by its own
+configurations (`signoff/pfe_cluster_final.toml`,
+`signoff/pfe_top_final.toml`), whose `[frozen]` table holds the pins, their
+order and the outline to the base layout. `make signoff-revision
+VARIANT=...` builds and judges one revision alone. The stages are made again
+only where their inputs are newer, so a stopped run goes on from its last
+finished stage, but the sign-off runs and scripts always run again. The
+recorded sign-off runs before the tenth pass were made stage by stage, as
+the run records say. `make -f flow/Makefile.flow
 LEVEL=... orfs-<target>` runs one step of the stock flow, such as
 `orfs-do-5_2_route`. `build/` holds every result and is not committed.
 
