@@ -700,7 +700,30 @@ check by 4 ps.
 
 At global route the tops read, in sign-off's order after the repair, setup
 +3.4 ps (base) and +1.2 ps (range-noise) with hold +20.0 ps and no slew or
-load miss. Their detailed routes began at 17:46 and 17:53 and were running
-at this landing (base: 12,097 markers after the first iteration), so the
-tops' results, the four sign-off runs and the scripts are not recorded
-here.
+load miss. Both routed with no marker, in 57 and 58 minutes at up to
+22.1 GB (base 12,097, 2,189, 1,616, 132, 19, 17, 17, 2, 0). The base top's
+ECO found nothing to repair (setup +16.8 ps at SS, hold +10.4 ps at FF).
+The range-noise top's ECO found one slew miss at SS (-43.9 ps of slack) and
+-7.0 ps of hold at FF, added 20 cells, resized 4 and was routing its 51
+nets again at this landing.
+
+The base cluster's sign-off run (``signoff run signoff/pfe_cluster.toml -D
+variant=base``, seven jobs) had passed every check it had finished but two
+at this landing::
+
+   FAIL  electrical   12 of 13 items passed, 54 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
+   FAIL  clocks       8 of 10 items passed, 507 s
+           fail slew/func/TT: 64.01 ps (at most 60), u_map_store.bank_output[2][0]$_DFF_P_/CLK; 1 of 5992 pins over
+
+The clock pin is the one that ``scripts/clock_slew.sh`` reads at 64.0 ps.
+The scan input reached its first SI pin with no buffer because the stock
+flow buffers the ports in global placement, before the scan stitch exists,
+and until now a hold buffer on that path had stood in; with the new tree
+none was needed. The scan stitch now puts a ``BUFx2`` at each scan input.
+Both misses stand in ``signoff/pending``.
+
+``scripts/clock_slew.sh`` on the routed base top, read flat, fails at every
+corner (116.4 ps at SS; register clock pins up to 95.1 ps at TT), see
+``runs/top_clock.rst``, "Routed tops". The remaining sign-off runs and the
+scripts had not finished at this landing and are not recorded here.

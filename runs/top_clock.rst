@@ -189,3 +189,46 @@ cleared it, and the tighter pin target, each left hold repair stopped far
 short (RSZ-0064) with setup at zero, so none is kept, and the top keeps the
 clean run's tree. The top's hold repair at the tree stage works against a
 setup slack of about +0.5 ps, which is the next thing to read there.
+
+Routed tops
+~~~~~~~~~~~
+
+The tenth pass routed the base top with no marker in 57 minutes, and its
+ECO found nothing to repair (setup +16.8 ps at SS, hold +10.4 ps at FF).
+``scripts/clock_slew.sh`` on it, read flat over four copies of the base
+cluster with the top's constraints, fails at every corner::
+
+   FAIL pfe_top corner slow mode func worst 116.4 ps at wire2079/A (BUFx24_ASAP7_75t_L), 3 of 41360 pins over 100.0 ps
+   FAIL pfe_top corner typical mode func worst 112.8 ps at wire2079/A (BUFx24_ASAP7_75t_L), 2 of 41360 pins over 100.0 ps
+   FAIL pfe_top corner fast mode func worst 112.4 ps at wire2079/A (BUFx24_ASAP7_75t_L), 2 of 41360 pins over 100.0 ps
+
+The pins over the limit at SS, and the worst register clock pins:
+
+=============================================== ======= ======= ==========================================
+Pin                                             SS      TT      Net and cause
+=============================================== ======= ======= ==========================================
+``wire2079/A``                                  116.4   112.8   ``clknet_repair_9``: a repair copy at
+                                                                (388, 130) drives two loads, one of them
+                                                                94 um away at (294, 136)
+``clkbuf_repair_10/A``                          106.4   \-      ``clknet_1_1_0_clk_regs`` from a BUFx12
+``u_normalizer.term[6]/CLK``                    102.1   95.1    ``clknet_leaf_42_clk_regs``: a BUFx12 at
+                                                                (312, 115), 12 loads, the farthest 51 um
+``u_exchange.read_data[63]/CLK``                98.3    91.1    the same leaf, 16 um from its driver
+=============================================== ======= ======= ==========================================
+
+Two things go wrong. The repair's copy takes the half of the loads beyond
+the median across the longer side, and when that half is two loads far
+apart the copy stands between them with a long wire to each. And the leaf
+and branch nets in the north band's crowded middle third read far slower
+routed than in the tree's estimate: the leaf ``clknet_leaf_42_clk_regs``
+stayed under 80 ps in the estimate, and its routed wire gives even a sink
+16 um from the driver 98 ps, so the router detours it through the
+congestion of ``runs/top_route.rst``. Sign-off's 60 ps bar for clock pins at
+TT is missed by 35 ps there. The four clusters' trees read as on their own
+(at most 91.0 ps, at ``clkbuf_sram_3/A``).
+
+What the next tree needs: copies that take a compact group of loads, the
+top's leaf nets estimated for the wires that the crowded band gives them
+(or the band spread, as the trial in ``runs/top_route.rst`` does), and the
+top's leaves held to a clock-pin target without the cascade that the 54 ps
+trial started.

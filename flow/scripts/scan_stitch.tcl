@@ -181,14 +181,30 @@ dict for {clock numbers} $plan {
 # Stitch each chain from scan_in to scan_out
 # SDFH has only QN, so each stage inverts. The scan shift simulation
 # allows for that.
+set scan_in_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set old_nets {}
 dict for {chain flops} $chains {
   set scan_in [scan_port "scan_in\[$chain\]"]
-  set previous [$scan_in getNet]
-  if { $previous == "NULL" } {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    $scan_in connect $previous
+  set port_net [$scan_in getNet]
+  if { $port_net == "NULL" } {
+    set port_net [odb::dbNet_create $block "scan_in_$chain"]
+    $scan_in connect $port_net
   }
+
+  # Buffer the scan input at its port
+  # The stock flow buffers the ports before the chains exist, so a scan
+  # input would meet its first SI pin directly, and sign-off wants a buffer
+  # at every port that switches.
+  set buffer [odb::dbInst_create $block $scan_in_buffer "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $previous
+  set pin_box [[lindex [$scan_in getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set buffer_x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set buffer_y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $buffer_x $buffer_y
+  $buffer setPlacementStatus PLACED
   set hops 0
   set last_location {}
   foreach inst $flops {

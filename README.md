@@ -28,10 +28,18 @@ has not signed off yet.** Its first clean-checkout `make signoff`, of both
 revisions side by side at 748c578 on this session's new machine
 (`runs/signoff.rst`, tenth pass), routed both clusters with no marker in
 46 and 49 minutes, with nothing for the ECO to repair, and their trees stay
-within the limit (at most 91.0 ps at SS). The base cluster's worst register
-clock pin reads 64.0 ps at TT, over sign-off's 60 ps, which the tree stage
-repairs since 2683dea but that run does not have. Its tops were routing at
-this landing. The range-noise top has not signed off in any run.
+within the limit (at most 91.0 ps at SS). Both tops routed with no marker in
+57 and 58 minutes, and the base top's ECO found nothing to repair (setup
++16.8 ps at SS, hold +10.4 ps at FF). Three misses are known, each in
+`signoff/pending`: the base cluster's sign-off run reads one register clock
+pin at 64.01 ps at TT against 60 ps and a scan input with no port buffer,
+and the base top's trees, read flat, reach 116.4 ps at SS at a repair
+copy's input and 95.1 ps at TT at register clock pins in the north band's
+crowded middle (`runs/top_clock.rst`, "Routed tops"). The tree stage and the
+scan stitch mend the cluster's two since 2683dea and this landing; the
+top's needs more work. The other sign-off runs and the scripts were still
+running at this landing. The range-noise top has not signed off in any
+run.
 
 The RTL (frozen at cae5a94, with one assertion change since, see the
 plan's section "RTL freeze"), the reference model and the testbench are
@@ -59,7 +67,7 @@ views, so all are estimates.
 | Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the third top's with it (20 chains, 1,341 s) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
 | Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 40.7 ps, 0 of 3,504 over (sixth top); the clean-checkout top 65.1 ps on 3 pins | sign-off clocks of the recorded runs; eighth pass for the clean top; the tenth pass's base cluster reads 64.0 ps at TT on one register (`scripts/clock_slew.sh`), repaired in the tree stage since 2683dea and not yet rebuilt | met on the recorded layouts; open in the current flow |
-| Clock-path transition at most 100 ps at every pin of the trees (both SDCs, derived in the plan) | cluster 91.0 ps at SS (base), 65.1 ps (range-noise), 0 pins over at SS, TT and FF in both modes; tops not read yet | `scripts/clock_slew.sh` on the clean run's final layouts (748c578, tenth pass) | cluster met; top open |
+| Clock-path transition at most 100 ps at every pin of the trees (both SDCs, derived in the plan) | cluster 91.0 ps at SS (base), 65.1 ps (range-noise), 0 pins over at SS, TT and FF in both modes; base top read flat 116.4 ps at SS, 3 pins over | `scripts/clock_slew.sh` on the clean run's final layouts (748c578, tenth pass) | cluster met; top open |
 | I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 46.1 ps against 62.5 ps at SS, 0 of 351 over (sixth top); cluster 30.5 ps, 0 of 435 over | sign-off sdc and clocks, recorded runs | met |
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
 | Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top 1.17% on VDD (8.18 mV) and 0.95% on VSS with each cluster drawing 42.55 mW; 2.03% for the two levels together | sign-off ir of both levels' recorded runs | met |
@@ -130,8 +138,12 @@ Open, in the order they will be taken:
    101.9 ps in the estimate (`runs/top_clock.rst`). The top's hold repair in
    the tree stage works against about +0.5 ps of setup, and two changes
    that cleared that net stopped it at -38.7 and -86.0 ps, so the stage is
-   fragile. The routed tops' clock pins are still to be read by
-   `scripts/clock_slew.sh`.
+   fragile. On the routed base top the trees miss the limit: a repair copy
+   drives two loads 94 um apart (116.4 ps at SS), and a leaf in the north
+   band's crowded middle reads up to 102.1 ps at SS and 95.1 ps at TT,
+   where its estimate stayed under 80 ps. The copies must take compact
+   groups, and the top's leaves need an estimate, or a band, that matches
+   their routed wires.
 3. Port timing in the flow's own sessions. The port budgets count from one
    register's clock pin, which the SDC picks by its clock arrival when it is
    read (`runs/port_budget_sessions.rst`). The ECO's routed timing and the
