@@ -708,8 +708,11 @@ The range-noise top's ECO found one slew miss at SS (-43.9 ps of slack) and
 nets again at this landing.
 
 The base cluster's sign-off run (``signoff run signoff/pfe_cluster.toml -D
-variant=base``, seven jobs) had passed every check it had finished but two
-at this landing::
+variant=base``, seven jobs, not recorded) ends ``SIGNOFF FAIL pfe_cluster-base
+(not signed off): 26 passed; failed: clocks, electrical``. Its figures: setup
++90.8 ps at SS, hold +3.2 ps at FF, port-register skew 36.0 ps, IR drop
+0.86% (6.03 mV), power 42.5 mW, 0 DRC violations, and a die of
+15,630 um2 against the new goal of 15,650 um2. The two misses::
 
    FAIL  electrical   12 of 13 items passed, 54 s
            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[0]
@@ -725,5 +728,5 @@ Both misses stand in ``signoff/pending``.
 
 ``scripts/clock_slew.sh`` on the routed base top, read flat, fails at every
 corner (116.4 ps at SS; register clock pins up to 95.1 ps at TT), see
-``runs/top_clock.rst``, "Routed tops". The remaining sign-off runs and the
-scripts had not finished at this landing and are not recorded here.
+``runs/top_clock.rst``, "Routed tops". The other three sign-off runs and
+the scripts had not finished at this landing and are not recorded here.
