@@ -72,6 +72,7 @@ views, so all are estimates.
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
 | Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top 1.17% on VDD (8.18 mV) and 0.95% on VSS with each cluster drawing 42.55 mW; 2.03% for the two levels together | sign-off ir of both levels' recorded runs | met |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
+| Die area at the freeze outline (the specification's goals: cluster at most 15,650 um2, top at most 123,500 um2) | cluster 142.236 x 109.89 um, 15,630.3 um2; top 601.344 x 205.2 um, 123,395.8 um2 | cluster: sign-off figure `die_area_um2` of the tenth pass's base cluster; top: its outline in `flow/pfe_top/config.mk` from the cluster's LEF | met |
 | Cluster layers M1 to M6, a third of M6 free for the top | M6 band 43.5 um, 584 free tracks against 573 | `scripts/m6_band.tcl` on the final layout | met |
 | Cluster utilization 54% final, near 50% base | base 51.5% at placement (2eee8ba), 59.0% of the rows on the final layout with the clock tree and repair; final revision 54.5% at placement with the second patch (fcb0258), 62.7% of the rows on its routed layout (d990a09) | `scripts/utilization.tcl`, runs/final_revision.rst | met at placement, where the target is judged |
 | Top: clusters in a row on the south edge, channels at most 10 um | 6.372 um channels, die 601.3 x 205.2 um | `scripts/channel_width.tcl` on the final layout | met |
