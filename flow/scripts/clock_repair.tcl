@@ -1,13 +1,9 @@
 # Clock tree transition repair
 
-# Every clock net that a tree buffer drives is held to a target below the
-# SDC's clock-path transition, so that routing and extraction keep the tree
-# within the limit, and its register and macro clock pins to a tighter one. A net over the target first gets the largest buffer of
-# its driver's Vt. Next, the half of its loads farther from the driver moves
-# onto a copy of the driver on the same input net, or, where no buffer drives
-# that input net, behind a buffer of its own placed among them. Leaf nets and
-# branch nets are estimated as they are routed, one kind at a time, and every
-# round estimates the wires again.
+# Set the targets
+# The tree's own pins are held below the SDC's clock-path transition, so
+# that routing and extraction keep them within it, and the clock pins of
+# registers and macros to a target of their own.
 set ::repair_block [ord::get_db_block]
 set ::repair_target [expr {$::clock_path_transition * (100.0 - $::env(PFE_CLOCK_SLEW_MARGIN)) / 100.0}]
 set ::repair_sink_target $::env(PFE_CLOCK_SINK_SLEW)
@@ -233,6 +229,10 @@ proc repair_repeat { net driver } {
 }
 
 # Repair round by round
+# A net over its target first gets the largest buffer of its driver's Vt.
+# Next, the half of its loads farther from the driver moves onto a copy of
+# the driver, or, where no buffer drives the driver's input, behind a buffer
+# among those loads. Every round estimates the wires again.
 set repair_upsized 0
 set repair_splits 0
 set repair_repeats 0
