@@ -10,7 +10,7 @@ host configures it over APB3, the window arrives over a 128-bit AXI4 read
 master, and odometry and beams arrive on a 32-bit AXI4-Stream. The design
 holds 34 SRAMs: eight in each cluster and two in the top.
 
-![Routed top level: four clusters along the south edge, top logic and both SRAMs in the north band, signal wires shown](runs/top_routed.png)
+![Routed base top of the tenth pass: four clusters along the south edge, top logic and both SRAMs in the north band, signal wires shown](runs/top_routed.png)
 
 The **base revision was signed off at both levels** on layouts built before
 the clock-path transition limit: the cluster partition's fifth routed try
