@@ -264,13 +264,14 @@ Cluster
    * - Clean checkout of both revisions side by side, base cluster, clock
        trees held to the clock-path limit (tenth pass)
      - 748c578
-     - GDS, ECO nothing to repair
-     - +90.8 (ECO)
+     - GDS, ECO nothing to repair, SIGNOFF FAIL (26 passed; clocks 64.01 ps
+       at TT, one scan input without a port buffer)
+     - +90.8 (sign-off)
      - 0
-     - +3.2 (FF, ECO)
+     - +3.2 (FF, sign-off)
      - 0
-     - 0 router violations
-     - 33,068 cells
+     - 0 router violations, 0 sign-off DRC
+     - 5,035.1 (33,068 cells)
      - signoff.rst
    * - The same run, range-noise cluster
      - 748c578
@@ -636,6 +637,29 @@ Top
      - \-
      - \-
      - top_route.rst
+   * - Clean checkout of both revisions side by side, base top on the
+       tenth pass's base cluster (tenth pass)
+     - 748c578
+     - GDS, ECO nothing to repair; trees over the clock-path limit (116.4 ps
+       at SS, ``scripts/clock_slew.sh``)
+     - +16.8 (ECO)
+     - 0
+     - +10.4 (FF, ECO)
+     - 0
+     - 0 router violations
+     - 33,729 cells
+     - signoff.rst, top_clock.rst
+   * - The same run, range-noise top
+     - 748c578
+     - routed with no marker in 58 min; ECO repairing one slew miss at SS
+       (-43.9 ps of slack) and -7.0 ps of hold at FF at this landing
+     - +17.4 (ECO, before repair)
+     - 0
+     - -7.0 (FF, ECO, before repair)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
 
 Function checks
 ---------------

@@ -186,8 +186,11 @@ its floorplan, scan and supply checks), `views`, `top-synth` and `early`, and
 ends with a count of passed and failed steps. From a fresh clone at commit
 1538bd4, with an empty HOME and seven cores while another run held the
 rest, it passed all six steps in 40 minutes, most of it in the mutants (18
-minutes) and the cluster's flow through placement and its checks. The later
-commits change only the run records and the README.
+minutes) and the cluster's flow through placement and its checks. At
+3afdf2c, with the clock-path limit and the scan-input buffers, the steps
+`cluster-ci`, `views`, `top-synth` and `early` were run again on one core
+and passed (the cluster in 412 s); `function` and `mutants` were not run
+again there, since the RTL and the bench have not changed.
 
 Other targets: `make cluster` and `make top` (through placement),
 `make unit` (unit benches), `make xcheck` (four-state check), `make cases`
