@@ -726,6 +726,15 @@ and until now a hold buffer on that path had stood in; with the new tree
 none was needed. The scan stitch now puts a ``BUFx2`` at each scan input.
 Both misses stand in ``signoff/pending``.
 
+The base top's sign-off run had passed every check it had finished but one
+at this landing. Its electrical check passes although
+``scripts/clock_slew.sh`` reads 116.4 ps at SS at a tree buffer's input, so
+the trees' own pins are judged by the project's script alone::
+
+   FAIL  clocks       13 of 16 items passed, 380 s
+           fail port_skew/func/SS/clk: 0.077655 ns (at most 0.0625), u_map_reader.map_data[110]$_SDFF_PN0_/CLK at 0.5414, mean 0.6191; 2 of 351 port registers over
+           fail slew/func/TT: 95.107 ps (at most 60), u_normalizer.term[6]$_SDFF_PN0_/CLK; 14 of 3504 pins over
+
 ``scripts/clock_slew.sh`` on the routed base top, read flat, fails at every
 corner (116.4 ps at SS; register clock pins up to 95.1 ps at TT), see
 ``runs/top_clock.rst``, "Routed tops". The other three sign-off runs and

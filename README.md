@@ -35,7 +35,9 @@ within the limit (at most 91.0 ps at SS). Both tops routed with no marker in
 pin at 64.01 ps at TT against 60 ps and a scan input with no port buffer,
 and the base top's trees, read flat, reach 116.4 ps at SS at a repair
 copy's input and 95.1 ps at TT at register clock pins in the north band's
-crowded middle (`runs/top_clock.rst`, "Routed tops"). The tree stage and the
+crowded middle (`runs/top_clock.rst`, "Routed tops"), where its sign-off
+run also finds two port registers outside the skew bar (77.7 ps against
+62.5 ps). The tree stage and the
 scan stitch mend the cluster's two since 2683dea and this landing; the
 top's needs more work. The other sign-off runs and the scripts were still
 running at this landing. The range-noise top has not signed off in any
