@@ -30,16 +30,15 @@ revisions side by side at 748c578 on this session's new machine
 46 and 49 minutes, with nothing for the ECO to repair, and their trees stay
 within the limit (at most 91.0 ps at SS). Both tops routed with no marker in
 57 and 58 minutes, and the base top's ECO found nothing to repair (setup
-+16.8 ps at SS, hold +10.4 ps at FF). Three misses are known, each in
++16.8 ps at SS, hold +10.4 ps at FF). The misses known so far stand in
 `signoff/pending`: the base cluster's sign-off run reads one register clock
 pin at 64.01 ps at TT against 60 ps and a scan input with no port buffer,
 and the base top's trees, read flat, reach 116.4 ps at SS at a repair
 copy's input and 95.1 ps at TT at register clock pins in the north band's
 crowded middle (`runs/top_clock.rst`, "Routed tops"), where its sign-off
 run also finds two port registers outside the skew bar (77.7 ps against
-62.5 ps). The tree stage and the
-scan stitch mend the cluster's two since 2683dea and this landing; the
-top's needs more work. The other sign-off runs and the scripts were still
+62.5 ps). The tree stage and the scan stitch mend the cluster's two
+(2683dea and e842bf0, not yet routed); the top's need more tree work. The other sign-off runs and the scripts were still
 running at this landing. The range-noise top has not signed off in any
 run.
 
