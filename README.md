@@ -92,16 +92,15 @@ cae5a94, see the plan's section "RTL freeze"), the self-checking testbench
 (`tb/pfe_tb.sv`, ten runs) and the four-state check (`tests/xcheck/run.sh`).
 Coverage is 99.6% of lines and 99.0% of branches in the cluster and 99.2%
 and 98.8% in the top. Both levels are floorplanned from the data flow,
-scan-stitched, given their clock trees and routed to GDS. The cluster
-partition is signed off: every check of its whole sign-off run passes,
-with its figures in `runs/signoff.csv`, and the project's floorplan, macro,
-supply, chain, Vt and M6-band checks and its scan shift simulation pass on
-its final layout and netlist. `make signoff` runs whole from a clean
-checkout and prints each level's verdict. At the top, 26 of the 29
-applicable checks pass in that run, slack, equivalence, LVS, DRC, IR drop,
-routing and gate-level simulation among them, and the scan shift
-simulation, flat timing and the final-layout checks pass on its netlists
-and layouts.
+scan-stitched, given their clock trees and routed to GDS. On the layouts
+built before the clock-path limit, the cluster partition and the sixth top
+are signed off, with their figures in `runs/signoff.csv`, and the project's
+floorplan, macro, supply, chain, Vt and M6-band checks and the scan shift
+simulation pass on their final layouts and netlists. With the current flow,
+`make signoff` builds both revisions from a clean checkout; in its first
+run (tenth pass) all four layouts route with no marker, the base cluster's
+sign-off passes 26 checks and misses two, and the base top's run misses
+its clock check, as listed above.
 
 Mutants that survive within the bars, each reviewed: at the cluster, a tile
 walker that does not stop at the north edge of the window (its extra tiles
