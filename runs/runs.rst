@@ -640,22 +640,23 @@ Top
    * - Clean checkout of both revisions side by side, base top on the
        tenth pass's base cluster (tenth pass)
      - 748c578
-     - GDS, ECO nothing to repair; trees over the clock-path limit (116.4 ps
-       at SS, ``scripts/clock_slew.sh``)
-     - +16.8 (ECO)
+     - GDS, ECO nothing to repair, SIGNOFF FAIL (27 passed; clocks, and
+       levels for the cluster's miss); trees over the clock-path limit
+       (116.4 ps at SS, ``scripts/clock_slew.sh``)
+     - +16.8 (sign-off)
      - 0
-     - +10.4 (FF, ECO)
+     - +10.4 (FF, sign-off)
      - 0
-     - 0 router violations
+     - 0 router violations, 0 sign-off DRC
      - 33,729 cells
      - signoff.rst, top_clock.rst
    * - The same run, range-noise top
      - 748c578
-     - routed with no marker in 58 min; ECO repairing one slew miss at SS
-       (-43.9 ps of slack) and -7.0 ps of hold at FF at this landing
-     - +17.4 (ECO, before repair)
+     - GDS; the ECO repaired one slew miss at SS and -7.0 ps of hold at
+       FF and routed again with no marker in 37 min
+     - +17.8 (ECO)
      - 0
-     - -7.0 (FF, ECO, before repair)
+     - +4.0 (FF, ECO)
      - 0
      - 0 router violations
      - \-

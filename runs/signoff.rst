@@ -704,8 +704,9 @@ load miss. Both routed with no marker, in 57 and 58 minutes at up to
 22.1 GB (base 12,097, 2,189, 1,616, 132, 19, 17, 17, 2, 0). The base top's
 ECO found nothing to repair (setup +16.8 ps at SS, hold +10.4 ps at FF).
 The range-noise top's ECO found one slew miss at SS (-43.9 ps of slack) and
--7.0 ps of hold at FF, added 20 cells, resized 4 and was routing its 51
-nets again at this landing.
+-7.0 ps of hold at FF, added 20 cells and resized 4, and routed again in
+37 minutes with no marker; after it the top reads setup +17.8 ps at SS,
+hold +4.0 ps at FF and no slew miss.
 
 The base cluster's sign-off run (``signoff run signoff/pfe_cluster.toml -D
 variant=base``, seven jobs, not recorded) ends ``SIGNOFF FAIL pfe_cluster-base
@@ -726,8 +727,12 @@ and until now a hold buffer on that path had stood in; with the new tree
 none was needed. The scan stitch now puts a ``BUFx2`` at each scan input.
 Both misses stand in ``signoff/pending``.
 
-The base top's sign-off run had passed every check it had finished but one
-at this landing. Its electrical check passes although
+The base top's sign-off run (not recorded) ends ``SIGNOFF FAIL pfe_top-base
+(not signed off): 27 passed; failed: clocks, levels``, the levels check
+because the base cluster's own run fails. Its figures: setup +16.8 ps at SS,
+hold +10.4 ps at FF, IR drop 1.17%, power 184.5 mW, 0 DRC violations, and a
+die of 123,395.8 um2 against the goal of 123,500 um2. Its electrical check
+passes although
 ``scripts/clock_slew.sh`` reads 116.4 ps at SS at a tree buffer's input, so
 the trees' own pins are judged by the project's script alone::
 
@@ -737,5 +742,6 @@ the trees' own pins are judged by the project's script alone::
 
 ``scripts/clock_slew.sh`` on the routed base top, read flat, fails at every
 corner (116.4 ps at SS; register clock pins up to 95.1 ps at TT), see
-``runs/top_clock.rst``, "Routed tops". The other three sign-off runs and
-the scripts had not finished at this landing and are not recorded here.
+``runs/top_clock.rst``, "Routed tops". The range-noise revision's two
+sign-off runs and the scripts of both revisions had not finished at this
+landing and are not recorded here.
