@@ -742,6 +742,10 @@ the trees' own pins are judged by the project's script alone::
 
 ``scripts/clock_slew.sh`` on the routed base top, read flat, fails at every
 corner (116.4 ps at SS; register clock pins up to 95.1 ps at TT), see
-``runs/top_clock.rst``, "Routed tops". The range-noise revision's two
-sign-off runs and the scripts of both revisions had not finished at this
+``runs/top_clock.rst``, "Routed tops". The range-noise cluster's run
+(``signoff/pfe_cluster_final.toml``) ends ``SIGNOFF FAIL pfe_cluster-final
+(not signed off): 28 passed; failed: electrical``, on the same scan input
+without a port buffer; its frozen check (pins, pin order and outline
+against this run's base cluster) and its clocks check pass. The range-noise
+top's run and the scripts of both revisions had not finished at this
 landing and are not recorded here.

@@ -42,8 +42,9 @@ run also finds two port registers outside the skew bar (77.7 ps against
 repaired one slew miss and 7 ps of hold and routed again with no marker
 (setup +17.8 ps, hold +4.0 ps at FF). The tree stage and the scan stitch mend the cluster's two
 (2683dea and e842bf0, not yet routed); the top's need more tree work.
-The range-noise revision's sign-off runs and the scripts were still running
-at this landing. The range-noise top has not signed off in any
+The range-noise cluster's sign-off run passes 28 checks, its frozen pins
+and outline among them, and misses the same scan input buffer; the
+range-noise top's run and the scripts were still running at this landing. The range-noise top has not signed off in any
 run.
 
 The RTL (frozen at cae5a94, with one assertion change since, see the
@@ -85,7 +86,7 @@ views, so all are estimates.
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 32,128 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
 | Both revisions in the same outlines and pins | cluster: the final revision's layout has the base's pins, pin order and outline (0 changes in each); top: routing | sign-off frozen check of `signoff/pfe_cluster_final.toml` at d990a09 | cluster met; top open |
-| `signoff run` PASS at every level | on the flow before the clock-path limit: base cluster SIGNOFF PASS, recorded; base top SIGNOFF PASS in 29 checks, recorded (sixth top, built partly by hand); final cluster SIGNOFF PASS in 29 checks, recorded; final top never signed off. On the current flow (tenth pass, 748c578): base cluster SIGNOFF FAIL, 26 passed (clocks, electrical); base top SIGNOFF FAIL, 27 passed (clocks, levels); the range-noise runs were still going at this landing | runs/signoff.rst, third, sixth, ninth and tenth passes | base revision closed on its recorded layouts; open in the current flow and for the final revision |
+| `signoff run` PASS at every level | on the flow before the clock-path limit: base cluster SIGNOFF PASS, recorded; base top SIGNOFF PASS in 29 checks, recorded (sixth top, built partly by hand); final cluster SIGNOFF PASS in 29 checks, recorded; final top never signed off. On the current flow (tenth pass, 748c578): base cluster SIGNOFF FAIL, 26 passed (clocks, electrical); base top SIGNOFF FAIL, 27 passed (clocks, levels); range-noise cluster SIGNOFF FAIL, 28 passed (electrical, the same scan input), its frozen pins and outline and its clocks passing; the range-noise top's run was still going at this landing | runs/signoff.rst, third, sixth, ninth and tenth passes | base revision closed on its recorded layouts; open in the current flow and for the final revision |
 
 ## What is closed and what is open
 
