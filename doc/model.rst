@@ -31,7 +31,7 @@ The final revision's range noise is in the model behind ``Engine(revision=1)``:
 the 16 factors, the margin of a short reading and its clamp, the count in the
 particle word's reserved byte, and ``SHORT_SUM`` and ``SHORT_MAX``. The
 default, ``revision=0``, is the base revision, and every case under
-``tests/cases/`` is generated with it except the two whose names begin with
+``tests/cases/`` is generated with it except the three whose names begin with
 ``final_``, which the generator writes with ``--revision 1``. They are
 described in *Tarboro-PFE testbench*, section Range-noise revision.
 

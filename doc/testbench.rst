@@ -54,10 +54,11 @@ Runs
      - 7 to 9 s
    * - ``+test=workload``
      - Case ``workload`` with no back-pressure and the same counter checks
-       as ``updates``. Prints the throughput figures and the counters of
-       each cluster, and gives the activity for power. After the figures it
-       runs ``sensitive``, ``update_n256`` and ``table``
-     - 549 us
+       as ``updates``, or ``final_workload`` with ``+revision=1``. Prints the
+       throughput figures and the counters of each cluster, and gives the
+       activity for power. After the figures it runs ``sensitive``,
+       ``update_n256`` and ``table``
+     - 549 us, 553 us in revision 1
      - 5 to 7 s
    * - ``+test=registers``
      - Reset values, unmapped and misaligned offsets, read-only registers,
@@ -227,7 +228,8 @@ watchdog on simulated time.
 Figures
 -------
 
-The workload run prints these lines for sign-off.
+The workload run prints these lines for sign-off. With ``+revision=1`` they
+are taken from ``final_workload``.
 
 .. list-table::
    :header-rows: 1
@@ -329,19 +331,24 @@ registers, as follows.
      - Random accesses over offsets 0x000 to 0x0CC, every revision setting
        read back after an APB reset, and ``SHORT_SUM`` and ``SHORT_MAX`` read
        0 after every core reset
+   * - ``workload``
+     - Case ``final_workload`` in place of ``workload``, with ``SHORT_SUM``
+       and ``SHORT_MAX`` compared with the model and printed after the
+       figures
    * - Every run
      - ``CAPS`` reads revision 1. The base cases run with the revision off,
        so their poses must match the base model
 
-The two cases come from the model with ``Engine(revision=1)``
-(``make final-cases``). Each sets 16 different factors and runs five
-updates. The first has the revision on with a margin of one cell. A Shift
-follows, then an update with the revision off while the packet still carries
-its selects and short readings, an update with the factors in reverse order
-and a margin of 0, one with the margin at its reset value 0xFFFF, and one in
-which every reading is 0 with a margin of 0, so that every particle counts 64
-and ``SHORT_SUM`` reaches 64 N (65,536 in ``final_range_n256``). ``SHORT_SUM``
-and ``SHORT_MAX`` are read after every update.
+The revision's cases come from the model with ``Engine(revision=1)``
+(``make final-cases``). The two range cases each set 16 different factors
+and run five updates. The first has the revision on with a margin of one cell. A
+Shift follows, then an update with the revision off while the packet still
+carries its selects and short readings, an update with the factors in
+reverse order and a margin of 0, one with the margin at its reset value
+0xFFFF, and one in which every reading is 0 with a margin of 0, so that
+every particle counts 64 and ``SHORT_SUM`` reaches 64 N (65,536 in
+``final_range_n256``). ``SHORT_SUM`` and ``SHORT_MAX`` are read after every
+update.
 
 .. list-table::
    :header-rows: 1
@@ -355,6 +362,9 @@ and ``SHORT_MAX`` are read after every update.
    * - ``final_range_n256``
      - 8
      - 17,139 and 25, 0 and 0, 40,387 and 52, 0 and 0, 65,536 and 64
+   * - ``final_workload``
+     - 4
+     - 1,130 and 28
 
 The generator places each range against the ray of one particle so that the
 others fall on both sides of the margin, pins readings exactly at the margin,
@@ -365,6 +375,18 @@ pair, when any select bit is flipped, when the margin is raised to 0xFFFF and
 when the revision is switched off, and that some short readings come from
 rays without a hit. In the update with the revision off it checks that
 switching it on would move the pose.
+
+``final_workload`` is the workload of revision 1. It keeps the window,
+settings, Init, odometry and bearings of ``workload``, so every ray still
+runs 120 cells and ``particle_cycles`` is still measured over 16 particles a
+cluster. Before its one packet it writes the 16 factors of the range cases,
+sets ``SHORT_MARGIN`` to 0x0300 and sets ``RANGE_CONTROL.ENABLE``. Each
+factor is selected by four beams in shuffled order, and the ranges are
+placed against the rays of one particle as in the range cases, so that the
+factors, the short compare and the counts all change during the power
+window. The margin is three cells because no error exceeds the margin on a
+ray without a hit, and at one cell factors 0 and 1 would both cost 0. The
+generator makes the same checks as in the range cases.
 
 The top unit testbench reads the revision from ``CAPS``. In revision 1 it
 checks the revision's registers over APB, that cluster 1 receives

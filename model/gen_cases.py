@@ -409,29 +409,46 @@ def update_n256():
     return case
 
 
-def workload():
+# Workload shared by both revisions
+WORKLOAD_BASE = 0x80040000
+WORKLOAD_POSE = (cells(128.3), cells(127.6), 0x1234)
+WORKLOAD_SETTINGS = {
+    LOG2_N: 4, SEED: 0x5EED0005,
+    SIGMA_XY: 0x0400, SIGMA_H: 0x0100,
+    INIT_X: WORKLOAD_POSE[0], INIT_Y: WORKLOAD_POSE[1], INIT_H: WORKLOAD_POSE[2],
+    INIT_SIGMA_XY: 0x0800, INIT_SIGMA_H: 0x0400,
+    INV_VAR: 0x4000, COST_CLAMP: 0x00FF,
+}
+WORKLOAD_INIT = "Init 64 particles near the window centre, nothing occupied within 125 cells"
+WORKLOAD_ODOMETRY = (128, 0, 0x0040)
+
+
+# Scatter clutter only in the corners, so that every ray runs 120 cells
+def workload_map(stream):
     grid = OccupancyMap()
-    stream = Stream(51)
     centre = 128
-    # scatter clutter only in the corners
     for _ in range(3000):
         x, y = stream.below(256), stream.below(256)
         if (x - centre) ** 2 + (y - centre) ** 2 > 132 ** 2:
             grid.set(x, y)
-    case = Case("workload", grid, 0x80040000)
-    pose = (cells(128.3), cells(127.6), 0x1234)
-    case.setup({
-        LOG2_N: 4, SEED: 0x5EED0005,
-        SIGMA_XY: 0x0400, SIGMA_H: 0x0100,
-        INIT_X: pose[0], INIT_Y: pose[1], INIT_H: pose[2],
-        INIT_SIGMA_XY: 0x0800, INIT_SIGMA_H: 0x0400,
-        INV_VAR: 0x4000, COST_CLAMP: 0x00FF,
-    }, "Init 64 particles near the window centre, nothing occupied within 125 cells")
+    return grid
+
+
+def check_full_length(case, record):
+    assert all(not ray.hit and ray.entered == MAX_ENTERED for rays in record.rays for ray in rays), \
+        f"{case.name}: a ray ends before 120 cells"
+
+
+def workload():
+    stream = Stream(51)
+    grid = workload_map(stream)
+    case = Case("workload", grid, WORKLOAD_BASE)
+    case.setup(WORKLOAD_SETTINGS, WORKLOAD_INIT)
 
     # Put each range at or just below the longest end distance of its ray, so
     # that every cost is 0 but the particles that reach that distance take the
     # other branch of the no-hit rule.
-    odometry = (128, 0, 0x0040)
+    odometry = WORKLOAD_ODOMETRY
     bearings = fan(start=7)
     rays = coming_rays(case.engine, odometry, bearings)
     beams = []
@@ -449,7 +466,7 @@ def workload():
     case.note("full-length beams: the scoring cycles per particle must not exceed this")
     case.lines.append("cycles_max 2100")
     record = case.packet(odometry, beams, "update 1: every ray runs 120 cells, every cost 0")
-    assert all(not ray.hit and ray.entered == 120 for rays in record.rays for ray in rays)
+    check_full_length(case, record)
     assert not any(record.cost_sums) and record.sources == list(range(len(record.sources)))
     check_no_hit_rule(case, record, beams)
     return case
@@ -1442,6 +1459,46 @@ def range_case(name, log2_n, map_base, seed, steady=3):
     return case
 
 
+# Workload of the range-noise revision, on the same window, particles and rays
+def final_workload():
+    stream = Stream(51)
+    grid = workload_map(stream)
+    case = Case("final_workload", grid, WORKLOAD_BASE, revision=1)
+    range_setup(case, WORKLOAD_SETTINGS, WORKLOAD_INIT)
+
+    # Set a margin of three cells. On rays without a hit no error exceeds the margin, and with one
+    # cell factors 0 and 1 would both cost 0.
+    margin = 0x0300
+    write_factors(case, FACTOR_VALUES, "16 different factors")
+    case.write(SHORT_MARGIN, margin)
+    case.read(SHORT_MARGIN)
+    case.write(RANGE_CONTROL, 1)
+    case.read(RANGE_CONTROL)
+
+    # Try reference particles until the update tests every setting
+    odometry = WORKLOAD_ODOMETRY
+    bearings = fan(start=7)
+    stream = Stream(52)
+    for attempt in range(12):
+        beams = range_beams(case.engine, odometry, bearings, margin, stream)
+        trial = copy.deepcopy(case.engine)
+        trial.keep_rays = True
+        miss = range_miss(trial.update(packet_words(odometry, beams)), beams, trial.registers)
+        if miss is None:
+            break
+        print(f"    attempt {attempt + 1}: {miss}", flush=True)
+    else:
+        raise RuntimeError(f"{case.name}: {miss}")
+
+    case.note("full-length beams: the scoring cycles per particle must not exceed this")
+    case.lines.append("cycles_max 2100")
+    record = case.packet(odometry, beams, "update 1: every ray runs 120 cells, revision on, margin three cells")
+    check_full_length(case, record)
+    print(f"    update 1: {describe_range_update(record, beams, case.engine.registers)}", flush=True)
+    case.figures = [read_figures(case)]
+    return case
+
+
 def final_range_n2():
     return range_case("final_range_n2", 1, 0x80100000, 151)
 
@@ -1450,7 +1507,7 @@ def final_range_n256():
     return range_case("final_range_n256", 8, 0x80110000, 161, steady=8)
 
 
-FINAL_GENERATORS = (final_range_n2, final_range_n256)
+FINAL_GENERATORS = (final_range_n2, final_range_n256, final_workload)
 
 
 def main():

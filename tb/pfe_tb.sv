@@ -1613,15 +1613,21 @@ module pfe_tb;
 
   // Run: sustained workload for the throughput figure and power, then the pose-sensitive cases
   // R4 throughput at the chosen marcher count
+  // Revision 1 runs final_workload, the same window, particles and rays with the range noise on.
   task automatic test_workload();
     logic [31:0] score;
     logic [31:0] log2_n;
     logic [31:0] caps;
+    logic [31:0] short_sum;
+    logic [31:0] short_max;
     int particles;
     int particle_cycles;
     statistics_each_update = 1'b1;
     fresh_start();
-    run_case("workload");
+    if (revision == 1)
+      run_case("final_workload");
+    else
+      run_case("workload");
     apb_read(REG_SCORE_CYCLES, score);
     apb_read(REG_LOG2_N, log2_n);
     apb_read(REG_CAPS, caps);
@@ -1636,6 +1642,14 @@ module pfe_tb;
     if (case_cycles_max > 0 && particle_cycles > case_cycles_max)
       $display("note: %0d scoring cycles a particle is above the case's cycles_max of %0d", particle_cycles,
                case_cycles_max);
+
+    // Report the short readings, which the case has compared with the model
+    if (revision == 1) begin
+      apb_read(REG_SHORT_SUM, short_sum);
+      apb_read(REG_SHORT_MAX, short_max);
+      progress($sformatf("workload counted %0d short readings, at most %0d for one particle", short_sum,
+                         short_max));
+    end
 
     // Check the poses of the sensitive cases after the figures
     // The cluster's own sign-off runs only this entry, so a fault in one cluster must show here.
