@@ -71,6 +71,21 @@ export ECO_HOLD_MARGIN       = 0
 export ECO_SETUP_MARGIN      = 0
 export ECO_REROUTE_MARKERS  ?= 0
 
+# Clock pins on the routed database
+# The tree is built on estimated wires, and leaf nets that the router takes
+# round crowded bins come out slower: the tenth pass's range-noise top read
+# 114.9 ps at TT on a leaf of 14 loads 25 um from its buffer, routed over
+# 117 um. The ECO splits each leaf whose register or gate clock pins read
+# over 90% of sign-off's 60 ps at TT, and each tree net whose buffer inputs
+# read over 95 ps at SS against the SDC's 100 ps clock-path limit, and a
+# second pass repairs the timing that the new wires move. The tree target
+# leaves alone the cluster's SRAM clock buffers, whose inputs read up to
+# 91.0 ps in the tenth pass, at the far end of the branch nets that they
+# share with the register leaves.
+export ECO_CLOCK_PIN_SLEW   = 54
+export ECO_CLOCK_TREE_SLEW  = 95
+export ECO_PASSES           = 2
+
 # Detailed routing
 # The cluster's route came down to five markers at SRAM pin edges by its
 # 29th iteration and held them through the 51st. The cap ends the stage

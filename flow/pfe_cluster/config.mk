@@ -75,6 +75,8 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/supply_connect.tcl
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The ECO reads the clock pins at the typical corner, as sign-off does.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Clock tree
 # Timing is repaired in POST_CTS_TCL, after the SRAM clock pins are on the

@@ -121,10 +121,21 @@ export PFE_PORT_SKEW_STAGE    = 22
 # stopped at -86 ps. The sixth top's clock pins read at most 40.7 ps at TT.
 export PFE_CLOCK_SINK_SLEW    = 80
 
+# Port registers on the routed database
+# The ECO reads the port registers' clock arrival on the extracted wires at
+# SS and FF, and balances them again where one lies over 50 ps from the mean,
+# 80% of sign-off's 62.5 ps. The tenth pass's base top was routed with one
+# map register 77.7 ps early, from a tree balanced to 30 ps on estimated
+# wires.
+export ECO_PORT_SKEW_WINDOW = 50
+export ECO_PORT_SKEW_TCL    = $(TOP_FLOW)/port_skew.tcl
+
 # Timing corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/pfe_cluster_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/pfe_cluster_fast.lib
+# The ECO reads the clock pins at the typical corner, as sign-off does.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/pfe_cluster_typical.lib
 export HOLD_SLACK_MARGIN = 20
 # The SDC's 8 ps of hold uncertainty and 20 ps for what detailed routing
 # takes from the hold of input paths (grt_repair.tcl)

@@ -2,9 +2,11 @@
 
 # Repair runs when setup or hold is under its margin at either corner, or,
 # unless ECO_ELECTRICAL is 0, when a pin is over its slew, load or fanout
-# limit. With both margins at -1e9 and ECO_ELECTRICAL at 0 the ECO only
+# limit, or when a clock pin is over the ECO's clock targets. With both
+# margins at -1e9, ECO_ELECTRICAL at 0 and no clock targets the ECO only
 # measures. Timing misses alone are first taken by Vt swaps, which need no
-# route.
+# route. A pass that leaves a miss is followed by another, in a session of
+# its own on the result, up to ECO_PASSES in all.
 source $::env(PFE_FLOW_SCRIPTS)/eco_lib.tcl
 source $::env(PFE_FLOW_SCRIPTS)/hold_pad.tcl
 
@@ -14,12 +16,18 @@ set reports $::env(REPORTS_DIR)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set electrical [expr {![info exists ::env(ECO_ELECTRICAL)] || $::env(ECO_ELECTRICAL)}]
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
+set passes [expr {[info exists ::env(ECO_PASSES)] ? $::env(ECO_PASSES) : 1}]
+set base [expr {$pass > 1 ? $::env(ECO_BASE) : "5_route.odb"}]
+set label [expr {$pass > 1 ? "pass${pass}_" : ""}]
+puts "eco: pass $pass of at most $passes, on $base"
 
 # Time the routed database
-lassign [eco_measure 5_route.odb before] setup hold slew cap fanout
+lassign [eco_measure $base ${label}before] setup hold slew cap fanout clock
 set timing_repair [expr {$setup < $setup_margin || $hold < $hold_margin}]
 set electrical_repair [expr {$electrical && $slew + $cap + $fanout > 0}]
-set repair [expr {$timing_repair || $electrical_repair}]
+set clock_repair [expr {$clock > 0}]
+set repair [expr {$timing_repair || $electrical_repair || $clock_repair}]
 
 # Collect the nets of the router's last violations
 # The router ends with the markers that its last iterations could not clear.
@@ -28,7 +36,7 @@ set repair [expr {$timing_repair || $electrical_repair}]
 set marked_nets [dict create]
 set markers 0
 set drc_report $reports/5_route_drc.rpt
-set reroute_markers [expr {[info exists ::env(ECO_REROUTE_MARKERS)] && $::env(ECO_REROUTE_MARKERS)}]
+set reroute_markers [expr {[info exists ::env(ECO_REROUTE_MARKERS)] && $::env(ECO_REROUTE_MARKERS) && $pass == 1}]
 if { [file exists $drc_report] } {
   set channel [open $drc_report]
   foreach line [split [read $channel] \n] {
@@ -58,8 +66,8 @@ if { !$reroute_markers } {
 
 # Leave a database that needs nothing as it is
 if { !$repair && [dict size $marked_nets] == 0 } {
-  puts "eco: nothing to repair, the fill stage's copy of the route stands"
-  file delete $results/5_4_eco_before.spef
+  puts "eco: nothing to repair, $base stands"
+  file delete $results/5_4_eco_${label}before.spef
   return
 }
 
@@ -67,9 +75,9 @@ if { !$repair && [dict size $marked_nets] == 0 } {
 # A swap keeps every pin where it was, so the route stands. The routed
 # repair below runs only if the swaps leave a miss, and then starts from the
 # database as it was.
-if { $timing_repair && !$electrical_repair && [dict size $marked_nets] == 0 } {
+if { $timing_repair && !$electrical_repair && !$clock_repair && [dict size $marked_nets] == 0 } {
   file copy -force $results/6_1_fill.odb $results/5_4_eco_swapped.odb
-  set ::env(ECO_SPEF) $results/5_4_eco_before.spef
+  set ::env(ECO_SPEF) $results/5_4_eco_${label}before.spef
   set swaps 0
   if { $hold < $hold_margin } {
     incr swaps [eco_swap 5_4_eco_swapped.odb hold $hold_margin $setup_margin]
@@ -77,11 +85,11 @@ if { $timing_repair && !$electrical_repair && [dict size $marked_nets] == 0 } {
   if { $setup < $setup_margin } {
     incr swaps [eco_swap 5_4_eco_swapped.odb setup $setup_margin $hold_margin]
   }
-  lassign [eco_measure 5_4_eco_swapped.odb swapped] swapped_setup swapped_hold slew cap fanout
-  file delete $results/5_4_eco_swapped.spef
-  if { $swapped_setup >= $setup_margin && $swapped_hold >= $hold_margin && $slew + $cap + $fanout == 0 } {
+  lassign [eco_measure 5_4_eco_swapped.odb ${label}swapped] swapped_setup swapped_hold slew cap fanout clock
+  file delete $results/5_4_eco_${label}swapped.spef
+  if { $swapped_setup >= $setup_margin && $swapped_hold >= $hold_margin && $slew + $cap + $fanout + $clock == 0 } {
     file rename -force $results/5_4_eco_swapped.odb $results/6_1_fill.odb
-    file delete $results/5_4_eco_before.spef
+    file delete $results/5_4_eco_${label}before.spef
     puts "eco: $swaps Vt swaps took every timing miss, the route stands"
     return
   }
@@ -98,7 +106,7 @@ if { $repair } {
   # from another register, and this session read hold at FF as +7.2 ps where
   # sign-off's order gives -2.9 ps, so the repair left the misses in place.
   foreach corner {slow fast} {
-    read_spef -corner $corner $results/5_4_eco_before.spef
+    read_spef -corner $corner $results/5_4_eco_${label}before.spef
   }
   set ::clock_tree_built 1
   read_sdc $::env(PFE_SDC_FILE)
@@ -118,9 +126,37 @@ if { $repair } {
     set_dont_use $::env(DONT_USE_CELLS)
   }
 
+  # Split the clock nets whose pins are over the clock targets
+  # The new nets have no extracted wires until the next pass, so timing
+  # repair in this pass sees them without wires.
+  global_route -start_incremental
+  set split 0
+  if { $clock_repair } {
+    dict for {name pins} [eco_clock_nets ${label}before] {
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        error "eco: listed clock net $name is not in the database"
+      }
+      incr split [eco_clock_split $net ${pass}_$split]
+    }
+    puts "eco: split $split clock nets"
+  }
+
+  # Balance the port registers on the extracted wires
+  # A pass that split clock nets leaves this to the next one, since the
+  # split nets have no wires to time yet.
+  if { $clock_repair && [eco_skew_misses ${label}before] > 0 } {
+    if { $split > 0 } {
+      puts "eco: the port registers are balanced in the next pass, after the split nets are routed"
+    } else {
+      set ::port_skew_routed 1
+      set ::env(PFE_PORT_SKEW_WINDOW) $::env(ECO_PORT_SKEW_WINDOW)
+      source $::env(ECO_PORT_SKEW_TCL)
+    }
+  }
+
   # Repair slew, load and fanout, then setup, then hold
   # The slew and load limits are held with the flow's margins.
-  global_route -start_incremental
   if { $electrical_repair } {
     set design_args {}
     append_env_var design_args SLEW_MARGIN -slew_margin 1
@@ -155,8 +191,8 @@ if { $repair } {
 # The route below would otherwise run the detailed router over every wire of
 # the block again.
 if { [dict size $marked_nets] == 0 } {
-  puts "eco: the repair changed no cell, the fill stage's copy of the route stands"
-  file delete $results/5_4_eco_before.spef
+  puts "eco: the repair changed no cell, $base stands"
+  file delete $results/5_4_eco_${label}before.spef
   return
 }
 
@@ -171,20 +207,48 @@ puts "eco: [dict size $marked_nets] nets to route again, $taken of them with wir
 set markers [eco_route 5_4_eco_routed.odb $repair]
 file rename -force $results/5_4_eco_routed.odb $results/6_1_fill.odb
 
-# Time the result, and keep the routed database if the ECO made it worse
-lassign [eco_measure 6_1_fill.odb after] after_setup after_hold after_slew after_cap after_fanout
-file delete $results/5_4_eco_before.spef $results/5_4_eco_after.spef
+# Time the result, and keep the database that the pass began on if the ECO
+# made it worse
+# A pass that brought clock pins under their target is kept even where its
+# timing fell, since the next pass repairs the timing on extracted wires.
+lassign [eco_measure 6_1_fill.odb ${label}after] after_setup after_hold after_slew after_cap after_fanout after_clock
+file delete $results/5_4_eco_${label}before.spef $results/5_4_eco_${label}after.spef
 set worse {}
 if { $after_slew + $after_cap + $after_fanout > $slew + $cap + $fanout } {
   lappend worse "electrical"
 }
-if { $after_setup < min($setup, $setup_margin) } {
+if { $after_clock > $clock } {
+  lappend worse "clock"
+}
+set clock_gain [expr {$after_clock < $clock && $pass < $passes}]
+if { $after_setup < min($setup, $setup_margin) && !$clock_gain } {
   lappend worse "setup"
 }
-if { $after_hold < min($hold, $hold_margin) } {
+if { $after_hold < min($hold, $hold_margin) && !$clock_gain } {
   lappend worse "hold"
 }
 if { [llength $worse] } {
-  file copy -force $results/5_route.odb $results/6_1_fill.odb
-  puts "eco: the repair left [join $worse {, }] worse than the route, so the routed database stands"
+  file copy -force $results/$base $results/6_1_fill.odb
+  puts "eco: the repair left [join $worse {, }] worse than $base, so that database stands"
+  return
+}
+
+# Run another pass on the result while a miss is left
+set left [expr {$after_setup < $setup_margin || $after_hold < $hold_margin || $after_clock > 0 ||
+  ($electrical && $after_slew + $after_cap + $after_fanout > 0)}]
+if { $left && $pass < $passes } {
+  set next [expr {$pass + 1}]
+  file copy -force $results/6_1_fill.odb $results/5_4_eco_pass$pass.odb
+  set ::env(ECO_BASE) 5_4_eco_pass$pass.odb
+  set ::env(ECO_PASS) $next
+  set log $reports/5_4_eco_pass$next.log
+  puts "eco: misses left after pass $pass, pass $next follows, log $log"
+  if { [catch {
+    exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(PFE_FLOW_SCRIPTS)/eco_pass.tcl > $log 2>@1
+  } message] } {
+    error "eco: pass $next failed, see $log: $message"
+  }
+  foreach line [split [exec grep {^eco: } $log] \n] {
+    puts $line
+  }
 }

@@ -1,8 +1,10 @@
 # Steps of the ECO on the routed database
 
 # Time a database one corner a session
-# Returns the worst setup and hold slack over both corners in ps and the
-# counts of slew, load and fanout violations. With both corners in one
+# Returns the worst setup and hold slack over both corners in ps, the
+# counts of slew, load and fanout violations, and the number of clock pins
+# over the ECO's clock targets, which a typical session reads where the
+# clock-pin target is set. With both corners in one
 # session the top read -19.6 ps of output hold at FF where sign-off, one
 # corner a session, read +42.6 ps, and the cluster -1.3 ps of hold on a
 # register path where sign-off read +0.9 ps. The slow session extracts the
@@ -16,9 +18,20 @@ proc eco_measure { database label } {
   set setup 1e9
   set hold 1e9
   set counts {0 0 0}
-  foreach corner {slow fast} {
+  set clock 0
+  set corners {slow fast}
+  if { [env_var_exists_and_non_empty ECO_CLOCK_PIN_SLEW] } {
+    if { ![env_var_exists_and_non_empty TYPICAL_LIB_FILES] } {
+      error "eco: ECO_CLOCK_PIN_SLEW is set but TYPICAL_LIB_FILES is not"
+    }
+    lappend corners typical
+  }
+  foreach corner $corners {
     set ::env(CORNERS) $corner
     set ::env(ECO_RESULT) $::env(RESULTS_DIR)/5_4_eco_${label}_$corner.txt
+    set ::env(ECO_CLOCK_LIST) $::env(RESULTS_DIR)/5_4_eco_${label}_${corner}_clock.txt
+    set ::env(ECO_SKEW_RESULT) $::env(RESULTS_DIR)/5_4_eco_${label}_${corner}_skew.txt
+    file delete $::env(ECO_CLOCK_LIST) $::env(ECO_SKEW_RESULT)
     set report $::env(REPORTS_DIR)/5_4_eco_${label}_$corner.rpt
     file delete $::env(ECO_RESULT)
     set failed [catch {
@@ -32,8 +45,8 @@ proc eco_measure { database label } {
     set channel [open $::env(ECO_RESULT)]
     set result [gets $channel]
     close $channel
-    if { [llength $result] != 5 } {
-      error "eco: $::env(ECO_RESULT) does not hold five figures: $result"
+    if { [llength $result] != 6 } {
+      error "eco: $::env(ECO_RESULT) does not hold six figures: $result"
     }
     foreach figure $result {
       if { ![string is double -strict $figure] } {
@@ -43,12 +56,208 @@ proc eco_measure { database label } {
     foreach line [split [exec grep {^eco: } $report] \n] {
       puts $line
     }
-    lassign $result corner_setup corner_hold slew cap fanout
+    lassign $result corner_setup corner_hold slew cap fanout corner_clock
+    incr clock $corner_clock
+    if { $corner eq "typical" } {
+      continue
+    }
     set setup [expr {min($setup, $corner_setup)}]
     set hold [expr {min($hold, $corner_hold)}]
     set counts [lmap total $counts count [list $slew $cap $fanout] { expr {max($total, $count)} }]
   }
-  return [list $setup $hold {*}$counts]
+  return [list $setup $hold {*}$counts $clock]
+}
+
+# Count the port registers that the timing sessions found off their mean
+proc eco_skew_misses { label } {
+  set misses 0
+  foreach file [glob -nocomplain $::env(RESULTS_DIR)/5_4_eco_${label}_*_skew.txt] {
+    set channel [open $file]
+    set count [string trim [read $channel]]
+    close $channel
+    if { ![string is integer -strict $count] } {
+      error "eco: $file holds $count, which is not a count"
+    }
+    incr misses $count
+  }
+  return $misses
+}
+
+# Read the clock nets that the timing sessions listed
+# Returns a dictionary from net name to its pins over the target.
+proc eco_clock_nets { label } {
+  set nets [dict create]
+  foreach file [glob -nocomplain $::env(RESULTS_DIR)/5_4_eco_${label}_*_clock.txt] {
+    set channel [open $file]
+    foreach line [split [string trim [read $channel]] \n] {
+      if { $line eq "" } {
+        continue
+      }
+      if { [llength $line] != 3 } {
+        error "eco: line of $file does not parse: $line"
+      }
+      lassign $line net pin slew
+      dict lappend nets $net [list $pin $slew]
+    }
+    close $channel
+  }
+  return $nets
+}
+
+# Find the centre of an instance
+proc eco_inst_centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move a buffer that drives a clock net to the centre of its loads
+proc eco_clock_move { net loads index } {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  set old [$driver getInst]
+  set master [$old getMaster]
+  set input_net [[$old findITerm A] getNet]
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    incr sum_x [lindex $load 1]
+    incr sum_y [lindex $load 2]
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  set old_name [$old getName]
+  odb::dbInst_destroy $old
+  set name clkbuf_eco_$index
+  set buffer [odb::dbInst_create $block $master $name]
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {$centre_x - [$master getWidth] / 2}] [expr {$centre_y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: clock net %s: its %d loads lie away from %s, which %s (%s) replaces at %.1f %.1f um" \
+    [$net getName] [llength $loads] $old_name $name [$master getName] \
+    [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+  return 1
+}
+
+# Split a clock net in two by the place of its loads
+# The loads are parted by two-means on their places, seeded by the two that
+# lie farthest apart, and the half farther from the driver gets a driver of
+# its own at its centre. A buffer driver is copied onto its own input net,
+# so that both halves keep the same number of stages. Behind any other
+# driver, and for a lone load, the new buffer is driven by the net itself.
+# Where even the nearer half lies farther from a buffer driver than the two
+# halves lie apart, the buffer is moved to the centre of all its loads
+# instead: it is replaced by a copy there, under a new name, so that the
+# legalizer moves it and the router takes both of its nets again.
+proc eco_clock_split { net index } {
+  set block [ord::get_db_block]
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    puts "eco: clock net [$net getName] has no driver and stays"
+    return 0
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads [list $iterm {*}[eco_inst_centre [$iterm getInst]]]
+    }
+  }
+  lassign [eco_inst_centre [$driver getInst]] driver_x driver_y
+  set driver_master [[$driver getInst] getMaster]
+  set copy [expr {[regexp {^BUF} [$driver_master getName]] && [llength $loads] > 1}]
+
+  # Part the loads
+  if { [llength $loads] == 1 } {
+    set far $loads
+    lassign [lindex $loads 0] - load_x load_y
+    set centre_x [expr {($driver_x + $load_x) / 2}]
+    set centre_y [expr {($driver_y + $load_y) / 2}]
+  } else {
+    set seeds {}
+    set widest -1
+    foreach first $loads {
+      foreach second $loads {
+        set distance [expr {abs([lindex $first 1] - [lindex $second 1]) + abs([lindex $first 2] - [lindex $second 2])}]
+        if { $distance > $widest } {
+          set widest $distance
+          set seeds [list [lrange $first 1 2] [lrange $second 1 2]]
+        }
+      }
+    }
+    for { set round 0 } { $round < 8 } { incr round } {
+      set groups [list {} {}]
+      foreach load $loads {
+        lassign $load - x y
+        set nearest 0
+        set best 1e18
+        foreach seed $seeds side {0 1} {
+          set distance [expr {abs($x - [lindex $seed 0]) + abs($y - [lindex $seed 1])}]
+          if { $distance < $best } {
+            set best $distance
+            set nearest $side
+          }
+        }
+        lset groups $nearest [concat [lindex $groups $nearest] [list $load]]
+      }
+      set seeds {}
+      foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          incr sum_x [lindex $load 1]
+          incr sum_y [lindex $load 2]
+        }
+        set count [expr {max(1, [llength $group])}]
+        lappend seeds [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+      }
+    }
+    set reach {}
+    foreach seed $seeds {
+      lappend reach [expr {abs([lindex $seed 0] - $driver_x) + abs([lindex $seed 1] - $driver_y)}]
+    }
+    set side [expr {[lindex $reach 1] > [lindex $reach 0] ? 1 : 0}]
+    set far [lindex $groups $side]
+    lassign [lindex $seeds $side] centre_x centre_y
+    if { [llength $far] == 0 } {
+      puts "eco: clock net [$net getName] has all its loads in one place and stays"
+      return 0
+    }
+    lassign $seeds first second
+    set gap [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+    if { $copy && [lindex $reach [expr {1 - $side}]] > $gap } {
+      return [eco_clock_move $net $loads $index]
+    }
+  }
+
+  # Make the new driver and move the far loads to it
+  set name clkbuf_eco_$index
+  set new_net_name clknet_eco_$index
+  if { $copy } {
+    set master $driver_master
+    set input_net [[$driver getInst] findITerm A]
+    set input_net [$input_net getNet]
+  } else {
+    set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+    set input_net $net
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set new_net [odb::dbNet_create $block $new_net_name]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $new_net
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  $buffer setLocation [expr {$centre_x - $width / 2}] [expr {$centre_y - $height / 2}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: clock net %s: %d of %d loads to %s (%s) at %.1f %.1f um, %s" [$net getName] \
+    [llength $far] [llength $loads] $name [$master getName] [ord::dbu_to_microns $centre_x] \
+    [ord::dbu_to_microns $centre_y] [expr {$copy ? "a copy of [[$driver getInst] getName]" : "behind the net"}]]
+  return 1
 }
 
 # Legalize new and resized cells with every other cell held

@@ -41,7 +41,81 @@ set fanout [sta::max_fanout_violation_count]
 puts [format "eco: %s %s electrical %d slew, %d cap, %d fanout violations, worst slew slack %.1f ps" \
   $::env(ECO_LABEL) $corner $slew $cap $fanout [sta::max_slew_check_slack]]
 
+# List the clock pins over the ECO's targets
+# Register, gate and macro clock pins are held at the typical corner, where
+# sign-off reads them, and the inputs of the tree's buffers at the slow
+# corner, against the SDC's clock-path limit less a margin.
+set clock_pins {}
+set clock_limit ""
+if { $corner eq "typical" && [env_var_exists_and_non_empty ECO_CLOCK_PIN_SLEW] } {
+  set clock_limit $::env(ECO_CLOCK_PIN_SLEW)
+  set clock_kind sink
+} elseif { $corner eq "slow" && [env_var_exists_and_non_empty ECO_CLOCK_TREE_SLEW] } {
+  set clock_limit $::env(ECO_CLOCK_TREE_SLEW)
+  set clock_kind buffer
+}
+if { $clock_limit ne "" } {
+  set checked 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set buffer [regexp {^(BUF|INV|HB)} [$master getName]]
+      if { $buffer != ($clock_kind eq "buffer") } {
+        continue
+      }
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if { $pin eq "NULL" || $pin eq "" } {
+        error "eco: no timing pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      }
+      incr checked
+      set pin_slew [get_property $pin slew_max]
+      if { $pin_slew > $clock_limit } {
+        lappend clock_pins [list [$net getName] [get_full_name $pin] $pin_slew]
+      }
+    }
+  }
+  if { $checked == 0 } {
+    error "eco: no $clock_kind clock pins found to check"
+  }
+  set channel [open $::env(ECO_CLOCK_LIST) w]
+  foreach entry $clock_pins {
+    puts $channel $entry
+  }
+  close $channel
+  puts [format "eco: %s %s clock %d of %d %s pins over %.1f ps" $::env(ECO_LABEL) $corner \
+    [llength $clock_pins] $checked $clock_kind $clock_limit]
+}
+
+# Count the port registers away from their mean clock arrival
+# The level's own balance script finds the port registers and only reads
+# them here, with no round of repair.
+set skew_misses 0
+if { $corner ne "typical" && [env_var_exists_and_non_empty ECO_PORT_SKEW_WINDOW] } {
+  set rounds $::env(PFE_PORT_SKEW_ROUNDS)
+  set ::env(PFE_PORT_SKEW_ROUNDS) 0
+  set ::port_skew_routed 1
+  source $::env(ECO_PORT_SKEW_TCL)
+  set ::env(PFE_PORT_SKEW_ROUNDS) $rounds
+  lassign [skew_spread $skew_pins] mean low high
+  foreach iterm $skew_pins {
+    if { abs([skew_arrival $iterm] - $mean) > $::env(ECO_PORT_SKEW_WINDOW) } {
+      incr skew_misses
+    }
+  }
+  puts [format "eco: %s %s port skew %d of %d port registers over %.1f ps from the mean %.1f ps (%.1f to %.1f)" \
+    $::env(ECO_LABEL) $corner $skew_misses [llength $skew_pins] $::env(ECO_PORT_SKEW_WINDOW) $mean $low $high]
+  set channel [open $::env(ECO_SKEW_RESULT) w]
+  puts $channel $skew_misses
+  close $channel
+}
+
 # Hand the worst slack and the counts to the ECO
 set channel [open $::env(ECO_RESULT) w]
-puts $channel [list $worst_setup $worst_hold $slew $cap $fanout]
+puts $channel [list $worst_setup $worst_hold $slew $cap $fanout [expr {[llength $clock_pins] + $skew_misses}]]
 close $channel
