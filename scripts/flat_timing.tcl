@@ -216,28 +216,46 @@ set_propagated_clock [all_clocks]
 progress "read $sdc in mode $mode with [llength [all_clocks]] clocks"
 
 # Time both checks
-set setup_wns [sta::worst_slack -max]
-set setup_tns [sta::total_negative_slack -max]
-set hold_wns [sta::worst_slack -min]
-set hold_tns [sta::total_negative_slack -min]
+# The paths between registers, SRAMs and the clusters' registers are judged
+# here. The port paths are judged by sign-off's port budgets on the top,
+# which count from the mean clock arrival at the top's own registers. Read
+# flat, the clusters' registers outnumber the top's, so the SDC's reference
+# register lies in a cluster and moves every port budget by the difference.
+# Their worst slack is reported and not judged.
+proc worst_slack { delay args } {
+  set worst 1e30
+  foreach path [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -sort_by_slack] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+set registers [all_registers]
+set setup_wns [worst_slack max -from $registers -to $registers]
+set hold_wns [worst_slack min -from $registers -to $registers]
+set port_setup [expr {min([worst_slack max -from [all_inputs]], [worst_slack max -to [all_outputs]])}]
+set port_hold [expr {min([worst_slack min -from [all_inputs]], [worst_slack min -to [all_outputs]])}]
 set endpoints [sta::endpoint_count]
 if { $endpoints == 0 || abs($setup_wns) > 1e20 || abs($hold_wns) > 1e20 } {
-  fail "no constrained paths were timed"
+  fail "no constrained paths between registers were timed"
 }
-set result [format "corner %s mode %s setup WNS %.2f TNS %.2f hold WNS %.2f TNS %.2f ps endpoints %d" \
-  $corner $mode $setup_wns $setup_tns $hold_wns $hold_tns $endpoints]
+if { abs($port_setup) > 1e20 || abs($port_hold) > 1e20 } {
+  fail "no constrained port paths were timed"
+}
+set result [format "corner %s mode %s register paths setup WNS %.2f hold WNS %.2f ps, port paths setup %.2f hold %.2f ps (not judged), endpoints %d" \
+  $corner $mode $setup_wns $hold_wns $port_setup $port_hold $endpoints]
 progress $result
 
 # Write the worst paths
 # report_checks counts paths in each group, so the tenth worst slack over
 # all groups bounds the list to the ten worst endpoints.
-proc worst_paths { delay file } {
-  set ends [find_timing_paths -path_delay $delay -group_path_count 10 -sort_by_slack]
+proc worst_paths { delay file args } {
+  set ends [find_timing_paths -path_delay $delay {*}$args -group_path_count 10 -sort_by_slack]
   set bound {}
   if { [llength $ends] > 10 } {
     set bound [list -slack_max [expr {[get_property [lindex $ends 9] slack] + 0.001}]]
   }
-  report_checks -path_delay $delay -group_path_count 10 -sort_by_slack {*}$bound \
+  report_checks -path_delay $delay {*}$args -group_path_count 10 -sort_by_slack {*}$bound \
     -format full_clock_expanded -fields {capacitance slew fanout input_pin net} \
     -digits 2 >> $file
 }
@@ -246,13 +264,17 @@ set stream [open $report w]
 puts $stream "Flat timing of pfe_top: $result"
 puts $stream "Top netlist $::env(TOP_NETLIST), SPEF $::env(TOP_SPEF)"
 puts $stream "Cluster netlist $::env(CLUSTER_NETLIST), SPEF $::env(CLUSTER_SPEF)"
-puts $stream "\nTen worst setup paths\n"
+puts $stream "\nTen worst setup paths between registers\n"
 close $stream
-worst_paths max $report
+worst_paths max $report -from $registers -to $registers
 set stream [open $report a]
-puts $stream "\nTen worst hold paths\n"
+puts $stream "\nTen worst hold paths between registers\n"
 close $stream
-worst_paths min $report
+worst_paths min $report -from $registers -to $registers
+set stream [open $report a]
+puts $stream "\nTen worst hold paths from input ports, not judged\n"
+close $stream
+worst_paths min $report -from [all_inputs]
 progress "wrote $report"
 
 # Judge the slack
