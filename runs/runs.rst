@@ -661,6 +661,21 @@ Top
      - 0 router violations
      - \-
      - signoff.rst
+   * - The same run's range-noise top from its route, through the ECO
+       with clock pins read at TT; signed off in a scratch project with the
+       tenth pass's clusters and the range-noise workload
+     - 665d2ad, signed off at 61b5d9b
+     - GDS; eight leaf nets split, 33 clock pins over 54 ps at TT to none,
+       routed again with no marker in 34 min; SIGNOFF FAIL (28 passed;
+       clocks and frozen pass; levels for the tenth pass's range-noise
+       cluster, and no record)
+     - +20.0 (sign-off)
+     - 0
+     - +4.8 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 4,367.7 of cells in a 123,395.8 die
+     - top_clock.rst
 
 Function checks
 ---------------

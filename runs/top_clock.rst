@@ -232,3 +232,68 @@ top's leaf nets estimated for the wires that the crowded band gives them
 (or the band spread, as the trial in ``runs/top_route.rst`` does), and the
 top's leaves held to a clock-pin target without the cascade that the 54 ps
 trial started.
+
+Clock pins repaired on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tenth pass's range-noise top failed sign-off's clocks check on 31 of its
+3,832 register clock pins at TT::
+
+   fail slew/func/TT: 114.88 ps (at most 60), u_pose_out.remainder[5]$_SDFF_PN0_/CLK; 31 of 3832 pins over
+
+Its pins were read on the routed database, with the driver, the loads and
+the routed wire of each slow leaf taken from the DEF. Two causes account for
+every pin over the bar.
+
+=================================== ====== ===== ==========================================
+Leaf net                            Loads  TT     Cause
+=================================== ====== ===== ==========================================
+``clknet_2_0__leaf__19529_``        14     114.9 the BUFx12 at (341, 152) reaches loads
+                                                 25 um west over 117 um of wire, 31 um of
+                                                 it M3, up to M6 at the die's north edge
+                                                 and back (3.6 kohm in all)
+``clknet_3_5_0__19512_``            13     67.1  the BUFx12 stands at (536, 143), 55 um
+                                                 from its 13 pose registers at x = 589 to
+                                                 594, on 61.5 um of M2
+``clknet_leaf_40_clk_regs``         12     72.3  one load 59 um from the driver
+=================================== ====== ===== ==========================================
+
+The tree was built on estimated wires, so neither a detour in the crowded
+middle of the north band nor a leaf driver left far from its loads shows
+until the route. The ECO stage (``flow/scripts/eco.tcl``) now reads the
+routed clock pins itself. A session at the typical corner lists every
+register, gate and macro clock pin over 54 ps, 90% of sign-off's bar, and
+the slow session every tree-buffer input over 95 ps. Each listed net is
+split by two-means on its loads' places: the half farther from the driver
+gets a copy of the buffer driver on the same input net, so that the stage
+count stays, or, where the whole group lies away from its buffer, the buffer
+moves to the loads' centre. Repair, the route of the changed nets and the
+timing at each corner follow as before, and a pass that leaves a miss is
+followed by another on its result.
+
+Run on the tenth pass's routed range-noise top (``5_route.odb`` of 748c578,
+the ECO of 665d2ad with the tree-input target then at 90 ps), the first
+pass split eight leaf nets and left nothing for a second::
+
+   eco: before typical clock 33 of 3980 sink pins over 54.0 ps
+   eco: clock net clknet_2_0__leaf__19529_: 13 of 14 loads to clkbuf_eco_1_3 (BUFx12_ASAP7_75t_L) at 317.4 153.1 um, a copy of clkbuf_2_0__f__19529_
+   eco: split 8 clock nets
+   eco: 34 new cells, 5 resized, 0 removed, 92 nets changed
+   eco: route round 1 done in 34 min, 0 router markers left
+   eco: after typical clock 0 of 3980 sink pins over 54.0 ps
+
+=============================================== ============== ==============
+Figure                                          Routed         After the ECO
+=============================================== ============== ==============
+Clock pins over 54 ps at TT                     33             0
+Setup WNS at SS                                 +17.4 ps       +20.0 ps
+Hold WNS at FF                                  -7.0 ps        +4.8 ps
+Slew violations                                 1              0
+Port registers, spread about the mean at SS     \-             -21.0 to +31.8 ps
+Router markers                                  0              0
+Stage time, peak memory                         \-             37.5 min, 22.2 GB
+=============================================== ============== ==============
+
+Sign-off's clocks check on the result (``signoff/pfe_top_final.toml`` in a
+scratch project at 61b5d9b, with the tenth pass's clusters) passes all 16
+items.

@@ -706,3 +706,33 @@ Setup / hold after the tree      +4.8 / +18.4     +2.7 / +18.4
 Its first iteration was started on one core and stopped after 13 minutes at
 20%, since its 15 GB beside the clean run's four routes left too little
 memory. It is not in the flow until that iteration has been read.
+
+The spread trial's first iteration was then read on eight cores, from the
+same global route (run ``probePad2`` in a work folder of its own), against
+trial J's on seven::
+
+   spread: [INFO DRT-0199]   Number of violations = 11399.
+   spread: cpu time = 01:32:30, elapsed time = 00:12:21, peak = 20994.56 (MB)
+   J:      [INFO DRT-0199]   Number of violations = 11622.
+   J:      cpu time = 01:48:51, elapsed time = 00:16:30, peak = 20899.12 (MB)
+
+================================ ================ ================
+First iteration                  Trial J          Cells spread
+================================ ================ ================
+Markers                          11,622           11,399
+M2 end-of-line keep-out          2,046            1,983
+M3 metal spacing                 1,350            1,335
+M6 metal spacing                 1,446            1,436
+M2 shorts                        830              754
+Processor time                   108.9 min        92.5 min
+Peak memory                      20.9 GB          21.0 GB
+================================ ================ ================
+
+Spreading the band's cells cuts the densest bin by a fifth, yet the first
+iteration keeps 98% of its markers, with the same kinds on the same layers,
+and takes 15% less processor time. The markers are therefore not set by the
+band's density, and the spread's 2,815 more hold buffers buy too little, so
+it is not taken into the flow. On this machine the top's first iteration
+takes 12 to 17 minutes and its whole route under an hour (57 to 58 minutes
+in the tenth pass), where the previous machine took 2 h 12 min to 2 h 57
+min for the whole route.
