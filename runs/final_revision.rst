@@ -386,3 +386,10 @@ the timing repair at global route (*Top detailed route, first try*, section
 
 Its global route has no overflow. Its detailed route, finish and sign-off
 runs are not yet done.
+
+Both range-noise layouts were then routed in the tenth pass of
+``runs/signoff.rst``, with no marker at either level, and the top's clock
+pins were repaired on its routed database (``runs/top_clock.rst``, *Clock
+pins repaired on the routed database*). Their pictures, signal wires shown,
+are ``runs/cluster_final_routed.png`` (the tenth pass's range-noise cluster)
+and ``runs/top_final_routed.png`` (its top after that ECO, at 665d2ad).
