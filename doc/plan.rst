@@ -464,7 +464,19 @@ port registers far from their mean. A net over that gets the largest clock buffe
 copy of its driver on the same input net, or, where a clock gate drives that
 input net, behind a buffer of its own among those loads, because a clock
 gate's output must not take more load. This goes on round by round until no
-net is over. ``scripts/clock_slew.sh`` reads the slew
+net is over.
+
+The estimate cannot see a leaf that the router takes round a crowded bin,
+or a leaf driver left far from its loads, so the ECO stage on the routed
+database reads the extracted clock pins again. Register, gate and macro
+clock pins over 54 ps at TT (90% of sign-off's bar) and tree-buffer inputs
+over 95 ps at SS have their nets split in two by the places of their loads.
+The far half gets a copy of the buffer driver on its input net, or the
+buffer moves to its loads where all of them lie away from it, and the
+changed nets are routed again. At the top the same stage counts the port
+registers that lie over 50 ps from their mean arrival at SS or FF and
+balances them with ``flow/pfe_top/port_skew.tcl``. A pass that leaves a
+miss is followed by a second on its result. ``scripts/clock_slew.sh`` reads the slew
 at every pin of the clock network on the final layouts, the cluster alone
 and the top flat over its four clusters, at SS, TT and FF in both modes, and
 ``make signoff`` fails where one is over the SDC's limit.
