@@ -749,3 +749,14 @@ without a port buffer; its frozen check (pins, pin order and outline
 against this run's base cluster) and its clocks check pass. The range-noise
 top's run and the scripts of both revisions had not finished at this
 landing and are not recorded here.
+
+What the build folder held when the next session read it: the range-noise
+top's run had stopped with the session after its power check (600 s), with
+its clocks check failing on 31 of 3,832 register clock pins (114.88 ps at
+TT at ``u_pose_out.remainder[5]``), and the range-noise scripts had not
+started. The base revision's scripts ended ``scan PASS flat-timing FAIL
+clock-slew FAIL final-checks PASS xcheck PASS``. Flat timing failed on hold
+at the AXI4 read data inputs alone (-11.47 ps at FF func, -25.13 ps at SS
+shift), where the SDC's port budgets counted from a register in
+``u_cluster3``, and every path between registers passed (hold +3.21 ps at
+FF, +16.17 ps at SS).

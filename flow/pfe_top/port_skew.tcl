@@ -8,7 +8,11 @@
 # chain of clock buffers of their own in front of their clock pins, about
 # one buffer for each stage delay that they lie early, and a late free
 # register moves to a nearby free leaf that is nearer the mean. The resets
-# are left out, since their paths are timed without the tree's latency.
+# are left out, since their paths are timed without the tree's latency, and
+# so are the scan inputs, whose paths the functional mode holds off. The
+# last flip-flop of each chain drives its scan output in both modes, so it
+# counts: the base top has routed twice with the end of chain 0
+# (u_map_reader.map_data[110]) 78 to 81 ps before the mean at SS.
 set skew_block [ord::get_db_block]
 set skew_window $::env(PFE_PORT_SKEW_WINDOW)
 set skew_reach [ord::microns_to_dbu $::env(PFE_PORT_SKEW_REACH)]
@@ -27,7 +31,7 @@ proc skew_sequential {master} {
 set skew_registers [dict create]
 foreach bterm [$skew_block getBTerms] {
   set port [$bterm getName]
-  if {$port in $skew_skip || [string match scan_* $port] || [$bterm getNet] eq "NULL"} {
+  if {$port in $skew_skip || [string match scan_in* $port] || [$bterm getNet] eq "NULL"} {
     continue
   }
   set input [expr {[$bterm getIoType] eq "INPUT"}]
