@@ -198,6 +198,10 @@ signoff-revision:
 $(FINAL_VIEWS)/pfe_cluster_slow.lib: $(RESULTS)/6_final.odb
 	$(MAKE) --no-print-directory views VIEWS=$(FINAL_VIEWS) CLUSTER_ODB=$(abspath $(RESULTS))/6_final.odb
 
+# The top's run reads the cluster's report for each copy's power, which its
+# power and IR checks add, so the cluster's run must end first. Run side by
+# side, the base top of one trial counted no cluster power (14.4 mW in place
+# of 184.5 mW).
 signoff-runs: signoff-cluster signoff-top
 
 signoff-cluster:

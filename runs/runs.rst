@@ -283,6 +283,18 @@ Cluster
      - 0 router violations
      - 34,888 cells
      - signoff.rst
+   * - Base cluster whole on the tree stage's clock-pin target and the
+       scan-input buffers, with the ECO of 61b5d9b (eleventh pass)
+     - 7b77c83
+     - GDS, ECO nothing to repair; sign-off passes every check but two
+       stale pending rows
+     - +116.5 (sign-off)
+     - 0
+     - +3.1 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 5,013.9
+     - signoff.rst
 
 Top
 ---
@@ -676,6 +688,31 @@ Top
      - 0 router violations, 0 sign-off DRC
      - 4,367.7 of cells in a 123,395.8 die
      - top_clock.rst
+   * - Base top on the eleventh pass's base cluster, with the ECO of
+       61b5d9b
+     - 7b77c83
+     - GDS; two leaves split, 4 clock pins over 54 ps at TT to none, routed
+       again in 36 min with no marker; sign-off 26 passed, clocks open on
+       the skew of two chain ends (81.4 ps); flat hold -1.29 ps at SS
+     - +26.4 (sign-off)
+     - 0
+     - +10.4 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 3,882.7 of cells
+     - signoff.rst
+   * - The ECO of 40fa82c on that top's result
+     - 40fa82c
+     - two chain ends behind three clock buffers, routed again in 40 min
+       with no marker; all 351 port registers within 50 ps of the mean in
+       the ECO's reading
+     - +26.1 (ECO)
+     - 0
+     - +2.5 (FF, ECO)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
 
 Function checks
 ---------------

@@ -760,3 +760,104 @@ at the AXI4 read data inputs alone (-11.47 ps at FF func, -25.13 ps at SS
 shift), where the SDC's port budgets counted from a register in
 ``u_cluster3``, and every path between registers passed (hold +3.21 ps at
 FF, +16.17 ps at SS).
+
+Eleventh pass: trials of the routed clock-pin repair
+----------------------------------------------------
+
+These are trials, not a clean run at one commit, and none is recorded with
+``--record``. A fresh clone at 7b77c83 ran ``make signoff-revision
+VARIANT=base`` on cores 0-6 with seven threads. Its clone was brought to
+61b5d9b while the cluster was still routing, so that both levels' ECO
+stages ran the new clock-pin and port-register reading (665d2ad) and the
+scripts ran the new flat-timing judgement (61b5d9b). The range-noise top of
+the tenth pass was taken through the same ECO from its routed database in a
+work folder of its own, and signed off in a scratch project with the tenth
+pass's clusters.
+
+Stage times of the base revision (``build/flow/stages.log``)::
+
+   stage: pfe_cluster base place ended ... after 0:03:22, peak 1.0 GB, exit code 0
+   stage: pfe_cluster base cts ended ... after 0:01:47, peak 1.0 GB, exit code 0
+   stage: pfe_cluster base route ended ... after 0:45:45, peak 12.1 GB, exit code 0
+   stage: pfe_cluster base finish ended ... after 0:02:37, peak 1.4 GB, exit code 0
+   stage: pfe_top base place ended ... after 0:02:07, peak 0.8 GB, exit code 0
+   stage: pfe_top base grt ended ... after 0:05:51, peak 2.2 GB, exit code 0
+   stage: pfe_top base route ended ... after 0:59:00, peak 21.3 GB, exit code 0
+   stage: pfe_top base finish ended ... after 0:43:49, peak 20.4 GB, exit code 0
+
+The base cluster, on the tree stage's 48 ps clock-pin target and the scan
+stitch's input buffers, routed with no marker, and its ECO found nothing to
+repair::
+
+   eco: before slow setup WNS 116.5 TNS 0.0, hold WNS 24.2 TNS 0.0
+   eco: before fast setup WNS 339.3 TNS 0.0, hold WNS 3.1 TNS 0.0
+   eco: before typical clock 0 of 6194 sink pins over 54.0 ps
+
+Its sign-off run passes every check that has a miss to judge. It ends
+SIGNOFF FAIL with 26 passed only because the two pending rows of the tenth
+pass no longer have a miss under them::
+
+   FAIL  electrical   13 of 14 items passed, 54 s
+           fail pending/port_buffers: nothing fails under the pending row pfe_cluster-base:electrical:port_buffers: remove the row
+   FAIL  clocks       10 of 11 items passed, 280 s
+           fail pending/*: nothing fails under the pending row pfe_cluster-base:clocks: remove the row
+
+Its figures: setup +116.5 ps at SS, hold +3.1 ps at FF, worst register
+clock pin 52.0 ps at TT, port-register skew 28.3 ps, IR drop 0.86%
+(6.03 mV), power 42.5 mW, 0 DRC violations, 15,630 um2. Both rows are
+removed, and so is the range-noise cluster's row for the same scan input,
+since its scan stitch is the same script.
+
+The base top's ECO found four register clock pins over 54 ps at TT, split
+two leaves (``clknet_leaf_33_clk_regs``, 3 of 9 loads; ``clknet_1_1_0__17018_``,
+1 of 12) and routed the 19 changed nets again in 36 minutes with no marker.
+After it the top reads setup +26.4 ps at SS, hold +10.4 ps at FF and no
+clock pin over 54 ps. Its sign-off run ends SIGNOFF FAIL with 26 passed;
+the slew items of its clocks check pass, and the port-register skew does
+not::
+
+   OPEN  clocks       14 of 16 items passed, 228 s
+           fail port_skew/func/SS/clk: 0.081405 ns (at most 0.0625), u_map_reader.map_data[110]$_SDFF_PN0_/CLK at 0.544, mean 0.6254; 2 of 351 port registers over
+
+The ECO's own count had passed it, with 348 port registers: the balance
+script left out every scan port, and the two early registers are the last
+flip-flops of core chains, which drive their scan outputs in the functional
+mode too. 40fa82c counts the scan outputs, which gives sign-off's 351.
+
+This top's run was started beside the cluster's own run to save time, and
+its power check read no cluster report, so its power (14.4 mW) and IR drop
+count no cluster and are not figures of this layout; the ``record`` item
+fails on that power. The Makefile keeps the cluster's run first, and says
+why.
+
+The project's scripts on this base revision (``make signoff-scripts`` on
+cores 0-6) end ``scan PASS flat-timing FAIL clock-slew PASS final-checks
+PASS xcheck PASS``. ``scripts/clock_slew.sh`` passes at every corner and
+mode (the cluster 65.6 ps and the top read flat 91.7 ps at SS, both at a
+tree buffer's input). Flat timing misses hold on one path between a
+cluster and the top::
+
+   FAIL hold corner slow mode func register paths setup WNS 26.39 hold WNS -1.29 ps, port paths setup 87.92 hold -19.71 ps (not judged), endpoints 60237
+
+The path runs from ``u_cluster2/lw_index[3]`` to
+``u_normalizer.arrived_index[2][3]``, which the top's sign-off run, timed on
+the cluster's view, reads at +16.1 ps: there the cluster's clock-to-output
+arc is 367.4 ps, 17 ps later than the flat netlist's earliest path. A view
+written with the cluster's derates removed came out byte for byte the same,
+so the view keeps one delay an arc, its latest. The ECO stage now times the
+cluster instances 10% early (``ECO_BLOCK_EARLY_DERATE``), which reads this
+layout's hold at SS as -3.2 ps, and repairs to it. The miss stands in
+``signoff/pending``.
+
+With 40fa82c, the ECO run again on this top's result counts 351 port
+registers, as sign-off does, and finds the two chain ends 69 ps early at SS
+(their own reading). It puts three clock buffers in front of them and
+routes the nine changed nets again in 40 minutes with no marker::
+
+   eco: before slow port skew 2 of 351 port registers over 50.0 ps from the mean 649.1 ps (579.9 to 692.8)
+   port skew: round 1, 2 early registers of clknet_4_11__leaf__17044_ behind 3 buffers
+   eco: after slow port skew 0 of 351 port registers over 50.0 ps from the mean 649.5 ps (608.2 to 692.8)
+   eco: after fast setup WNS 336.0 TNS 0.0, hold WNS 2.5 TNS 0.0
+
+Setup stays +26.1 ps at SS and hold +2.5 ps at FF. Sign-off was not run
+again on this database.

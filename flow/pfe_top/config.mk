@@ -130,6 +130,12 @@ export PFE_CLOCK_SINK_SLEW    = 80
 export ECO_PORT_SKEW_WINDOW = 50
 export ECO_PORT_SKEW_TCL    = $(TOP_FLOW)/port_skew.tcl
 
+# Hold from the clusters' outputs in the ECO
+# The cluster's timing view keeps the latest delay of each arc, about 5%
+# over the earliest (flat timing of the eleventh pass), so the ECO times the
+# cluster instances 10% early in place of the SDC's 5%.
+export ECO_BLOCK_EARLY_DERATE = pfe_cluster 0.90
+
 # Timing corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(CLUSTER_VIEWS)/pfe_cluster_slow.lib

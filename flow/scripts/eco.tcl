@@ -112,6 +112,22 @@ if { $repair } {
   read_sdc $::env(PFE_SDC_FILE)
   set_propagated_clock [all_clocks]
 
+  # Time hold from the hardened blocks' outputs as a flat netlist does
+  # A block's timing view keeps one delay an arc, its latest, so the sign-off
+  # derate alone reads hold from the block's outputs too late: the base top
+  # of the eleventh pass read +16.1 ps of hold at SS on a cluster's output
+  # path that the flat netlist reads at -1.29 ps. The ECO takes a further
+  # early derate on the blocks' arcs, which sign-off's own runs never see.
+  if { [env_var_exists_and_non_empty ECO_BLOCK_EARLY_DERATE] } {
+    lassign $::env(ECO_BLOCK_EARLY_DERATE) block_cell block_derate
+    set block_instances [get_cells -quiet -filter "ref_name == $block_cell" *]
+    if { [llength $block_instances] == 0 } {
+      error "eco: no instance of $block_cell for ECO_BLOCK_EARLY_DERATE"
+    }
+    set_timing_derate -early $block_derate -cell_delay $block_instances
+    puts "eco: early derate $block_derate on [llength $block_instances] instances of $block_cell"
+  }
+
   # Note every cell but the fillers and the pins of every net as they stand
   remove_fillers
   set cells_before [eco_cells]
