@@ -713,6 +713,18 @@ Top
      - 0 router violations
      - \-
      - signoff.rst
+   * - The ECO of 2635ce3 on that result, clusters timed 10% early
+     - 2635ce3
+     - three hold buffers, routed again in 20 min with no marker; flat
+       timing PASS at SS and FF in both modes; sign-off clocks, slack and
+       electrical PASS (those three alone)
+     - +24.2 (ECO)
+     - 0
+     - +2.5 (FF, ECO)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
 
 Function checks
 ---------------

@@ -846,8 +846,7 @@ arc is 367.4 ps, 17 ps later than the flat netlist's earliest path. A view
 written with the cluster's derates removed came out byte for byte the same,
 so the view keeps one delay an arc, its latest. The ECO stage now times the
 cluster instances 10% early (``ECO_BLOCK_EARLY_DERATE``), which reads this
-layout's hold at SS as -3.2 ps, and repairs to it. The miss stands in
-``signoff/pending``.
+layout's hold at SS as -3.2 ps, and repairs to it (below).
 
 With 40fa82c, the ECO run again on this top's result counts 351 port
 registers, as sign-off does, and finds the two chain ends 69 ps early at SS
@@ -861,3 +860,25 @@ routes the nine changed nets again in 40 minutes with no marker::
 
 Setup stays +26.1 ps at SS and hold +2.5 ps at FF. Sign-off was not run
 again on this database.
+
+With 2635ce3 the ECO ran once more on that result. Timing the cluster
+instances 10% early it read hold at SS at -3.2 ps, found no Vt swap for it,
+added three hold buffers and routed the five changed nets again in 20
+minutes on 14 threads with no marker (setup +24.2 ps at SS, hold +7.3 ps at
+SS and +2.5 ps at FF in its own reading). On that database flat timing
+passes, read with the top's netlist and parasitics from the flow and the
+cluster's from its sign-off run::
+
+   PASS corner slow mode func register paths setup WNS 24.24 hold WNS 9.31 ps, port paths setup 87.04 hold -20.28 ps (not judged), endpoints 60237
+   PASS corner fast mode func register paths setup WNS 413.75 hold WNS 2.47 ps, port paths setup 340.68 hold -21.11 ps (not judged), endpoints 60237
+
+A sign-off run of three checks alone (``--only clocks,slack,electrical``,
+its own output folder) passes all three, the port-register skew among
+them::
+
+   PASS  electrical   13 of 13 items passed, 53 s
+   PASS  slack        45 of 45 items passed, 53 s
+   PASS  clocks       16 of 16 items passed, 125 s
+
+The pending list is empty after this pass. The next clean run is the test
+of every fix of this pass at one commit.

@@ -41,9 +41,13 @@ ECO of 61b5d9b (`runs/signoff.rst`, eleventh pass):
   clock buffers in front of them and routes again with no marker, after
   which its own reading has every port register within 50 ps of the mean
   (sign-off not run again). The scripts on this top and cluster pass, but
-  for flat timing, which misses hold at SS by 1.29 ps on a cluster output
-  that the cluster's view reads 17 ps later; the ECO now times the
-  clusters' arcs 10% early for it.
+  for flat timing, which missed hold at SS by 1.29 ps on a cluster output
+  that the cluster's view reads 17 ps later. With the ECO of 2635ce3, which
+  times the clusters' arcs 10% early, one more pass on that top added three
+  hold buffers and routed again with no marker, and then flat timing passes
+  at SS and FF in both modes (hold +9.31 ps at SS, +2.47 ps at FF) and
+  sign-off's clocks, slack and electrical checks pass (a run of those three
+  alone: setup +24.2 ps at SS, hold +2.5 ps at FF).
 - The range-noise top of the tenth pass, taken through the new ECO from its
   route, passes 28 checks, clocks and the frozen pin comparison among them
   (33 clock pins over 54 ps at TT to none, setup +20.0 ps, hold +4.8 ps),
@@ -71,14 +75,14 @@ views, so all are estimates.
 | Target (requirements) | Measured | Where from | State |
 |---|---|---|---|
 | Core clock 800 MHz at SS 0.63 V 100 C, 5% OCV, 35 ps setup uncertainty | cluster +101.8 ps; top +9.9 ps (sixth top), +18.9 ps (clean-checkout top); flat SS func +18.86 ps (clean-checkout pair) | cluster: sign-off run at 18d7a47 of the layout of 2eee8ba; sixth top: recorded sign-off run, ninth pass; clean-checkout top and flat: `make signoff` at ce7f6a6 (its own cluster and top), eighth pass | met |
-| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +8.7 ps at FF (sixth top), +7.7 ps (clean-checkout top); flat FF +1.91 ps func, +3.21 ps shift, SS +25.46 ps (sixth top's pair) | as above; flat: `make flat-timing` at ab69cb1, ninth pass; in the eleventh pass's base trial the flat run misses hold at SS func by 1.29 ps on a cluster output (`signoff/pending`) | met on the recorded layouts; flat timing open in the current flow |
+| Hold 8 ps uncertainty at SS and FF | cluster +0.9 ps at FF; top +8.7 ps at FF (sixth top), +7.7 ps (clean-checkout top); flat FF +1.91 ps func, +3.21 ps shift, SS +25.46 ps (sixth top's pair) | as above; flat: `make flat-timing` at ab69cb1, ninth pass; in the eleventh pass's base trial flat timing missed hold at SS func by 1.29 ps on a cluster output, and passes after the ECO of 2635ce3 (SS +9.31 ps, FF +2.47 ps) | met on the recorded layouts and in the trial; the clean run open |
 | APB clock 100 MHz, asynchronous | crossings pass; bounded by `set_max_delay` with a hold false path | sign-off crossings and constrained, both levels | met |
 | Modes func and scan shift at 100 MHz | both modes timed at both levels; shift setup +3.69 ns at the cluster | sign-off slack | met |
 | Full scan | cluster 4 x 1,498 flip-flops, top 3 x 1,136 on clk and 86 on pclk, 16 more through the clusters; chain check passes and the shift simulation passes on the fifth cluster's netlist (4 chains, 165 s) and on the third top's with it (20 chains, 1,341 s) | `scripts/scan_chain_check.tcl` on `6_final.odb`, `tests/scan/run.sh` on `6_final.v` | met |
 | Clock gating | 149 ICGx1 gates in the cluster, 96 in the top; enables include the reset | runs/synthesis.rst | met at synthesis |
-| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 40.7 ps, 0 of 3,504 over (sixth top). Current flow: base cluster 52.0 ps; base top and range-noise top no pin over, after the ECO split 2 and 8 leaves | recorded sign-off runs; current flow: sign-off clocks in the eleventh pass's trials (7b77c83 with the ECO of 61b5d9b, and the tenth pass's range-noise top through the ECO of 665d2ad) | met on the recorded layouts and in the trials; the clean run open |
+| Clock-pin slew at TT at most 60 ps (sign-off's bar for ASAP7) | cluster 38.3 ps, 0 of 5,992 pins over; top 40.7 ps, 0 of 3,504 over (sixth top). Current flow: base cluster 52.0 ps; base top and range-noise top no pin over, after the ECO split 2 and 8 leaves; the base top's port registers pass too after the ECO of 40fa82c | recorded sign-off runs; current flow: sign-off clocks in the eleventh pass's trials (7b77c83 with the ECO of 61b5d9b, and the tenth pass's range-noise top through the ECO of 665d2ad) | met on the recorded layouts and in the trials; the clean run open |
 | Clock-path transition at most 100 ps at every pin of the trees (both SDCs, derived in the plan) | base cluster 65.6 ps at SS, base top read flat 91.7 ps at SS, 0 pins over at SS, TT and FF in both modes; range-noise cluster 65.1 ps (tenth pass) | `scripts/clock_slew.sh` on the eleventh pass's base trial (PASS) and the tenth pass's range-noise cluster | met in the trial; the clean run open |
-| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 46.1 ps against 62.5 ps at SS, 0 of 351 over (sixth top); cluster 30.5 ps, 0 of 435 over. Current flow: base top 81.4 ps on two chain ends at SS in sign-off, within 50 ps in the ECO's reading after 40fa82c; range-noise top passes | sign-off sdc and clocks, recorded runs; eleventh pass | met on the recorded layouts; the base top's skew open until sign-off reads it |
+| I/O delays: AXI4 625/560 ps, streams 500 ps, irq 500 ps, APB 4.0 ns | in `constraints/pfe_top.sdc`, from the mean clock arrival; port-register skew 46.1 ps against 62.5 ps at SS, 0 of 351 over (sixth top); cluster 30.5 ps, 0 of 435 over. Current flow: base top 81.4 ps on two chain ends at SS in sign-off, then passing sign-off's clocks check after the ECO of 40fa82c balanced them; range-noise top passes | sign-off sdc and clocks, recorded runs; eleventh pass | met on the recorded layouts and in the trials; the clean run open |
 | SLVT at most 35% of cells | 0% at both levels on the final layouts | `scripts/vt_share.py` on `6_final.odb` | met |
 | Static IR drop 3% per rail (1.5% each level) | cluster 0.86% (6.03 mV on VDD); top 1.17% on VDD (8.18 mV) and 0.95% on VSS with each cluster drawing 42.55 mW; 2.03% for the two levels together | sign-off ir of both levels' recorded runs | met |
 | Cluster outline about 1.3:1, all pins north | 142.236 x 109.89 um die (1.29:1), 444 pins north on M5 | `scripts/floorplan_check.tcl` on the final layout | met |
@@ -90,7 +94,7 @@ views, so all are estimates.
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | bench figure `scoring_cycles_per_particle` in the cluster's sign-off run | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 at synthesis, 32,128 placed; top's own 17,892 at synthesis | sign-off size, runs/synthesis.rst | within the limits' ceilings |
 | Both revisions in the same outlines and pins | cluster and top: the range-noise layout has the base's pins, pin order and outline (0 changes in each) | sign-off frozen checks of `signoff/pfe_cluster_final.toml` (d990a09, and the tenth pass) and of `signoff/pfe_top_final.toml` (eleventh pass, on the tenth pass's layouts) | met |
-| `signoff run` PASS at every level | on the flow before the clock-path limit: base cluster SIGNOFF PASS, recorded; base top SIGNOFF PASS in 29 checks, recorded (sixth top, built partly by hand); final cluster SIGNOFF PASS in 29 checks, recorded. Current flow, trials of the eleventh pass: base cluster passes every check, failing only on two stale pending rows, now removed; base top 26 passed, clocks open on the port skew that 40fa82c repairs; range-noise top 28 passed, failing levels (its tenth-pass cluster) and record | runs/signoff.rst, third, sixth, ninth, tenth and eleventh passes | base revision closed on its recorded layouts; one clean run of the current flow open |
+| `signoff run` PASS at every level | on the flow before the clock-path limit: base cluster SIGNOFF PASS, recorded; base top SIGNOFF PASS in 29 checks, recorded (sixth top, built partly by hand); final cluster SIGNOFF PASS in 29 checks, recorded. Current flow, trials of the eleventh pass: base cluster passes every check, failing only on two stale pending rows, now removed; base top 26 passed, clocks open on the port skew of two chain ends, and after two more ECO passes (40fa82c, 2635ce3) its clocks, slack and electrical checks pass in a run of those three alone; range-noise top 28 passed, failing levels (its tenth-pass cluster) and record | runs/signoff.rst, third, sixth, ninth, tenth and eleventh passes | base revision closed on its recorded layouts; one clean run of the current flow open |
 
 ## What is closed and what is open
 
@@ -142,17 +146,12 @@ Open, in the order they will be taken:
    route and 40 minutes of ECO when its clock pins need it, and each
    revision's sign-off runs and scripts about an hour and a half, with the
    cluster's run ahead of the top's, which reads its power.
-2. Flat timing of the top over its clusters (`signoff/pending`): hold from
-   the clusters' outputs reads about 17 ps earlier flat than on the
-   cluster's timing view, which keeps each arc's latest delay. The ECO now
-   times the clusters 10% early; its trial on the base top was running at
-   this landing.
-3. The top's hold repair in the tree stage works against about +0.5 ps of
+2. The top's hold repair in the tree stage works against about +0.5 ps of
    setup, and two tree changes stopped it at -38.7 and -86.0 ps
    (`runs/top_clock.rst`), so the clock-pin target of the top's leaves stays
    at the tree's 80 ps and the routed ECO takes the rest. Each such ECO
    routes the whole top again (about 35 minutes and 20 GB).
-4. Routing time. The top's first router iteration takes 12 to 17 minutes
+3. Routing time. The top's first router iteration takes 12 to 17 minutes
    and leaves about 11,500 markers, the same kinds on the same layers with
    the north band's cells spread a fifth apart, so the band's density is not
    their cause and the spread stays out of the flow (`runs/top_route.rst`).
