@@ -143,6 +143,8 @@ signoff:
 	    done; \
 	    printf 'scripts %s: ' $$revision; \
 	    cat $(SIGNOFF_OUT)/scripts-$$revision.result 2>/dev/null || echo "no result"; \
+	    printf 'handoff %s: ' $$revision; \
+	    cat $(SIGNOFF_OUT)/handoff-$$revision.result 2>/dev/null || echo "no result"; \
 	  done; \
 	  test $$built -eq 0 -a $$judged -eq 0
 
@@ -180,7 +182,7 @@ signoff-layouts:
 	$(MAKE) --no-print-directory $(FINAL_VIEWS)/pfe_cluster_slow.lib
 	$(FLOW) LEVEL=pfe_top NUM_CORES=$(NUM_CORES) CLUSTER_VIEWS=$(abspath $(FINAL_VIEWS)) finish
 
-signoff-checks: signoff-runs signoff-scripts
+signoff-checks: signoff-runs signoff-scripts signoff-handoff
 
 # Build and judge one revision alone
 signoff-revision:
@@ -204,15 +206,19 @@ $(FINAL_VIEWS)/pfe_cluster_slow.lib: $(RESULTS)/6_final.odb
 # of 184.5 mW).
 signoff-runs: signoff-cluster signoff-top
 
+# A release run passes SIGNOFF_FLAGS="--release --record". Each run rewrites
+# only its own rows of runs/signoff.csv, and reads the file as it ends.
+SIGNOFF_FLAGS ?=
+
 signoff-cluster:
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run $(CLUSTER_SIGNOFF) -j $(JOBS) \
+	$(SIGNOFF) run $(CLUSTER_SIGNOFF) -j $(JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT)/pfe_cluster-$(VARIANT) 2>&1 | tee $(SIGNOFF_OUT)/pfe_cluster-$(VARIANT).log; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/pfe_cluster-$(VARIANT).log
 
 signoff-top:
 	mkdir -p $(SIGNOFF_OUT)
-	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(JOBS) \
+	$(SIGNOFF) run $(TOP_SIGNOFF) -j $(JOBS) $(SIGNOFF_FLAGS) \
 	  --out $(SIGNOFF_OUT)/pfe_top-$(VARIANT) 2>&1 | tee $(SIGNOFF_OUT)/pfe_top-$(VARIANT).log; \
 	  grep -q '^SIGNOFF PASS' $(SIGNOFF_OUT)/pfe_top-$(VARIANT).log
 
@@ -296,6 +302,15 @@ endef
 
 handoff: handoff-cluster handoff-top
 	@echo "handoff: pfe_cluster and pfe_top $(VARIANT) are in $(HANDOFF)"
+
+# Write the hand-off after the sign-off runs, from the same layouts
+signoff-handoff:
+	mkdir -p $(SIGNOFF_OUT)
+	@if $(MAKE) --no-print-directory handoff; then \
+	  echo PASS > $(SIGNOFF_OUT)/handoff-$(VARIANT).result; \
+	else \
+	  echo FAIL > $(SIGNOFF_OUT)/handoff-$(VARIANT).result; exit 1; \
+	fi
 
 handoff-cluster:
 	@$(call handoff_inputs,$(RESULTS),pfe_cluster)
