@@ -86,6 +86,10 @@ export ECO_CLOCK_PIN_SLEW   = 54
 export ECO_CLOCK_TREE_SLEW  = 95
 export ECO_PASSES           = 2
 
+# Name the repeater that a split puts behind a net under a name of its own,
+# since the fill stage clears the tree's buffer list.
+export ECO_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L
+
 # Detailed routing
 # The cluster's route came down to five markers at SRAM pin edges by its
 # 29th iteration and held them through the 51st. The cap ends the stage

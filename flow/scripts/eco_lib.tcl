@@ -237,7 +237,7 @@ proc eco_clock_split { net index } {
     set input_net [[$driver getInst] findITerm A]
     set input_net [$input_net getNet]
   } else {
-    set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+    set master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
     set input_net $net
   }
   set buffer [odb::dbInst_create $block $master $name]
