@@ -9,13 +9,15 @@ You place and connect ``pfe_top``. The cluster's views come with it, because
 the top's GDS, netlist and timing views refer to the cluster, and you need
 them for a full netlist or for flat timing. Both revisions, the base and the
 range-noise revision, keep the same outlines and pins, so these notes apply to
-both. For the top this is checked once its range-noise revision is signed
-off.
+both. The range-noise revision's sign-off runs compare its pins, their order
+and its outline with the base layout at each level (see "Pin comparison").
 
 Hand-off files
 --------------
 
-``make handoff`` builds the views of the base revision, and ``make handoff
+``make signoff`` writes the hand-off of both revisions at its end, from the
+layouts that it has just built and judged. ``make handoff`` builds the views
+of the base revision from the layouts in the build folder, and ``make handoff
 VARIANT=final`` those of the range-noise revision. Each level gets a folder
 ``build/handoff/<level>-<variant>`` that contains the files below and a
 ``SHA256SUMS`` list of them.
