@@ -77,14 +77,15 @@ export ECO_REROUTE_MARKERS  ?= 0
 # 114.9 ps at TT on a leaf of 14 loads 25 um from its buffer, routed over
 # 117 um. The ECO splits each leaf whose register or gate clock pins read
 # over 90% of sign-off's 60 ps at TT, and each tree net whose buffer inputs
-# read over 95 ps at SS against the SDC's 100 ps clock-path limit, and a
-# second pass repairs the timing that the new wires move. The tree target
+# read over 95 ps at SS against the SDC's 100 ps clock-path limit. A pass
+# that splits repairs no timing, and the last pass splits nothing, so that
+# setup and hold are repaired on extracted wires only. The tree target
 # leaves alone the cluster's SRAM clock buffers, whose inputs read up to
 # 91.0 ps in the tenth pass, at the far end of the branch nets that they
 # share with the register leaves.
 export ECO_CLOCK_PIN_SLEW   = 54
 export ECO_CLOCK_TREE_SLEW  = 95
-export ECO_PASSES           = 2
+export ECO_PASSES           = 3
 
 # Name the repeater that a split puts behind a net under a name of its own,
 # since the fill stage clears the tree's buffer list.

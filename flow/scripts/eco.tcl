@@ -27,6 +27,13 @@ lassign [eco_measure $base ${label}before] setup hold slew cap fanout clock
 set timing_repair [expr {$setup < $setup_margin || $hold < $hold_margin}]
 set electrical_repair [expr {$electrical && $slew + $cap + $fanout > 0}]
 set clock_repair [expr {$clock > 0}]
+
+# Split clock nets only ahead of the last pass
+# A split net has no wires until it is routed, so its loads' clock arrivals
+# are read wrong in the pass that splits it, and the last pass must time and
+# repair on extracted wires alone.
+set clock_split [expr {$clock_repair && $pass < $passes}]
+set split 0
 set repair [expr {$timing_repair || $electrical_repair || $clock_repair}]
 
 # Collect the nets of the router's last violations
@@ -146,8 +153,7 @@ if { $repair } {
   # The new nets have no extracted wires until the next pass, so timing
   # repair in this pass sees them without wires.
   global_route -start_incremental
-  set split 0
-  if { $clock_repair } {
+  if { $clock_split } {
     dict for {name pins} [eco_clock_nets ${label}before] {
       set net [$block findNet $name]
       if { $net eq "NULL" } {
@@ -171,7 +177,7 @@ if { $repair } {
     }
   }
 
-  # Repair slew, load and fanout, then setup, then hold
+  # Repair slew, load and fanout
   # The slew and load limits are held with the flow's margins.
   if { $electrical_repair } {
     set design_args {}
@@ -181,18 +187,27 @@ if { $repair } {
     puts [format "eco: repair_design left %d slew, %d cap violations, new nets taken without wires" \
       [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   }
-  if { [sta::worst_slack -max] < $setup_margin } {
-    repair_timing -setup -setup_margin $setup_margin -verbose
-  }
-  if { [sta::worst_slack -min] < $hold_margin } {
-    repair_timing -hold -hold_margin $hold_margin -verbose
+
+  # Repair setup and hold only in a pass that split no clock net
+  # The base top of the release run split seven nets and moved one buffer in
+  # its first pass. Timed with those nets unwired, repair added 598 hold
+  # buffers, and the routed result read hold at FF as -29.4 ps.
+  if { $split > 0 } {
+    puts "eco: setup and hold are repaired in the next pass, after the split nets are routed"
+  } else {
+    if { [sta::worst_slack -max] < $setup_margin } {
+      repair_timing -setup -setup_margin $setup_margin -verbose
+    }
+    if { [sta::worst_slack -min] < $hold_margin } {
+      repair_timing -hold -hold_margin $hold_margin -verbose
+    }
   }
 
   # Place the new and resized cells with every other cell held
   legalize_new_cells $cells_before
 
   # Pad the endpoints that repair left under the margin
-  if { [pad_hold_endpoints $hold_margin BUFx2_ASAP7_75t_R 6] } {
+  if { $split == 0 && [pad_hold_endpoints $hold_margin BUFx2_ASAP7_75t_R 6] } {
     legalize_new_cells $cells_before
   }
 
@@ -233,7 +248,12 @@ set worse {}
 if { $after_slew + $after_cap + $after_fanout > $slew + $cap + $fanout } {
   lappend worse "electrical"
 }
-if { $after_clock > $clock } {
+
+# Count a rise in clock misses only where the pass split clock nets
+# A pass of timing repair moves some clock wires as the router makes room,
+# and the base top of the release run lost a second pass that took hold at
+# FF from -29.4 to -26.4 ps because one more tree buffer read over 95 ps.
+if { $after_clock > $clock && $split > 0 } {
   lappend worse "clock"
 }
 set clock_gain [expr {$after_clock < $clock && $pass < $passes}]
