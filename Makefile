@@ -206,8 +206,10 @@ $(FINAL_VIEWS)/pfe_cluster_slow.lib: $(RESULTS)/6_final.odb
 # of 184.5 mW).
 signoff-runs: signoff-cluster signoff-top
 
-# A release run passes SIGNOFF_FLAGS="--release --record". Each run rewrites
-# only its own rows of runs/signoff.csv, and reads the file as it ends.
+# A recorded run passes SIGNOFF_FLAGS=--record, and each of its runs rewrites
+# its own rows of runs/signoff.csv as it ends. signoff refuses --record with
+# --release, so a release run passes --release alone, once the record of the
+# same layouts is committed, and its figures are compared with that record.
 SIGNOFF_FLAGS ?=
 
 signoff-cluster:

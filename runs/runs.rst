@@ -295,6 +295,27 @@ Cluster
      - 0 router violations, 0 sign-off DRC
      - 5,013.9
      - signoff.rst
+   * - Base cluster of the recorded ``make signoff`` (twelfth pass)
+     - 52ba46f
+     - GDS, ECO nothing to repair; SIGNOFF PASS, 27 passed, recorded
+     - +110.4 (sign-off)
+     - 0
+     - +4.2 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 5,013.9
+     - signoff.rst
+   * - Range-noise cluster of the same run
+     - 52ba46f
+     - GDS, ECO nothing to repair; SIGNOFF PASS, 28 passed with the frozen
+       pins, pin order and outline, recorded
+     - +72.4 (sign-off)
+     - 0
+     - +1.6 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 5,322.8
+     - signoff.rst
 
 Top
 ---
