@@ -170,6 +170,31 @@ the block. It gives every pin's exact shape.
 
 Ports, registers and protocols are given in the Tarboro-PFE interface.
 
+Pin comparison
+--------------
+
+The range-noise revision is built in the base outlines, and its sign-off
+configurations (``signoff/pfe_cluster_final.toml`` and
+``signoff/pfe_top_final.toml``) hold it to the base layouts in their
+``[frozen]`` checks. In the recorded run at 52ba46f both passed at both
+levels, each with three items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cluster
+     - Top
+   * - ``pins``
+     - 0 changes
+     - 0 changes
+   * - ``pin_order``
+     - 0 changes
+     - 0 changes
+   * - ``outline``
+     - 0 changes
+     - 0 changes
+
 Power
 -----
 
@@ -195,16 +220,22 @@ a rail each.
 
    * - Level
      - Share
-     - Measured in the recorded sign-off runs
+     - Base revision
+     - Range-noise revision
    * - Cluster
      - 1.5%
-     - 0.86% (6.03 mV on VDD)
+     - 0.86% (6.03 mV)
+     - 0.86% (6.03 mV)
    * - Top
      - 1.5%
-     - 1.17% on VDD (8.18 mV) and 0.95% on VSS, each cluster drawing 42.55 mW
+     - 1.17% (8.17 mV), each cluster drawing 42.49 mW
+     - 1.18% (8.25 mV), each cluster drawing 42.91 mW
    * - Both
      - 3%
      - 2.03%
+     - 2.04%
+
+The figures are those of the recorded ``make signoff`` run at 52ba46f.
 
 The drop analysis assumes the SRAM powers below.
 
@@ -229,8 +260,9 @@ The drop analysis assumes the SRAM powers below.
      - 0
 
 A cluster's SRAMs are therefore taken to draw 18.3 mW and the top's 6.5 mW.
-The engine as a whole drew 184.5 mW in sustained scoring in the top's last
-recorded sign-off run.
+In sustained scoring the engine draws 184.3 mW in the base revision and
+186.8 mW in the range-noise revision, whose workload sets the range-noise
+enable, its 16 factors and its margin.
 
 Clocks, resets and modes
 ------------------------
@@ -314,7 +346,7 @@ clocks.
      - Where
    * - 0 to 2
      - ``clk``
-     - 1,136 each
+     - 1,136 each (range-noise 1,245 to 1,246)
      - Top
    * - 3
      - ``pclk``
@@ -322,10 +354,11 @@ clocks.
      - Top, APB domain
    * - 4 + 4k to 7 + 4k
      - ``clk``
-     - 1,498 each
+     - 1,498 each (range-noise 1,587 to 1,588)
      - Cluster k, passed straight through the top
 
-The counts are those of the base layouts. Every flip-flop except the
+The counts are those of the recorded run's layouts, where the scan shift
+simulation found every chain. Every flip-flop except the
 synchronizer stages is an ASAP7 ``SDFH`` scan flip-flop whose QN output
 feeds the next scan input. The data therefore inverts at each flip-flop of a
 chain, and your shift test must expect each bit inverted once per flip-flop
@@ -396,8 +429,9 @@ timed, extracted and checked again.
 What is open
 ------------
 
-The cluster partition is signed off in both revisions. The top is not, and
-neither is the engine as a whole.
+In the recorded ``make signoff`` run at 52ba46f, both revisions of the
+cluster and the range-noise top sign off. The base top does not, so neither
+does the engine as a whole.
 
 .. list-table::
    :header-rows: 1
@@ -405,30 +439,24 @@ neither is the engine as a whole.
    * - Item
      - State
    * - Top, base revision
-     - The last recorded sign-off run (third top) passes 27 checks and leaves
-       two open. Clocks fail on port-register skew (73.9 ps against 62.5 ps
-       on 9 of 351 registers) and on clock-pin slew (72.7 ps against 60 ps
-       at TT on 6 pins), and electrical fails on signal slew over 0.32 ns on
-       17 pins. Flat timing of that top with the cluster misses hold at FF
-       by 5.5 ps inside the clusters. A fourth top carries the fixes and is
-       in its ECO stage. It still needs its sign-off run, flat timing and
-       the scan shift simulation.
-   * - Top, range-noise revision
-     - At detailed route. It needs its finish stage and sign-off run, which
-       is the top's pin comparison with the base. Until then ``make handoff
-       VARIANT=final`` stops at the top.
-   * - Range-noise scoring
-     - Scoring with the revision's enable set is not measured.
+     - SIGNOFF FAIL on hold: -29.4 ps at FF on 132 endpoints and -11.5 ps
+       at TT on 20, in the normalizer's prefix sums. Flat timing misses the
+       same paths, and two pins of its clock tree read 224.1 ps at SS
+       against the SDCs' 100 ps limit. Every other check passes. The ECO is
+       being changed to repair timing only on routed wires.
+   * - Release run
+     - Not made. ``signoff --release`` compares its figures with the
+       record, so it follows the committed record of the same layouts.
 
-Build the hand-off again from each top once it is signed off.
+Build the hand-off again from the release run.
 
 What was checked
 ~~~~~~~~~~~~~~~~
 
-``make handoff`` was run on the signed-off base cluster and on the routed
-base top of the working build, which is the third top and older than the
-fourth. The sessions ran on one thread, and the target wrote every file of
-both levels in about five minutes. The checks below were made on its output.
+The recorded run wrote the hand-off of both revisions with ``make
+handoff``, and the target passed at both levels of each. Its files were not
+read back into a tool in this run. An earlier ``make handoff``, on the base
+cluster and an older top, was checked as below.
 
 .. list-table::
    :header-rows: 1
@@ -438,20 +466,16 @@ both levels in about five minutes. The checks below were made on its output.
    * - SPEF against sign-off's extraction
      - Equal at SS, TT and FF at both levels, apart from the date line
    * - Cluster ``func`` SDC read back on the cluster's layout at SS
-     - Same reference register as sign-off, setup +101.8 ps and hold
-       +25.5 ps as in sign-off
+     - Same reference register as sign-off, setup and hold as in sign-off
    * - Cluster ``shift`` SDC read back at SS
-     - Setup +3,694.2 ps and hold +28.0 ps against sign-off's +3,697.0 ps
-       and +25.5 ps. Sign-off reads the clock gates without their ``when``
-       conditions and picks another reference register in this mode.
+     - Setup within 3 ps and hold within 3 ps of sign-off's. Sign-off
+       reads the clock gates without their ``when`` conditions and picks
+       another reference register in this mode.
    * - Top ``func`` SDC read back on the top's layout at SS
-     - Setup +15.1 ps and hold +31.4 ps as in sign-off
+     - Setup and hold as in sign-off
    * - Top Liberty views
      - One a corner, ``irq`` clock-to-output 824, 592 and 461 ps at SS, TT
        and FF at the smallest load
-   * - ``make handoff VARIANT=final``
-     - Wrote the final cluster's folder and stopped at the top's missing
-       ``6_final.odb`` with an error
 
 The top's ``shift`` SDC was not read back, and the TT and FF reference
 registers were not compared. No view has been read into a chip-level tool,

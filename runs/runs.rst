@@ -746,6 +746,31 @@ Top
      - 0 router violations
      - \-
      - signoff.rst
+   * - Base top of the recorded ``make signoff`` (twelfth pass)
+     - 52ba46f
+     - GDS; ECO split seven clock nets and moved one leaf buffer, with 598
+       hold buffers from a reading without the new wires; its second pass
+       was turned back; SIGNOFF FAIL on hold at FF and TT, 27 passed,
+       recorded; flat hold -29.44 ps at FF; two tree pins at 224.1 ps
+     - +8.0 (sign-off)
+     - 0
+     - -29.4 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 3,935.4 of cells
+     - signoff.rst
+   * - Range-noise top of the same run
+     - 52ba46f
+     - GDS; ECO split ten clock nets and moved one leaf buffer in one pass;
+       SIGNOFF PASS, 29 passed with the frozen pins, pin order and outline,
+       recorded
+     - +21.8 (sign-off)
+     - 0
+     - +10.1 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 4,342.2 of cells
+     - signoff.rst
 
 Function checks
 ---------------
