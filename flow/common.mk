@@ -91,6 +91,13 @@ export ECO_PASSES           = 3
 # since the fill stage clears the tree's buffer list.
 export ECO_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L
 
+# Keep a split's copy within 110 um of another pin of its input net
+# At the branch nets' 31.3 ohm and 0.137 fF per um, 110 um of wire into a
+# BUFx24 input (2.27 fF at SS) has an Elmore delay of 34 ps, about 74 ps of
+# transition by itself, which leaves the input of the copy under the 95 ps
+# target with a sharp driver. At 186.5 um the estimate is 193 ps.
+export ECO_CLOCK_COPY_REACH = 110
+
 # Detailed routing
 # The cluster's route came down to five markers at SRAM pin edges by its
 # 29th iteration and held them through the 51st. The cap ends the stage

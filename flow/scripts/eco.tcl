@@ -31,8 +31,10 @@ set clock_repair [expr {$clock > 0}]
 # Split clock nets only ahead of the last pass
 # A split net has no wires until it is routed, so its loads' clock arrivals
 # are read wrong in the pass that splits it, and the last pass must time and
-# repair on extracted wires alone.
-set clock_split [expr {$clock_repair && $pass < $passes}]
+# repair on extracted wires alone. A pass that follows a turned-back split
+# pass splits nothing either.
+set split_allowed [expr {![info exists ::env(ECO_SPLIT)] || $::env(ECO_SPLIT)}]
+set clock_split [expr {$clock_repair && $pass < $passes && $split_allowed}]
 set split 0
 set repair [expr {$timing_repair || $electrical_repair || $clock_repair}]
 
@@ -263,15 +265,22 @@ if { $after_setup < min($setup, $setup_margin) && !$clock_gain } {
 if { $after_hold < min($hold, $hold_margin) && !$clock_gain } {
   lappend worse "hold"
 }
+# Follow a turned-back split pass with one that repairs timing on the
+# database that the split pass began on, since the split pass repaired none.
 if { [llength $worse] } {
   file copy -force $results/$base $results/6_1_fill.odb
   puts "eco: the repair left [join $worse {, }] worse than $base, so that database stands"
-  return
+  if { $split == 0 || $pass == $passes } {
+    return
+  }
+  set ::env(ECO_SPLIT) 0
+  set left 1
+} else {
+  set left [expr {$after_setup < $setup_margin || $after_hold < $hold_margin || $after_clock > 0 ||
+    ($electrical && $after_slew + $after_cap + $after_fanout > 0)}]
 }
 
 # Run another pass on the result while a miss is left
-set left [expr {$after_setup < $setup_margin || $after_hold < $hold_margin || $after_clock > 0 ||
-  ($electrical && $after_slew + $after_cap + $after_fanout > 0)}]
 if { $left && $pass < $passes } {
   set next [expr {$pass + 1}]
   file copy -force $results/6_1_fill.odb $results/5_4_eco_pass$pass.odb

@@ -229,6 +229,36 @@ proc eco_clock_split { net index } {
     }
   }
 
+  # Keep a copy only within reach of its input net
+  # A copy is driven from its original's input net, which must then reach
+  # it. The base top of the release run copied a driver that sat midway
+  # between its two loads, 186.5 um from any other pin of its input net, and
+  # the copy's input read 224 ps at SS.
+  if { $copy } {
+    set driver_inst [$driver getInst]
+    set input_net [[$driver_inst findITerm A] getNet]
+    set nearest 1e18
+    foreach iterm [$input_net getITerms] {
+      if { [$iterm getInst] eq $driver_inst } {
+        continue
+      }
+      lassign [eco_inst_centre [$iterm getInst]] x y
+      set nearest [expr {min($nearest, abs($centre_x - $x) + abs($centre_y - $y))}]
+    }
+    foreach bterm [$input_net getBTerms] {
+      set box [$bterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set nearest [expr {min($nearest, abs($centre_x - $x) + abs($centre_y - $y))}]
+    }
+    if { [ord::dbu_to_microns $nearest] > $::env(ECO_CLOCK_COPY_REACH) } {
+      puts [format "eco: clock net %s: a copy of %s at %.1f %.1f um would lie %.1f um from its input net %s, over %s um, so the net stays" \
+        [$net getName] [$driver_inst getName] [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] \
+        [ord::dbu_to_microns $nearest] [$input_net getName] $::env(ECO_CLOCK_COPY_REACH)]
+      return 0
+    }
+  }
+
   # Make the new driver and move the far loads to it
   set name clkbuf_eco_$index
   set new_net_name clknet_eco_$index
