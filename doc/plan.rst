@@ -473,10 +473,16 @@ clock pins over 54 ps at TT (90% of sign-off's bar) and tree-buffer inputs
 over 95 ps at SS have their nets split in two by the places of their loads.
 The far half gets a copy of the buffer driver on its input net, or the
 buffer moves to its loads where all of them lie away from it, and the
-changed nets are routed again. At the top the same stage counts the port
+changed nets are routed again. A copy is made only within 110 um of another
+pin of that input net. At the branch nets' 31.3 ohm and 0.137 fF per um,
+110 um of wire into a ``BUFx24`` input has an Elmore delay of 34 ps, about
+74 ps of transition of its own. At the top the same stage counts the port
 registers that lie over 50 ps from their mean arrival at SS or FF and
-balances them with ``flow/pfe_top/port_skew.tcl``. A pass that leaves a
-miss is followed by a second on its result. ``scripts/clock_slew.sh`` reads the slew
+balances them with ``flow/pfe_top/port_skew.tcl``. A pass that splits nets
+repairs no setup or hold, because the split nets have no extracted wires
+until they are routed. A pass that leaves a miss is followed by another on
+its result, up to three, and the last splits nothing, so that timing is
+repaired on extracted wires. ``scripts/clock_slew.sh`` reads the slew
 at every pin of the clock network on the final layouts, the cluster alone
 and the top flat over its four clusters, at SS, TT and FF in both modes, and
 ``make signoff`` fails where one is over the SDC's limit.
