@@ -771,6 +771,28 @@ Top
      - 0 router violations, 0 sign-off DRC
      - 4,342.2 of cells
      - signoff.rst
+   * - Base top of the thirteenth ``make signoff``, stopped before judging
+     - d064515
+     - ECO of three passes (four split nets, then hold repair twice on
+       extracted wires) in 3 h 59 min; not judged
+     - +12.3 (ECO)
+     - 0
+     - -3.0 (FF, ECO)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
+   * - Range-noise top of the same run
+     - d064515
+     - ECO stopped in its third pass; the first split eight nets, and hold
+       at FF fell from -4.1 to -20.1 ps on the routed split nets
+     - +11.4 (ECO)
+     - 0
+     - -20.1 (FF, ECO)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
 
 Function checks
 ---------------

@@ -27,8 +27,9 @@ endpoints), and the project's clock-tree transition script reads 224.1 ps
 at SS on two of its tree pins. Both misses come from its routed-database
 ECO, which split clock nets and repaired timing in one session while the new
 nets had no wires. The ECO now repairs timing only in a pass after the split
-nets are routed (a4f01af), which has not been run yet. Release 1.0 is not
-declared.
+nets are routed (a4f01af, d064515). A run with it was stopped before judging,
+with the base top at -3.0 ps of hold at FF in the ECO's reading. Release 1.0
+is not declared.
 
 ## Targets and measured results
 
@@ -82,9 +83,13 @@ Open, in the order they will be taken:
 1. The base top's hold at FF (-29.4 ps at FF, -11.5 ps at TT) and its
    clock-path transition (224.1 ps at SS on the input of `clkbuf_eco_1_6`, the copy of the
    driver `clkbuf_repair_8` that its split placed among the far loads),
-   both listed in `signoff/pending`. The ECO of a4f01af is tried first on the
-   base top's routed database of the recorded run, and then a whole
-   recorded run is made again.
+   both listed in `signoff/pending`. Since a4f01af and d064515 the ECO
+   splits clock nets first, keeps a copy within 110 um of its input net and
+   repairs hold on extracted wires. A thirteenth `make signoff` at d064515
+   (`runs/signoff.rst`) was stopped before judging: its base top's ECO left
+   hold at FF at -3.0 ps in its own reading after three passes, because each
+   routed repair lost 7 to 13 ps of the hold it had found, and no tree pin
+   over 95 ps. The next change is a hold margin in the ECO's repair passes.
 2. The release run. `signoff` refuses `--release` together with `--record`,
    so it is a second `make signoff`, with `SIGNOFF_FLAGS=--release`, on the
    commit that holds the record of the same layouts. The hand-off views and
@@ -93,7 +98,10 @@ Open, in the order they will be taken:
    to build both revisions (each top's ECO 1 h 50 min to 2 h 26 min, in
    routes of 32 to 62 minutes, twice restarted after the router met a pin
    with no access point) and about an hour and a half to judge them. Two
-   top routes side by side need 42 to 46 GB of the machine's 48 GB.
+   top routes side by side need 42 to 46 GB of the machine's 48 GB. In the
+   thirteenth pass the base top's three ECO passes took 3 h 59 min, in
+   routes of 10 to 75 minutes that the router restarted on pins without
+   access points, so a whole run no longer fits a sitting of six hours.
 
 ## Building and testing
 
