@@ -152,8 +152,9 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # APB handshake, clk to pclk
-# The acknowledge, read data and the core reset state cross back the same
-# way, bounded by one pclk period.
+# The acknowledge and the core reset state enter pfe_sync. The read data
+# and error are written with the acknowledge and held, through a core reset
+# too, until the next access, so one pclk period bounds them.
 set_max_delay $pclk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 

@@ -62,17 +62,29 @@ is released within six cycles after it goes high.
 A core reset alone leaves the SRAM contents undefined in use: after it the
 status bits ``INITIALIZED`` and ``MAP_VALID`` read 0, every setting returns to
 its reset value, and you must load the map and run Init again before the next
-update. An APB access that is in progress when the core enters reset, and
-every access that starts while the APB side sees the core in reset, ends with
-``pslverr`` within ten ``pclk`` cycles. After its reset the core ignores an
-APB request that is already pending until it has seen the request withdrawn,
-so an access that was cut by the reset is never carried out late.
+update.
+
+An APB access that the core answered before it entered reset can still end
+normally, because the answer is already crossing to ``pclk``. Its
+``s_apb_pready`` then rises at one of the first three ``pclk`` edges after the
+core enters reset, which is at most 35 ns (28 ``clk`` cycles) after ``rst_n``
+falls. A read that ends this way returns the value that it read. The reset
+undoes a write that ends this way, and it cancels the command of a ``COMMAND``
+write, so that command sets no bit in ``IRQ_STATUS``. Every other access that
+is in progress when the core enters reset, and every access that starts while
+the APB side sees the core in reset, ends with ``pslverr`` within ten ``pclk``
+cycles. After its reset the core ignores an APB request that is already
+pending until it has seen the request withdrawn, so an access that was cut by
+the reset is never carried out late.
 
 An APB reset alone ends any access in progress without a response. A write
-that was in progress may or may not have taken effect, and you should read the
-register back. The core keeps running. The first access after ``presetn`` is
-released is accepted normally once the handshake has returned to rest, which
-takes at most six ``pclk`` cycles, during which ``s_apb_pready`` stays low.
+that was in progress has then either taken effect with its own value or had no
+effect. Read the register back to tell which. ``COMMAND`` cannot be read back,
+so ``STATUS.BUSY`` and the command's completion bit in ``IRQ_STATUS`` show
+whether the command started. The core keeps running. The first access after
+``presetn`` is released is accepted normally once the handshake has returned
+to rest, which takes at most six ``pclk`` cycles, during which
+``s_apb_pready`` stays low.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``s_axis_beam_tready``, ``m_axi_rready``, ``m_axi_arvalid``,
@@ -114,7 +126,8 @@ following holds:
 * a write to a read-only register;
 * a write that is refused while the engine is busy (see below);
 * a write of an unsupported value (``LOG2_N`` above 8, an unknown ``COMMAND``);
-* the core is in reset, or enters reset during the access.
+* the core is in reset, or enters reset during the access before it has
+  answered it (see "Clocks and resets").
 
 ``s_apb_prdata`` is zero on a write and on a refused access.
 

@@ -516,12 +516,13 @@ that scan controls the resets.
 
 What a reset of one domain alone does is given in the Tarboro-PFE interface,
 section "Clocks and resets". In short, a core reset returns every setting to
-its reset value, marks the map and the particle set invalid, ends any APB
-access with ``pslverr``, and ignores a request still pending at its end until
-the request has been withdrawn. An APB reset drops the access in progress and
-leaves the core running. Because ``rst_n`` is also the reset of the AXI4 read
-port, the SoC asserts it only together with the reset of the interconnect
-port that it faces, so no beat of an old burst can arrive after a core reset.
+its reset value, marks the map and the particle set invalid, ends with
+``pslverr`` every APB access that it has not yet answered, and ignores a
+request still pending at its end until the request has been withdrawn. An APB
+reset drops the access in progress and leaves the core running. Because
+``rst_n`` is also the reset of the AXI4 read port, the SoC asserts it only
+together with the reset of the interconnect port that it faces, so no beat of
+an old burst can arrive after a core reset.
 
 Boundary budgets
 ----------------

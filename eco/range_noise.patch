@@ -558,7 +558,7 @@
      endcase
    end
  
-@@ -250,6 +270,8 @@
+@@ -252,6 +272,8 @@
        dir_hi        <= '0;
        irq_enable    <= '0;
        stat_choice   <= '0;
@@ -567,7 +567,7 @@
      end else if (write_accepted) begin
        case (word)
          CONTROL:       enable        <= value[0];
-@@ -275,12 +297,35 @@
+@@ -277,12 +299,35 @@
          end
          IRQ_ENABLE:    irq_enable    <= value[4:0];
          STAT_SELECT:   stat_choice   <= value[5:0];
@@ -603,7 +603,7 @@
    // Start a command
    assign command_start = write_accepted && word == COMMAND;
    assign command_code  = value[1:0];
-@@ -306,12 +351,15 @@
+@@ -308,12 +353,15 @@
        SHIFT_Y:       forward_target = 8'h0A;
        INV_VAR:       forward_target = 8'h0D;
        COST_CLAMP:    forward_target = 8'h0E;
@@ -619,7 +619,7 @@
                              :                                     {16'd0, value[15:0]};
  
    always_ff @(posedge clk) begin
-@@ -365,4 +413,15 @@
+@@ -367,4 +415,15 @@
  
    assign stat_select = stat_choice[3:0];
  

@@ -45,20 +45,30 @@ module pfe_apb_regs (
     .q       ({acknowledge_synced, alive_synced})
   );
 
+  wire access_begin = state == IDLE && psel && !acknowledge_synced && alive_synced;
+
+  // Hold the access word until the next access
+  // The core can still start an access from a request that an APB reset
+  // withdrew, so the word has no reset and keeps its value.
+  always_ff @(posedge pclk) begin
+    if (apb_reset_n && access_begin) begin
+      request_write   <= pwrite;
+      request_address <= paddr;
+      request_data    <= pwdata;
+    end
+  end
+
   // Sequence one access at a time. After a reset the synchronizer outputs
   // read zero for two cycles, so the handshake is trusted to be at rest only
   // after three clean samples of the acknowledge.
   always_ff @(posedge pclk) begin
     if (!apb_reset_n) begin
-      state           <= SETTLE;
-      settle_count    <= '0;
-      request         <= 1'b0;
-      request_write   <= 1'b0;
-      request_address <= '0;
-      request_data    <= '0;
-      prdata          <= '0;
-      pready          <= 1'b0;
-      pslverr         <= 1'b0;
+      state        <= SETTLE;
+      settle_count <= '0;
+      request      <= 1'b0;
+      prdata       <= '0;
+      pready       <= 1'b0;
+      pslverr      <= 1'b0;
     end else begin
       case (state)
         SETTLE: begin
@@ -78,11 +88,8 @@ module pfe_apb_regs (
               pready  <= 1'b1;
               pslverr <= 1'b1;
             end else begin
-              state           <= WAIT_ACK;
-              request         <= 1'b1;
-              request_write   <= pwrite;
-              request_address <= paddr;
-              request_data    <= pwdata;
+              state   <= WAIT_ACK;
+              request <= 1'b1;
             end
           end
         end

@@ -209,19 +209,21 @@ module pfe_registers #(
   // Answer the access
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      acknowledge    <= 1'b0;
-      response_data  <= '0;
-      response_error <= 1'b0;
-    end else begin
-      if (!request_synced) begin
-        acknowledge <= 1'b0;
-      end else if (access_valid) begin
-        acknowledge <= 1'b1;
-      end
-      if (access_valid) begin
-        response_error <= access_error;
-        response_data  <= (access_write || access_error) ? 32'd0 : read_value;
-      end
+      acknowledge <= 1'b0;
+    end else if (!request_synced) begin
+      acknowledge <= 1'b0;
+    end else if (access_valid) begin
+      acknowledge <= 1'b1;
+    end
+  end
+
+  // Hold the response until the next access
+  // The APB side can take an answer up to three pclk edges after the core
+  // enters reset, so the response has no reset and keeps its value.
+  always_ff @(posedge clk) begin
+    if (reset_n && access_valid) begin
+      response_error <= access_error;
+      response_data  <= (access_write || access_error) ? 32'd0 : read_value;
     end
   end
 

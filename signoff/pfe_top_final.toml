@@ -95,13 +95,13 @@ reason = "the core's acknowledge and reset state enter the APB side through pfe_
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.request_write$*", "u_apb_regs.request_address*", "u_apb_regs.request_data*"]
-reason = "held from before the request rises until the acknowledge returns, and taken only when the synchronized request starts an access"
+reason = "written in the pclk cycle in which the request rises, held through an APB reset until the next access begins after the acknowledge is seen low, and taken only when the synchronized request starts an access"
 
 # Response back to the APB side
 [[crossing]]
 scheme = "qualified"
 from = ["u_registers.response_data*", "u_registers.response_error$*"]
-reason = "held while the acknowledge is high, and taken only when the synchronized acknowledge completes the access"
+reason = "written in the clk cycle in which the acknowledge rises, held through a core reset until the next access, and taken only when the synchronized acknowledge and core state both show the answer"
 
 # Resets in functional mode
 [[crossing]]
