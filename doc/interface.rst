@@ -117,10 +117,10 @@ APB3 slave
      - out
 
 Every register lives in the core domain. Each access, read or write, crosses
-to ``clk`` through a request and acknowledge handshake, so an access takes
-several ``pclk`` cycles and ``s_apb_pready`` is low until it completes. An
-access ends with ``s_apb_pslverr`` high, and has no effect, when any of the
-following holds:
+to ``clk`` through a request and acknowledge handshake, so ``s_apb_pready`` is
+low for several ``pclk`` cycles. An access that meets no reset ends within six
+``pclk`` cycles of its setup phase. An access ends with ``s_apb_pslverr``
+high, and has no effect, when any of the following holds:
 
 * ``s_apb_paddr[1:0]`` is not zero, or the address is not in the register map;
 * a write to a read-only register;
@@ -171,20 +171,26 @@ is 1.
      - WO
      - \-
      - refused
-     - [31:0] 1 load map, 2 Init, 3 Shift. Every other value is refused
+     - [31:0] 1 load map, 2 Init, 3 Shift. Every other value is refused.
+       A read returns 0 without ``pslverr``
    * - 0x010
      - ``STATUS``
      - RO
      - 0
      - \-
-     - [0] ``BUSY``, [1] ``INITIALIZED``, [2] ``MAP_VALID``, [3] ``RECEIVING``
+     - [0] ``BUSY``, [1] ``INITIALIZED``, [2] ``MAP_VALID``, [3] ``RECEIVING``.
+       ``MAP_VALID`` is cleared when a load starts and set when it completes
+       without error. ``RECEIVING`` is 1 from the cycle after a packet's
+       first word is accepted through the cycle in which its ``tlast`` is
+       accepted, so a packet of one word never sets it
    * - 0x014
      - ``IRQ_STATUS``
      - RW1C
      - 0
      - accepted
      - [0] update done, [1] map done, [2] map error, [3] packet error,
-       [4] command done
+       [4] Init or Shift done. An event in the cycle in which a write of 1
+       clears its bit leaves the bit set
    * - 0x018
      - ``IRQ_ENABLE``
      - RW
@@ -196,7 +202,8 @@ is 1.
      - RW
      - 0
      - refused
-     - [31:8] byte address of the window; [7:0] read as zero
+     - [31:8] byte address of the window; [7:0] read as zero. Burst
+       addresses wrap modulo 2^32
    * - 0x020
      - ``LOG2_N``
      - RW
@@ -306,7 +313,9 @@ is 1.
      - RO
      - 0
      - \-
-     - [31:0] ``clk`` cycles of the last scoring phase
+     - [31:0] ``clk`` cycles of the last scoring phase, counted at the top
+       from the clusters' score command to the arrival of the last
+       log-weight. It is within two cycles of the largest cluster counter 0
    * - 0x068
      - ``STAT_SELECT``
      - RW
@@ -349,16 +358,17 @@ Busy and the order of accesses
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``STATUS.BUSY`` is set in the cycle after the engine accepts a command or the
-first word of a beam packet, and cleared when the command completes or the
-update's pose beat has been taken. While it is 1, every write marked *refused*
-above ends with ``pslverr`` and changes nothing, so the settings that an update
-or command uses are fixed from its start to its end. Reads are always
-accepted. A write that the core carries out in the same cycle as the
-acceptance of a command or of a packet's first word is applied, and the
-command or update uses the new value. Two operations never overlap: a
-``COMMAND`` write while busy is refused, and the beam stream is not ready in
-the cycle in which the core carries out a ``COMMAND`` write, so a command and
-a packet never start in the same cycle.
+first word of a beam packet. It is cleared in the cycle in which
+``IRQ_STATUS`` shows the command's completion bit, or bit 0 at the end of an
+update, and ``s_axis_beam_tready`` can be 1 again from that cycle. While it is
+1, every write marked *refused* above ends with ``pslverr`` and changes
+nothing, so the settings that an update or command uses are fixed from its
+start to its end. Reads are always accepted. A write that the core carries out
+in the same cycle as the acceptance of a command or of a packet's first word
+is applied, and the command or update uses the new value. Two operations never
+overlap: a ``COMMAND`` write while busy is refused, and the beam stream is not
+ready in any cycle in which the core carries out an access to offsets 0x00C to
+0x00F, so a command and a packet never start in the same cycle.
 
 A packet that starts no update (section "Beam stream slave") clears
 ``STATUS.BUSY`` in the cycle after the engine accepts its ``tlast``. A write
@@ -521,14 +531,17 @@ Beam stream slave
      - out
 
 ``s_axis_beam_tready`` is 1 while a packet is being received, and otherwise
-while ``CONTROL.ENABLE`` is 1, the engine is idle and no ``COMMAND`` write is
-being carried out. It is 0 during an update and a command, so a packet that
-arrives then waits on the stream. Packets are
-delimited by ``tlast`` alone. A packet whose ``tlast`` comes before word 65 or
-after it is consumed through its ``tlast``, sets ``IRQ_STATUS`` bit 3 and
-starts no update, and the next packet is received normally. A packet received
-while ``STATUS.INITIALIZED`` is 0 is treated the same way. An update starts
-only after a complete packet.
+while ``CONTROL.ENABLE`` is 1, ``STATUS.BUSY`` is 0 and the core is carrying
+out no access to offsets 0x00C to 0x00F. Any such access drops it for one
+cycle, whether it is a read, a refused write or a misaligned access, but the
+access starts nothing and no word is lost. ``s_axis_beam_tready`` is 0 during
+an update and a command, so a packet that arrives then waits on the stream.
+Packets are delimited by ``tlast`` alone. A packet whose ``tlast`` comes
+before word 65 or after it is consumed through its ``tlast``, sets
+``IRQ_STATUS`` bit 3 in the second cycle after the cycle in which its
+``tlast`` is accepted, and starts no update, and the next packet is received
+normally. A packet received while ``STATUS.INITIALIZED`` is 0 is treated the
+same way. An update starts only after a complete packet.
 
 AXI4 read master
 ----------------
@@ -574,8 +587,9 @@ b div 16) in [127:64].
 The reader counts the beats of each burst. A burst whose ``rlast`` comes
 early or late, or any beat with ``rresp`` other than OKAY, ends the load: no
 further burst is issued, the current burst is taken through its ``rlast``,
-``STATUS.MAP_VALID`` is cleared, and ``IRQ_STATUS`` bit 2 is set in place of
-bit 1. The map banks then hold a mix of the old and the new window.
+``STATUS.MAP_VALID`` stays 0, and ``IRQ_STATUS`` bit 2 is set in place of
+bit 1. The beat that shows the error and every beat after it are not
+written, so each tile holds either its old or its new contents.
 
 Pose stream master
 ------------------
@@ -1008,8 +1022,8 @@ from the current bank and writes the word back with the new byte. The
 next slot's log-weight waits for that write, so ``lw_valid`` pulses are at
 least four cycles apart, and ``ctl_done`` of the score command follows the
 write of the last active slot. The count writes can lengthen scoring but
-never change a result. The time of scoring while ``ENABLE`` is 1 is not
-specified.
+never change a result. Scoring with ``ENABLE`` at 1 meets the same bound as
+the base revision, 2,100 x 4 / N cycles a particle at N marchers.
 
 Order of accesses in the revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -743,8 +743,11 @@ only the beam setup reads the current bank during scoring, so the beam setup
 waits for the three cycles of each count write. It waits only when it would
 have read in those cycles, so each particle's count write delays the beam
 stream by at most three cycles. That fits the margin of the throughput table
-at every accepted count, the smallest being that at six marchers. Scoring
-with the enable set is still to be measured.
+at every accepted count, the smallest being that at six marchers. With the
+enable set, the cluster unit bench's case ``throughput`` at 6923f22 measured
+1,962.2 cycles a particle at four marchers against 2,100, 0.1 cycles more than
+with the enable clear (run record "Testbench runs for review rows S4 and S8 to
+S11").
 
 The factors stay in the top's register block, which sends them to the clusters
 on the beam port, two in every cycle that carries no beam word. A scorer takes
