@@ -72,6 +72,7 @@
       "+test=workload",
       "+test=registers",
       "+test=apb_sweep",
+      "+test=apb_core_reset",
       "+test=core_resets",
       "+test=apb_resets",
       "+test=errors",

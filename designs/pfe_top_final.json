@@ -72,6 +72,7 @@
       "+test=workload +revision=1",
       "+test=registers +revision=1",
       "+test=apb_sweep +revision=1",
+      "+test=apb_core_reset +revision=1",
       "+test=core_resets +revision=1",
       "+test=apb_resets +revision=1",
       "+test=errors +revision=1",

@@ -4,7 +4,7 @@ Tarboro-PFE design review
 The plan was reviewed by engineers who had no part in it. They read only the
 requirements and the plan, and worked concrete cases through it step by step
 to find faults that they could show. Rows R1 to R13 are their findings, and
-rows S1 to S5 are later cases of the same kind. The plan and the Tarboro-PFE
+rows S1 to S5 and S15 are later cases of the same kind. The plan and the Tarboro-PFE
 interface now carry the fixes. The last column names the test case or check
 that covers a fix, and a fix counts as shown only once that check passes in a
 recorded run.
@@ -186,6 +186,21 @@ recorded run.
      - serious
      - The walker's distances have ten integer bits (unsigned 10.8).
      - Case ``rays`` in bench run ``cases``, and the marcher unit test
+   * - S15
+     - A core reset that falls after the core has answered an APB access,
+       but before the APB side has taken the answer. The APB side acts on
+       an acknowledge sampled before the reset and takes the response that
+       the reset has cleared, so a read of ``ID`` ends without ``pslverr``
+       and returns 0, and a write of ``SEED`` or a Shift ends without
+       ``pslverr`` although the reset undoes it.
+     - serious
+     - The response and the APB side's access word have no reset and
+       change only when the next access starts. The interface states that
+       an answered access can end normally up to the third ``pclk`` edge
+       after the core enters reset, with the value that it read, and that
+       the reset undoes its write or cancels its command.
+     - Bench run ``apb_core_reset`` (a 28-cycle reset falling in each
+       ``clk`` cycle of a read of ``ID``, a write of ``SEED`` and a Shift)
 
 Range-noise revision
 --------------------

@@ -385,8 +385,10 @@ signed off at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold also
 at FF. ``clk`` is also the LPDDR5 controller's clock, so tile reads from
 memory stay in one domain. The APB handshake is the only crossing between the
 domains. Its request and acknowledge, and the core's reset status, pass
-through ``pfe_sync``, and the address and data that they qualify are held
-stable until the acknowledge.
+through ``pfe_sync``. The access word that the request qualifies, and the
+response that the acknowledge qualifies, are written with their handshake
+signal and have no reset, so each stays as it is through a reset of either
+domain until the next access.
 
 In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
 100 MHz. The design has full scan. All flip-flops except the synchronizer

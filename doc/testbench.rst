@@ -73,6 +73,18 @@ Runs
        ``COMMAND`` write of Init, with ``pclk`` drifting against ``clk``
      - 90 us
      - 1 s
+   * - ``+test=apb_core_reset``
+     - A core reset of exactly 28 cycles started in each ``clk`` cycle of an
+       ``ID`` read, a ``SEED`` write and a ``COMMAND`` write of Shift, with
+       ``pclk`` drifting against ``clk``. An access that ends normally must
+       end within 45 ns of the fall of ``rst_n`` (see the readings below) and
+       a read must return the ID. One that ends with ``pslverr`` must return
+       0 and end within ten ``pclk`` cycles of the core entering reset.
+       Afterwards ``SEED`` must read 1, and after the Shift ``STATUS`` and
+       ``IRQ_STATUS`` must stay 0 for 3,000 cycles. Each access must end
+       both ways somewhere in the sweep
+     - 242 us
+     - 3 s
    * - ``+test=core_resets``
      - ``rst_n`` alone during a map load (the slave is reset with it), in the
        middle of a beam packet, during scoring, and with the pose stream
@@ -116,8 +128,8 @@ Runs
      - 24 to 26 s
 
 The wall times are for one thread on the development machine, alone and
-with four runs in parallel. Together the ten sign-off runs take about 30
-seconds.
+with four runs in parallel. Together the eleven sign-off runs took 21
+seconds of wall time at 112f53b, one after another on one core.
 
 The cluster partition's sign-off runs only ``+test=workload``, and it sees a
 cluster only through the pose beats. That is why the workload run goes on,
@@ -134,8 +146,8 @@ The design review's cases are covered as follows: R1 by the packet before
 Init in ``errors`` and by ``xcheck``, R2 by ``shift_edge``, R3 by
 ``equal_weights`` and the three update cases, R4 by ``workload``, R5 and R8
 by ``core_resets`` (R8 also by ``errors``), R6 and R10 by ``rays`` and the
-model's headings, R7 by ``apb_sweep`` and ``registers``, R11 by
-``apb_resets`` and R13 by ``last_weight``.
+model's headings, R7 by ``apb_sweep``, ``apb_core_reset`` and
+``registers``, R11 by ``apb_resets`` and R13 by ``last_weight``.
 
 Writes timed to the cycle
 -------------------------
@@ -275,7 +287,8 @@ The build takes about a minute. These plusargs are read as well:
    * - ``+period_ns=T``
      - ``clk`` period (1.25 by default)
    * - ``+pclk_period_ns=T``
-     - ``pclk`` period (10, or 10.013 in ``apb_sweep`` and ``random``)
+     - ``pclk`` period (10, or 10.013 in ``apb_sweep``, ``apb_core_reset``
+       and ``random``)
    * - ``+seed=N``
      - Seed of the random traffic and of the random choices of every run
    * - ``+case=NAME``
@@ -454,10 +467,15 @@ Where the specification leaves room, the testbench takes the reading below.
      - Reading in the testbench
    * - A reset "acts within four cycles"
      - Ports are judged from the fifth edge after the reset falls
-   * - An APB write that the core carried out just before its reset
-     - It may end without ``pslverr``, because its acknowledge was already
-       on the way. It must still end within ten ``pclk`` cycles of the
-       reset, and the command must not run after the reset
+   * - An APB access that ends after the core enters reset
+     - The core is taken to enter reset four ``clk`` cycles after ``rst_n``
+       falls, the latest that the rule allows. An access ends at the
+       ``pclk`` edge at which the master samples ``s_apb_pready`` high, one
+       edge after the one at which it rises. A normal end must therefore
+       come within 4 ``clk`` and 4 ``pclk`` cycles of the fall (45 ns), and
+       an end with ``pslverr`` within 4 ``clk`` and 10 ``pclk`` cycles
+       (105 ns). ``apb_sweep`` allows an end with ``pslverr`` one ``clk``
+       and one ``pclk`` cycle more
    * - ``LOG2_N`` above 8
      - Judged on the field ``[3:0]``, so 0xFFFF_FFF5 is accepted as 5.
        ``COMMAND`` is judged on all 32 bits

@@ -196,7 +196,7 @@ module pfe_tb;
     int found;
     if (!$value$plusargs("test=%s", name))
       name = "";
-    if (name == "apb_sweep" || name == "random")
+    if (name == "apb_sweep" || name == "apb_core_reset" || name == "random")
       pclk_period_ns = 10.013;
     found = $value$plusargs("pclk_period_ns=%f", pclk_period_ns);
     #(pclk_phase_ns);
@@ -1938,6 +1938,156 @@ module pfe_tb;
       fail("no COMMAND write cut by a core reset ended with pslverr");
   endtask
 
+  // Reset the core and set up one access of apb_core_reset
+  task automatic prepare_core_reset_access(input int kind);
+    fresh_start();
+    if (kind == 2) begin
+      apb_write(REG_LOG2_N, 32'h0);
+      apb_write(REG_IRQ_ENABLE, 32'h1F);
+    end
+  endtask
+
+  // Run: core reset of minimum length in every clk cycle of an ID read, a SEED write and a Shift
+  task automatic test_apb_core_reset();
+    logic [11:0] addresses [0:2] = '{REG_ID, REG_SEED, REG_COMMAND};
+    logic [31:0] values [0:2] = '{32'h0, 32'h1234_5678, 32'h3};
+    logic [11:0] after_addresses [0:2] = '{REG_ID, REG_SEED, REG_STATUS};
+    logic [31:0] after_values [0:2] = '{ID_VALUE, 32'h1, 32'h0};
+    logic [31:0] data;
+    logic [31:0] status;
+    string name;
+    string outcome;
+    bit write;
+    bit slverr;
+    bit completed;
+    int kind;
+    int offset;
+    int length;
+    int hold_cycles;
+    int okay_before;
+    int okay_after;
+    int refused;
+    longint start;
+    real fall_ns;
+    real enter_ns;
+    real okay_limit_ns;
+    real refused_limit_ns;
+
+    for (kind = 0; kind < 3; kind++) begin
+      write = (kind != 0);
+      name = (kind == 0) ? "ID read" : (kind == 1) ? "SEED write" : "Shift write";
+
+      // Measure the undisturbed access
+      progress({"undisturbed ", name});
+      prepare_core_reset_access(kind);
+      apb_access(write, addresses[kind], values[kind], data, slverr, completed);
+      if (!completed || slverr)
+        fail({"the undisturbed ", name, " did not end normally"});
+      if (kind == 0 && data !== ID_VALUE)
+        fail($sformatf("ID reads %08h, expected %08h", data, ID_VALUE));
+      length = int'((apb_last_end_ns - apb_last_start_ns) / clk_period_ns) + 2;
+      hold_cycles = 3000;
+      if (kind == 1)
+        apb_expect(REG_SEED, values[1], "after an undisturbed write");
+      if (kind == 2) begin
+        start = clk_cycle;
+        wait_irq(IRQ_COMMAND_DONE, command_limit, status);
+        if (2 * (clk_cycle - start) > hold_cycles)
+          hold_cycles = int'(2 * (clk_cycle - start));
+        $display("the Shift completes within %0d clk cycles of its write", clk_cycle - start);
+        apb_write(REG_IRQ_STATUS, IRQ_ALL);
+      end
+      $display("%s takes %0d clk cycles", name, length);
+
+      okay_before = 0;
+      okay_after = 0;
+      refused = 0;
+      for (offset = 0; offset <= length + 2; offset++) begin
+        bench_phase = $sformatf("core reset %0d clk cycles into the %s", offset, name);
+        prepare_core_reset_access(kind);
+
+        // Start a reset of minimum length in the chosen clk cycle of the access
+        fork
+          apb_access(write, addresses[kind], values[kind], data, slverr, completed);
+          begin
+            wait (s_apb_psel === 1'b1);
+            repeat (offset)
+              @(negedge clk);
+            fall_ns = $realtime;
+            core_reset(CORE_RESET_CYCLES);
+          end
+        join
+
+        // Check how the access ended
+        // The core enters reset at most 4 clk cycles after rst_n falls. A normal end raises pready at
+        // one of the next three pclk edges, so by 4 clk + 3 pclk (35 ns) after the fall, and the master
+        // samples it one pclk edge later, by 4 clk + 4 pclk (45 ns). An end with pslverr comes within
+        // ten pclk cycles of the core entering reset, so by 4 clk + 10 pclk (105 ns).
+        enter_ns = fall_ns + 4.0 * clk_period_ns;
+        okay_limit_ns = enter_ns + 4.0 * pclk_period_ns + 0.001;
+        refused_limit_ns = enter_ns + 10.0 * pclk_period_ns + 0.001;
+        if (!completed)
+          fail({"the ", name, " did not end"});
+        if (slverr) begin
+          refused = refused + 1;
+          outcome = "pslverr";
+          if (data !== 32'h0)
+            fail($sformatf("the %s ended with pslverr and prdata %08h, expected 0", name, data));
+          if (apb_last_end_ns < fall_ns)
+            fail({"the ", name, " ended with pslverr before rst_n fell"});
+          if (apb_last_end_ns > refused_limit_ns)
+            fail($sformatf("the %s ended with pslverr %0.3f ns after rst_n fell, limit %0.3f ns", name,
+                           apb_last_end_ns - fall_ns, refused_limit_ns - fall_ns));
+        end else begin
+          outcome = "OKAY";
+          if (apb_last_end_ns > okay_limit_ns)
+            fail($sformatf("the %s ended normally %0.3f ns after rst_n fell, limit %0.3f ns", name,
+                           apb_last_end_ns - fall_ns, okay_limit_ns - fall_ns));
+          if (kind == 0 && data !== ID_VALUE)
+            fail($sformatf("the ID read ended normally across a core reset and returned %08h, expected %08h",
+                           data, ID_VALUE));
+          if (apb_last_end_ns > enter_ns)
+            okay_after = okay_after + 1;
+          else
+            okay_before = okay_before + 1;
+        end
+        $display("  rst_n fell %0d clk cycles into the %s: %s, ended %0.3f ns after the fall", offset, name,
+                 outcome, apb_last_end_ns - fall_ns);
+
+        // Read back right after the reset
+        apb_access(1'b0, after_addresses[kind], 32'h0, data, slverr, completed);
+        if (!completed)
+          fail("the first access after the core reset was cut");
+        if (!slverr && data !== after_values[kind])
+          fail($sformatf("%s reads %08h right after the core reset, expected %08h",
+                         register_name(after_addresses[kind]), data, after_values[kind]));
+        wait_core_ready();
+
+        // Check what the reset left
+        if (kind == 1)
+          apb_expect(REG_SEED, 32'h1, "a SEED write cut by a core reset is undone");
+        if (kind == 2) begin
+          start = clk_cycle;
+          while (clk_cycle - start < hold_cycles) begin
+            apb_expect(REG_STATUS, 32'h0, "a Shift cut by a core reset must not run");
+            apb_expect(REG_IRQ_STATUS, 32'h0, "a Shift cut by a core reset must not run");
+            repeat (500) @(posedge clk);
+          end
+        end
+        apb_expect(REG_STATUS, 32'h0, "after a core reset during an access");
+        apb_expect(REG_IRQ_STATUS, 32'h0, "after a core reset during an access");
+      end
+
+      // Require both outcomes
+      progress($sformatf("%s: %0d reset positions, %0d ended OKAY after the reset acted, %0d before, %0d with pslverr",
+                         name, length + 3, okay_after, okay_before, refused));
+      if (okay_after == 0)
+        fail({"no ", name, " ended OKAY after the core reset acted"});
+      if (refused == 0)
+        fail({"no ", name, " ended with pslverr"});
+    end
+  endtask
+
   // Run: core reset alone in mid-traffic
   task automatic test_core_resets();
     int load_index;
@@ -2872,6 +3022,8 @@ module pfe_tb;
       watchdog_ns = 5.0e5;
     else if (test_name == "apb_sweep")
       watchdog_ns = 2.5e5;
+    else if (test_name == "apb_core_reset")
+      watchdog_ns = 6.0e5;
     else if (test_name == "range_noise")
       watchdog_ns = 3.0e6;
     else
@@ -2927,6 +3079,8 @@ module pfe_tb;
       test_registers();
     else if (test_name == "apb_sweep")
       test_apb_sweep();
+    else if (test_name == "apb_core_reset")
+      test_apb_core_reset();
     else if (test_name == "core_resets")
       test_core_resets();
     else if (test_name == "apb_resets")

@@ -18,8 +18,8 @@ for size in 256x64 256x128; do
     "$FLOW_HOME/platforms/asap7/verilog/fakeram_$size.v" > "$build/models/fakeram_$size.v"
 done
 
-runs=("updates" "cases" "workload" "registers" "apb_sweep" "core_resets" "apb_resets" "errors"
-      "random +seed=1" "random +seed=2")
+runs=("updates" "cases" "workload" "registers" "apb_sweep" "apb_core_reset" "core_resets"
+      "apb_resets" "errors" "random +seed=1" "random +seed=2")
 [ "$revision" = 1 ] && runs+=("range_noise")
 [ -n "${RUNS+set}" ] && read -r -a runs <<< "$RUNS"
 plusargs=()
