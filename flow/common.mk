@@ -71,6 +71,16 @@ export ECO_HOLD_MARGIN       = 0
 export ECO_SETUP_MARGIN      = 0
 export ECO_REROUTE_MARKERS  ?= 0
 
+# Aim hold repair above the margin
+# Once a hold miss starts a repair, it is repaired to 13 ps, because each
+# routed repair of the thirteenth pass's base top lost 7 to 13 ps of the
+# hold that it had found when its new buffers were routed and extracted.
+# The padding that follows skips an endpoint with under 50 ps of setup
+# slack, since a BUFx2_ASAP7_75t_R adds 24 to 45 ps at SS for loads up to
+# 5.8 fF and input transitions up to 40 ps.
+export ECO_HOLD_TARGET      = 13
+export ECO_PAD_SETUP_GUARD  = 50
+
 # Clock pins on the routed database
 # The tree is built on estimated wires, and leaf nets that the router takes
 # round crowded bins come out slower: the tenth pass's range-noise top read

@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_target [expr {[info exists ::env(ECO_HOLD_TARGET)] ? $::env(ECO_HOLD_TARGET) : $hold_margin}]
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set electrical [expr {![info exists ::env(ECO_ELECTRICAL)] || $::env(ECO_ELECTRICAL)}]
 set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : 1}]
@@ -200,16 +201,16 @@ if { $repair } {
     if { [sta::worst_slack -max] < $setup_margin } {
       repair_timing -setup -setup_margin $setup_margin -verbose
     }
-    if { [sta::worst_slack -min] < $hold_margin } {
-      repair_timing -hold -hold_margin $hold_margin -verbose
+    if { [sta::worst_slack -min] < $hold_target } {
+      repair_timing -hold -hold_margin $hold_target -verbose
     }
   }
 
   # Place the new and resized cells with every other cell held
   legalize_new_cells $cells_before
 
-  # Pad the endpoints that repair left under the margin
-  if { $split == 0 && [pad_hold_endpoints $hold_margin BUFx2_ASAP7_75t_R 6] } {
+  # Pad the endpoints that repair left under the target
+  if { $split == 0 && [pad_hold_endpoints $hold_target BUFx2_ASAP7_75t_R 6 $::env(ECO_PAD_SETUP_GUARD) pass${pass}_] } {
     legalize_new_cells $cells_before
   }
 
