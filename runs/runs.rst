@@ -316,6 +316,29 @@ Cluster
      - 0 router violations, 0 sign-off DRC
      - 5,322.8
      - signoff.rst
+   * - Base cluster of the fifteenth ``make signoff``, stopped in the tops'
+       ECO
+     - 90ce704
+     - GDS, ECO nothing to repair; SIGNOFF PASS, 27 passed, recorded
+     - +113.6 (sign-off)
+     - 0
+     - +3.2 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 5,013.9
+     - signoff.rst
+   * - Range-noise cluster of the same run
+     - 90ce704
+     - GDS; ECO split one leaf net for seven clock pins over 54 ps at TT,
+       routed in four rounds (three DRT-1231 stops) in 2 h 41 min; not
+       judged
+     - +82.4 (ECO)
+     - 0
+     - +2.3 (FF, ECO)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
 
 Top
 ---
@@ -791,6 +814,28 @@ Top
      - -20.1 (FF, ECO)
      - 0
      - 0 router violations
+     - \-
+     - signoff.rst
+   * - Base top of the fifteenth ``make signoff``, stopped in its ECO
+     - 90ce704
+     - route (+7.7 ps, +3.3 ps at FF); ECO first pass split three clock
+       nets; second pass repaired hold to 13 ps with 55 buffers and was
+       routing at the stop; not judged
+     - -2.7 (ECO, after the first pass)
+     - -2.7
+     - -23.4 (FF, ECO, after the first pass)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
+   * - Range-noise top of the same run
+     - 90ce704
+     - detailed route, paused for memory and stopped
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
      - \-
      - signoff.rst
 

@@ -8,14 +8,14 @@ pfe_cluster-base,core_area_um2,15090.4
 pfe_cluster-base,die_area_um2,15630.3
 pfe_cluster-base,excepted_endpoints,0
 pfe_cluster-base,exceptions,4
-pfe_cluster-base,hold_slack_ns,0.004166
+pfe_cluster-base,hold_slack_ns,0.003224
 pfe_cluster-base,period_ns,1.25
-pfe_cluster-base,power_mw,42.4868
+pfe_cluster-base,power_mw,42.4851
 pfe_cluster-base,scoring_cycles_per_particle,1964
-pfe_cluster-base,setup_slack_ns,0.110392
+pfe_cluster-base,setup_slack_ns,0.113605
 pfe_cluster-base,synth_cells,28552
 pfe_cluster-base,timed_endpoints,25630
-pfe_cluster-base,wire_length_um,214775
+pfe_cluster-base,wire_length_um,214754
 pfe_cluster-final,bench_marchers,4
 pfe_cluster-final,bench_particle_cycles,1964
 pfe_cluster-final,bench_workload_end_ns,77438

@@ -24,17 +24,20 @@ and the range-noise revision's frozen checks, which are the pin comparison,
 find the pins, their order and the outline of both levels unchanged from the
 base layouts. The base top gives SIGNOFF FAIL on hold at FF (-29.4 ps on 132
 endpoints), and the project's clock-tree transition script reads 224.1 ps
-at SS on two of its tree pins. Both misses come from its routed-database
-ECO, which split clock nets and repaired timing in one session while the new
-nets had no wires. The ECO now repairs timing only in a pass after the split
-nets are routed (a4f01af, d064515). A run with it was stopped before judging,
-with the base top at -3.0 ps of hold at FF in the ECO's reading. Release 1.0
-is not declared.
+at SS on two of its tree pins. Those layouts predate the APB handshake
+change of 112f53b, which changes the top's RTL in both revisions, so both
+tops must be laid out and judged again. The fifteenth `make signoff` at
+90ce704 signed off the base cluster again and was stopped in the tops' ECO
+(`runs/signoff.rst`). The clusters' RTL is unchanged since the recorded
+run. Release 1.0 is not declared.
 
 ## Targets and measured results
 
 Every figure below comes from the recorded `make signoff` run at 52ba46f
-(`runs/signoff.rst`, twelfth pass; figures in `runs/signoff.csv`). A
+(`runs/signoff.rst`, twelfth pass), except the base cluster's setup, hold,
+power and sign-off verdict, which come from the fifteenth pass at 90ce704 on
+the same cluster RTL (figures of both in `runs/signoff.csv`). The top
+figures are of layouts built before 112f53b. A
 "sign-off" figure is that run's `signoff` report of the level and revision
 named, and a script figure is the project's own script in the same run.
 Every timing, power and IR figure rests on the fakeram abstracts and their
@@ -42,8 +45,8 @@ typical views, so all are estimates.
 
 | Target (requirements) | Base revision | Range-noise revision | Where from | State |
 |---|---|---|---|---|
-| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 35 ps setup uncertainty | cluster +110.4 ps, top +8.0 ps | cluster +72.4 ps, top +21.8 ps | sign-off slack, func at SS | met |
-| Hold with 8 ps uncertainty at SS and FF | cluster +23.9 ps at SS and +4.2 ps at FF; top +20.2 ps at SS and **-29.4 ps at FF** (132 endpoints at FF and 20 at TT, on short paths in the normalizer's prefix sums) | cluster +25.8 ps and +1.6 ps; top +30.4 ps and +10.1 ps | sign-off slack | base top open, the rest met |
+| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 35 ps setup uncertainty | cluster +113.6 ps (fifteenth pass), top +8.0 ps | cluster +72.4 ps, top +21.8 ps | sign-off slack, func at SS | met |
+| Hold with 8 ps uncertainty at SS and FF | cluster +3.2 ps at FF (fifteenth pass; +23.9 ps at SS in the twelfth); top +20.2 ps at SS and **-29.4 ps at FF** (132 endpoints at FF and 20 at TT, on short paths in the normalizer's prefix sums) | cluster +25.8 ps and +1.6 ps; top +30.4 ps and +10.1 ps | sign-off slack | base top open, clusters met; both tops to be judged again on the current RTL |
 | Flat timing across the hierarchy | **hold -29.44 ps at FF func**; SS func setup +7.97 ps, hold +20.24 ps; shift passes | SS func setup +9.43 ps, hold +29.76 ps; FF func hold +5.79 ps; shift passes | `scripts/flat_timing.sh`, SS and FF, both modes | base open, range-noise met |
 | APB clock 100 MHz, asynchronous | crossings pass at both levels | crossings pass at both levels | sign-off crossings | met |
 | Modes func and scan shift at 100 MHz | shift setup +3.69 ns in the cluster, +5.49 ns in the top | +3.64 ns, +5.51 ns | sign-off slack, shift at SS | met |
@@ -62,9 +65,9 @@ typical views, so all are estimates.
 | Top pins AXI4 and APB north, beam west, pose east; signals on M1 to M7, M8 and M9 power | 410 pins on their sides, no signal above M7, straps up to M9 | the same | `scripts/top_floorplan_check.tcl` | met |
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | 1,964 cycles on the base workload | sign-off bench figure | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 synthesized, 31,468 placed; top 17,892 synthesized | 30,353 and 33,662; top 20,386 | sign-off size | within the limits |
-| Engine power in sustained scoring | 184.3 mW (each cluster 42.49 mW) | 186.8 mW (each cluster 42.91 mW), with the range-noise enable, factors and margin set | sign-off power | recorded |
+| Engine power in sustained scoring | 184.3 mW (each cluster 42.49 mW, again 42.49 mW in the fifteenth pass) | 186.8 mW (each cluster 42.91 mW), with the range-noise enable, factors and margin set | sign-off power | recorded |
 | Both revisions in the same outlines and pins | | cluster and top: pins, pin order and outline unchanged from the base layout | sign-off frozen of `signoff/pfe_cluster_final.toml` and `signoff/pfe_top_final.toml` | met |
-| `signoff run` PASS at every level | cluster SIGNOFF PASS (27 passed); top **SIGNOFF FAIL (27 passed, slack failed)** | cluster SIGNOFF PASS (28 passed); top SIGNOFF PASS (29 passed) | sign-off | three of four signed off; base top open |
+| `signoff run` PASS at every level | cluster SIGNOFF PASS (27 passed, twelfth and fifteenth passes); top **SIGNOFF FAIL (27 passed, slack failed)**, RTL before 112f53b | cluster SIGNOFF PASS (28 passed); top SIGNOFF PASS (29 passed), RTL before 112f53b | sign-off | clusters signed off; both tops open until judged on the current RTL |
 
 ## What is closed and what is open
 
@@ -76,32 +79,35 @@ lines and 99.0% of branches in the base cluster and 99.2% and 98.8% in the
 base top, with 90% and 93% of the drawn mutants caught (the survivors are
 listed in `runs/history.rst`). The base cluster, the range-noise cluster and
 the range-noise top sign off in the recorded run, and the project's scripts
-pass on the whole range-noise revision (scan shift through all 20 chains, flat timing, the clock-tree transition, the final-layout checks and the four-state check). CI passes.
+pass on the whole range-noise revision of that run (scan shift through all
+20 chains, flat timing, the clock-tree transition, the final-layout checks
+and the four-state check), whose top layout predates 112f53b. The base
+cluster signs off again in the fifteenth pass. CI passed at 0834ec3.
 
 Open, in the order they will be taken:
 
-1. The base top's hold at FF (-29.4 ps at FF, -11.5 ps at TT) and its
-   clock-path transition (224.1 ps at SS on the input of `clkbuf_eco_1_6`, the copy of the
-   driver `clkbuf_repair_8` that its split placed among the far loads),
-   both listed in `signoff/pending`. Since a4f01af and d064515 the ECO
-   splits clock nets first, keeps a copy within 110 um of its input net and
-   repairs hold on extracted wires. A thirteenth `make signoff` at d064515
-   (`runs/signoff.rst`) was stopped before judging: its base top's ECO left
-   hold at FF at -3.0 ps in its own reading after three passes, because each
-   routed repair lost 7 to 13 ps of the hold it had found, and no tree pin
-   over 95 ps. The next change is a hold margin in the ECO's repair passes.
-2. The release run. `signoff` refuses `--release` together with `--record`,
+1. Both tops, laid out and judged on the RTL of 112f53b. The recorded top
+   layouts predate it. In the fifteenth pass (`runs/signoff.rst`) the base
+   top routed with hold at FF +3.3 ps and setup +7.7 ps before its ECO, and
+   the ECO's first pass, which split three clock nets for its own clock
+   targets, took hold at FF to -23.4 ps. That is the third run in which the
+   splits cost more hold than they were meant to save. The ECO's clock
+   targets (54 ps at TT, 95 ps at SS) sit under sign-off's 60 ps and 100 ps,
+   so the next change splits only for pins over sign-off's bars. The hold
+   repair now aims at 13 ps (90ce704); its first routed result was not
+   reached.
+2. The base top's hold at FF and clock-path transition of the recorded run
+   (-29.4 ps, and 224.1 ps at SS on the input of `clkbuf_eco_1_6`), both in
+   `signoff/pending`, until a layout on the current RTL is judged.
+3. The release run. `signoff` refuses `--release` together with `--record`,
    so it is a second `make signoff`, with `SIGNOFF_FLAGS=--release`, on the
    commit that holds the record of the same layouts. The hand-off views and
    the integration notes are then rebuilt from it.
-3. Run time. The recorded run took about six and a half hours: 4 h 55 min
-   to build both revisions (each top's ECO 1 h 50 min to 2 h 26 min, in
-   routes of 32 to 62 minutes, twice restarted after the router met a pin
-   with no access point) and about an hour and a half to judge them. Two
-   top routes side by side need 42 to 46 GB of the machine's 48 GB. In the
-   thirteenth pass the base top's three ECO passes took 3 h 59 min, in
-   routes of 10 to 75 minutes that the router restarted on pins without
-   access points, so a whole run no longer fits a sitting of six hours.
+4. Run time. The twelfth pass took about six and a half hours. In the
+   fifteenth, one split leaf in the range-noise cluster cost 2 h 41 min of
+   routing in four rounds, each stopped by a new pin without an access
+   point, and two top routes side by side needed all of the machine's
+   48 GB. A whole run does not fit a sitting of six hours.
 
 ## Building and testing
 
