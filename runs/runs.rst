@@ -819,11 +819,12 @@ Top
    * - Base top of the fifteenth ``make signoff``, stopped in its ECO
      - 90ce704
      - route (+7.7 ps, +3.3 ps at FF); ECO first pass split three clock
-       nets; second pass repaired hold to 13 ps with 55 buffers and was
-       routing at the stop; not judged
-     - -2.7 (ECO, after the first pass)
-     - -2.7
-     - -23.4 (FF, ECO, after the first pass)
+       nets (-2.7 ps, -23.4 ps at FF); second pass repaired hold to 13 ps
+       with 55 buffers, routed in 40 min; third pass running at the stop;
+       not judged
+     - +8.9 (ECO, after the second pass)
+     - 0
+     - +5.1 (FF, ECO, after the second pass)
      - 0
      - 0 router violations
      - \-
