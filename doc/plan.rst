@@ -471,19 +471,22 @@ net is over.
 The estimate cannot see a leaf that the router takes round a crowded bin,
 or a leaf driver left far from its loads, so the ECO stage on the routed
 database reads the extracted clock pins again. Register, gate and macro
-clock pins over 54 ps at TT (90% of sign-off's bar) and tree-buffer inputs
-over 95 ps at SS have their nets split in two by the places of their loads.
+clock pins over 58 ps at TT (sign-off's bar is 60 ps) and tree-buffer inputs
+over 98 ps at SS (the SDC's limit is 100 ps) have their nets split in two by
+the places of their loads.
 The far half gets a copy of the buffer driver on its input net, or the
 buffer moves to its loads where all of them lie away from it, and the
-changed nets are routed again. A copy is made only within 110 um of another
-pin of that input net. At the branch nets' 31.3 ohm and 0.137 fF per um,
+changed nets are routed again. A copy stands at most 110 um from the driver
+of that input net, on the way to its loads where they lie farther, because
+its wire shares the input net's resistance from the driver out. At the
+branch nets' 31.3 ohm and 0.137 fF per um,
 110 um of wire into a ``BUFx24`` input has an Elmore delay of 34 ps, about
 74 ps of transition of its own. At the top the same stage counts the port
 registers that lie over 50 ps from their mean arrival at SS or FF and
 balances them with ``flow/pfe_top/port_skew.tcl``. A pass that splits nets
 repairs no setup or hold, because the split nets have no extracted wires
 until they are routed. A pass that leaves a miss is followed by another on
-its result, up to three, and the last splits nothing, so that timing is
+its result, up to four, and the last splits nothing, so that timing is
 repaired on extracted wires. ``scripts/clock_slew.sh`` reads the slew
 at every pin of the clock network on the final layouts, the cluster alone
 and the top flat over its four clusters, at SS, TT and FF in both modes, and

@@ -86,26 +86,31 @@ export ECO_PAD_SETUP_GUARD  = 50
 # round crowded bins come out slower: the tenth pass's range-noise top read
 # 114.9 ps at TT on a leaf of 14 loads 25 um from its buffer, routed over
 # 117 um. The ECO splits each leaf whose register or gate clock pins read
-# over 90% of sign-off's 60 ps at TT, and each tree net whose buffer inputs
-# read over 95 ps at SS against the SDC's 100 ps clock-path limit. A pass
-# that splits repairs no timing, and the last pass splits nothing, so that
-# setup and hold are repaired on extracted wires only. The tree target
-# leaves alone the cluster's SRAM clock buffers, whose inputs read up to
-# 91.0 ps in the tenth pass, at the far end of the branch nets that they
-# share with the register leaves.
-export ECO_CLOCK_PIN_SLEW   = 54
-export ECO_CLOCK_TREE_SLEW  = 95
-export ECO_PASSES           = 3
+# over 58 ps at TT against sign-off's 60 ps, and each tree net whose buffer
+# inputs read over 98 ps at SS against the SDC's 100 ps clock-path limit.
+# The targets keep 2 ps for the wires that a later pass moves. In three
+# runs with targets of 54 and 95 ps each pass that split cost 20 to 30 ps
+# of hold at FF, and some of its splits mended pins that sign-off passes.
+# A pass that splits repairs no timing, and the last pass splits nothing,
+# so that setup and hold are repaired on extracted wires only. Four passes
+# leave room for a split of the net above a split copy, as in the fifteenth
+# pass's base top, whose copy hung 105 um from its input net's driver and
+# read 150.6 ps. The tree target leaves alone the cluster's SRAM clock
+# buffers, whose inputs read up to 91.0 ps in the tenth pass, at the far
+# end of the branch nets that they share with the register leaves.
+export ECO_CLOCK_PIN_SLEW   = 58
+export ECO_CLOCK_TREE_SLEW  = 98
+export ECO_PASSES           = 4
 
 # Name the repeater that a split puts behind a net under a name of its own,
 # since the fill stage clears the tree's buffer list.
 export ECO_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L
 
-# Keep a split's copy within 110 um of another pin of its input net
+# Keep a split's copy within 110 um of the driver of its input net
 # At the branch nets' 31.3 ohm and 0.137 fF per um, 110 um of wire into a
 # BUFx24 input (2.27 fF at SS) has an Elmore delay of 34 ps, about 74 ps of
-# transition by itself, which leaves the input of the copy under the 95 ps
-# target with a sharp driver. At 186.5 um the estimate is 193 ps.
+# transition by itself, which leaves the input of the copy under the 98 ps
+# target with a sharp driver.
 export ECO_CLOCK_COPY_REACH = 110
 
 # Detailed routing

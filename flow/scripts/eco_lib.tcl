@@ -229,33 +229,40 @@ proc eco_clock_split { net index } {
     }
   }
 
-  # Keep a copy only within reach of its input net
-  # A copy is driven from its original's input net, which must then reach
-  # it. The base top of the release run copied a driver that sat midway
-  # between its two loads, 186.5 um from any other pin of its input net, and
-  # the copy's input read 224 ps at SS.
+  # Keep a copy within reach of its input net's driver
+  # A copy is driven from its original's input net, and its wire shares that
+  # net's resistance from the driver out, so the reach counts from the
+  # driver. Where the loads' centre lies farther, the copy stands at the
+  # reach on the way to them. The fifteenth pass's base top hung a copy
+  # 92 um from the nearest pin of its input net but 135 um from the net's
+  # driver, on 155 um of routed wire (3.6 kohm, 27 fF), and its input read
+  # 150.6 ps at SS.
   if { $copy } {
     set driver_inst [$driver getInst]
     set input_net [[$driver_inst findITerm A] getNet]
-    set nearest 1e18
+    set source_x ""
     foreach iterm [$input_net getITerms] {
-      if { [$iterm getInst] eq $driver_inst } {
-        continue
+      if { [$iterm isOutputSignal] } {
+        lassign [eco_inst_centre [$iterm getInst]] source_x source_y
       }
-      lassign [eco_inst_centre [$iterm getInst]] x y
-      set nearest [expr {min($nearest, abs($centre_x - $x) + abs($centre_y - $y))}]
     }
     foreach bterm [$input_net getBTerms] {
       set box [$bterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set nearest [expr {min($nearest, abs($centre_x - $x) + abs($centre_y - $y))}]
+      set source_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set source_y [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    if { [ord::dbu_to_microns $nearest] > $::env(ECO_CLOCK_COPY_REACH) } {
-      puts [format "eco: clock net %s: a copy of %s at %.1f %.1f um would lie %.1f um from its input net %s, over %s um, so the net stays" \
-        [$net getName] [$driver_inst getName] [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y] \
-        [ord::dbu_to_microns $nearest] [$input_net getName] $::env(ECO_CLOCK_COPY_REACH)]
+    if { $source_x eq "" } {
+      puts "eco: clock net [$net getName]: the input net [$input_net getName] has no driver, so the net stays"
       return 0
+    }
+    set distance [expr {abs($centre_x - $source_x) + abs($centre_y - $source_y)}]
+    set reach [ord::microns_to_dbu $::env(ECO_CLOCK_COPY_REACH)]
+    if { $distance > $reach } {
+      set scale [expr {double($reach) / $distance}]
+      set centre_x [expr {round($source_x + ($centre_x - $source_x) * $scale)}]
+      set centre_y [expr {round($source_y + ($centre_y - $source_y) * $scale)}]
+      puts [format "eco: clock net %s: the loads' centre lies %.1f um from the driver of %s, so the copy stands %s um from it" \
+        [$net getName] [ord::dbu_to_microns $distance] [$input_net getName] $::env(ECO_CLOCK_COPY_REACH)]
     }
   }
 
