@@ -25,14 +25,14 @@ pfe_cluster-final,core_area_um2,15090.4
 pfe_cluster-final,die_area_um2,15630.3
 pfe_cluster-final,excepted_endpoints,0
 pfe_cluster-final,exceptions,4
-pfe_cluster-final,hold_slack_ns,0.001622
+pfe_cluster-final,hold_slack_ns,0.002283
 pfe_cluster-final,period_ns,1.25
-pfe_cluster-final,power_mw,42.9068
+pfe_cluster-final,power_mw,42.9061
 pfe_cluster-final,scoring_cycles_per_particle,1964
-pfe_cluster-final,setup_slack_ns,0.072413
+pfe_cluster-final,setup_slack_ns,0.082353
 pfe_cluster-final,synth_cells,30353
 pfe_cluster-final,timed_endpoints,27086
-pfe_cluster-final,wire_length_um,228665
+pfe_cluster-final,wire_length_um,228609
 pfe_top-base,bench_marchers,4
 pfe_top-base,bench_particle_cycles,1964
 pfe_top-base,bench_workload_end_ns,73956
