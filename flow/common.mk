@@ -102,6 +102,11 @@ export ECO_CLOCK_PIN_SLEW   = 58
 export ECO_CLOCK_TREE_SLEW  = 98
 export ECO_PASSES           = 4
 
+# Resume a stopped ECO at a pass
+# ECO_RESUME_PASS=3 on make's command line starts again at pass 3 on the
+# result of pass 2 that the stopped run saved (5_4_eco_pass2.odb).
+export ECO_RESUME_PASS     ?=
+
 # Name the repeater that a split puts behind a net under a name of its own,
 # since the fill stage clears the tree's buffer list.
 export ECO_CLOCK_BUFFER     = BUFx12_ASAP7_75t_L

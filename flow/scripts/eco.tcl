@@ -23,6 +23,33 @@ set base [expr {$pass > 1 ? $::env(ECO_BASE) : "5_route.odb"}]
 set label [expr {$pass > 1 ? "pass${pass}_" : ""}]
 puts "eco: pass $pass of at most $passes, on $base"
 
+# Go on from a saved pass
+# With ECO_RESUME_PASS set to N, a stopped ECO starts again at pass N on the
+# result of pass N-1 that the stopped run saved, instead of repeating the
+# passes before it. A top's pass takes about an hour.
+if { $pass == 1 && [env_var_exists_and_non_empty ECO_RESUME_PASS] } {
+  set next $::env(ECO_RESUME_PASS)
+  set saved 5_4_eco_pass[expr {$next - 1}].odb
+  if { $next < 2 || $next > $passes || ![file exists $results/$saved]
+       || [file mtime $results/$saved] < [file mtime $results/5_route.odb] } {
+    error "eco: pass $next cannot resume, no $saved saved after 5_route.odb"
+  }
+  file copy -force $results/$saved $results/6_1_fill.odb
+  set ::env(ECO_BASE) $saved
+  set ::env(ECO_PASS) $next
+  set log $reports/5_4_eco_pass$next.log
+  puts "eco: resuming at pass $next on $saved, log $log"
+  if { [catch {
+    exec openroad -exit -no_init -threads $::env(NUM_CORES) $::env(PFE_FLOW_SCRIPTS)/eco_pass.tcl > $log 2>@1
+  } message] } {
+    error "eco: pass $next failed, see $log: $message"
+  }
+  foreach line [split [exec grep {^eco: } $log] \n] {
+    puts $line
+  }
+  return
+}
+
 # Time the routed database
 lassign [eco_measure $base ${label}before] setup hold slew cap fanout clock
 set timing_repair [expr {$setup < $setup_margin || $hold < $hold_margin}]
