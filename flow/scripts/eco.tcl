@@ -51,10 +51,12 @@ if { $pass == 1 && [env_var_exists_and_non_empty ECO_RESUME_PASS] } {
 }
 
 # Time the routed database
-lassign [eco_measure $base ${label}before] setup hold slew cap fanout clock
+# The count of clock misses has a name of its own because a later pass runs
+# at global scope, where the top's SDC loops over a variable named clock.
+lassign [eco_measure $base ${label}before] setup hold slew cap fanout clock_misses
 set timing_repair [expr {$setup < $setup_margin || $hold < $hold_margin}]
 set electrical_repair [expr {$electrical && $slew + $cap + $fanout > 0}]
-set clock_repair [expr {$clock > 0}]
+set clock_repair [expr {$clock_misses > 0}]
 
 # Split clock nets only ahead of the last pass
 # A split net has no wires until it is routed, so its loads' clock arrivals
@@ -122,9 +124,9 @@ if { $timing_repair && !$electrical_repair && !$clock_repair && [dict size $mark
   if { $setup < $setup_margin } {
     incr swaps [eco_swap 5_4_eco_swapped.odb setup $setup_margin $hold_margin]
   }
-  lassign [eco_measure 5_4_eco_swapped.odb ${label}swapped] swapped_setup swapped_hold slew cap fanout clock
+  lassign [eco_measure 5_4_eco_swapped.odb ${label}swapped] swapped_setup swapped_hold slew cap fanout clock_misses
   file delete $results/5_4_eco_${label}swapped.spef
-  if { $swapped_setup >= $setup_margin && $swapped_hold >= $hold_margin && $slew + $cap + $fanout + $clock == 0 } {
+  if { $swapped_setup >= $setup_margin && $swapped_hold >= $hold_margin && $slew + $cap + $fanout + $clock_misses == 0 } {
     file rename -force $results/5_4_eco_swapped.odb $results/6_1_fill.odb
     file delete $results/5_4_eco_${label}before.spef
     puts "eco: $swaps Vt swaps took every timing miss, the route stands"
@@ -283,10 +285,10 @@ if { $after_slew + $after_cap + $after_fanout > $slew + $cap + $fanout } {
 # A pass of timing repair moves some clock wires as the router makes room,
 # and the base top of the release run lost a second pass that took hold at
 # FF from -29.4 to -26.4 ps because one more tree buffer read over 95 ps.
-if { $after_clock > $clock && $split > 0 } {
+if { $after_clock > $clock_misses && $split > 0 } {
   lappend worse "clock"
 }
-set clock_gain [expr {$after_clock < $clock && $pass < $passes}]
+set clock_gain [expr {$after_clock < $clock_misses && $pass < $passes}]
 if { $after_setup < min($setup, $setup_margin) && !$clock_gain } {
   lappend worse "setup"
 }
