@@ -339,6 +339,17 @@ Cluster
      - 0 router violations
      - \-
      - signoff.rst
+   * - Range-noise cluster of the fifteenth run, judged in the sixteenth
+       pass
+     - 90ce704
+     - GDS; SIGNOFF PASS, 28 passed, recorded
+     - +82.4 (sign-off)
+     - 0
+     - +2.3 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 5,322.8
+     - signoff.rst
 
 Top
 ---
@@ -837,6 +848,32 @@ Top
      - \-
      - 0
      - \-
+     - \-
+     - signoff.rst
+   * - Base top of the fifteenth run, ECO run again in the sixteenth pass
+     - 6a7f139, then e7c6aa4
+     - ECO first pass split three nets, one copy held to 110 um from its
+       input net's driver (-2.6 ps, -5.9 ps at FF, one tree pin at
+       103.2 ps); second pass's split cleared it but was turned back by the
+       clock-count fault that e7c6aa4 mends; resumed at the second pass;
+       not judged
+     - -2.6 (ECO, first pass)
+     - -2.6
+     - -5.9 (FF, ECO, first pass)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
+   * - Range-noise top of the fifteenth run, routed in the sixteenth pass
+     - 6a7f139
+     - route 1 h 26 min (+15.0 ps, +5.8 ps at FF, root net 185.5 ps at
+       SS); ECO first pass split the root (-28.5 ps, -26.7 ps at FF);
+       second pass stopped with RSZ-0074; tree to be built again
+     - +15.0 (ECO, before repair)
+     - 0
+     - +5.8 (FF, ECO, before repair)
+     - 0
+     - 0 router violations
      - \-
      - signoff.rst
 
