@@ -27,16 +27,19 @@ endpoints), and the project's clock-tree transition script reads 224.1 ps
 at SS on two of its tree pins. Those layouts predate the APB handshake
 change of 112f53b, which changes the top's RTL in both revisions, so both
 tops must be laid out and judged again. The fifteenth `make signoff` at
-90ce704 signed off the base cluster again and was stopped in the tops' ECO
-(`runs/signoff.rst`). The clusters' RTL is unchanged since the recorded
-run. Release 1.0 is not declared.
+90ce704 signed off the base cluster again, and the sixteenth pass, on the
+same build, signed off the range-noise cluster (`runs/signoff.rst`). Both
+clusters thus give SIGNOFF PASS on layouts of the current RTL, whose cluster
+modules are unchanged since the recorded run. Neither top has yet been judged on
+the current RTL. Release 1.0 is not declared.
 
 ## Targets and measured results
 
 Every figure below comes from the recorded `make signoff` run at 52ba46f
-(`runs/signoff.rst`, twelfth pass), except the base cluster's setup, hold,
-power and sign-off verdict, which come from the fifteenth pass at 90ce704 on
-the same cluster RTL (figures of both in `runs/signoff.csv`). The top
+(`runs/signoff.rst`, twelfth pass), except the clusters' setup, hold, power
+and sign-off verdicts, which come from the fifteenth run's layouts at 90ce704
+on the same cluster RTL (the base cluster judged in the fifteenth pass, the
+range-noise cluster in the sixteenth; figures of all in `runs/signoff.csv`). The top
 figures are of layouts built before 112f53b. A
 "sign-off" figure is that run's `signoff` report of the level and revision
 named, and a script figure is the project's own script in the same run.
@@ -45,8 +48,8 @@ typical views, so all are estimates.
 
 | Target (requirements) | Base revision | Range-noise revision | Where from | State |
 |---|---|---|---|---|
-| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 35 ps setup uncertainty | cluster +113.6 ps (fifteenth pass), top +8.0 ps | cluster +72.4 ps, top +21.8 ps | sign-off slack, func at SS | met |
-| Hold with 8 ps uncertainty at SS and FF | cluster +3.2 ps at FF (fifteenth pass; +23.9 ps at SS in the twelfth); top +20.2 ps at SS and **-29.4 ps at FF** (132 endpoints at FF and 20 at TT, on short paths in the normalizer's prefix sums) | cluster +25.8 ps and +1.6 ps; top +30.4 ps and +10.1 ps | sign-off slack | base top open, clusters met; both tops to be judged again on the current RTL |
+| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 35 ps setup uncertainty | cluster +113.6 ps (fifteenth pass), top +8.0 ps | cluster +82.4 ps (sixteenth pass), top +21.8 ps | sign-off slack, func at SS | met |
+| Hold with 8 ps uncertainty at SS and FF | cluster +3.2 ps at FF (fifteenth pass; +23.9 ps at SS in the twelfth); top +20.2 ps at SS and **-29.4 ps at FF** (132 endpoints at FF and 20 at TT, on short paths in the normalizer's prefix sums) | cluster +2.3 ps at FF (sixteenth pass; +25.8 ps at SS in the twelfth); top +30.4 ps and +10.1 ps | sign-off slack | base top open, clusters met; both tops to be judged again on the current RTL |
 | Flat timing across the hierarchy | **hold -29.44 ps at FF func**; SS func setup +7.97 ps, hold +20.24 ps; shift passes | SS func setup +9.43 ps, hold +29.76 ps; FF func hold +5.79 ps; shift passes | `scripts/flat_timing.sh`, SS and FF, both modes | base open, range-noise met |
 | APB clock 100 MHz, asynchronous | crossings pass at both levels | crossings pass at both levels | sign-off crossings | met |
 | Modes func and scan shift at 100 MHz | shift setup +3.69 ns in the cluster, +5.49 ns in the top | +3.64 ns, +5.51 ns | sign-off slack, shift at SS | met |
@@ -65,9 +68,9 @@ typical views, so all are estimates.
 | Top pins AXI4 and APB north, beam west, pose east; signals on M1 to M7, M8 and M9 power | 410 pins on their sides, no signal above M7, straps up to M9 | the same | `scripts/top_floorplan_check.tcl` | met |
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | 1,964 cycles on the base workload | sign-off bench figure | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 synthesized, 31,468 placed; top 17,892 synthesized | 30,353 and 33,662; top 20,386 | sign-off size | within the limits |
-| Engine power in sustained scoring | 184.3 mW (each cluster 42.49 mW, again 42.49 mW in the fifteenth pass) | 186.8 mW (each cluster 42.91 mW), with the range-noise enable, factors and margin set | sign-off power | recorded |
+| Engine power in sustained scoring | 184.3 mW (each cluster 42.49 mW, again 42.49 mW in the fifteenth pass) | 186.8 mW (each cluster 42.91 mW, again 42.91 mW in the sixteenth pass), with the range-noise enable, factors and margin set | sign-off power | recorded |
 | Both revisions in the same outlines and pins | | cluster and top: pins, pin order and outline unchanged from the base layout | sign-off frozen of `signoff/pfe_cluster_final.toml` and `signoff/pfe_top_final.toml` | met |
-| `signoff run` PASS at every level | cluster SIGNOFF PASS (27 passed, twelfth and fifteenth passes); top **SIGNOFF FAIL (27 passed, slack failed)**, RTL before 112f53b | cluster SIGNOFF PASS (28 passed); top SIGNOFF PASS (29 passed), RTL before 112f53b | sign-off | clusters signed off; both tops open until judged on the current RTL |
+| `signoff run` PASS at every level | cluster SIGNOFF PASS (27 passed, twelfth and fifteenth passes); top **SIGNOFF FAIL (27 passed, slack failed)**, RTL before 112f53b | cluster SIGNOFF PASS (28 passed, twelfth and sixteenth passes); top SIGNOFF PASS (29 passed), RTL before 112f53b | sign-off | clusters signed off; both tops open until judged on the current RTL |
 
 ## What is closed and what is open
 
@@ -87,16 +90,18 @@ cluster signs off again in the fifteenth pass. CI passed at 0834ec3.
 Open, in the order they will be taken:
 
 1. Both tops, laid out and judged on the RTL of 112f53b. The recorded top
-   layouts predate it. In the fifteenth pass (`runs/signoff.rst`) the base
-   top routed with hold at FF +3.3 ps and setup +7.7 ps before its ECO, and
-   the ECO's first pass, which split three clock nets for its own clock
-   targets, took hold at FF to -23.4 ps. That is the third run in which the
-   splits cost more hold than they were meant to save. The ECO's clock
-   targets (54 ps at TT, 95 ps at SS) sit under sign-off's 60 ps and 100 ps,
-   so the next change splits only for pins over sign-off's bars. The hold
-   repair now aims at 13 ps (90ce704). Its first routed result took the
-   base top from -23.4 to +5.1 ps of hold at FF and left setup at
-   +8.9 ps, in the ECO's reading, before the run was stopped.
+   layouts predate it. In the sixteenth pass (`runs/signoff.rst`) the base
+   top's ECO, with clock nets split only for pins over 58 ps at TT and
+   98 ps at SS and each copy held within 110 um of its input net's driver,
+   left hold at FF at -5.9 ps after its first pass, where the fifteenth
+   pass had left -23.4 ps. Its second pass was turned back by a fault that
+   e7c6aa4 mends (the top's SDC overwrote the ECO's count of clock misses),
+   and the stage was started again at that pass with `ECO_RESUME_PASS=2`.
+   The range-noise top routed clean, but the clock repair after its tree
+   stage ended with the root net over its target, which read 185.5 ps at
+   SS once routed, so its tree must be built again before its ECO can
+   close it. Its ECO's second pass also stopped with RSZ-0074 in
+   `repair_timing`.
 2. The base top's hold at FF and clock-path transition of the recorded run
    (-29.4 ps, and 224.1 ps at SS on the input of `clkbuf_eco_1_6`), both in
    `signoff/pending`, until a layout on the current RTL is judged.
@@ -138,7 +143,8 @@ chain, flat timing at SS and FF in both modes, the clock-tree transition,
 the final-layout checks and the four-state check) and writes the hand-off
 views into `build/handoff/`. It prints the four verdicts, each script's
 result and the hand-off's, and exits with an error unless all pass. A
-stopped run goes on from its last finished stage. Pass
+stopped run goes on from its last finished stage. A stopped ECO stage goes on from
+the saved result of its last finished pass N-1 with `ECO_RESUME_PASS=N`. Pass
 `SIGNOFF_FLAGS=--record` to record the figures, and `--release` for the
 release bars, which compare the figures with the committed record. The
 recorded run took about six and a half hours on this machine's 15 cores and 48 GB.
