@@ -297,3 +297,70 @@ Stage time, peak memory                         \-             37.5 min, 22.2 GB
 Sign-off's clocks check on the result (``signoff/pfe_top_final.toml`` in a
 scratch project at 61b5d9b, with the tenth pass's clusters) passes all 16
 items.
+
+Root net of the range-noise top: a split that climbs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fifteenth run's range-noise top (RTL of 112f53b) left its tree stage
+with ``clknet_0_clk`` at 194.4 ps in the estimate and read 185.5 ps at SS
+once routed (``runs/signoff.rst``, sixteenth pass). The tree stage was run
+again from that run's placement in a scratch build, seven threads, and the
+HEAD script reproduced the logged figures exactly.
+
+The tree builder makes the macro tree (clusters and clock gates, 105 sinks
+in 27 groups) only one level deep, and both level-1 buffers stand beside the
+root at 307.5, 147 um. Each leg's delay chain is bunched at that branch
+point, so the legs end in single long wires: ``net2013`` runs 172 um to
+``clkbuf_leaf_20_clk`` and ``delaynet_37_clk`` 206 um. A split whose far
+half is one far load puts the copy on that load, hung from the parent net,
+which only moves the long wire up one level with a ``BUFx24`` stacked at its
+far end. The log shows the climb from ``net2013`` in round 2 through
+``delaynet_82_clk`` and ``clknet_1_1_0_clk`` to ``clknet_0_clk`` in round 6.
+At the root no copy can be made, so round 7 put a repeater at the centre of
+the two far loads (204, 118 and 400, 130 um), about 200 um from each, and
+round 8 split that repeater's net back onto the root. On the repaired
+database ``clkbuf_leaf_25_clk`` sits under four ``BUFx24`` copies within
+2 um of each other.
+
+Two changes were tried on the tree stage, each from the cause:
+
+- T2: no split unless the parent net reaches halfway to the far half, and a
+  repeater halfway out otherwise.
+- T3: a copy is lifted onto its parent only once. A far half that holds an
+  earlier copy, or a net of one load, goes behind a repeater halfway out to
+  its loads.
+
+=========================== ============= ============= =============
+Tree stage, range-noise top HEAD          T2            T3
+=========================== ============= ============= =============
+Nets over 80 ps (worst)     2 (194.4 ps)  0 (76.5 ps)   0 (76.7 ps)
+Copies, repeaters           15, 1         1, 7          7, 6
+Clock buffers               784           770           781
+Port registers, about mean  -20.7/+48.7   -13.9/+38.7   -21.0/+21.3
+Setup, hold after the stage -0.69, +18.31 -0.84, +18.10 +6.39, +13.60
+RSZ-0064                    no            no            no
+Global route usage          9.01%         9.03%         9.08%
+Setup, hold after grt hook  -27.6, +19.9  -20.0, +19.8  -30.9, +20.0
+=========================== ============= ============= =============
+
+Figures are in ps except the counts and the usage.
+
+No run overflowed. In all three the global-route hook repaired setup above
+zero (+2.4 ps in T3) and its hold repair, with 28 ps of uncertainty on the
+port registers, then took setup negative again, so that step, not the tree,
+sets the -30.9 ps. T2 turned the cluster's harmless splits into extra
+stages (cluster setup +86.9 to +52.3 ps, hold +7.08 to +1.44 ps at the tree
+stage) and was dropped. T3 also left the base top's tree with no net over
+the target (95.8 ps at HEAD) but took its setup after the stage from
++19.9 ps to -0.5 ps. On T2's base database that loss traced to
+``m_axis_pose_tready`` into a clock gate's enable, whose clock the stacked
+copies of HEAD had delayed by about 84 ps. T3's own path was not traced.
+
+``flow/scripts/clock_repair.tcl`` also builds the cluster's tree, whose
+HEAD run already ends under the target (71.4 ps) with 17 splits. Under T3
+the range-noise cluster gets 14 splits and 2 repeaters and 521 more hold
+buffers at about the same slack, so T3 should apply at the top only, to
+leave the signed-off clusters' trees as built. Not run: detailed route,
+extraction and sign-off of any T3 tree, the base top's global route and the
+base cluster's tree stage. T3 is not in the flow yet. It changes both tops'
+trees, so both tops are built again from the tree stage once it is in.

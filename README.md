@@ -101,7 +101,10 @@ Open, in the order they will be taken:
    stage ended with the root net over its target, which read 185.5 ps at
    SS once routed, so its tree must be built again before its ECO can
    close it. Its ECO's second pass also stopped with RSZ-0074 in
-   `repair_timing`.
+   `repair_timing`. A clock repair that lifts a split's copy only once left
+   the same placement's tree with no net over the 80 ps target
+   (`runs/top_clock.rst`); it goes into the top's flow next, and both tops
+   are then built again from the tree stage.
 2. The base top's hold at FF and clock-path transition of the recorded run
    (-29.4 ps, and 224.1 ps at SS on the input of `clkbuf_eco_1_6`), both in
    `signoff/pending`, until a layout on the current RTL is judged.
