@@ -855,11 +855,12 @@ Top
      - ECO first pass split three nets, one copy held to 110 um from its
        input net's driver (-2.6 ps, -5.9 ps at FF, one tree pin at
        103.2 ps); second pass's split cleared it but was turned back by the
-       clock-count fault that e7c6aa4 mends; resumed at the second pass;
-       not judged
-     - -2.6 (ECO, first pass)
-     - -2.6
-     - -5.9 (FF, ECO, first pass)
+       clock-count fault that e7c6aa4 mends; resumed at the second pass,
+       kept; third pass repaired timing, three port registers over 50 ps
+       left; fourth pass running; not judged
+     - +14.9 (ECO, third pass)
+     - 0
+     - +8.6 (FF, ECO, third pass)
      - 0
      - 0 router violations
      - \-

@@ -97,6 +97,10 @@ Open, in the order they will be taken:
    pass had left -23.4 ps. Its second pass was turned back by a fault that
    e7c6aa4 mends (the top's SDC overwrote the ECO's count of clock misses),
    and the stage was started again at that pass with `ECO_RESUME_PASS=2`.
+   After its third pass the base top read setup +14.9 ps at SS, hold
+   +8.6 ps at FF and no clock pin over its target, with three port
+   registers over the ECO's 50 ps (one, behind a clock gate, 107 ps after
+   the mean). It has not been judged.
    The range-noise top routed clean, but the clock repair after its tree
    stage ended with the root net over its target, which read 185.5 ps at
    SS once routed, so its tree must be built again before its ECO can
