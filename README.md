@@ -85,7 +85,7 @@ the range-noise top sign off in the recorded run, and the project's scripts
 pass on the whole range-noise revision of that run (scan shift through all
 20 chains, flat timing, the clock-tree transition, the final-layout checks
 and the four-state check), whose top layout predates 112f53b. The base
-cluster signs off again in the fifteenth pass. CI passed at 0834ec3.
+cluster signs off again in the fifteenth pass. CI passed at fe06834.
 
 Open, in the order they will be taken:
 
@@ -139,8 +139,8 @@ steps side by side, each pinned to half of the cores that it may use:
 `function` (sign-off lock, design, bench and coverage at both levels) and
 `mutants` in one, and `cluster-ci` (the cluster through global placement with
 its floorplan, scan and supply checks), `views`, `top-synth` and `early` in
-the other. From a fresh clone at 4359a39 with an empty HOME, on eight cores,
-all six steps passed in 914 s.
+the other. From a fresh clone at fe06834 with an empty HOME, on seven cores,
+all six steps passed in 1,514 s.
 
 `make signoff` builds both revisions side by side (cores 0-6 and 7-13, seven
 threads each), every level to GDS with its routed-database ECO and the
