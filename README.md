@@ -85,7 +85,8 @@ the range-noise top sign off in the recorded run, and the project's scripts
 pass on the whole range-noise revision of that run (scan shift through all
 20 chains, flat timing, the clock-tree transition, the final-layout checks
 and the four-state check), whose top layout predates 112f53b. The base
-cluster signs off again in the fifteenth pass. CI passed at fe06834.
+cluster signs off again in the fifteenth pass, and the range-noise cluster in
+the sixteenth. CI passed at fe06834.
 
 Open, in the order they will be taken:
 
