@@ -466,7 +466,12 @@ port registers far from their mean. A net over that gets the largest clock buffe
 copy of its driver on the same input net, or, where a clock gate drives that
 input net, behind a buffer of its own among those loads, because a clock
 gate's output must not take more load. This goes on round by round until no
-net is over.
+net is over. In the top a copy is lifted onto its parent net only once. A
+net whose far half holds an earlier copy, or that has a single load, gets a
+buffer halfway out to those loads instead. The top's macro tree is one level
+deep and ends its legs in single long wires, and repeated lifting moved such
+a wire up one level each round until the root net of the range-noise top
+read 194.4 ps. The cluster's repair ends under the target without this rule.
 
 The estimate cannot see a leaf that the router takes round a crowded bin,
 or a leaf driver left far from its loads, so the ECO stage on the routed

@@ -121,6 +121,13 @@ export PFE_PORT_SKEW_STAGE    = 22
 # stopped at -86 ps. The sixth top's clock pins read at most 40.7 ps at TT.
 export PFE_CLOCK_SINK_SLEW    = 80
 
+# Lift each repair copy only once
+# The macro tree is one level deep and its legs end in single long wires. A
+# split whose far half is one such load moved the wire one level up in each
+# round, until the range-noise top's root net read 194.4 ps. Once a copy
+# stands, a net over the target gets a buffer halfway out to its far loads.
+export PFE_CLOCK_LIFT_ONCE    = 1
+
 # Port registers on the routed database
 # The ECO reads the port registers' clock arrival on the extracted wires at
 # SS and FF, and balances them again where one lies over 50 ps from the mean,

@@ -9,6 +9,8 @@ set ::repair_target [expr {$::clock_path_transition * (100.0 - $::env(PFE_CLOCK_
 set ::repair_sink_target $::env(PFE_CLOCK_SINK_SLEW)
 set ::repair_largest $::env(PFE_CLOCK_REPAIR_BUFFER)
 set repair_rounds $::env(PFE_CLOCK_REPAIR_ROUNDS)
+set ::repair_lift_once [expr {[info exists ::env(PFE_CLOCK_LIFT_ONCE)] && $::env(PFE_CLOCK_LIFT_ONCE)}]
+set ::repair_copies [dict create]
 puts [format "clock repair: target %.1f ps, %s%% under the %.1f ps clock-path limit, %.1f ps at clock pins" \
   $::repair_target $::env(PFE_CLOCK_SLEW_MARGIN) $::clock_path_transition $::repair_sink_target]
 
@@ -127,10 +129,44 @@ proc repair_upsize { inst } {
   return 1
 }
 
+# Drive some of a net's loads from a buffer halfway out to them
+# The net keeps its driver, and the buffer stands halfway between the
+# driver's output and the centre of the loads that it takes.
+proc repair_far_half { net driver far } {
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set index 0
+  while { [$::repair_block findInst clkbuf_repeat_$index] != "NULL" } {
+    incr index
+  }
+  set buffer [odb::dbInst_create $::repair_block [$driver getMaster] clkbuf_repeat_$index]
+  set far_net [odb::dbNet_create $::repair_block clknet_repeat_$index]
+  $far_net setSigType CLOCK
+  set sum_x 0
+  set sum_y 0
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $far_net
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $far_net
+  set centre_x [expr {$sum_x / [llength $far]}]
+  set centre_y [expr {$sum_y / [llength $far]}]
+  $buffer setLocation [expr {($driver_x + $centre_x) / 2}] [expr {($driver_y + $centre_y) / 2}]
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
 # Move the far half of a net's loads onto a copy of its driver
 # The copy loads the driver's input net, so a buffer is copied only where a
 # buffer drives that net and the next round can repair it in turn. A clock
 # gate's output stays as the gate drives it.
+# At the top a copy is lifted onto a parent net only once. A far half that
+# holds an earlier copy, or a lone load, goes behind a buffer halfway out
+# instead, because lifting it again only moves the long wire one level up
+# the tree until it reaches the root.
 proc repair_split { net driver } {
   set parent [[$driver findITerm A] getNet]
   set parent_driver [$parent getFirstOutput]
@@ -145,6 +181,9 @@ proc repair_split { net driver } {
     }
     lassign [$iterm getAvgXY] found x y
     lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  if { $::repair_lift_once && [llength $loads] == 1 } {
+    return [repair_far_half $net $driver $loads]
   }
   if { [llength $loads] < 2 } {
     return 0
@@ -161,6 +200,15 @@ proc repair_split { net driver } {
   set first_distance [tcl::mathfunc::max {*}[lmap load $first {lindex $load 3}]]
   set second_distance [tcl::mathfunc::max {*}[lmap load $second {lindex $load 3}]]
   set far [expr {$second_distance >= $first_distance ? $second : $first}]
+
+  # Keep an earlier copy where it stands
+  if { $::repair_lift_once } {
+    foreach load $far {
+      if { [dict exists $::repair_copies [[[lindex $load 0] getInst] getName]] } {
+        return [repair_far_half $net $driver $far]
+      }
+    }
+  }
 
   # Drive the far half from a copy placed among its loads
   set index 0
@@ -183,6 +231,7 @@ proc repair_split { net driver } {
   }
   $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $buffer setPlacementStatus PLACED
+  dict set ::repair_copies clkbuf_repair_$index 1
   return 1
 }
 
