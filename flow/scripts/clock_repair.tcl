@@ -183,7 +183,7 @@ proc repair_split { net driver } {
     lappend loads [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
   }
   if { $::repair_lift_once && [llength $loads] == 1 } {
-    return [repair_far_half $net $driver $loads]
+    return [expr {2 * [repair_far_half $net $driver $loads]}]
   }
   if { [llength $loads] < 2 } {
     return 0
@@ -205,7 +205,7 @@ proc repair_split { net driver } {
   if { $::repair_lift_once } {
     foreach load $far {
       if { [dict exists $::repair_copies [[[lindex $load 0] getInst] getName]] } {
-        return [repair_far_half $net $driver $far]
+        return [expr {2 * [repair_far_half $net $driver $far]}]
       }
     }
   }
@@ -285,6 +285,7 @@ proc repair_repeat { net driver } {
 set repair_upsized 0
 set repair_splits 0
 set repair_repeats 0
+set repair_halfway 0
 for { set round 1 } { $round <= $repair_rounds } { incr round } {
   lassign [repair_offenders] worst offenders
   puts [format "clock repair: round %d, %d nets over the target, worst %.1f ps" $round [llength $offenders] $worst]
@@ -300,7 +301,10 @@ for { set round 1 } { $round <= $repair_rounds } { incr round } {
       incr repair_upsized
       puts [format "clock repair: %s net %s at %.1f ps, %s made %s" $kind [$net getName] $slew \
         [$driver getName] [[$driver getMaster] getName]]
-    } elseif { [repair_split $net $driver] } {
+    } elseif { [set split [repair_split $net $driver]] == 2 } {
+      incr repair_halfway
+      puts [format "clock repair: %s net %s at %.1f ps, far loads behind a buffer halfway out" $kind [$net getName] $slew]
+    } elseif { $split } {
       incr repair_splits
       puts [format "clock repair: %s net %s at %.1f ps, split from %s" $kind [$net getName] $slew [$driver getName]]
     } elseif { [repair_repeat $net $driver] } {
@@ -312,8 +316,8 @@ for { set round 1 } { $round <= $repair_rounds } { incr round } {
   }
 }
 lassign [repair_offenders] worst offenders
-puts [format "clock repair: %d buffers upsized, %d nets split, %d far halves buffered, %d nets over the target, worst %.1f ps" \
-  $repair_upsized $repair_splits $repair_repeats [llength $offenders] $worst]
+puts [format "clock repair: %d buffers upsized, %d nets split, %d far halves buffered, %d halfway out, %d nets over the target, worst %.1f ps" \
+  $repair_upsized $repair_splits $repair_repeats $repair_halfway [llength $offenders] $worst]
 foreach offender $offenders {
   lassign $offender net driver kind slew
   puts [format "clock repair: left over, %s net %s at %.1f ps from %s" $kind [$net getName] $slew [$driver getName]]
