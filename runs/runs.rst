@@ -350,6 +350,30 @@ Cluster
      - 0 router violations, 0 sign-off DRC
      - 5,322.8
      - signoff.rst
+   * - Base cluster of the seventeenth ``make signoff`` (fresh clone on a
+       new machine)
+     - 214375b, tree stage checked at fa09c66
+     - GDS, ECO nothing to repair; SIGNOFF PASS, 27 passed, recorded
+     - +114.4 (sign-off)
+     - 0
+     - +3.7 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 5,013.9
+     - signoff.rst
+   * - Range-noise cluster of the same run
+     - 214375b, tree stage checked at fa09c66
+     - GDS, ECO nothing to repair (no clock pin over 58 ps at TT); judged
+       at low priority beside two top routes: SIGNOFF FAIL, gatesim's
+       ``range_noise`` runs had no verdict after 20 minutes; judged again
+       on cores of its own: SIGNOFF PASS, 28 passed, recorded
+     - +79.7 (sign-off)
+     - 0
+     - +3.0 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 sign-off DRC
+     - 5,322.8
+     - signoff.rst
 
 Top
 ---

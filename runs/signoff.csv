@@ -8,14 +8,14 @@ pfe_cluster-base,core_area_um2,15090.4
 pfe_cluster-base,die_area_um2,15630.3
 pfe_cluster-base,excepted_endpoints,0
 pfe_cluster-base,exceptions,4
-pfe_cluster-base,hold_slack_ns,0.003224
+pfe_cluster-base,hold_slack_ns,0.003664
 pfe_cluster-base,period_ns,1.25
-pfe_cluster-base,power_mw,42.4851
+pfe_cluster-base,power_mw,42.4853
 pfe_cluster-base,scoring_cycles_per_particle,1964
-pfe_cluster-base,setup_slack_ns,0.113605
+pfe_cluster-base,setup_slack_ns,0.114436
 pfe_cluster-base,synth_cells,28552
 pfe_cluster-base,timed_endpoints,25630
-pfe_cluster-base,wire_length_um,214754
+pfe_cluster-base,wire_length_um,214806
 pfe_cluster-final,bench_marchers,4
 pfe_cluster-final,bench_particle_cycles,1964
 pfe_cluster-final,bench_workload_end_ns,77438
@@ -25,14 +25,14 @@ pfe_cluster-final,core_area_um2,15090.4
 pfe_cluster-final,die_area_um2,15630.3
 pfe_cluster-final,excepted_endpoints,0
 pfe_cluster-final,exceptions,4
-pfe_cluster-final,hold_slack_ns,0.002283
+pfe_cluster-final,hold_slack_ns,0.002968
 pfe_cluster-final,period_ns,1.25
-pfe_cluster-final,power_mw,42.9061
+pfe_cluster-final,power_mw,42.9071
 pfe_cluster-final,scoring_cycles_per_particle,1964
-pfe_cluster-final,setup_slack_ns,0.082353
+pfe_cluster-final,setup_slack_ns,0.079677
 pfe_cluster-final,synth_cells,30353
 pfe_cluster-final,timed_endpoints,27086
-pfe_cluster-final,wire_length_um,228609
+pfe_cluster-final,wire_length_um,228690
 pfe_top-base,bench_marchers,4
 pfe_top-base,bench_particle_cycles,1964
 pfe_top-base,bench_workload_end_ns,73956
