@@ -901,6 +901,31 @@ Top
      - 0 router violations
      - \-
      - signoff.rst
+   * - Base top of the seventeenth ``make signoff``, lift-once clock
+       repair
+     - fa09c66 (tree stage at b9ad4cd, same database)
+     - tree stage 0 nets over 80 ps; grt 8.66%, no overflow; route 1 h 9 min
+       (-11.7 ps, -2.3 ps at FF); ECO first pass split two nets, second
+       one, third repaired timing; not judged at this writing
+     - -11.7 (ECO, routed)
+     - -11.7
+     - -2.3 (FF, ECO, routed)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
+   * - Range-noise top of the same run
+     - fa09c66
+     - tree stage 0 nets over 80 ps; grt 9.02%, no overflow; route 1 h
+       11 min (+9.9 ps, +1.4 ps at FF); ECO one pass, three leaf nets
+       split, nothing left over a target; not judged at this writing
+     - +18.0 (ECO)
+     - 0
+     - +1.4 (FF, ECO)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
 
 Function checks
 ---------------

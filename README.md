@@ -14,7 +14,7 @@ global range variance, and the range-noise revision, whose RTL is the base
 with `eco/range_noise.patch` and whose scorers weight each beam by one of 16
 programmable factors.
 
-![Routed range-noise top of the recorded run: four clusters along the south edge, top logic and both SRAMs in the north band](runs/top_final_routed.png)
+![Routed range-noise top of the seventeenth run, after its ECO: four clusters along the south edge, top logic and both SRAMs in the north band](runs/top_final_routed.png)
 
 **The design is not signed off yet.** One `make signoff` from a fresh clone,
 recorded with `--record` at 52ba46f (`runs/signoff.rst`, twelfth pass),
@@ -26,21 +26,25 @@ base layouts. The base top gives SIGNOFF FAIL on hold at FF (-29.4 ps on 132
 endpoints), and the project's clock-tree transition script reads 224.1 ps
 at SS on two of its tree pins. Those layouts predate the APB handshake
 change of 112f53b, which changes the top's RTL in both revisions, so both
-tops must be laid out and judged again. The fifteenth `make signoff` at
-90ce704 signed off the base cluster again, and the sixteenth pass, on the
-same build, signed off the range-noise cluster (`runs/signoff.rst`). Both
-clusters thus give SIGNOFF PASS on layouts of the current RTL, whose cluster
-modules are unchanged since the recorded run. Neither top has yet been judged on
-the current RTL. Release 1.0 is not declared.
+tops must be laid out and judged again. The seventeenth `make signoff`
+(`runs/signoff.rst`), from a fresh clone at 214375b brought to fa09c66
+before the tops' tree stages, built both revisions again on the current RTL
+with the top's lift-once clock repair. Both of its clusters give SIGNOFF
+PASS. Both tops routed with no marker and no tree net over its target. The
+range-noise top's ECO ended after one pass with nothing over any target in
+its own reading, and the base top's ECO was in its third pass at this
+writing. Neither top of that run has been judged yet, so the last judged top
+layouts are those of 52ba46f, which predate 112f53b and still have the
+core-reset fault of the APB handshake that it mends. Release 1.0 is not
+declared.
 
 ## Targets and measured results
 
 Every figure below comes from the recorded `make signoff` run at 52ba46f
 (`runs/signoff.rst`, twelfth pass), except the clusters' setup, hold, power
-and sign-off verdicts, which come from the fifteenth run's layouts at 90ce704
-on the same cluster RTL (the base cluster judged in the fifteenth pass, the
-range-noise cluster in the sixteenth; figures of all in `runs/signoff.csv`). The top
-figures are of layouts built before 112f53b. A
+and sign-off verdicts, which come from the seventeenth run's layouts (clone
+of 214375b at fa09c66, on the same cluster RTL; figures of all in
+`runs/signoff.csv`). The top figures are of layouts built before 112f53b. A
 "sign-off" figure is that run's `signoff` report of the level and revision
 named, and a script figure is the project's own script in the same run.
 Every timing, power and IR figure rests on the fakeram abstracts and their
@@ -48,8 +52,8 @@ typical views, so all are estimates.
 
 | Target (requirements) | Base revision | Range-noise revision | Where from | State |
 |---|---|---|---|---|
-| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 35 ps setup uncertainty | cluster +113.6 ps (fifteenth pass), top +8.0 ps | cluster +82.4 ps (sixteenth pass), top +21.8 ps | sign-off slack, func at SS | met |
-| Hold with 8 ps uncertainty at SS and FF | cluster +3.2 ps at FF (fifteenth pass; +23.9 ps at SS in the twelfth); top +20.2 ps at SS and **-29.4 ps at FF** (132 endpoints at FF and 20 at TT, on short paths in the normalizer's prefix sums) | cluster +2.3 ps at FF (sixteenth pass; +25.8 ps at SS in the twelfth); top +30.4 ps and +10.1 ps | sign-off slack | base top open, clusters met; both tops to be judged again on the current RTL |
+| Core clock 800 MHz at SS (0.63 V, 100 C), 5% OCV, 35 ps setup uncertainty | cluster +114.4 ps (seventeenth pass), top +8.0 ps | cluster +79.7 ps (seventeenth pass), top +21.8 ps | sign-off slack, func at SS | met |
+| Hold with 8 ps uncertainty at SS and FF | cluster +3.7 ps at FF (seventeenth pass; +23.9 ps at SS in the twelfth); top +20.2 ps at SS and **-29.4 ps at FF** (132 endpoints at FF and 20 at TT, on short paths in the normalizer's prefix sums) | cluster +3.0 ps at FF (seventeenth pass; +25.8 ps at SS in the twelfth); top +30.4 ps and +10.1 ps | sign-off slack | base top open, clusters met; both tops to be judged again on the current RTL |
 | Flat timing across the hierarchy | **hold -29.44 ps at FF func**; SS func setup +7.97 ps, hold +20.24 ps; shift passes | SS func setup +9.43 ps, hold +29.76 ps; FF func hold +5.79 ps; shift passes | `scripts/flat_timing.sh`, SS and FF, both modes | base open, range-noise met |
 | APB clock 100 MHz, asynchronous | crossings pass at both levels | crossings pass at both levels | sign-off crossings | met |
 | Modes func and scan shift at 100 MHz | shift setup +3.69 ns in the cluster, +5.49 ns in the top | +3.64 ns, +5.51 ns | sign-off slack, shift at SS | met |
@@ -68,9 +72,9 @@ typical views, so all are estimates.
 | Top pins AXI4 and APB north, beam west, pose east; signals on M1 to M7, M8 and M9 power | 410 pins on their sides, no signal above M7, straps up to M9 | the same | `scripts/top_floorplan_check.tcl` | met |
 | Scoring at most 2,100 cycles a particle (4 marchers), 16 particles of full-length beams | 1,964 cycles | 1,964 cycles on the base workload | sign-off bench figure | met |
 | Cells: cluster 26,000 planned, top 16,000 | cluster 28,552 synthesized, 31,468 placed; top 17,892 synthesized | 30,353 and 33,662; top 20,386 | sign-off size | within the limits |
-| Engine power in sustained scoring | 184.3 mW (each cluster 42.49 mW, again 42.49 mW in the fifteenth pass) | 186.8 mW (each cluster 42.91 mW, again 42.91 mW in the sixteenth pass), with the range-noise enable, factors and margin set | sign-off power | recorded |
+| Engine power in sustained scoring | 184.3 mW (each cluster 42.49 mW, again 42.49 mW in the seventeenth pass) | 186.8 mW (each cluster 42.91 mW, again 42.91 mW in the seventeenth pass), with the range-noise enable, factors and margin set | sign-off power | recorded |
 | Both revisions in the same outlines and pins | | cluster and top: pins, pin order and outline unchanged from the base layout | sign-off frozen of `signoff/pfe_cluster_final.toml` and `signoff/pfe_top_final.toml` | met |
-| `signoff run` PASS at every level | cluster SIGNOFF PASS (27 passed, twelfth and fifteenth passes); top **SIGNOFF FAIL (27 passed, slack failed)**, RTL before 112f53b | cluster SIGNOFF PASS (28 passed, twelfth and sixteenth passes); top SIGNOFF PASS (29 passed), RTL before 112f53b | sign-off | clusters signed off; both tops open until judged on the current RTL |
+| `signoff run` PASS at every level | cluster SIGNOFF PASS (27 passed, twelfth and seventeenth passes); top **SIGNOFF FAIL (27 passed, slack failed)**, RTL before 112f53b | cluster SIGNOFF PASS (28 passed, twelfth and seventeenth passes); top SIGNOFF PASS (29 passed), RTL before 112f53b | sign-off | clusters signed off; both tops open until judged on the current RTL |
 
 ## What is closed and what is open
 
@@ -84,32 +88,28 @@ listed in `runs/history.rst`). The base cluster, the range-noise cluster and
 the range-noise top sign off in the recorded run, and the project's scripts
 pass on the whole range-noise revision of that run (scan shift through all
 20 chains, flat timing, the clock-tree transition, the final-layout checks
-and the four-state check), whose top layout predates 112f53b. The base
-cluster signs off again in the fifteenth pass, and the range-noise cluster in
-the sixteenth. CI passed at fe06834.
+and the four-state check), whose top layout predates 112f53b. Both
+clusters sign off again in the seventeenth pass, on layouts of the current
+RTL. CI passed at fe06834.
 
 Open, in the order they will be taken:
 
-1. Both tops, laid out and judged on the RTL of 112f53b. The recorded top
-   layouts predate it. In the sixteenth pass (`runs/signoff.rst`) the base
-   top's ECO, with clock nets split only for pins over 58 ps at TT and
-   98 ps at SS and each copy held within 110 um of its input net's driver,
-   left hold at FF at -5.9 ps after its first pass, where the fifteenth
-   pass had left -23.4 ps. Its second pass was turned back by a fault that
-   e7c6aa4 mends (the top's SDC overwrote the ECO's count of clock misses),
-   and the stage was started again at that pass with `ECO_RESUME_PASS=2`.
-   After its third pass the base top read setup +14.9 ps at SS, hold
-   +8.6 ps at FF and no clock pin over its target, with three port
-   registers over the ECO's 50 ps (one, behind a clock gate, 107 ps after
-   the mean). It has not been judged.
-   The range-noise top routed clean, but the clock repair after its tree
-   stage ended with the root net over its target, which read 185.5 ps at
-   SS once routed, so its tree must be built again before its ECO can
-   close it. Its ECO's second pass also stopped with RSZ-0074 in
-   `repair_timing`. A clock repair that lifts a split's copy only once left
-   the same placement's tree with no net over the 80 ps target
-   (`runs/top_clock.rst`); it goes into the top's flow next, and both tops
-   are then built again from the tree stage.
+1. Both tops, judged on the RTL of 112f53b. In the seventeenth pass
+   (`runs/signoff.rst`) the top's clock repair lifts a split's copy only
+   once (b9ad4cd), and neither top's tree stage left a net over the 80 ps
+   target. The range-noise top's routed database read setup +9.9 ps at SS
+   and hold +1.4 ps at FF, and its ECO's one pass split three leaf nets and
+   left setup +18.0 ps, hold +1.4 ps at FF and no clock pin or port
+   register over the ECO's targets. The base top routed with setup -11.7 ps
+   at SS on one endpoint and hold -2.3 ps at FF. Its ECO split two nets in
+   the first pass and one in the second, and its third pass repaired timing
+   on the extracted wires. Eight port registers (`m_axi_araddr[7:0]`) read
+   up to 51.5 ps after the mean at SS, over the ECO's 50 ps but within
+   sign-off's 62.5 ps, and have no nearer leaf. The tops are judged by
+   `make signoff-top signoff-scripts signoff-handoff` for each revision once
+   the base top is finished. The RSZ-0074 stop of the fifteenth run's
+   range-noise ECO did not recur, because no second pass ran there, and its
+   cause is not known.
 2. The base top's hold at FF and clock-path transition of the recorded run
    (-29.4 ps, and 224.1 ps at SS on the input of `clkbuf_eco_1_6`), both in
    `signoff/pending`, until a layout on the current RTL is judged.
@@ -118,10 +118,11 @@ Open, in the order they will be taken:
    commit that holds the record of the same layouts. The hand-off views and
    the integration notes are then rebuilt from it.
 4. Run time. The twelfth pass took about six and a half hours. In the
-   fifteenth, one split leaf in the range-noise cluster cost 2 h 41 min of
-   routing in four rounds, each stopped by a new pin without an access
-   point, and two top routes side by side needed all of the machine's
-   48 GB. A whole run does not fit a sitting of six hours.
+   seventeenth, both clusters were finished in 1 h 30 min and both tops
+   routed side by side in 1 h 11 min at 22 GB each, but the base top's ECO
+   took three passes of about an hour, so a whole run with its sign-off
+   runs does not fit a sitting of six hours. A sign-off run must have its
+   cores to itself, because gatesim's 20-minute limit is in wall-clock time.
 
 ## Building and testing
 
