@@ -906,11 +906,11 @@ Top
      - fa09c66 (tree stage at b9ad4cd, same database)
      - tree stage 0 nets over 80 ps; grt 8.66%, no overflow; route 1 h 9 min
        (-11.7 ps, -2.3 ps at FF); ECO first pass split two nets, second
-       one, third repaired timing with 161 cells (+2.4 ps, -0.4 ps at FF);
-       fourth pass running; not judged at this writing
-     - +2.4 (ECO, third pass)
+       one, third repaired timing with 161 cells (+2.4 ps, -0.4 ps at FF),
+       fourth with 13 cells; not judged at this writing
+     - +3.8 (ECO, fourth pass)
      - 0
-     - -0.4 (FF, ECO, third pass)
+     - +2.4 (FF, ECO, fourth pass)
      - 0
      - 0 router violations
      - \-

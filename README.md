@@ -32,8 +32,10 @@ before the tops' tree stages, built both revisions again on the current RTL
 with the top's lift-once clock repair. Both of its clusters give SIGNOFF
 PASS. Both tops routed with no marker and no tree net over its target. The
 range-noise top's ECO ended after one pass with nothing over any target in
-its own reading, and the base top's ECO was in its fourth and last pass at
-this writing. Neither top of that run has been judged yet, so the last judged top
+its own reading, and the base top's ended after four passes with setup
++3.8 ps at SS and hold +2.4 ps at FF. A first, unrecorded sign-off run of
+the range-noise top passed every check that ended before it was stopped,
+the crossings among them. Neither top of that run has been judged yet, so the last judged top
 layouts are those of 52ba46f, which predate 112f53b and still have the
 core-reset fault of the APB handshake that it mends. Release 1.0 is not
 declared.
@@ -104,7 +106,8 @@ Open, in the order they will be taken:
    at SS on one endpoint and hold -2.3 ps at FF. Its ECO split two nets in
    the first pass and one in the second, and its third pass repaired timing
    on the extracted wires to setup +2.4 ps at SS and hold -0.4 ps at FF on
-   one endpoint, which the fourth and last pass takes. Eight port registers (`m_axi_araddr[7:0]`) read
+   one endpoint. The fourth and last pass left setup +3.8 ps and hold
+   +2.4 ps at FF. Eight port registers (`m_axi_araddr[7:0]`) read
    up to 51.5 ps after the mean at SS, over the ECO's 50 ps but within
    sign-off's 62.5 ps, and have no nearer leaf. The tops are judged by
    `make signoff-top signoff-scripts signoff-handoff` for each revision once
