@@ -375,6 +375,28 @@ Cluster
      - 5,322.8
      - signoff.rst
 
+   * - Base cluster of the eighteenth ``make signoff`` (fresh clone on a
+       slower machine)
+     - 1add458
+     - GDS; route 2 h 9 min; ECO nothing to repair; not judged
+     - +111.5 (ECO, SS)
+     - 0
+     - +4.0 (FF, ECO)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
+   * - Range-noise cluster of the same run
+     - 1add458
+     - GDS; route 2 h 27 min; ECO nothing to repair; not judged
+     - +87.9 (ECO, SS)
+     - 0
+     - +3.7 (FF, ECO)
+     - 0
+     - 0 router violations
+     - \-
+     - signoff.rst
+
 Top
 ---
 
@@ -925,6 +947,30 @@ Top
      - +1.4 (FF, ECO)
      - 0
      - 0 router violations
+     - \-
+     - signoff.rst
+
+   * - Base top of the eighteenth ``make signoff``
+     - 1add458
+     - tree stage 0 nets over 80 ps, gated port registers up to 102.6 ps
+       after the mean at SS; grt in 19 min; in detailed route at this
+       writing
+     - +17.1 (tree stage)
+     - 0
+     - +16.3 (tree stage)
+     - \-
+     - \-
+     - \-
+     - signoff.rst
+   * - Range-noise top of the same run
+     - 1add458
+     - tree stage 0 nets over 80 ps, port registers within 26.6 ps of the
+       mean; in global route at this writing
+     - +4.4 (tree stage)
+     - 0
+     - +16.2 (tree stage)
+     - \-
+     - \-
      - \-
      - signoff.rst
 

@@ -37,8 +37,11 @@ its own reading, and the base top's ended after four passes with setup
 the range-noise top passed every check that ended before it was stopped,
 the crossings among them. Neither top of that run has been judged yet, so the last judged top
 layouts are those of 52ba46f, which predate 112f53b and still have the
-core-reset fault of the APB handshake that it mends. Release 1.0 is not
-declared.
+core-reset fault of the APB handshake that it mends. The seventeenth run's
+build folder was lost with its machine before the tops were judged. The
+eighteenth run, from a fresh clone at 1add458 on a machine about half as
+fast, had both clusters finished and the tops in routing at this writing.
+Release 1.0 is not declared.
 
 ## Targets and measured results
 
@@ -124,9 +127,20 @@ Open, in the order they will be taken:
 4. Run time. The twelfth pass took about six and a half hours. In the
    seventeenth, both clusters were finished in 1 h 30 min and both tops
    routed side by side in 1 h 11 min at 22 GB each, but the base top's ECO
-   took three passes of about an hour, so a whole run with its sign-off
-   runs does not fit a sitting of six hours. A sign-off run must have its
-   cores to itself, because gatesim's 20-minute limit is in wall-clock time.
+   took four passes of about 50 minutes, so a whole run with its sign-off
+   runs does not fit a sitting of six hours. On the eighteenth run's
+   machine every route took about twice as long (cluster routes 2 h 9 min
+   and 2 h 27 min). Each ECO route runs the detailed router over every
+   wire of the top. Holding the kept wires as fixed shapes, tried on a
+   small block, left markers that the router could not clear, so it is not
+   in the ECO. A sign-off run must have its cores to itself, because
+   gatesim's 20-minute limit is in wall-clock time.
+5. The base top's gated port registers. The eighteenth run's base tree
+   leaves `u_normalizer.particle_bin[2]` and the odometry word counter of
+   `u_beam_in` up to 102.6 ps after the port registers' mean at SS behind
+   their clock gates, which the port-register balance does not move. It
+   depends on the placement: the seventeenth run's tree had none of them
+   over its window.
 
 ## Building and testing
 
