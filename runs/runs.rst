@@ -953,8 +953,8 @@ Top
    * - Base top of the eighteenth ``make signoff``
      - 1add458
      - tree stage 0 nets over 80 ps, gated port registers up to 102.6 ps
-       after the mean at SS; grt in 19 min; in detailed route at this
-       writing
+       after the mean at SS; grt 8.58%, no overflow; in detailed route at
+       this writing (12,188 markers after the first iteration)
      - +17.1 (tree stage)
      - 0
      - +16.3 (tree stage)
@@ -965,7 +965,7 @@ Top
    * - Range-noise top of the same run
      - 1add458
      - tree stage 0 nets over 80 ps, port registers within 26.6 ps of the
-       mean; in global route at this writing
+       mean; grt 9.05%, no overflow; in detailed route at this writing
      - +4.4 (tree stage)
      - 0
      - +16.2 (tree stage)

@@ -131,9 +131,10 @@ Open, in the order they will be taken:
    runs does not fit a sitting of six hours. On the eighteenth run's
    machine every route took about twice as long (cluster routes 2 h 9 min
    and 2 h 27 min). Each ECO route runs the detailed router over every
-   wire of the top. Holding the kept wires as fixed shapes, tried on a
-   small block, left markers that the router could not clear, so it is not
-   in the ECO. A sign-off run must have its cores to itself, because
+   wire of the top. Holding the kept wires as fixed shapes was tried on a
+   small block and on the base cluster. The router's first iteration still
+   crossed the whole die (20% in 40 minutes on one core), so it is not in
+   the ECO. A sign-off run must have its cores to itself, because
    gatesim's 20-minute limit is in wall-clock time.
 5. The base top's gated port registers. The eighteenth run's base tree
    leaves `u_normalizer.particle_bin[2]` and the odometry word counter of
